@@ -1,0 +1,238 @@
+Interface
+=========
+
+All ports are active high unless the name ends in ``_n``. A transfer on a
+valid/ready pair happens on a rising edge of its clock when both are 1.
+Vectors are little-endian.
+
+Top level ``d2d_bridge``
+------------------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ====  =====  =========================================
+port                     dir   width  description
+=======================  ====  =====  =========================================
+``fclk``                 in    1      core clock, 1.0 GHz
+``fclk_rst_n``           in    1      fclk domain reset, asynchronous assert
+``pclk0`` .. ``pclk3``   in    1      FDI clock of module N, 1.0 GHz
+``pclk0_rst_n`` ..       in    1      pclk domain reset of module N
+``pclk3_rst_n``
+``aclk_rst_n``           in    1      register file reset
+``aclk_out``             out   1      aclk forwarded to the AXI4-Lite master
+``scan_en``              in    1      scan shift enable
+``test_mode``            in    1      bypasses reset synchronizers
+``scan_in``              in    10     scan chain inputs
+``scan_out``             out   10     scan chain outputs, 0 until stitched
+=======================  ====  =====  =========================================
+
+============  ======================
+scan chain    domain
+============  ======================
+0             top fclk
+1             top aclk
+2 + 2N        port N fclk
+3 + 2N        port N pclk
+============  ======================
+
+Fabric streaming port (fclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ====  =====  ======================================
+port                        dir   width  description
+==========================  ====  =====  ======================================
+``fab_tx_req_valid``        in    1      request to the far die
+``fab_tx_req_ready``        out   1
+``fab_tx_req_data``         in    128
+``fab_tx_rsp_valid``        in    1      response to the far die
+``fab_tx_rsp_ready``        out   1
+``fab_tx_rsp_data``         in    64
+``fab_tx_dat_valid``        in    1      64-byte line to the far die
+``fab_tx_dat_ready``        out   1
+``fab_tx_dat_data``         in    512
+``fab_rx_req_valid``        out   1      request from the far die
+``fab_rx_req_ready``        in    1
+``fab_rx_req_data``         out   128
+``fab_rx_rsp_valid``        out   1      response from the far die
+``fab_rx_rsp_ready``        in    1
+``fab_rx_rsp_data``         out   64
+``fab_rx_dat_valid``        out   1      line from the far die
+``fab_rx_dat_ready``        in    1
+``fab_rx_dat_data``         out   512
+==========================  ====  =====  ======================================
+
+Each ready is registered and is 1 while the channel's transmit buffer has
+room for two more messages. Each receive valid and data are registered.
+The three channels of a direction are independent, and each keeps its own
+order. Readies and valids are 0 while fclk is in reset.
+
+FDI of module N (pclkN)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  ====  =====  ========================================
+port                      dir   width  description
+========================  ====  =====  ========================================
+``fdiN_lp_valid``         out   1      beat valid toward the PHY
+``fdiN_lp_data``          out   256    beat
+``fdiN_lp_linkerror``     out   1      link error toward the PHY
+``fdiN_pl_valid``         in    1      beat valid from the PHY
+``fdiN_pl_data``          in    256    beat
+``fdiN_pl_link_up``       in    1      link up, asynchronous
+========================  ====  =====  ========================================
+
+The FDI has no per-beat backpressure. Outputs and inputs are registered on
+pclkN. The eight beats of a flit are sent on eight consecutive cycles.
+``fdiN_lp_valid`` is 0 and ``fdiN_lp_linkerror`` is 1 while pclkN is in
+reset.
+
+AXI4-Lite (aclk_out)
+~~~~~~~~~~~~~~~~~~~~
+
+=================  ====  =====
+port               dir   width
+=================  ====  =====
+``axi_awvalid``    in    1
+``axi_awready``    out   1
+``axi_awaddr``     in    12
+``axi_wvalid``     in    1
+``axi_wready``     out   1
+``axi_wdata``      in    32
+``axi_wstrb``      in    4
+``axi_bvalid``     out   1
+``axi_bready``     in    1
+``axi_bresp``      out   2
+``axi_arvalid``    in    1
+``axi_arready``    out   1
+``axi_araddr``     in    12
+``axi_rvalid``     out   1
+``axi_rready``     in    1
+``axi_rdata``      out   32
+``axi_rresp``      out   2
+=================  ====  =====
+
+The slave accepts a write when address and data are both valid and no
+write response is waiting, and answers in the next cycle. It accepts a read
+when no read data is waiting and answers in the next cycle. Address bits
+1:0 are ignored and ``axi_wstrb`` enables bytes. An unmapped address reads
+0, ignores writes and answers SLVERR (2). Mapped addresses answer OKAY.
+When a read and a write are accepted in the same cycle, the read returns
+the value from before the write. The handshake outputs are 0 while the
+aclk reset is asserted, without a clock edge.
+
+Registers
+~~~~~~~~~
+
+======  ================  ======  ==========  ===================================
+offset  name              access  reset       fields
+======  ================  ======  ==========  ===================================
+0x000   ``PORT_ENABLE``   RW      0x0000000F  3:0 enable of port N
+0x004   ``INIT_CREDIT``   RW      0x00808080  7:0 request, 15:8 response,
+                                              23:16 line; cap on credits
+                                              advertised at init
+0x008   ``COMMAND``       W       0           0 restart, 1 clear error counts;
+                                              reads 0
+0x00C   ``STATUS``        R       0           1:0 state (0 ``WAIT``, 1 ``INIT``,
+                                              2 ``RUN``, 3 ``ERROR``), 7:4 port
+                                              set, 11:8 link up of port N
+0x010   ``ERROR_COUNT0``  R       0           7:0 sequence, 15:8 port mask,
+                                              23:16 format, 31:24 parity
+0x014   ``ERROR_COUNT1``  R       0           7:0 lap, 15:8 overflow,
+                                              23:16 timeout, 31:24 link down
+======  ================  ======  ==========  ===================================
+
+A new port enable takes effect at the next restart of the link, except that
+a disabled port asserts its ``fdi_lp_linkerror`` at once. A new initial
+credit takes effect at the next ``INIT``. The error counts saturate at 255.
+A clear and an error in the same fclk cycle leave that count at 1. The
+fclk logic keeps a copy of ``PORT_ENABLE`` and ``INIT_CREDIT`` that follows
+the registers only while the synchronized aclk-ready flag is set. The copy
+is 0 after the fclk reset, so no port starts before the registers are
+valid. ``STATUS`` and the counts are fclk values read over timed paths.
+
+Partition ``d2d_port``
+----------------------
+
+Parameter ``FIFO_DEPTH`` (3 to 6) sets both FIFOs' depth.
+
+Clocks, FDI and test
+~~~~~~~~~~~~~~~~~~~~
+
+``fclk``, ``fclk_rst_n``, ``pclk``, ``pclk_rst_n``, ``fdi_lp_valid``,
+``fdi_lp_data``, ``fdi_lp_linkerror``, ``fdi_pl_valid``, ``fdi_pl_data``,
+``fdi_pl_link_up``, ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and
+``scan_out[1:0]`` behave as the top's ports of the same names. Chain 0 is
+fclk and chain 1 is pclk. ``fclk_rst_n`` comes from the top's port of that
+name.
+
+Top-facing ports (fclk)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port below is registered inside the partition.
+
+==========================  ====  =====  ======================================
+port                        dir   width  description
+==========================  ====  =====  ======================================
+``tx_req_valid``            in    1      a request for the filling flit
+``tx_req_data``             in    128
+``tx_rsp_valid``            in    1      a response for the filling flit
+``tx_rsp_data``             in    64
+``tx_dat_valid``            in    1      a line for the filling flit
+``tx_dat_data``             in    512
+``tx_close``                in    1      close the filling flit after this
+                                         cycle's messages
+``tx_init``                 in    1      with ``tx_close``: an init flit
+``tx_seq``                  in    8      with ``tx_close``: sequence
+``tx_mask``                 in    4      with ``tx_close``: port mask
+``tx_credit_req``           in    8      with ``tx_close``: credit returns
+``tx_credit_rsp``           in    8
+``tx_credit_dat``           in    8
+``ctl_flush``               in    1      discard flits not yet started and
+                                         received data flits
+``ctl_linkerror``           in    1      assert ``fdi_lp_linkerror``
+``ctl_mask``                in    4      port set
+``ctl_rank``                in    2      rank of this port in the set
+``ctl_size``                in    3      ports in the set, 1 to 4
+``ctl_push``                in    1      push the oldest received flit
+``ctl_tx_done``             out   1      a flit buffer was freed
+``ctl_tx_done_credit``      out   1      with ``ctl_tx_done``: it held no
+                                         message
+``ctl_tx_idle``             out   1      no flit filling, waiting or sending
+``ctl_rx_flit``             out   1      a checked data flit was queued
+``ctl_rx_init``             out   1      an init flit arrived
+``ctl_rx_init_mask``        out   4      with ``ctl_rx_init``: its mask
+``ctl_credit_valid``        out   1      credit returns of a received flit
+``ctl_credit_req``          out   8
+``ctl_credit_rsp``          out   8
+``ctl_credit_dat``          out   8
+``ctl_link_up``             out   1      link up and both FIFOs running
+``ctl_err_seq``             out   1      one cycle for each error found
+``ctl_err_mask``            out   1
+``ctl_err_format``          out   1
+``ctl_err_parity``          out   1
+``ctl_err_lap``             out   1
+``ctl_err_overflow``        out   1
+``rx_req_valid``            out   1      pushed request
+``rx_req_data``             out   128
+``rx_rsp_valid``            out   1      pushed response
+``rx_rsp_data``             out   64
+``rx_dat_valid``            out   1      pushed line
+``rx_dat_data``             out   512
+==========================  ====  =====  ======================================
+
+The top sends at most one message of each channel per cycle and at most two
+of each channel per flit, and never opens a flit at a port without a free
+flit buffer. A port has two flit buffers. A closed flit starts sending in
+the cycle after its close when no other flit is sending. ``ctl_tx_done``
+pulses once for each flit that is sent or discarded.
+
+A port pushes a flit over the two cycles after it registers ``ctl_push``:
+the first message of each channel, then the second. The ``rx_`` outputs are
+0 in every other cycle, so the top can combine the four ports with an OR.
+Credit returns of a data flit are reported from its slot 0 unless
+``ctl_flush`` is set. Those of an init flit are always reported. Errors
+other than lap are not reported while ``ctl_flush`` is set, and a flit with
+an error is not queued. The expected sequence restarts at ``ctl_rank + 1``
+while ``ctl_flush`` is set and steps by ``ctl_size`` for each data flit.
+``ctl_mask``, ``ctl_rank`` and ``ctl_size`` change only while ``ctl_flush``
+is set, and the top holds them for two cycles before ``ctl_flush`` falls.

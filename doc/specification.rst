@@ -1,0 +1,367 @@
+Die-to-die bridge specification
+===============================
+
+The bridge joins the compute chiplet's fabric streaming port to four UCIe
+modules that face the I/O die. It packs fabric messages into 256-byte flits,
+deals the flits to the four modules in strict rotation, and drains the
+flits that arrive from the far die in the same rotation. The far die is an
+instance of the same bridge.
+
+The design has two levels. The partition ``d2d_port`` is hardened once and
+placed four times (``u_port0`` to ``u_port3``, west to east). It holds the
+slot packer, the unpacker and the mesochronous FIFOs of one module. The top
+``d2d_bridge`` holds the channel buffers, the credit pool, dispatch and
+drain, the register file and the clock divider. Ports and registers are
+listed in :doc:`interface`.
+
+The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Channels and throughput
+-----------------------
+
+The fabric port has three channels in each direction, each with valid and
+ready.
+
+========  =====  ==================================
+channel   width  slots in a flit
+========  =====  ==================================
+request   128    one
+response  64     one (low 64 bits of the slot)
+line      512    a header slot and four data slots
+========  =====  ==================================
+
+A flit carries at most two messages of each channel, so a full flit holds
+14 message slots and slot 15 is always null. Each module sends one flit per
+eight cycles, so four modules carry one flit per two fclk cycles in each
+direction. With all four ports in the port set the bridge sustains one
+request, one response and one line per fclk cycle each way. Order is kept
+within each channel across all four ports. Between channels the order is
+free, so a response never waits behind a request.
+
+Flit format
+-----------
+
+A flit is 16 slots of 128 bits, sent as eight 256-bit FDI beats. Beat ``b``
+carries slot ``2b`` on bits 127:0 and slot ``2b+1`` on bits 255:128. Byte
+``i`` of a slot is bits ``8i+7:8i``. FDI lane ``L`` carries bytes ``L`` and
+``L+16`` of the beat.
+
+Slot 0 is the flit header.
+
+=========  ==========  ================================================
+bits       field       meaning
+=========  ==========  ================================================
+0          type        0 for a data flit, 1 for an init flit
+8:1        sequence    flit sequence number
+12:9       port mask   the sender's port set
+15:13      reserved    sent as 0, not checked
+60:16      formats     3-bit format code of slot ``s`` at bits
+                       ``16+3(s-1)+2 : 16+3(s-1)``, for ``s`` = 1 to 15
+63:61      reserved    sent as 0, not checked
+71:64      credit_req  request credits returned
+79:72      credit_rsp  response credits returned
+87:80      credit_dat  line credits returned
+127:88     reserved    sent as 0, not checked
+=========  ==========  ================================================
+
+====  ===========  ==================================================
+code  format       slot contents
+====  ===========  ==================================================
+0     null         all zero
+1     request      the 128-bit request
+2     response     the response on bits 63:0, zero above
+3     line header  even parity of line byte ``i`` on bit ``i`` (63:0),
+                   zero above
+4     line data    line bits ``128k+127:128k`` in the ``k``-th data
+                   slot after the header (``k`` = 0 to 3)
+5-7   reserved     a format error
+====  ===========  ==================================================
+
+A line is a header slot followed directly by its four data slots. The
+parity bit of a byte is the exclusive OR of its eight bits.
+
+The packer fills slots densely from slot 1. The messages that arrive in one
+cycle are placed in the order request, response, line, each at the next
+free slot. A receiver accepts any placement that keeps the format rules, in
+particular null slots between messages. Messages of one channel are taken
+in slot order.
+
+A flit has a format error when any of these hold:
+
+* a format code is 5, 6 or 7
+* slot 15 is not null
+* it holds more than two requests, two responses or two line headers
+* a line header is not followed by exactly four line data slots, or a line
+  data slot does not belong to a header
+* it is an init flit and a slot other than slot 0 is not null
+
+Link rules
+----------
+
+Each die keeps a link state in the fclk domain of the top.
+
+=========  ================================================================
+state      behavior
+=========  ================================================================
+``WAIT``   Ports flush. Disabled ports assert ``fdi_lp_linkerror``. The
+           candidate port set is the enabled ports whose links are up and
+           whose FIFOs run. The state moves to ``INIT`` once the register
+           values are valid, the candidate set is not empty and has not
+           changed for 64 cycles, and every port of it is idle on transmit.
+``INIT``   The candidate set is latched as the port set. One init flit is
+           dispatched on every port of the set. The die then waits for an
+           init flit on every port of the set and moves to ``RUN``.
+``RUN``    Dispatch and drain run.
+``ERROR``  Dispatch and drain stop. Every port flushes and asserts
+           ``fdi_lp_linkerror`` for 32 cycles. The credit pool is held at
+           0 and the received init flags are cleared. The state then moves
+           to ``WAIT``.
+=========  ================================================================
+
+After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
+of the command register moves the state to ``ERROR`` without counting an
+error.
+
+An init flit has type 1, sequence 0 and the sender's port set as its mask.
+The init flit on the lowest-numbered port of the set carries, per channel,
+the free entries of the receive buffer capped by the initial-credit
+register. The other init flits carry no credits, so that credit returns
+simply add up in every state. The pending credit-return counts are cleared
+when the init credits are taken. An init flit is captured whenever it
+arrives in ``WAIT`` or ``INIT``, because the far die can start its handshake
+a few cycles before this die does.
+
+Data flits are numbered from 1 after the init, modulo 256, and are dealt to
+the ports of the set in rotation from the lowest-numbered one. A port of
+rank ``r`` in a set of ``n`` ports therefore expects sequence ``r+1`` first
+and then steps by ``n``. Each receiving port checks the sequence and the
+mask of every data flit. Data flits that arrive in ``WAIT`` or ``ERROR`` are
+discarded together with their credit returns. Data flits that arrive in
+``INIT`` after that port's init flit are kept, because the far die may
+already be in ``RUN``.
+
+A flit is sent only when it holds a message or a credit return. Credit
+returns normally ride on message flits. A flit that carries only credits is
+sent when a channel's pending count reaches 8 or when credits have been
+pending for 32 cycles, and at most one such flit is queued or sending at a
+time.
+
+Link errors
+-----------
+
+Each of these is a link error. It moves the state to ``ERROR`` and
+increments its 8-bit saturating counter. Errors are counted only in
+``INIT`` and ``RUN``.
+
+==============  ===========================================================
+counter         event
+==============  ===========================================================
+sequence        a data flit with the wrong sequence, an init flit with a
+                sequence other than 0, or an init flit in ``RUN``
+port mask       a data flit whose mask is not the port set, or an init flit
+                whose mask is not this die's port set
+format          a format error
+parity          a line whose data does not match its header's parity
+lap             a FIFO entry whose lap bit does not match the reader's
+overflow        a flit that arrives while both receive queue entries of its
+                port are taken, or a receive buffer write when it is full
+timeout         no init flit on a port of the set within 1,024 cycles of
+                entering ``INIT``, or the expected port's flit missing for
+                64 cycles while another port of the set holds one
+link down       a port of the set whose link or FIFOs stop in ``INIT`` or
+                ``RUN``, including a reset of its pclk
+==============  ===========================================================
+
+In ``ERROR`` each port drives ``fdi_lp_linkerror`` from its pclk side. The
+pclk side also asserts it while its own reset is asserted and while the
+fclk side of its FIFOs is not running, so that the far die sees the link go
+down while fclk is in reset. The PHY is expected to take the link down
+while ``fdi_lp_linkerror`` is asserted on either die, as UCIe does, which
+brings the far die into ``ERROR`` within a few cycles.
+
+Messages in the transmit and receive buffers are kept through an error.
+Messages that dispatch has read out of a transmit buffer are lost unless
+the far die drained their flit before the error. A flit whose first beat
+has been sent is completed, and flits that have not started are discarded.
+A received flit is written into the receive buffers whole or not at all.
+Since both dies deal and drain in sequence order, the messages lost in one
+error form one contiguous run in each channel.
+
+Mesochronous FIFOs
+------------------
+
+Each port has a transmit FIFO (fclk to pclk) and a receive FIFO (pclk to
+fclk), ``FIFO_DEPTH`` entries of 256 data bits, a valid bit and a lap bit.
+``FIFO_DEPTH`` is 3 to 6. The writer writes one entry in every cycle of its
+clock and the reader reads one entry in every cycle of its clock. The lap
+bit is the parity of the number of times the writer's pointer has wrapped,
+and the reader compares it with its own. There is no full or empty flag in
+steady state, so throughput does not depend on the depth.
+
+The start is a two-way handshake.
+
+* The reader, after its reset, waits until it sees the writer stopped, then
+  reports that it is idle.
+* The writer holds its pointer at 0 with every valid bit clear for at least
+  8 cycles and until it sees the reader idle, then starts writing from
+  entry 0 and reports that it runs.
+* The reader starts reading when it sees the writer run, at an entry set
+  by the depth.
+* A writer that has run for 8 cycles and sees the reader idle again stops
+  and restarts the handshake. A reader that sees the writer stop goes
+  idle.
+
+Each status crosses through a two-flop synchronizer. The start offset
+places each read between one and two cycles after the write of that entry
+at depth 3, and between two and three cycles at depths 4 to 6, which keeps
+at least one cycle from both the write and the next write of the entry at
+every phase. The receive FIFO's writer masks ``fdi_pl_valid`` with
+``fdi_pl_link_up``. The unpacker restarts its beat count while the link is
+down or the FIFO does not run.
+
+Pipeline and latency
+--------------------
+
+Transmit, for a message accepted at fclk edge E0 into an empty buffer with
+credit available and the next port idle:
+
+==========  ==================================================
+edge        stage
+==========  ==================================================
+E0          fabric input register
+E1          SRAM write
+E2          grant and credit decrement, decided in the cycle
+            from E1, and SRAM read address
+E3          read-data register at the leg's south end, with
+            per-port valid
+E4          port input register
+E5          slot placed in the filling flit buffer, flit closed
+E6          beat 0 written into the transmit FIFO
+E8 to E9    beat 0 on ``fdi_lp_data`` (E7 to E8 at depth 3)
+E10 to E11  beat 2, the last slot of a lone line
+==========  ==================================================
+
+The limit is 13 cycles. One of the two spare cycles is held for a band
+register to the far ports, to be added only if the read path to
+``u_port3`` cannot be closed.
+
+Credit return, for a credit that arrives in slot 0 of a beat registered at
+pclk edge P0:
+
+==========  ==================================================
+edge        stage
+==========  ==================================================
+P0          FDI input register
+P1          receive FIFO write
+F3 to F4    beat 0 read into the fclk beat register
+F5          slot 0 decode register at the port's north edge
+F6          top register beside the pool
+F7          pool updated, grantable in the cycle after F7
+==========  ==================================================
+
+The limit is 11 cycles.
+
+Every signal between the top and a port is registered on both sides. The
+credit pool's loop and the packer's slot loop start and end on the same
+registers, so a clock offset cannot help them. The pool adds the four
+ports' returns, summed in the register stage before it, and keeps
+registered flags for one and for two credits available. The packer keeps
+its next free slot in a register and selects among precomputed positions
+for the messages of a cycle.
+
+Dispatch
+--------
+
+Dispatch deals flits to the ports of the set in rotation. A flit opens at
+the port whose turn it is when that port has a free flit buffer and a
+message can be granted or a credit-only flit is due. In each cycle it
+grants at most one message per channel, for a channel with fewer than two
+messages in the flit, a message written into its buffer and a credit. The
+flit closes in the cycle when every channel either has two messages in it
+or has no further message that is both written into its buffer and covered
+by a credit. A stalled channel therefore never holds a flit open. The close
+travels with the last messages of the flit and carries the sequence, the
+mask and the pending credit returns.
+
+Drain
+-----
+
+Each port reports a received data flit to the top once its eight beats are
+in and checked. The drain keeps a count of such flits per port and pushes
+them in rotation, starting from the lowest-numbered port of the set. A push
+takes two cycles: the first request, response and line of the flit, then
+the second. The drain issues the next port's push two cycles later, so
+flits from different ports drain back to back.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted
+asynchronously and released through a synchronizer, and the logic behind
+it has synchronous resets. Outputs that carry a valid, a ready or a link
+error are gated by the synchronized reset so that they take their reset
+value without a clock edge. In ``test_mode`` the synchronizers are
+bypassed.
+
+================  ===========  =========================================
+reset             min length   effect
+================  ===========  =========================================
+``fclk_rst_n``    8 fclk       Clears every buffer, the pool, dispatch,
+                  cycles       drain and both ports' fclk sides, and
+                               stops ``aclk_out``. Every port asserts
+                               ``fdi_lp_linkerror``. The state restarts
+                               in ``WAIT``, with the register values
+                               invalid until the aclk-ready flag is seen.
+``pclkN_rst_n``   8 pclk       Clears the pclk side of port N and asserts
+                  cycles       its ``fdi_lp_linkerror``. Both of its FIFOs
+                               restart their handshake, which is a link
+                               down error in ``INIT`` or ``RUN``.
+``aclk_rst_n``    4 aclk       Returns the registers to their reset
+                  cycles       values and clears the AXI4-Lite outputs.
+                               The fclk side keeps the last valid copy of
+                               the registers and the link is not
+                               disturbed.
+================  ===========  =========================================
+
+The aclk synchronous reset acts on the first aclk edges after the
+synchronizer releases it, so an aclk reset that falls inside an fclk reset
+still takes effect. The error counters are in the fclk domain.
+
+Clocks and modes
+----------------
+
+=====================  ==============================  =======  ==========
+clock                  source                          period   domain
+=====================  ==============================  =======  ==========
+``fclk``               port ``fclk``                   1.0 ns   top and
+                                                                port core
+``pclk0`` to           ports ``pclk0`` to ``pclk3``,   1.0 ns   FDI side
+``pclk3``              ``pclk`` in the port                     of a port
+``aclk``               fclk divided by 2, on the cell  2.0 ns   registers
+                       after the divider register
+``aclk_out``           output port of that name        2.0 ns   AXI master
+=====================  ==============================  =======  ==========
+
+pclk is mesochronous with fclk and is treated as asynchronous for timing.
+Paths between fclk and aclk are timed. Setup uncertainty is 30 ps (60 ps on
+aclk) and hold uncertainty 10 ps. In the ``shift`` mode every clock port
+runs at 200 MHz, aclk at 100 MHz, ``test_mode`` and ``scan_en`` are 1 and
+the resets are inactive. The divider register is not a scan flop, so aclk
+keeps dividing in ``shift``.
+
+Memories
+--------
+
+All 22 macros are ``fakeregfile_128x64``, behind the wrapper
+``sram_2p_128x64``. The macro writes on ``wclk`` and reads on ``rclk``, both
+fclk. Read data follow the read clock edge. The platform gives the macro a
+typical timing view only, so its timing carries a 10% derate and every
+figure that rests on it is an estimate.
+
+==========  ===============  =============
+buffer      macros each way  organization
+==========  ===============  =============
+request     2                128 x 128
+response    1                128 x 64
+line        8                128 x 512
+==========  ===============  =============
