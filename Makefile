@@ -9,7 +9,7 @@ all: port-place top-place
 test: bench-ci flow-ci
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module d2d_bridge \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-LATCH --top-module d2d_bridge \
 	  tb/models/*.sv rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv
 
 model:

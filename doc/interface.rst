@@ -226,11 +226,21 @@ flit buffer. A port has two flit buffers. A closed flit starts sending in
 the cycle after its close when no other flit is sending. ``ctl_tx_done``
 pulses once for each flit that is sent or discarded.
 
+``ctl_flush`` acts on both directions, so the top releases it before it
+dispatches init flits. A flit still filling when ``ctl_flush`` rises is
+discarded at its close. A flit has started once its beat 0 is in the
+transmit FIFO. ``ctl_flush`` also empties the receive queue, so the top
+clears its count of queued flits, while a push under way completes.
+
 A port pushes a flit over the two cycles after it registers ``ctl_push``:
 the first message of each channel, then the second. The ``rx_`` outputs are
 0 in every other cycle, so the top can combine the four ports with an OR.
 Credit returns of a data flit are reported from its slot 0 unless
-``ctl_flush`` is set. Those of an init flit are always reported. Errors
+``ctl_flush`` is set, also for a flit that is later found in error. Those
+of an init flit are reported when the init flit is free of errors.
+``ctl_credit_*`` and ``ctl_rx_init_mask`` are 0 outside their valid
+cycle. An init flit is checked for sequence 0 and format at the port and
+for its mask at the top. Errors
 other than lap are not reported while ``ctl_flush`` is set, and a flit with
 an error is not queued. The expected sequence restarts at ``ctl_rank + 1``
 while ``ctl_flush`` is set and steps by ``ctl_size`` for each data flit.

@@ -195,21 +195,22 @@ fclk), ``FIFO_DEPTH`` entries of 256 data bits, a valid bit and a lap bit.
 ``FIFO_DEPTH`` is 3 to 6. The writer writes one entry in every cycle of its
 clock and the reader reads one entry in every cycle of its clock. The lap
 bit is the parity of the number of times the writer's pointer has wrapped,
-and the reader compares it with its own. There is no full or empty flag in
+and the reader compares it with its own on every entry whose valid bit
+is set. There is no full or empty flag in
 steady state, so throughput does not depend on the depth.
 
 The start is a two-way handshake.
 
-* The reader, after its reset, waits until it sees the writer stopped, then
-  reports that it is idle.
+* The reader reports that it is not reading while it is in reset and
+  until it has seen the writer run. It starts reading only on a change
+  of the writer's status from stopped to running that it has seen itself.
 * The writer holds its pointer at 0 with every valid bit clear for at least
-  8 cycles and until it sees the reader idle, then starts writing from
-  entry 0 and reports that it runs.
-* The reader starts reading when it sees the writer run, at an entry set
-  by the depth.
-* A writer that has run for 8 cycles and sees the reader idle again stops
-  and restarts the handshake. A reader that sees the writer stop goes
-  idle.
+  8 cycles and until it sees the reader not reading, then starts writing
+  from entry 0 and reports that it runs.
+* The reader starts at an entry set by the depth.
+* A writer that has run for 8 cycles and sees the reader not reading
+  stops and restarts the handshake. A reader that sees the writer stop
+  stops reading.
 
 Each status crosses through a two-flop synchronizer. The start offset
 places each read between one and two cycles after the write of that entry

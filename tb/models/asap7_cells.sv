@@ -7,8 +7,8 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latch;
 
-  // transparent while the clock is low; the value is taken on the falling edge side
-  always @(CLK or ENA or SE) begin
+  // transparent while the clock is low
+  always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;
     end
