@@ -111,9 +111,12 @@ port               dir   width
 ``axi_rresp``      out   2
 =================  ====  =====
 
-The slave accepts a write when address and data are both valid and no
-write response is waiting, and answers in the next cycle. It accepts a read
-when no read data is waiting and answers in the next cycle. Address bits
+The readies are registered. ``axi_awready`` and ``axi_wready`` are 1
+while no write response is waiting and that half of the write has not
+been taken, so an address or data that arrives alone is held until the
+other half comes. The write is done in the cycle after both halves are
+taken, and ``axi_bvalid`` follows. ``axi_arready`` is 1 while no read data
+is waiting, and ``axi_rvalid`` follows the cycle after a read is taken. Address bits
 1:0 are ignored and ``axi_wstrb`` enables bytes. An unmapped address reads
 0, ignores writes and answers SLVERR (2). Mapped addresses answer OKAY.
 When a read and a write are accepted in the same cycle, the read returns

@@ -120,7 +120,14 @@ state      behavior
 
 After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
 of the command register moves the state to ``ERROR`` without counting an
-error.
+error, and is ignored in ``ERROR``. In ``WAIT`` and ``ERROR`` each port's
+flit-buffer credits return to 2 and the count of outstanding credit-only
+flits to 0. In ``WAIT`` the pool and the received init flags are also
+cleared when a port drops out of the candidate set, so that the credits
+of an init flit are never counted twice when the far die restarts first.
+A port of the set that is disabled is a link down error at once. Before
+``ctl_flush`` rises, every push issued in the last four cycles has left its
+port, so received flits reach the receive buffers whole.
 
 An init flit has type 1, sequence 0 and the sender's port set as its mask.
 The init flit on the lowest-numbered port of the set carries, per channel,
