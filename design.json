@@ -89,7 +89,8 @@
   "spec": "doc/specification.rst",
   "model": "model/d2d_reference.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "d2d_port"
   ],
   "platform": "asap7",
   "flow": {

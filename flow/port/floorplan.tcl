@@ -1,0 +1,145 @@
+source flow/port/stage.tcl
+source scripts/scan_swap.tcl
+
+read_stage_input
+read_constraints constraints/d2d_port_func.sdc
+set block [ord::get_db_block]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lvt_suffix _ASAP7_75t_L
+
+# netlist clean-up
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+remove_buffers
+buffer_ports
+
+# scan flops
+set swap [scan_swap {*u_divider_reg} TIELOx1$lvt_suffix L]
+report_to_file $::env(PORT_REPORTS)/scan_swap.txt {
+  puts "swapped [dict get $swap swapped]"
+  puts "kept [dict get $swap kept]"
+  dict for {master count} [dict get $swap skipped] {
+    puts "skipped $master $count"
+  }
+}
+puts "scan swap: [dict get $swap swapped] swapped, [dict get $swap kept] kept,\
+  [tcl::mathop::+ 0 {*}[dict values [dict get $swap skipped]]] skipped"
+
+# die height from the cell area after the swap, with 3% more for the taps and
+# repair buffers that placement adds, so that placed utilization comes to 58%
+set width 90.0
+set margin 1.08
+set row_height 0.27
+set utilization 0.58
+set placement_growth 1.03
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set cell_area [expr {$cell_area / [$block getDbUnitsPerMicron] ** 2}]
+set core_width [expr {$width - 2 * $margin}]
+set rows [expr {int(ceil($cell_area * $placement_growth / $utilization / $core_width / $row_height))}]
+set height [expr {$rows * $row_height + 2 * $margin}]
+puts [format "cell area %.1f um2, %d rows, die %.2f x %.2f um" $cell_area $rows $width $height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL$lvt_suffix -endcap_master TAPCELL$lvt_suffix
+
+# power grid, with the supply pins on M6
+source $platform/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl
+pdngen
+
+# FDI on the south edge in bump order, west to east
+proc bus_bits {name} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $name] ne "NULL"} {
+    return [list $name]
+  }
+  set bits {}
+  for {set index 0} {[$block findBTerm "$name\[$index\]"] ne "NULL"} {incr index} {
+    lappend bits "$name\[$index\]"
+  }
+  if {![llength $bits]} {
+    error "no port $name"
+  }
+  return $bits
+}
+
+proc lane_bits {name lane} {
+  set bits {}
+  foreach byte [list $lane [expr {$lane + 16}]] {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      lappend bits "$name\[[expr {8 * $byte + $bit}]\]"
+    }
+  }
+  return $bits
+}
+
+set south {}
+for {set lane 0} {$lane < 16} {incr lane} {
+  lappend south {*}[lane_bits fdi_lp_data $lane]
+}
+lappend south pclk fdi_lp_valid fdi_pl_valid fdi_pl_link_up fdi_lp_linkerror
+for {set lane 15} {$lane >= 0} {incr lane -1} {
+  lappend south {*}[lane_bits fdi_pl_data $lane]
+}
+
+# top-facing ports on the north edge, transmit west and receive east, with the
+# clock, resets and test ports between them
+set north {}
+foreach name {
+  tx_req_valid tx_req_data tx_rsp_valid tx_rsp_data tx_dat_valid tx_dat_data
+  tx_close tx_init tx_seq tx_mask tx_credit_req tx_credit_rsp tx_credit_dat
+  ctl_flush ctl_linkerror ctl_mask ctl_rank ctl_size ctl_push
+  scan_en scan_in test_mode fclk_rst_n fclk pclk_rst_n scan_out
+  ctl_tx_done ctl_tx_done_credit ctl_tx_idle ctl_rx_flit ctl_rx_init ctl_rx_init_mask
+  ctl_credit_valid ctl_credit_req ctl_credit_rsp ctl_credit_dat ctl_link_up
+  ctl_err_seq ctl_err_mask ctl_err_format ctl_err_parity ctl_err_lap ctl_err_overflow
+  rx_req_valid rx_req_data rx_rsp_valid rx_rsp_data rx_dat_valid rx_dat_data
+} {
+  lappend north {*}[bus_bits $name]
+}
+
+set listed [concat $south $north]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $listed} {
+    error "port [$bterm getName] has no edge"
+  }
+}
+if {[llength [lsort -unique $listed]] != [llength $listed]} {
+  error "a port is listed twice"
+}
+
+# pins alternate between M3 and M5 and spread evenly over the core's width,
+# so that pins on one layer stand two pitches apart
+proc place_edge {names y} {
+  set left 1.08
+  set right [expr {90.0 - 1.08}]
+  set pitch [expr {($right - $left) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 ? "M5" : "M3"}]
+    set size [expr {$index % 2 ? {0.024 0.2} : {0.018 0.2}}]
+    set x [expr {$left + ($index + 0.5) * $pitch}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+place_edge $south 0
+place_edge $north $height
+
+# checks
+check_constraints
+check_supplies -floorplanning
+check_macros
+
+write_db $::env(PORT_OUTPUT)

@@ -1,0 +1,85 @@
+source flow/port/stage.tcl
+
+read_stage_input
+read_constraints constraints/d2d_port_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set block [ord::get_db_block]
+set reports $::env(PORT_REPORTS)
+
+global_placement -timing_driven -density 0.64
+estimate_parasitics -placement
+
+# continuous integration stops after global placement
+if {$::env(PORT_PLACE_STEPS) eq "full"} {
+  repair_design
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+# timing at the slow corner, mode func
+report_to_file $reports/place_timing.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# the scan tie net is left unbuffered, so its slew is counted apart
+report_to_file $reports/place_electrical.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set tied 0
+set others 0
+set file [open $reports/place_electrical.txt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net ne "" && [get_full_name $net] eq "scan_tie_lo"} {
+    incr tied
+  } else {
+    incr others
+  }
+}
+close $file
+puts "electrical violations: $others, and $tied on the scan tie net"
+
+# size
+set cells 0
+set taps 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+  } else {
+    incr cells
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+report_to_file $reports/place_size.txt {
+  puts "cells $cells"
+  puts "taps $taps"
+  puts [format "cell_area_um2 %.1f" [expr {$cell_area / $dbu ** 2}]]
+  puts [format "core_area_um2 %.1f" [expr {$core_area / $dbu ** 2}]]
+  puts [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
+}
+
+# checks, with the grid judged as at the floorplan while cells are not legalized
+check_constraints
+if {$::env(PORT_PLACE_STEPS) eq "full"} {
+  check_supplies
+} else {
+  check_supplies -floorplanning
+}
+check_macros
+
+write_db $::env(PORT_OUTPUT)
