@@ -81,9 +81,11 @@
       "+test=phase_sweep",
       "+test=reset_each",
       "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=ports",
       "+test=errors",
-      "+test=random +seed=7"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

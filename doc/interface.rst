@@ -144,7 +144,7 @@ offset  name              access  reset       fields
                                               23:16 timeout, 31:24 link down
 ======  ================  ======  ==========  ===================================
 
-A new port enable takes effect at the next restart of the link, except that
+Bits not listed read 0 and ignore writes. A new port enable takes effect at the next restart of the link, except that
 a disabled port asserts its ``fdi_lp_linkerror`` at once. A new initial
 credit takes effect at the next ``INIT``. The error counts saturate at 255.
 A clear and an error in the same fclk cycle leave that count at 1. The

@@ -333,7 +333,8 @@ reset             min length   effect
 
 The aclk synchronous reset acts on the first aclk edges after the
 synchronizer releases it, so an aclk reset that falls inside an fclk reset
-still takes effect. The error counters are in the fclk domain.
+still takes effect. The error counters are in the fclk domain and are
+cleared by the fclk reset.
 
 Clocks and modes
 ----------------
