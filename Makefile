@@ -13,6 +13,7 @@ lint:
 	  tb/models/*.sv rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv
 
 model:
+	python3 model/d2d_reference.py --selftest
 	$(MAKE) -C formal
 
 bench-ci:

@@ -107,3 +107,9 @@ port-image: $(PORT_BUILD)/3_place.odb
 	env QT_QPA_PLATFORM=offscreen PORT_INPUT=$< PORT_OUTPUT=$(PORT_BUILD)/place.png \
 	  openroad -exit -no_init flow/port/image.tcl > $(PORT_BUILD)/logs/image.log 2>&1
 	convert $(PORT_BUILD)/place.png -colors 8 PNG8:runs/d2d_port_place.png
+
+# views for the top: abstract and slow-corner timing model of the placed port
+$(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/3_place.odb flow/port/abstract.tcl
+	$(call port_stage,abstract,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract.log)
+
+port-abstract: $(PORT_BUILD)/d2d_port.lef
