@@ -28,6 +28,8 @@ module axi_master
   logic check_enable = 1'b0;
   logic write_accepted = 1'b0;
   logic read_accepted = 1'b0;
+  logic address_held = 1'b0;
+  logic data_held = 1'b0;
 
   initial begin
     awvalid = 1'b0;
@@ -46,18 +48,27 @@ module axi_master
   // would race with the bridge's own flops.
   localparam real SAMPLE_DELAY_NS = 0.1;
 
-  // every response follows its acceptance by exactly one cycle
+  // every response follows its acceptance by exactly one cycle, and a half
+  // taken alone is held, with its ready low, until the other half comes
   always @(negedge aclk) begin
+    logic address_taken;
+    logic data_taken;
     #(SAMPLE_DELAY_NS);
     if (check_enable) begin
-      if (awvalid && wvalid && awready != wready)
+      if (awvalid && wvalid && !address_held && !data_held && awready != wready)
         report_failure("axi: write address and data not accepted together");
+      if (address_held && awready) report_failure("axi: awready set while a write address is held");
+      if (data_held && wready) report_failure("axi: wready set while write data are held");
       if (bvalid && !write_accepted) report_failure("axi: write response without a write");
       if (!bvalid && write_accepted) report_failure("axi: write response late");
       if (rvalid && !read_accepted) report_failure("axi: read data without a read");
       if (!rvalid && read_accepted) report_failure("axi: read data late");
     end
-    write_accepted = awvalid && awready && wvalid && wready;
+    address_taken = awvalid && awready;
+    data_taken = wvalid && wready;
+    write_accepted = (address_held || address_taken) && (data_held || data_taken);
+    address_held = (address_held || address_taken) && !write_accepted;
+    data_held = (data_held || data_taken) && !write_accepted;
     read_accepted = arvalid && arready;
   end
 
@@ -112,6 +123,67 @@ module axi_master
     #(SAMPLE_DELAY_NS);
     data = rdata;
     response = rresp;
+  endtask
+
+  // The halves of a write offered apart: the first alone, then nothing for gap
+  // cycles, then the second. The first half's bus lines change once it is taken,
+  // so the write can only use the held copy.
+  task automatic write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input logic data_first, input int gap, output logic [1:0] response);
+    int cycles;
+    logic accepted;
+    @(negedge aclk);
+    if (data_first) begin
+      wvalid = 1'b1;
+      wdata = data;
+      wstrb = strobe;
+    end else begin
+      awvalid = 1'b1;
+      awaddr = address;
+    end
+    cycles = 0;
+    do begin
+      #(SAMPLE_DELAY_NS);
+      accepted = data_first ? wready : awready;
+      @(negedge aclk);
+      cycles++;
+    end while (!accepted && cycles < ACCEPT_LIMIT);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    awaddr = ~address;
+    wdata = ~data;
+    wstrb = ~strobe;
+    if (!accepted) begin
+      report_failure($sformatf("axi: first half of a write to %h not accepted", address));
+      response = 2'b11;
+      return;
+    end
+    repeat (gap) @(negedge aclk);
+
+    if (data_first) begin
+      awvalid = 1'b1;
+      awaddr = address;
+    end else begin
+      wvalid = 1'b1;
+      wdata = data;
+      wstrb = strobe;
+    end
+    cycles = 0;
+    do begin
+      #(SAMPLE_DELAY_NS);
+      accepted = data_first ? awready : wready;
+      @(negedge aclk);
+      cycles++;
+    end while (!accepted && cycles < ACCEPT_LIMIT);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    if (!accepted) begin
+      report_failure($sformatf("axi: second half of a write to %h not accepted", address));
+      response = 2'b11;
+      return;
+    end
+    #(SAMPLE_DELAY_NS);
+    response = bresp;
   endtask
 
   // a read and a write offered in the same cycle

@@ -3,7 +3,8 @@
 module d2d_bridge_tb;
   import d2d_bench_pkg::*;
 
-  localparam int GRANT_TO_FDI_CYCLES = 6;
+  // grant (E2) to beat 0 on fdi (E7 to E8 at FIFO depth 3), lower bound
+  localparam int GRANT_TO_FDI_CYCLES = 5;
   localparam int TX_LATENCY_LIMIT = 13;
   localparam int CREDIT_LATENCY_LIMIT = 11;
   localparam real RATE_LIMIT_PCT = 99.9;
@@ -393,6 +394,56 @@ module d2d_bridge_tb;
     return int'($ceil((finish - start) / period_ns - 0.01));
   endfunction
 
+  // Credit returns of the dut, matched in order to the fabric reads that freed
+  // them. A credit-only flit whose counts are all below 8 must have waited for
+  // the 32-cycle timer, and is then at least that pipeline past its oldest credit.
+  localparam int FREED_ENTRIES = 4096;
+  localparam int CREDIT_TIMER_CYCLES = 32;
+  logic credit_timing = 1'b0;
+  real  freed_time[3][FREED_ENTRIES];
+  int   freed_total[3] = '{0, 0, 0};
+  int   returned_total[3] = '{0, 0, 0};
+  int   timer_flits = 0;
+  int   timer_age_min = 1 << 30;
+
+  always @(posedge fclk) begin
+    logic [2:0] freed;
+    freed = {fab_rx_dat_valid & fab_rx_dat_ready, fab_rx_rsp_valid & fab_rx_rsp_ready,
+             fab_rx_req_valid & fab_rx_req_ready};
+    if (credit_timing)
+      for (int channel = 0; channel < 3; channel++)
+        if (freed[channel]) begin
+          freed_time[channel][freed_total[channel] % FREED_ENTRIES] = $realtime;
+          freed_total[channel]++;
+        end
+  end
+
+  function automatic void check_credit_timing(flit_t flit, int counts[3], real beat_zero);
+    logic below_count;
+    real  oldest;
+    int   age;
+    below_count = 1'b1;
+    oldest = beat_zero;
+    for (int channel = 0; channel < 3; channel++) begin
+      int credits;
+      credits = int'(credit_of(flit, channel));
+      if (credits >= 8) below_count = 1'b0;
+      if (credits != 0 && freed_time[channel][returned_total[channel] % FREED_ENTRIES] < oldest)
+        oldest = freed_time[channel][returned_total[channel] % FREED_ENTRIES];
+      returned_total[channel] += credits;
+      if (returned_total[channel] > freed_total[channel])
+        report_failure($sformatf("%0d %s credits returned for %0d freed entries", returned_total[channel],
+                                 channel_name(channel), freed_total[channel]));
+    end
+    if (counts[0] + counts[1] + counts[2] != 0 || !below_count) return;
+    age = cycles_between(oldest, beat_zero);
+    timer_flits++;
+    if (age < timer_age_min) timer_age_min = age;
+    if (age < CREDIT_TIMER_CYCLES + GRANT_TO_FDI_CYCLES)
+      report_failure($sformatf("credit-only flit with credits %0d/%0d/%0d left %0d cycles after its oldest credit",
+                               credit_of(flit, 0), credit_of(flit, 1), credit_of(flit, 2), age));
+  endfunction
+
   // a beat sampled at a pclk edge left the dut at the edge before
   function automatic void flit_departed(int port, flit_t flit, real beat_time[8]);
     logic format_error;
@@ -406,6 +457,7 @@ module d2d_bridge_tb;
     dut_flits++;
     decode_flit(flit, format_error, parity_error, counts, messages, positions, style_issue);
     if (counts[0] + counts[1] + counts[2] == 0) dut_credit_only_flits++;
+    if (credit_timing) check_credit_timing(flit, counts, beat_time[0]);
     if (!latency_tracking) return;
     for (int channel = 0; channel < 3; channel++) begin
       for (int index = 0; index < counts[channel]; index++) begin
@@ -421,8 +473,9 @@ module d2d_bridge_tb;
         if (latency > tx_latency_max[channel]) tx_latency_max[channel] = latency;
       end
     end
-    // credit latency: the first beat of the granted message, less the fixed
-    // pipeline of six cycles from grant (E2) to beat 0 on fdi (E8)
+    // credit latency: the first beat of the granted message, less the pipeline
+    // from grant to beat 0. That pipeline is 5 or 6 cycles by the pclk phase and
+    // only 5 is taken off, so the figure is an upper bound, one cycle high at worst.
     if (credit_armed && counts[CHANNEL_RSP] != 0) begin
       int latency;
       credit_armed = 1'b0;
@@ -821,6 +874,7 @@ module d2d_bridge_tb;
   task automatic test_inbound();
     int latency;
     power_on();
+    credit_timing = 1'b1;
     set_sinks(100, 100);
     set_sources(3'b000, 3'b111, 0);
     latency_tracking = 1'b1;
@@ -831,6 +885,19 @@ module d2d_bridge_tb;
       send_one(sample % 3);
     end
     wait_cycles(100);
+
+    // sparse inbound messages, whose credits only the timer returns
+    quiesce(2000);
+    for (int sample = 0; sample < 9; sample++) begin
+      int channel;
+      channel = sample % 3;
+      u_source_in.limit[channel] = u_source_in.serial[channel] + 1 + sample / 3;
+      u_source_in.enable[channel] = 1'b1;
+      wait_cycles(60 + random_int(30));
+    end
+    wait_cycles(100);
+    $display("credit-only flits on the timer %0d, shortest wait %0d cycles", timer_flits, timer_age_min);
+    if (timer_flits < 6) report_failure($sformatf("only %0d credit-only flits on the timer", timer_flits));
     latency = tx_latency_max[0];
     for (int channel = 1; channel < 3; channel++) if (tx_latency_max[channel] > latency) latency = tx_latency_max[channel];
     $display("credit-only flits %0d of %0d", dut_credit_only_flits, dut_flits);
@@ -922,6 +989,8 @@ module d2d_bridge_tb;
       wait_cycles(200);
     end
 
+    for (int port = 0; port < 4; port++) sweep_pclk_release(port);
+
     // aclk reset: registers return to reset values, the link carries on
     quiesce(2000);
     write_register(REG_INIT_CREDIT, 32'h0020_3040);
@@ -957,6 +1026,44 @@ module d2d_bridge_tb;
                                  u_far.init_credit_seen[channel]));
     set_sources(3'b111, 3'b111, 20);
     wait_cycles(200);
+  endtask
+
+  // Long pclk resets, each released one cycle later than the one before. The
+  // dut is back in WAIT by the release, so only the FIFOs hold lp_linkerror up.
+  // While its reader is stopped, the transmit FIFO writer runs and stops in
+  // turns of at least 8 cycles, so one of 16 consecutive releases comes as a run
+  // begins. That reader then waits out the run and the next stop and sees the
+  // start through its synchronizer, which keeps lp_linkerror set for at least
+  // 18 cycles. The receive FIFO alone restarts sooner.
+  localparam int WRITER_RESTART_CYCLES = 18;
+
+  task automatic sweep_pclk_release(int port);
+    int earlier[8];
+    int latest;
+    latest = 0;
+    for (int step = 0; step < 16; step++) begin
+      int fall;
+      read_counts(earlier);
+      @(posedge pclk[port]);
+      #(period_ns * 0.23);
+      assert_pclk_reset(port);
+      repeat (72 + step) @(posedge pclk[port]);
+      #(period_ns * 0.23);
+      pclk_rst_n[port] = 1'b1;
+      fall = 0;
+      while (dut_lp_linkerror[port] && fall < 200) begin
+        @(posedge pclk[port]);
+        #0.02;
+        fall++;
+      end
+      if (fall > latest) latest = fall;
+      wait_run(4'hf, 2000);
+      expect_counts($sformatf("pclk%0d reset of %0d cycles", port, 72 + step), earlier, ERROR_LINKDOWN);
+    end
+    $display("module %0d: lp_linkerror held up to %0d cycles after a pclk reset", port, latest);
+    if (latest < WRITER_RESTART_CYCLES)
+      report_failure($sformatf("module %0d: lp_linkerror fell within %0d cycles of every pclk reset release, before the transmit FIFO can restart",
+                               port, latest));
   endtask
 
   // one reset pattern at minimum length: bit 0 fclk, bits 4:1 pclk, bit 5 aclk
@@ -1133,12 +1240,43 @@ module d2d_bridge_tb;
     read_register(REG_INIT_CREDIT | 12'h1, data);
     if (response != 2'b00 || data[23:0] != 24'h112233) report_failure($sformatf("INIT_CREDIT %h after a byte 1 and 2 write", data));
 
+    // halves of a write apart, to registers that differ in address bit 2 only
+    u_axi.write_split(REG_INIT_CREDIT, 32'h0044_5566, 4'hf, 1'b0, 3, response);
+    if (response != 2'b00) report_failure($sformatf("write with the address first answered %0d", response));
+    read_register(REG_PORT_ENABLE, data);
+    if (data != 32'hf) report_failure($sformatf("PORT_ENABLE %h after a write to INIT_CREDIT with the address first", data));
+    read_register(REG_INIT_CREDIT, data);
+    if (data != 32'h0044_5566) report_failure($sformatf("INIT_CREDIT %h after a write with the address first", data));
+    u_axi.write_split(REG_INIT_CREDIT, 32'h0011_2233, 4'b0110, 1'b1, 2, response);
+    if (response != 2'b00) report_failure($sformatf("write with the data first answered %0d", response));
+    read_register(REG_PORT_ENABLE, data);
+    if (data != 32'hf) report_failure($sformatf("PORT_ENABLE %h after a write to INIT_CREDIT with the data first", data));
+    read_register(REG_INIT_CREDIT, data);
+    if (data != 32'h0011_2266) report_failure($sformatf("INIT_CREDIT %h after a write with the data first", data));
+    u_axi.write_split(REG_PORT_ENABLE, 32'hffff_fff0, 4'b1110, 1'b0, 0, response);
+    read_register(REG_PORT_ENABLE, data);
+    if (response != 2'b00 || data != 32'hf) report_failure($sformatf("PORT_ENABLE %h after a write without byte 0", data));
+    u_axi.write_split(REG_INIT_CREDIT | 12'h3, 32'h0011_2233, 4'b0001, 1'b1, 0, response);
+    read_register(REG_INIT_CREDIT, data);
+    if (response != 2'b00 || data != 32'h0011_2233) report_failure($sformatf("INIT_CREDIT %h after a byte 0 write", data));
+
     // a read and a write together return the old value
     u_axi.read_and_write(REG_INIT_CREDIT, 32'h0080_8080, data, same_cycle);
     if (!same_cycle) report_failure("read and write not accepted in the same cycle");
     if (data[23:0] != 24'h112233) report_failure($sformatf("read beside a write returned %h", data));
     read_register(REG_INIT_CREDIT, data);
     if (data[23:0] != 24'h808080) report_failure($sformatf("INIT_CREDIT %h after the write", data));
+
+    // bits not listed read 0
+    u_axi.write_word(REG_PORT_ENABLE, 32'hffff_ffff);
+    read_register(REG_PORT_ENABLE, data);
+    if (data != 32'h0000_000f) report_failure($sformatf("PORT_ENABLE reads %h after writing all ones", data));
+    u_axi.write_word(REG_INIT_CREDIT, 32'hffff_ffff);
+    read_register(REG_INIT_CREDIT, data);
+    if (data != 32'h00ff_ffff) report_failure($sformatf("INIT_CREDIT reads %h after writing all ones", data));
+    u_axi.write_word(REG_INIT_CREDIT, 32'h0080_8080);
+    read_register(REG_STATUS, data);
+    if (data != 32'h0000_0ff2) report_failure($sformatf("STATUS %h in RUN with all ports, expected 00000ff2", data));
 
     // unmapped addresses
     for (int index = 0; index < 3; index++) begin
@@ -1188,11 +1326,14 @@ module d2d_bridge_tb;
     set_sources(3'b111, 3'b111, 0);
     wait_cycles(200);
 
-    // port sets of three, one, two and four
+    // port sets of three, one, two and four; a lone port fills both of its
+    // flit buffers, so a third flit must wait for one to be sent
     change_ports(4'b1011);
     wait_cycles(800);
-    change_ports(4'b0100);
-    wait_cycles(300);
+    for (int port = 0; port < 4; port++) begin
+      change_ports(4'b0001 << (port + 2) % 4);
+      wait_cycles(250);
+    end
     change_ports(4'b1010);
     wait_cycles(300);
     change_ports(4'b0111);
@@ -1254,6 +1395,7 @@ module d2d_bridge_tb;
     inject(FAULT_INIT_SEQUENCE, 2, ERROR_SEQUENCE, 1'b1, 2000);
     inject(FAULT_INIT_IN_RUN, 0, ERROR_SEQUENCE, 1'b0, 2000);
     inject(FAULT_MASK, 0, ERROR_MASK, 1'b0, 2000);
+    inject(FAULT_MASK_OWN_BIT, 1, ERROR_MASK, 1'b0, 2000);
     inject(FAULT_INIT_MASK, 1, ERROR_MASK, 1'b1, 2000);
     inject(FAULT_FORMAT_CODE5, 0, ERROR_FORMAT, 1'b0, 2000);
     inject(FAULT_FORMAT_CODE7, 0, ERROR_FORMAT, 1'b0, 2000);
@@ -1274,7 +1416,10 @@ module d2d_bridge_tb;
     set_sinks(90, 90);
     u_source_in.gap_percent = 20;
 
-    // clear
+    // Saturation at 255 is not reached here, because every counted error costs a
+    // pass through ERROR, WAIT and INIT of about 100 cycles. A clear in the same
+    // cycle as an error is not tried either, because both reach the counters
+    // through synchronizers whose timing the bench cannot see.
     write_register(REG_COMMAND, 32'h2);
     read_counts(counts);
     foreach (counts[kind]) if (counts[kind] != 0) report_failure($sformatf("%s count %0d after clear", count_name(kind), counts[kind]));

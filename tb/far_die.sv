@@ -468,7 +468,8 @@ module far_die
       return;
     end
 
-    fault_here = fault_kind inside {[FAULT_SEQUENCE:FAULT_MISSING_FLIT]};
+    fault_here = fault_kind inside {[FAULT_SEQUENCE:FAULT_MISSING_FLIT]}
+                 || (fault_kind == FAULT_MASK_OWN_BIT && port == fault_port);
     total = 0;
     for (int channel = 0; channel < 3; channel++) begin
       int allowed;
@@ -506,6 +507,7 @@ module far_die
       case (fault_kind)
         FAULT_SEQUENCE: flit[8:1] = next_sequence + 8'd1;
         FAULT_MASK: flit[12:9] = port_set ^ 4'b0100;
+        FAULT_MASK_OWN_BIT: flit[12:9] = port_set & ~(4'b0001 << port);
         FAULT_FORMAT_CODE5: put_slot(flit, free_slot, 3'd5, 128'h5);
         FAULT_FORMAT_CODE7: put_slot(flit, free_slot, 3'd7, 128'h7);
         FAULT_FORMAT_SLOT15: put_slot(flit, 15, FORMAT_RSP, 128'h15);

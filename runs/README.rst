@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run that reached the stage named. Figures are at the slow
+corner (SS, 0.63 V, 100 C) in mode ``func`` with ideal clocks, from the
+commit named. Slack against the SRAM rests on its typical-only view and is
+an estimate. Slack at the top against the ports rests on the port's
+placed-database timing model and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - port-depth4-adder
+     - d2d_port
+     - detailed placement
+     - +34.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,011.8
+     - d2d_port_first_place.rst, d2d_port_adder_map.rst
+   * - port-depth3
+     - d2d_port
+     - detailed placement
+     - +105.6
+     - 0
+     - +16.3 (ideal clocks)
+     - not run
+     - not run
+     - 5,995.8
+     - d2d_port_adder_map.rst
+   * - top-first
+     - d2d_bridge
+     - global route
+     - +85.6
+     - 0
+     - not run
+     - 670 gcells
+     - not run
+     - 2,567.1 and 6,179.7 of SRAM
+     - d2d_bridge_floorplan.rst, d2d_bridge_congestion.rst
