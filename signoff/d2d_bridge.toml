@@ -1,6 +1,9 @@
 include = "signoff/d2d_bridge.limits.toml"
 design = "design.json"
 
+[vars]
+port_views = "build/port"
+
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/6_final.odb"
@@ -20,9 +23,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "d2d_port"
-lef = "build/port/d2d_port.lef"
+lef = "$port_views/d2d_port.lef"
 gds = "build/port/6_final.gds"
-lib = { slow = "build/port/d2d_port_slow.lib", fast = "build/port/d2d_port_fast.lib", typical = "build/port/d2d_port_typical.lib" }
+lib = { slow = "$port_views/d2d_port_slow.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

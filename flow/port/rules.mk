@@ -113,3 +113,9 @@ $(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/3_place.odb flow/port/abstract.tcl
 	$(call port_stage,abstract,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract.log)
 
 port-abstract: $(PORT_BUILD)/d2d_port.lef
+
+# views from the ci placement, for the top's synthesis in ci
+$(PORT_BUILD)/ci/d2d_port.lef: $(PORT_BUILD)/ci/3_place.odb flow/port/abstract.tcl
+	$(call port_stage,abstract,$<,$(PORT_BUILD)/ci/d2d_port,$(PORT_BUILD)/ci/abstract.log)
+
+port-ci-views: $(PORT_BUILD)/ci/d2d_port.lef

@@ -1,0 +1,121 @@
+set input build/top/1_synth.odb
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set port_master [$db findMaster d2d_port]
+set sram_master [$db findMaster fakeregfile_128x64]
+
+# grids: x on sites and m5 tracks, y on rows and m4 tracks
+set x_step 0.432
+set y_step 2.16
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# strip: four ports side by side, the fdi buffers below them and the band above
+set port_width [um [$port_master getWidth]]
+set port_height [um [$port_master getHeight]]
+set port_pitch [snap_up [expr {$port_width + 10.0}] $x_step]
+set channel [expr {$port_pitch - $port_width}]
+set strip_margin [snap 4.32 $x_step]
+set fdi_gap [snap 4.32 $y_step]
+set band_top [snap [expr {$fdi_gap + $port_height + 16.0}] $y_step]
+set band [expr {$band_top - $fdi_gap - $port_height}]
+set die_width [snap 400.0 $x_step]
+
+# leg: eight macro columns in facing pairs around logic columns
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set logic_column 10.0
+set leg_edge 2.7
+set leg_width [snap_up [expr {8 * $sram_width + 4 * $logic_column + 2 * $leg_edge}] $x_step]
+set die_height [snap [expr {$band_top + 145.0}] $y_step]
+set leg_height [expr {$die_height - $band_top}]
+set leg_south_zone [snap 25.92 $y_step]
+set sram_row_pitch [snap_up $sram_height $y_step]
+
+puts [format "die %.3f x %.3f, strip %.3f high, band %.3f, channel %.3f, leg %.3f x %.3f" \
+  $die_width $die_height $band_top $band $channel $leg_width $leg_height]
+
+# outline and rows; the core stands a row inside the die at the south and
+# north edges, so that the outer rails keep their vias
+set site asap7sc7p5t
+set row_height 0.27
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# rows above the strip are cut back to the leg
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if {[um [lindex $origin 1]] < $band_top - 1e-6} continue
+  set name [$row getName]
+  set site_object [$row getSite]
+  set orient [$row getOrient]
+  set sites [expr {round($leg_width / [um [$site_object getWidth]])}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_object [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL \
+    $sites [$site_object getWidth]
+}
+
+# notch of the neighboring slice: no cells, wires or straps on any layer. The
+# obstructions stand a rail's width off the leg and the strip, so that the
+# rails along the notch keep their vias.
+set notch [list $leg_width $band_top $die_width $die_height]
+create_blockage -region $notch
+set rail_clearance 0.054
+set obstruction [list [expr {$leg_width + $rail_clearance}] [expr {$band_top + $rail_clearance}] $die_width $die_height]
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} continue
+  odb::dbObstruction_create $block $layer {*}[lmap value $obstruction {dbu $value}]
+}
+
+# ports
+for {set port 0} {$port < 4} {incr port} {
+  set x [expr {$strip_margin + $port * $port_pitch}]
+  place_macro -macro_name u_port$port -location [list $x $fdi_gap] -orientation R0 -exact
+}
+
+# srams
+source flow/top/place_macros.tcl
+
+# rows only where cells go, then taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0.54 -halo_width_y 0.54 -row_min_width 3.0
+
+# fdi pins straight below each port's own, in the port's bump order
+foreach port {0 1 2 3} {
+  set inst [$block findInst u_port$port]
+  set bottom [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    if {[$box yMin] != $bottom} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "pins: [$iterm getName] of u_port$port is not connected" }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} { error "pins: net [$net getName] has [llength $bterms] top pins" }
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name [[lindex $bterms 0] getName] -layer [$layer getName] -location [list $x 0] \
+      -pin_size [list [um [$layer getWidth]] 0.4] -force_to_die_boundary
+  }
+}
+
+# fclk and its reset in the channel between u_port1 and u_port2
+set channel_middle [expr {$strip_margin + 2 * $port_pitch - $channel / 2}]
+place_pin -pin_name fclk -layer M5 -location [list [snap $channel_middle 0.048] 0] \
+  -pin_size {0.024 0.4} -force_to_die_boundary
+place_pin -pin_name fclk_rst_n -layer M5 -location [list [snap [expr {$channel_middle + 0.96}] 0.048] 0] \
+  -pin_size {0.024 0.4} -force_to_die_boundary
+
+# remaining pins by edge
+source flow/top/place_pins.tcl
+
+# power grid
+source flow/top/pdn.tcl
+
+check_stage
+write_db build/top/2_floorplan.odb

@@ -1,0 +1,126 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/top
+file mkdir $build/reports
+
+# slow corner views
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $::env(TOP_PORT_LIB)
+
+read_db $input
+source $platform/setRC.tcl
+
+# the platform gives m8 and m9 no resistance, which stops drop analysis, so
+# they get the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# constraints, with any warning taken as a constraint that matched nothing
+set sdc_warnings {}
+rename ::sta::sta_warn ::sta::sta_warn_original
+proc ::sta::sta_warn {id message} {
+  lappend ::sdc_warnings "$id $message"
+  ::sta::sta_warn_original $id $message
+}
+set mode [expr {[info exists ::env(TOP_MODE)] ? $::env(TOP_MODE) : "func"}]
+read_sdc constraints/d2d_bridge_$mode.sdc
+rename ::sta::sta_warn {}
+rename ::sta::sta_warn_original ::sta::sta_warn
+if {[llength $sdc_warnings]} {
+  error "constraints: [llength $sdc_warnings] warnings while reading the sdc"
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# stage checks
+proc check_constraints {} {
+  set faults 0
+  foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set message [lindex $error 0]
+    set objects [lrange $error 1 end]
+    # the port's view drives its scan outputs from a constant until its chains
+    # are stitched, so the top's scan_out ports see no path yet
+    if {[string match "*unconstrained endpoint*" $message]} {
+      set unstitched [lsearch -all -inline $objects {scan_out*}]
+      if {[llength $unstitched]} { puts "constraints: no path yet to [join $unstitched]" }
+      set objects [lsearch -all -inline -not $objects {scan_out*}]
+    }
+    if {![llength $objects]} continue
+    puts "$message"
+    foreach object [lrange $objects 0 19] { puts "  $object" }
+    incr faults [llength $objects]
+  }
+  if {$faults} { error "constraints: check_setup is not clean" }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      if {$type eq "POWER" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "VDD"} continue
+      if {$type eq "GROUND" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "VSS"} continue
+      incr open
+      if {$open <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+  if {$open} { error "supplies: $open supply pins not on VDD or VSS" }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::build/reports/grid_$net.rpt
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is [$inst getPlacementStatus]"; incr faults
+    }
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+      puts "macro $name outside the die"; incr faults
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$ox % $grid || $oy % $grid} { puts "macro $name off the manufacturing grid"; incr faults }
+    foreach other $boxes {
+      lassign $other other_name a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        puts "macro $name overlaps $other_name"; incr faults
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$blockage isSoft]} continue
+      if {$x0 < [$b xMax] && [$b xMin] < $x1 && $y0 < [$b yMax] && [$b yMin] < $y1} {
+        puts "macro $name lies in a placement blockage"; incr faults
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  if {$faults} { error "macros: $faults illegal placements" }
+}
+
+proc check_stage {} {
+  check_constraints
+  check_macros
+  check_supplies
+}

@@ -1,0 +1,86 @@
+set input build/top/2_1_scan.odb
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set density 0.60
+
+# Return bus: synthesis merges the four ports' outputs in one OR per bit at
+# the push register, so every port's bus runs to the leg. Each such OR4 is
+# rebuilt as a chain from u_port3 westward, which leaves one bus at each cut.
+set or2 [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
+set chained 0
+foreach inst [$block getInsts] {
+  if {![string match OR4x* [[$inst getMaster] getName]]} continue
+  set sources {}
+  foreach pin {A B C D} {
+    set net [[$inst findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^u_port(\d)$} [[$iterm getInst] getName] -> port]} {
+        dict set sources $port $net
+      }
+    }
+  }
+  if {[lsort [dict keys $sources]] ne {0 1 2 3}} continue
+  set output [[$inst findITerm Y] getNet]
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  set previous [dict get $sources 3]
+  foreach port {2 1 0} {
+    set gate [odb::dbInst_create $block $or2 ${name}_port$port]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [dict get $sources $port]
+    if {$port == 0} {
+      set previous $output
+    } else {
+      set previous [odb::dbNet_create $block ${name}_port$port]
+    }
+    [$gate findITerm Y] connect $previous
+  }
+  incr chained
+}
+puts "return bus: $chained ors chained"
+
+# tie cells apart, ports buffered
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1.0 $tie
+}
+buffer_ports
+
+# placement without the pins, the fabric and west pins then follow their cells
+global_placement -skip_io -density $density
+source flow/top/place_pins.tcl
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# slow-corner func timing
+report_worst_slack -max > build/top/reports/3_place_timing.rpt
+report_wns >> build/top/reports/3_place_timing.rpt
+report_tns >> build/top/reports/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -format full_clock_expanded >> build/top/reports/3_place_timing.rpt
+
+# the paths the plan names
+set watched {
+  sram_read -from u_transmit_*.g_slice*.u_sram.u_macro/rclk
+  port3_transmit -to u_port3/tx_*
+  credit_pool -to u_credit_pool_*.pool*/D
+  return_bus -from u_port*/rx_*
+}
+foreach {label option pattern} $watched {
+  puts "== $label"
+  report_checks -path_delay max $option [get_pins $pattern] -format end -group_path_count 3
+  report_checks -path_delay max $option [get_pins $pattern] -fields {fanout cap slew} \
+    >> build/top/reports/3_place_watched.rpt
+}
+report_design_area
+
+global_connect
+check_stage
+write_db build/top/3_place.odb

@@ -1,0 +1,83 @@
+TOP_THREADS ?= 3
+TOP_BUILD := build/top
+TOP_ORFS := $(TOP_BUILD)/orfs
+
+# port views from the port flow, else the scratch abstract
+TOP_PORT_LEF ?= $(firstword $(wildcard build/port/d2d_port.lef) $(TOP_BUILD)/stub/d2d_port.lef)
+TOP_PORT_LIB ?= $(firstword $(wildcard build/port/d2d_port_slow.lib build/port/d2d_port.lib) $(TOP_BUILD)/stub/d2d_port.lib)
+
+top_verilog := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+top_sdc := $(wildcard constraints/d2d_bridge_*.sdc)
+top_views := $(TOP_PORT_LEF) $(TOP_PORT_LIB)
+top_scan_swap := $(wildcard scripts/scan_swap.tcl)
+
+top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
+  openroad -exit -no_init -threads $(TOP_THREADS)
+top_log = $(TOP_BUILD)/logs/$(1).log
+
+.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-check top-early top-images top-ci
+FORCE:
+
+# stamps follow the content of each stage's inputs
+$(TOP_BUILD)/stamps/synth: FORCE
+	@scripts/update_hash $@ $(top_verilog) flow/top/config.mk flow/top/synth.tcl $(top_sdc) $(top_views)
+$(TOP_BUILD)/stamps/floorplan: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/floorplan.tcl flow/top/place_macros.tcl flow/top/place_pins.tcl flow/top/pdn.tcl $(top_sdc) $(top_views)
+$(TOP_BUILD)/stamps/scan: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/scan.tcl $(top_scan_swap)
+$(TOP_BUILD)/stamps/place: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/place.tcl flow/top/place_pins.tcl $(top_sdc)
+$(TOP_BUILD)/stamps/groute: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/groute.tcl flow/top/dump_shapes.tcl
+
+# synthesis in orfs, at the slow corner
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
+	mkdir -p $(TOP_BUILD)/logs
+	rm -rf $(TOP_ORFS)/results
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	  TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
+	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
+	  synth > $(call top_log,1_synth) 2>&1 || { tail -40 $(call top_log,1_synth); exit 1; }
+	cp $(TOP_ORFS)/results/asap7/d2d_bridge/base/1_2_yosys.v $@
+	cp $(TOP_ORFS)/results/asap7/d2d_bridge/base/1_synth.odb $(TOP_BUILD)/1_synth.odb
+	cp $(TOP_ORFS)/reports/asap7/d2d_bridge/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/stamps/floorplan
+	$(top_openroad) flow/top/floorplan.tcl > $(call top_log,2_floorplan) 2>&1 || { tail -40 $(call top_log,2_floorplan); exit 1; }
+
+$(TOP_BUILD)/2_1_scan.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/scan
+	$(top_openroad) flow/top/scan.tcl > $(call top_log,2_1_scan) 2>&1 || { tail -40 $(call top_log,2_1_scan); exit 1; }
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_1_scan.odb $(TOP_BUILD)/stamps/place
+	$(top_openroad) flow/top/place.tcl > $(call top_log,3_place) 2>&1 || { tail -40 $(call top_log,3_place); exit 1; }
+
+$(TOP_BUILD)/3_1_groute.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/groute
+	$(top_openroad) flow/top/groute.tcl > $(call top_log,3_1_groute) 2>&1 || { tail -40 $(call top_log,3_1_groute); exit 1; }
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-scan: $(TOP_BUILD)/2_1_scan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-groute: $(TOP_BUILD)/3_1_groute.odb
+
+top-check: $(TOP_BUILD)/3_place.odb
+	TOP_CHECK_DB=$< $(top_openroad) flow/top/check_floorplan.tcl > $(call top_log,check_floorplan) 2>&1 \
+	  || { grep -E '^(MISS|check_floorplan)' $(call top_log,check_floorplan) | tail -40; exit 1; }
+	@grep -E '^(channel|alone|slvt_pct|strip|cells|utilization_pct|check_floorplan)' $(call top_log,check_floorplan)
+
+# constraints and taps of the placed top against the specification's limits
+top-early: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/d2d_bridge.toml --early $(TOP_BUILD)/3_place.odb
+
+# pictures for the run records, from the placed database and the global route's
+# congestion report (make top-groute first)
+top-images: $(TOP_BUILD)/3_place.odb
+	openroad -exit -no_init flow/top/image.tcl > $(call top_log,image) 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/top/draw.py \
+	  -rd shapes=$(TOP_BUILD)/reports/3_place.shapes -rd image=runs/d2d_bridge_place.png
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/top/draw.py \
+	  -rd shapes=$(TOP_BUILD)/reports/3_1_congestion.shapes -rd image=runs/d2d_bridge_congestion.png
+
+# what ci runs for the top: the placed floorplan's targets and the early sign-off
+top-ci: top-check top-early
