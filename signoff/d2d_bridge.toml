@@ -25,7 +25,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "d2d_port"
 lef = "$port_views/d2d_port.lef"
 gds = "build/port/6_final.gds"
-lib = { slow = "$port_views/d2d_port_slow.lib" }
+lib = { slow = "$port_views/d2d_port_slow.lib", typical = "$port_views/d2d_port_typical.lib", fast = "$port_views/d2d_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

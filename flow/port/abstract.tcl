@@ -9,5 +9,33 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_drive 0 [all_inputs]
 estimate_parasitics -placement
 
-write_abstract_lef $::env(PORT_OUTPUT).lef
-write_timing_model -library_name d2d_port_slow $::env(PORT_OUTPUT)_slow.lib
+
+# one corner a session, so that each view has its own corner's delays
+set view $::env(PORT_VIEW)
+set model $::env(PORT_OUTPUT)_$view.lib
+if {$view eq "slow"} {
+  write_abstract_lef $::env(PORT_OUTPUT).lef
+}
+write_timing_model -library_name d2d_port_$view $model
+
+# before the clock tree each clock is one unbuffered net of about 1 pF, whose
+# delay would enter the model as a clock tree path of over 1 ns; the top is
+# placed with ideal clocks too, so the model's clock tree paths are set to 0
+# and its clock pins to one buffer input until the port has its tree
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set file [open $model]
+  set text [read $file]
+  close $file
+  set tree {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+  set count [regsub -all $tree $text {\10.0\20.0\3} text]
+  if {$count != 4} {
+    error "expected 4 clock tree paths in the model, found $count"
+  }
+  set pins [regsub -all {(pin\("(?:fclk|pclk)"\) \{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+} $text {\10.6} text]
+  if {$pins != 2} {
+    error "expected 2 clock pins in the model, found $pins"
+  }
+  set file [open $model w]
+  puts -nonewline $file $text
+  close $file
+}

@@ -109,13 +109,21 @@ port-image: $(PORT_BUILD)/3_place.odb
 	convert $(PORT_BUILD)/place.png -colors 8 PNG8:runs/d2d_port_place.png
 
 # views for the top: abstract and slow-corner timing model of the placed port
+port_liberty_at = $(shell $(PORT_ORFS) CORNER=$(1) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+# port_views DATABASE OUTPUT LOG: abstract and a timing model for each corner
+port_views = \
+  $(call port_stage,abstract,$(1),$(2),$(3)_slow.log,PORT_VIEW=slow) && \
+  $(call port_stage,abstract,$(1),$(2),$(3)_typical.log,PORT_VIEW=typical PORT_LIBERTY='$(call port_liberty_at,TC)') && \
+  $(call port_stage,abstract,$(1),$(2),$(3)_fast.log,PORT_VIEW=fast PORT_LIBERTY='$(call port_liberty_at,BC)')
+
 $(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/3_place.odb flow/port/abstract.tcl
-	$(call port_stage,abstract,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract.log)
+	$(call port_views,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract)
 
 port-abstract: $(PORT_BUILD)/d2d_port.lef
 
 # views from the ci placement, for the top's synthesis in ci
 $(PORT_BUILD)/ci/d2d_port.lef: $(PORT_BUILD)/ci/3_place.odb flow/port/abstract.tcl
-	$(call port_stage,abstract,$<,$(PORT_BUILD)/ci/d2d_port,$(PORT_BUILD)/ci/abstract.log)
+	$(call port_views,$<,$(PORT_BUILD)/ci/d2d_port,$(PORT_BUILD)/ci/abstract)
 
 port-ci-views: $(PORT_BUILD)/ci/d2d_port.lef
