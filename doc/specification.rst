@@ -134,7 +134,10 @@ The init flit on the lowest-numbered port of the set carries, per channel,
 the free entries of the receive buffer capped by the initial-credit
 register. The other init flits carry no credits, so that credit returns
 simply add up in every state. The pending credit-return counts are cleared
-when the init credits are taken. An init flit is captured whenever it
+in the cycle in which the init flit of the lowest port samples the free
+receive entries. Clearing them when the far die's init credits arrive
+instead lets an entry freed in between be both advertised and returned,
+which the message model shows as a receive buffer written when full. An init flit is captured whenever it
 arrives in ``WAIT`` or ``INIT``, because the far die can start its handshake
 a few cycles before this die does.
 
@@ -145,7 +148,10 @@ and then steps by ``n``. Each receiving port checks the sequence and the
 mask of every data flit. Data flits that arrive in ``WAIT`` or ``ERROR`` are
 discarded together with their credit returns. Data flits that arrive in
 ``INIT`` after that port's init flit are kept, because the far die may
-already be in ``RUN``.
+already be in ``RUN``. A data flit can also reach a port in ``INIT`` before that
+port's init flit, when the init flit arrived before the port's receive FIFO
+ran and was lost. The port set then never completes its init flags, and
+the init timeout restarts the link.
 
 A flit is sent only when it holds a message or a credit return. Credit
 returns normally ride on message flits. A flit that carries only credits is

@@ -27,6 +27,40 @@ lef = "$port_views/d2d_port.lef"
 gds = "build/port/6_final.gds"
 lib = { slow = "$port_views/d2d_port_slow.lib", typical = "$port_views/d2d_port_typical.lib", fast = "$port_views/d2d_port_fast.lib" }
 
+# functional ports while shifting, at the budgets of func
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fdi*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["axi_aw*", "axi_w*", "axi_b*", "axi_ar*", "axi_r*"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15
+
+# scan and test in functional mode
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
