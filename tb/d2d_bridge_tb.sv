@@ -1399,6 +1399,12 @@ module d2d_bridge_tb;
     inject(FAULT_INIT_MASK, 1, ERROR_MASK, 1'b1, 2000);
     inject(FAULT_FORMAT_CODE5, 0, ERROR_FORMAT, 1'b0, 2000);
     inject(FAULT_FORMAT_CODE7, 0, ERROR_FORMAT, 1'b0, 2000);
+    inject(FAULT_FORMAT_CODE6_DATA, 0, ERROR_FORMAT, 1'b0, 2000);
+    // a reserved code in each slot past the two single-slot messages of a fault flit
+    for (int slot = 3; slot < 15; slot++) begin
+      u_far.fault_slot = slot;
+      inject(FAULT_FORMAT_CODE6_NULL, 0, ERROR_FORMAT, 1'b0, 2000);
+    end
     inject(FAULT_FORMAT_SLOT15, 0, ERROR_FORMAT, 1'b0, 2000);
     inject(FAULT_FORMAT_THREE_REQUEST, 0, ERROR_FORMAT, 1'b0, 2000);
     inject(FAULT_FORMAT_SHORT_LINE, 0, ERROR_FORMAT, 1'b0, 2000);
@@ -1479,6 +1485,7 @@ module d2d_bridge_tb;
     u_source_in.random_state = advance_random(random_state ^ 64'h2);
     u_sink_out.random_state = advance_random(random_state ^ 64'h3);
     u_sink_in.random_state = advance_random(random_state ^ 64'h4);
+    u_far.packing_state = advance_random(random_state ^ 64'h5);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": test_workload();

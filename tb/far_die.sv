@@ -43,9 +43,12 @@ module far_die
   int          credit_cap[3] = '{128, 128, 128};
   logic [2:0]  credit_hold = 3'b0;
   logic        strict = 1'b1;
+  logic        scatter = 1'b1;
+  logic [63:0] packing_state = 64'h2545_f491_4f6c_dd1d;
   logic        restart_request = 1'b0;
   int          fault_kind = FAULT_NONE;
   int          fault_port = 0;
+  int          fault_slot = 6;
 
   // observed state, read by the test
   logic [1:0]  state;
@@ -211,6 +214,67 @@ module far_die
         if (send_tag[port][(send_head[port] + index) % 4]) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic int packing_draw(int limit);
+    packing_state = advance_random(packing_state);
+    return draw_below(packing_state, limit);
+  endfunction
+
+  function automatic void place_message(inout flit_t flit, input int slot, input int channel,
+                                        input message_t message);
+    case (channel)
+      CHANNEL_REQ: put_slot(flit, slot, FORMAT_REQ, message[127:0]);
+      CHANNEL_RSP: put_slot(flit, slot, FORMAT_RSP, {64'b0, message[63:0]});
+      default: begin
+        put_slot(flit, slot, FORMAT_HEADER, {64'b0, line_parity(message)});
+        for (int part = 0; part < 4; part++)
+          put_slot(flit, slot + 1 + part, FORMAT_DATA, message[128*part +: 128]);
+      end
+    endcase
+  endfunction
+
+  // Legal placements other than the dense one: the channel of each next message is
+  // drawn, and about half of the messages take a null gap from the slots left over.
+  function automatic void scatter_messages(inout flit_t flit, input int counts[3],
+                                           input message_t messages[3][2]);
+    int left[3];
+    int placed[3];
+    int spare;
+    int remaining;
+    int slot;
+    logic dense;
+    spare = 14;
+    remaining = 0;
+    for (int channel = 0; channel < 3; channel++) begin
+      left[channel] = counts[channel];
+      placed[channel] = 0;
+      remaining += counts[channel];
+      spare -= counts[channel] * (channel == CHANNEL_DAT ? 5 : 1);
+    end
+    dense = packing_draw(4) == 0;
+    slot = 1;
+    while (remaining > 0) begin
+      int pick;
+      int channel;
+      pick = packing_draw(remaining);
+      channel = 0;
+      while (pick >= left[channel]) begin
+        pick -= left[channel];
+        channel++;
+      end
+      if (!dense && spare > 0 && packing_draw(2) == 0) begin
+        int gap;
+        gap = packing_draw(spare + 1);
+        slot += gap;
+        spare -= gap;
+      end
+      place_message(flit, slot, channel, messages[channel][placed[channel]]);
+      slot += channel == CHANNEL_DAT ? 5 : 1;
+      placed[channel]++;
+      left[channel]--;
+      remaining--;
+    end
   endfunction
 
   task automatic gift_credit(int channel, int amount);
@@ -468,19 +532,21 @@ module far_die
       return;
     end
 
-    fault_here = fault_kind inside {[FAULT_SEQUENCE:FAULT_MISSING_FLIT]}
+    fault_here = fault_kind inside {[FAULT_SEQUENCE:FAULT_MISSING_FLIT],
+                                    FAULT_FORMAT_CODE6_DATA, FAULT_FORMAT_CODE6_NULL}
                  || (fault_kind == FAULT_MASK_OWN_BIT && port == fault_port);
     total = 0;
     for (int channel = 0; channel < 3; channel++) begin
       int allowed;
       allowed = fault_here ? 1 : 2;
+      if (fault_here && fault_kind == FAULT_FORMAT_CODE6_NULL && channel == CHANNEL_DAT) allowed = 0;
       if (transmit_count[channel] < allowed) allowed = transmit_count[channel];
       if (!(channel == CHANNEL_RSP && ignore_response_credit) && pool[channel] < allowed)
         allowed = pool[channel];
       counts[channel] = allowed;
       total += allowed;
     end
-    if (fault_here && fault_kind inside {FAULT_PARITY_HEADER, FAULT_PARITY_DATA}
+    if (fault_here && fault_kind inside {FAULT_PARITY_HEADER, FAULT_PARITY_DATA, FAULT_FORMAT_CODE6_DATA}
         && counts[CHANNEL_DAT] == 0)
       fault_here = 1'b0;
 
@@ -501,7 +567,8 @@ module far_die
     if (pending_credit[0] + pending_credit[1] + pending_credit[2] == 0) pending_age = 0;
 
     flit = build_header(1'b0, next_sequence, port_set, credits);
-    free_slot = pack_messages(flit, counts, messages);
+    if (scatter && !fault_here) scatter_messages(flit, counts, messages);
+    else free_slot = pack_messages(flit, counts, messages);
 
     if (fault_here) begin
       case (fault_kind)
@@ -511,6 +578,16 @@ module far_die
         FAULT_FORMAT_CODE5: put_slot(flit, free_slot, 3'd5, 128'h5);
         FAULT_FORMAT_CODE7: put_slot(flit, free_slot, 3'd7, 128'h7);
         FAULT_FORMAT_SLOT15: put_slot(flit, 15, FORMAT_RSP, 128'h15);
+        // code 6 on the line data in slot 6; a lone line moves to slot 2 so that
+        // its last data slot is slot 6
+        FAULT_FORMAT_CODE6_DATA: begin
+          if (counts[CHANNEL_REQ] + counts[CHANNEL_RSP] == 0) begin
+            for (int slot = 1; slot < 7; slot++) put_slot(flit, slot, FORMAT_NULL, '0);
+            place_message(flit, 2, CHANNEL_DAT, messages[CHANNEL_DAT][0]);
+          end
+          flit[16 + 3*5 +: 3] = 3'd6;
+        end
+        FAULT_FORMAT_CODE6_NULL: put_slot(flit, fault_slot, 3'd6, 128'h6);
         FAULT_FORMAT_THREE_REQUEST:
           for (int index = counts[CHANNEL_REQ]; index < 3; index++) begin
             put_slot(flit, free_slot, FORMAT_REQ, {96'b0, 32'hffff_0000 | index});
