@@ -19,7 +19,9 @@ not done yet.
 
 ## Targets and results
 
-Figures are from commit FIGURES_COMMIT. Timing is at the slow corner in mode
+The RTL has not changed since commit fd4d572, and the bench figures are from
+commit 78e70a9. The placement figures name their run in [runs/](runs/README.rst),
+made by the flow of commit 5f665d2 (port) and ee3c31f (top). Timing is at the slow corner in mode
 `func` after detailed placement with ideal clocks. Slack that involves the
 SRAM rests on its typical-only view, and slack at the top against the ports
 rests on the port's timing model from placement, so both are estimates.
@@ -30,13 +32,13 @@ rests on the port's timing model from placement, so both are estimates.
 | tx latency, idle port | 13 cycles | 10 | bench `test=latency` |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
 | port cells (plan) | 24,000 | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
-| top's own cells (plan) | 17,000 | TOP_CELLS | `make top-synth` |
+| top's own cells (plan) | 17,000 | 10,648 synthesized | `make top-synth` |
 | port setup WNS, placed | within 50 ps of 0 | +105.6 ps | port-depth3 |
-| top setup WNS, placed | within 50 ps of 0 | TOP_WNS (estimate) | TOP_RUN |
+| top setup WNS, placed | within 50 ps of 0 | +85.6 ps (estimate, scratch port view) | top-first |
 | port utilization | 58% | 57.7% (90 x 114.75 um) | port-depth3 |
-| top utilization over the L less the ports | 52% | TOP_UTIL (miss) | TOP_RUN |
-| channels between ports | at most 12 um | 10.224 um | TOP_RUN |
-| SLVT share | at most 32% of cells | 0% port, TOP_SLVT top | placement reports |
+| top utilization over the L less the ports | 52% | 30.1% (miss) | top-first |
+| channels between ports | at most 12 um | 10.224 um | top-first |
+| SLVT share | at most 32% of cells | 0% port, 4.3% top | placement reports |
 | global-route overflow at the top | none | 670 gcells (return bus) | top-first |
 | hold, skew, insertion, IR drop, DRC, LVS | see the specification | not run | |
 
@@ -67,8 +69,19 @@ Open:
   offsets, hold-buffer share, IR drop split, scan flush and the four-state
   reset simulation are not written yet.
 
-Every miss of the sign-off checks that have been run stands in
-[signoff/pending](signoff/pending).
+- The top's placement against the port's own timing model is not a result
+  yet. The first such run gave -660 ps because the model, written from the
+  port before its clock tree, carried the unbuffered clock net as over 1 ns
+  of clock tree delay ([runs/d2d_bridge_port_views.rst](runs/d2d_bridge_port_views.rst)).
+  The port's view stage now writes the model with ideal clocks at three
+  corners, and the top has not been placed again with it. The top figures
+  above are from the scratch port view of the first run.
+- Each Murphi counterexample of a specification reading (init credits
+  counted twice, pending returns cleared late, a data flit ahead of its
+  port's init flit) has no bench run of its own yet.
+
+Every miss of the sign-off checks that have been run, and of the project's
+own figures, stands in [signoff/pending](signoff/pending).
 
 ## Building and testing
 
