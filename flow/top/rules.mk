@@ -2,9 +2,12 @@ TOP_THREADS ?= 3
 TOP_BUILD := build/top
 TOP_ORFS := $(TOP_BUILD)/orfs
 
-# port views from the port flow, else the scratch abstract
-TOP_PORT_LEF ?= $(firstword $(wildcard build/port/d2d_port.lef) $(TOP_BUILD)/stub/d2d_port.lef)
-TOP_PORT_LIB ?= $(firstword $(wildcard build/port/d2d_port_slow.lib build/port/d2d_port.lib) $(TOP_BUILD)/stub/d2d_port.lib)
+# port views from the port flow
+TOP_PORT_LEF ?= build/port/d2d_port.lef
+TOP_PORT_LIB ?= build/port/d2d_port_slow.lib
+
+$(TOP_PORT_LIB): $(TOP_PORT_LEF)
+$(TOP_BUILD)/stamps/synth $(TOP_BUILD)/stamps/floorplan: $(TOP_PORT_LEF) $(TOP_PORT_LIB)
 
 top_verilog := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 top_sdc := $(wildcard constraints/d2d_bridge_*.sdc)
