@@ -50,3 +50,13 @@ placed-database timing model and is an estimate.
      - not run
      - 2,567.1 and 6,179.7 of SRAM
      - d2d_bridge_floorplan.rst, d2d_bridge_congestion.rst
+   * - top-port-views
+     - d2d_bridge
+     - detailed placement
+     - -660.5 (not a result)
+     - -1,614,776
+     - not run
+     - not run
+     - not run
+     - 2,919.1 and 6,179.7 of SRAM
+     - d2d_bridge_port_views.rst

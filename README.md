@@ -98,5 +98,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make port-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `tests/run_fifo_depth.sh` | the partition at FIFO depths 3 and 6 with the pclk phase swept |
 
+`make test` took 11 minutes at 6 threads from an empty build on this machine.
 `build/` holds every result and is rebuilt by `make` from the committed files.
 A stage is redone when the content of its inputs changes.
