@@ -60,3 +60,13 @@ placed-database timing model and is an estimate.
      - not run
      - 2,919.1 and 6,179.7 of SRAM
      - d2d_bridge_port_views.rst
+   * - top-port-views-2
+     - d2d_bridge
+     - detailed placement, global route
+     - +75.4
+     - 0
+     - not run
+     - 55,978 (10 iterations)
+     - not run
+     - 2,555.7 and 6,179.7 of SRAM
+     - d2d_bridge_floorplan.rst, d2d_bridge_congestion.rst

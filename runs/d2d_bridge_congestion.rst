@@ -28,35 +28,42 @@ data and valids), before global placement. The logic is the same, and the
 placer puts each OR2 beside its port, so that one return bus runs along
 the strip.
 
-==========================================  ==============  ==============
-figure                                      one OR4 a bit   OR2 chain
-==========================================  ==============  ==============
-nets across the leg's east edge             2,294           1,583
-nets between u_port1 and u_port2            2,277           1,562
-nets between u_port2 and u_port3            1,517           1,520
-total overflow, 10 iterations               544,000         231,431
-worst gcell overflow, horizontal            670             37
-global-route wire length (um)               1,155,137       1,280,438
-worst setup slack, func (ps)                +81.6           +85.6
-return bus to the push register (ps)        +459.4          +349.0
-==========================================  ==============  ==============
+The third column repeats the chained run with the port flow's own views
+(port 90 x 114.75 um, band 17.01 um) and the top's obstructions on M1 to
+M5 over the ports (``d2d_bridge_floorplan.rst``).
 
-``runs/d2d_bridge_congestion.png`` shows the chained run's overflowing
+==========================================  =============  =============  =============
+figure                                      one OR4 a bit  OR2 chain      port's views
+==========================================  =============  =============  =============
+nets across the leg's east edge             2,294          1,583          1,575
+nets between u_port1 and u_port2            2,277          1,562          1,565
+nets between u_port2 and u_port3            1,517          1,520          1,524
+total overflow, 10 iterations               544,000        231,431        55,978
+worst gcell overflow, horizontal            670            37             37
+global-route wire length (um)               1,155,137      1,280,438      1,379,333
+worst setup slack, func (ps)                +81.6          +85.6          +75.4
+==========================================  =============  =============  =============
+
+``runs/d2d_bridge_congestion.png`` shows the last run's overflowing
 gcells, drawn by ``make top-images`` from the router's congestion report,
 from green just over capacity to dark red at three times capacity or more.
 The report stops at 20,000 gcells, so the picture is a lower bound. The
-band is now just over capacity, and the rest spreads over the north half
-of ``u_port1`` to ``u_port3`` and into the notch.
+band is just over capacity, the worst gcells lie in the notch beside the
+leg's south end, and over the ports the overflow follows the rows of the
+ports' M6 straps and the north part of ``u_port1`` to ``u_port3``.
 
 At the router's 0.57 um gcells the band offers 21 to 24 horizontal tracks
-a gcell after the adjustment, about 600 over its 15.66 um, and M6 over a
-port about 1,300 over its 120.42 um, less the port's straps. About 1,580
+a gcell after the adjustment, about 650 over its 17.01 um, and M6 over a
+port about 1,250 over its 114.75 um, less the port's straps. About 1,580
 nets against 1,900 tracks is a fill near 83% with perfect spreading. The
 split is therefore the band at about 600 nets on M2, M4 and M6 and M6 over
 the ports at about 1,000, spread over the whole port height and not only
 its north part, where the ports' top-facing pins pull the router.
 
-The chained route still overflows. Over the ports the router uses M2 and
-M4, which the port's abstract blocks, rather than the free M6 tracks
-further south, and 10 iterations did not move it. Routing is not closed
-here, and the global route is not part of ci.
+The chained route still overflows. At the channel between ``u_port2`` and
+``u_port3`` about 2,900 of the guides at port height lie on M2 and M4,
+which the obstructions over the ports close, against 530 on M6, so the
+router overflows there rather than take the free M6 tracks further south,
+and 10 iterations did not move it. A run of 30 iterations on the scratch
+views was stopped after 16 iterations, about 25 minutes. Routing is not
+closed here, and the global route is not part of ci.

@@ -92,6 +92,39 @@ for {set port 0} {$port < 4} {incr port} {
   set previous_east $x1
 }
 set band [expr {$strip_height - $port_top}]
+
+# the ports' M1 to M5 blocked to the top, and no top straps on M5 or M6 over them
+set port_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getName] eq "M6"} break
+  if {[$layer getType] in {ROUTING CUT}} { lappend port_layers [$layer getName] }
+}
+for {set port 0} {$port < 4} {incr port} {
+  set inst [$block findInst u_port$port]
+  if {$inst eq "NULL"} continue
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set inside [list [expr {$x0 + 1}] [expr {$y0 + 1}] [expr {$x1 - 1}] [expr {$y1 - 1}]]
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lassign [box_um $box] a0 b0 a1 b1
+    if {$a0 <= $x0 && $b0 <= $y0 + 1 && $a1 >= $x1 && $b1 >= $y1 - 1} { lappend covered [[$box getTechLayer] getName] }
+  }
+  foreach layer $port_layers {
+    if {$layer ni $covered} { miss "ports: $layer over u_port$port is open to the top" }
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M5 M6}} continue
+        if {[overlap [box_um $shape] $inside]} {
+          miss "ports: top $net_name strap on [[$shape getTechLayer] getName] over u_port$port"
+          break
+        }
+      }
+    }
+  }
+}
 if {![near $band 16 2]} { miss "outline: band is $band um, not about 16" }
 
 # srams in the leg, R0 or MY, mirrored in pairs around a logic column

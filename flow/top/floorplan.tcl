@@ -77,6 +77,23 @@ for {set port 0} {$port < 4} {incr port} {
   place_macro -macro_name u_port$port -location [list $x $fdi_gap] -orientation R0 -exact
 }
 
+# The ports own M1 to M5, whatever their abstract leaves open, so the top
+# keeps out of them up to the cuts below M6. The pin rows along both edges
+# stay open for access.
+set pin_row 0.5
+set port_layers {}
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getName] eq "M6"} break
+  if {[$layer getType] in {ROUTING CUT}} { lappend port_layers $layer }
+}
+for {set port 0} {$port < 4} {incr port} {
+  set box [[$block findInst u_port$port] getBBox]
+  foreach layer $port_layers {
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] + [dbu $pin_row]}] \
+      [$box xMax] [expr {[$box yMax] - [dbu $pin_row]}]
+  }
+}
+
 # srams
 source flow/top/place_macros.tcl
 

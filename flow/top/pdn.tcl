@@ -29,4 +29,13 @@ add_pdn_connect -grid sram -layers {M5 M6}
 define_pdn_grid -name port -macro -cells d2d_port -voltage_domains CORE
 add_pdn_connect -grid port -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# no top straps on M6 over the ports: their M6 holds their own straps, and
+# the tracks between are for the top's signals
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set keepouts {}
+for {set port 0} {$port < 4} {incr port} {
+  set box [[$block findInst u_port$port] getBBox]
+  lappend keepouts [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 pdngen
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }

@@ -18,7 +18,7 @@ top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(
   openroad -exit -no_init -threads $(TOP_THREADS)
 top_log = $(TOP_BUILD)/logs/$(1).log
 
-.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-check top-early top-images top-ci
+.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-check top-early top-images
 FORCE:
 
 # stamps follow the content of each stage's inputs
@@ -81,6 +81,3 @@ top-images: $(TOP_BUILD)/3_place.odb
 	  -rd shapes=$(TOP_BUILD)/reports/3_place.shapes -rd image=runs/d2d_bridge_place.png
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/top/draw.py \
 	  -rd shapes=$(TOP_BUILD)/reports/3_1_congestion.shapes -rd image=runs/d2d_bridge_congestion.png
-
-# what ci runs for the top: the placed floorplan's targets and the early sign-off
-top-ci: top-check top-early

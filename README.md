@@ -21,7 +21,7 @@ not done yet.
 
 The RTL has not changed since commit fd4d572, and the bench figures are from
 commit 78e70a9. The placement figures name their run in [runs/](runs/README.rst),
-made by the flow of commit 5f665d2 (port) and ee3c31f (top). Timing is at the slow corner in mode
+made by the flow of commit 5f665d2 (port) and the top flow as last committed. Timing is at the slow corner in mode
 `func` after detailed placement with ideal clocks. Slack that involves the
 SRAM rests on its typical-only view, and slack at the top against the ports
 rests on the port's timing model from placement, so both are estimates.
@@ -34,12 +34,12 @@ rests on the port's timing model from placement, so both are estimates.
 | port cells (plan) | 24,000 | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
 | top's own cells (plan) | 17,000 | 10,648 synthesized | `make top-synth` |
 | port setup WNS, placed | within 50 ps of 0 | +105.6 ps | port-depth3 |
-| top setup WNS, placed | within 50 ps of 0 | +85.6 ps (estimate, scratch port view) | top-first |
+| top setup WNS, placed | within 50 ps of 0 | +75.4 ps (estimate) | top-port-views-2 |
 | port utilization | 58% | 57.7% (90 x 114.75 um) | port-depth3 |
-| top utilization over the L less the ports | 52% | 30.1% (miss) | top-first |
-| channels between ports | at most 12 um | 10.224 um | top-first |
+| top utilization over the L less the ports | 52% | 29.7% (miss) | top-port-views-2 |
+| channels between ports | at most 12 um | 10.224 um | top-port-views-2 |
 | SLVT share | at most 32% of cells | 0% port, 4.3% top | placement reports |
-| global-route overflow at the top | none | 670 gcells (return bus) | top-first |
+| global-route overflow at the top | none | 55,978 total overflow (10 iterations) | top-port-views-2 |
 | hold, skew, insertion, IR drop, DRC, LVS | see the specification | not run | |
 
 ## What is closed and what is open
@@ -52,10 +52,9 @@ designed floorplan.
 
 Open:
 
-- The top's global route overflows in the band and over the north part of the
-  ports, because the four ports' return buses run separately to the leg
-  (about 2,300 nets across each cut against about 1,600 planned). The fix is
-  to merge the return bus port by port, see
+- The top's global route still overflows. With the return bus chained the
+  cuts carry about 1,575 nets, but the router keeps to the band and the
+  notch edge instead of M6 further south over the ports, see
   [runs/d2d_bridge_congestion.rst](runs/d2d_bridge_congestion.rst).
 - The port is larger than planned (27,426 cells against 24,000 at the
   smallest FIFO depth, so its die is 114.75 um high against the plan's 105).
@@ -69,13 +68,12 @@ Open:
   offsets, hold-buffer share, IR drop split, scan flush and the four-state
   reset simulation are not written yet.
 
-- The top's placement against the port's own timing model is not a result
-  yet. The first such run gave -660 ps because the model, written from the
-  port before its clock tree, carried the unbuffered clock net as over 1 ns
-  of clock tree delay ([runs/d2d_bridge_port_views.rst](runs/d2d_bridge_port_views.rst)).
-  The port's view stage now writes the model with ideal clocks at three
-  corners, and the top has not been placed again with it. The top figures
-  above are from the scratch port view of the first run.
+- The top is placed against the port's views written with ideal clocks at
+  three corners (+75.4 ps). An earlier model written from the port before
+  its clock tree had put over 1 ns of clock tree delay into the top's
+  paths ([runs/d2d_bridge_port_views.rst](runs/d2d_bridge_port_views.rst)).
+  The placement step rebuilds the return bus's ORs as a chain from
+  `u_port3` westward, which the RTL does not express yet.
 - Each Murphi counterexample of a specification reading (init credits
   counted twice, pending returns cleared late, a data flit ahead of its
   port's init flit) has no bench run of its own yet.
