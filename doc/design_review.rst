@@ -134,3 +134,79 @@ the finding, and whether it has been run.
      - Partition flops planned at 450 to 550 ps.
      - Insertion and cross-level skew script after the clock tree (not
        yet written).
+
+Second review
+-------------
+
+A second reading of the plan against the RTL gave the cases below. Each
+row says whether the RTL was changed, was found to handle the case
+already, or whether the case does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A pool loaded from the initial-credit register, or init credits on
+       every port of the set, would advertise entries that the far receive
+       buffers do not have, or count them up to four times, and overflow
+       them after a restart.
+     - high
+     - Already handled. Only the init flit of the lowest port carries
+       credits, the free entries capped by the register, and the pending
+       returns are cleared in the cycle that samples them. The pool has no
+       path from the register file, is held at 0 in ``ERROR`` and is
+       cleared when a port leaves the candidate set in ``WAIT``.
+     - Message model of restart. Bench runs ``test=reset_each`` and
+       ``test=reset_min``, with the far die holding full buffers.
+   * - R2
+     - Modules that finish training more than 64 cycles apart are latched
+       as a partial set. The late module stays out until the next restart,
+       and the two dies can latch different sets.
+     - medium
+     - Fixed. In ``WAIT`` the set is latched after 64 stable cycles only
+       when it equals the enabled ports, and after 4,096 stable cycles
+       otherwise. The PHY modules of one die must come up less than 4,096
+       cycles apart.
+     - Bench run (being written). Message model, which leaves ``WAIT``
+       with any set that is not empty.
+   * - R3
+     - A die that is not yet enabled, or whose fclk is in reset, lets its
+       links come up. The far die latches its set and sends init flits
+       into receive FIFOs that do not run, so they are lost.
+     - high
+     - Already handled. A port asserts ``fdi_lp_linkerror`` while it is
+       disabled, while its pclk reset is asserted and while the fclk side
+       of its FIFOs does not run. The fclk copy of ``PORT_ENABLE`` is 0
+       from the fclk reset until the register values are valid, so no
+       link comes up before both dies are enabled.
+     - Message model with a disabled port. Bench runs ``test=ports`` and
+       ``test=reset_min``.
+   * - R4
+     - An fclk reset asserted between edges reaches the divider's D input
+       asynchronously through the reset synchronizer, which can break
+       setup at the divider register and make aclk metastable or cut an
+       aclk phase short.
+     - high
+     - Fixed. The divider takes its own copy of ``fclk_rst_n`` through a
+       two-flop synchronizer in both assertion and release, and
+       ``test_mode`` masks it. The minimum fclk reset grows to 10 cycles.
+     - Bench run (being written) that checks
+       ``u_clock_div2.rst_n`` against the fclk edges. The existing bench
+       runs pass.
+   * - R5
+     - The 710 fabric inputs have a minimum input delay of 0 into
+       registers whose fclk arrives about 470 ps late. Each would need
+       about 235 ps of hold delay at the fast corner, far beyond the
+       top's 10% hold-buffer budget.
+     - high
+     - Fixed. Every fabric input is captured on the falling edge of fclk
+       ahead of the existing logic, with no added cycle. This adds 710
+       flops. The receive readies keep half a cycle to the read decision.
+     - Setup and hold of the placed and routed top. Bench run
+       ``test=latency`` (10 cycles).

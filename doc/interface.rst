@@ -22,7 +22,8 @@ port                     dir   width  description
 ``aclk_rst_n``           in    1      register file reset
 ``aclk_out``             out   1      aclk forwarded to the AXI4-Lite master
 ``scan_en``              in    1      scan shift enable
-``test_mode``            in    1      bypasses reset synchronizers
+``test_mode``            in    1      bypasses reset synchronizers and
+                                      masks the divider's reset
 ``scan_in``              in    10     scan chain inputs
 ``scan_out``             out   10     scan chain outputs, 0 until stitched
 =======================  ====  =====  =========================================
@@ -66,6 +67,14 @@ Each ready is registered and is 1 while the channel's transmit buffer has
 room for two more messages. Each receive valid and data are registered.
 The three channels of a direction are independent, and each keeps its own
 order. Readies and valids are 0 while fclk is in reset.
+
+The inputs of this port (``fab_tx_*_valid``, ``fab_tx_*_data`` and
+``fab_rx_*_ready``) are sampled on the falling edge of fclk. Each must
+change only within 400 ps after a rising edge and then hold until the
+next rising edge. A transfer takes place on the rising edge that ends
+the cycle, as on every valid/ready pair, so a testbench must change these
+inputs just after a rising edge. An input that changes later than 400 ps
+can be taken in the wrong cycle.
 
 FDI of module N (pclkN)
 ~~~~~~~~~~~~~~~~~~~~~~~

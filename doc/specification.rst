@@ -106,8 +106,10 @@ state      behavior
 ``WAIT``   Ports flush. Disabled ports assert ``fdi_lp_linkerror``. The
            candidate port set is the enabled ports whose links are up and
            whose FIFOs run. The state moves to ``INIT`` once the register
-           values are valid, the candidate set is not empty and has not
-           changed for 64 cycles, and every port of it is idle on transmit.
+           values are valid, the candidate set is not empty, every port
+           of it is idle on transmit, and the set has not changed for
+           either 64 cycles while it equals the enabled ports or 4,096
+           cycles while it does not.
 ``INIT``   The candidate set is latched as the port set. One init flit is
            dispatched on every port of the set. The die then waits for an
            init flit on every port of the set and moves to ``RUN``.
@@ -117,6 +119,12 @@ state      behavior
            0 and the received init flags are cleared. The state then moves
            to ``WAIT``.
 =========  ================================================================
+
+The longer wait lets the modules of one die finish training at different
+times and still be latched as one set. A partial set is taken only when a
+link stays down for the whole wait. The PHY modules of one die must
+therefore bring their links up less than 4,096 fclk cycles apart. A module
+that comes up later is taken into the set at the next restart of the link.
 
 After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
 of the command register moves the state to ``ERROR`` without counting an
@@ -242,6 +250,7 @@ credit available and the next port idle:
 ==========  ==================================================
 edge        stage
 ==========  ==================================================
+E-1 fall    fabric inputs captured on the falling edge
 E0          fabric input register
 E1          SRAM write
 E2          grant and credit decrement, decided in the cycle
@@ -255,9 +264,10 @@ E8 to E9    beat 0 on ``fdi_lp_data`` (E7 to E8 at depth 3)
 E10 to E11  beat 2, the last slot of a lone line
 ==========  ==================================================
 
-The limit is 13 cycles. One of the two spare cycles is held for a band
-register to the far ports, to be added only if the read path to
-``u_port3`` cannot be closed.
+The falling-edge capture takes the inputs that the fabric drives for the
+cycle that ends at E0, so it adds no cycle. The limit is 13 cycles. One of
+the two spare cycles is held for a band register to the far ports, to be
+added only if the read path to ``u_port3`` cannot be closed.
 
 Credit return, for a credit that arrives in slot 0 of a beat registered at
 pclk edge P0:
@@ -317,12 +327,25 @@ error are gated by the synchronized reset so that they take their reset
 value without a clock edge. In ``test_mode`` the synchronizers are
 bypassed.
 
+The clock divider is the exception. It takes its own copy of
+``fclk_rst_n`` through a two-flop synchronizer in both assertion and
+release, so that its input changes only on fclk edges and every aclk
+phase lasts a whole fclk cycle. An asynchronous assertion there could
+break setup at the divider register and leave aclk metastable. aclk
+therefore stops on the third fclk edge after ``fclk_rst_n`` falls and
+restarts on the third edge after it rises, which is the first edge at
+which the rest of the fclk logic is out of reset. In ``test_mode`` the
+divider's reset is masked, so aclk keeps dividing in ``shift``.
+
 ================  ===========  =========================================
 reset             min length   effect
 ================  ===========  =========================================
-``fclk_rst_n``    8 fclk       Clears every buffer, the pool, dispatch,
+``fclk_rst_n``    10 fclk      Clears every buffer, the pool, dispatch,
                   cycles       drain and both ports' fclk sides, and
-                               stops ``aclk_out``. Every port asserts
+                               stops ``aclk_out``. The divider sees the
+                               assertion two cycles late, so the length
+                               is the 8 cycles of the other fclk logic
+                               and the synchronizer's 2. Every port asserts
                                ``fdi_lp_linkerror``. The state restarts
                                in ``WAIT``, with the register values
                                invalid until the aclk-ready flag is seen.
@@ -363,6 +386,18 @@ aclk) and hold uncertainty 10 ps. In the ``shift`` mode every clock port
 runs at 200 MHz, aclk at 100 MHz, ``test_mode`` and ``scan_en`` are 1 and
 the resets are inactive. The divider register is not a scan flop, so aclk
 keeps dividing in ``shift``.
+
+Every fabric input (the transmit valids and data and the receive readies,
+710 bits) is captured on the falling edge of fclk, ahead of the
+rising-edge logic that takes it. The fabric drives these
+inputs from 0 to 400 ps after a rising edge, and the top's fclk reaches
+the capture registers about 470 ps late at the slow corner. Taken on the
+rising edge, each input would need about 235 ps of hold delay at the fast
+corner, far beyond the top's hold-buffer budget. On the falling edge the
+inputs meet hold and setup without delay cells. The logic behind a
+capture register has half a cycle, which matters for the receive readies
+because they decide the receive buffer's read and its output register in
+the same cycle.
 
 Memories
 --------

@@ -1,14 +1,16 @@
 module clock_div2 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   output logic clk_div
 );
 
   logic divided;
   logic next_state;
 
-  // the flop stores the inverse of the divided clock, so reset loads 1
-  assign next_state = ~rst_n | divided;
+  // the flop stores the inverse of the divided clock, so reset loads 1,
+  // and test_mode masks the reset so that the divided clock runs in shift
+  assign next_state = (~rst_n & ~test_mode) | divided;
 
   // kit flop, kept off the scan chains so that the divided clock runs in shift
   DFFHQNx1_ASAP7_75t_R u_divider_reg (

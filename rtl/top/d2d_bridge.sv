@@ -1,6 +1,9 @@
 module d2d_bridge (
   input  logic         fclk,
+  // an asynchronous reset here and the divider synchronizer's data input
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         fclk_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         pclk0,
   input  logic         pclk1,
   input  logic         pclk2,
@@ -85,6 +88,7 @@ module d2d_bridge (
 );
 
   logic            fclk_reset_n;
+  logic            divider_reset_n;
   logic            aclk;
   logic            aclk_reset_n;
 
@@ -166,6 +170,16 @@ module d2d_bridge (
   logic [3:0]        rx_dat_valid;
   logic [3:0][511:0] rx_dat_data;
 
+  logic              fabric_req_valid;
+  logic [127:0]      fabric_req_data;
+  logic              fabric_rsp_valid;
+  logic [63:0]       fabric_rsp_data;
+  logic              fabric_dat_valid;
+  logic [511:0]      fabric_dat_data;
+  logic              fabric_req_ready;
+  logic              fabric_rsp_ready;
+  logic              fabric_dat_ready;
+
   // clocks and resets
   reset_sync u_fclk_reset_sync (
     .clk(fclk),
@@ -174,9 +188,20 @@ module d2d_bridge (
     .rst_n_sync(fclk_reset_n)
   );
 
+  // the divider takes its own copy of the fclk reset through a plain
+  // synchronizer, so that its input changes only on fclk edges and an
+  // asynchronous assertion cannot cut an aclk phase short
+  sync_2ff u_divider_sync (
+    .clk(fclk),
+    .rst_n(1'b1),
+    .d(fclk_rst_n),
+    .q(divider_reset_n)
+  );
+
   clock_div2 u_clock_div2 (
     .clk(fclk),
-    .rst_n(fclk_reset_n),
+    .rst_n(divider_reset_n),
+    .test_mode(test_mode),
     .clk_div(aclk)
   );
 
@@ -264,15 +289,38 @@ module d2d_bridge (
     .error_count(error_count)
   );
 
+  // fabric inputs
+  fabric_capture u_fabric_capture (
+    .clk(fclk),
+    .tx_req_valid_in(fab_tx_req_valid),
+    .tx_req_data_in(fab_tx_req_data),
+    .tx_rsp_valid_in(fab_tx_rsp_valid),
+    .tx_rsp_data_in(fab_tx_rsp_data),
+    .tx_dat_valid_in(fab_tx_dat_valid),
+    .tx_dat_data_in(fab_tx_dat_data),
+    .rx_req_ready_in(fab_rx_req_ready),
+    .rx_rsp_ready_in(fab_rx_rsp_ready),
+    .rx_dat_ready_in(fab_rx_dat_ready),
+    .tx_req_valid(fabric_req_valid),
+    .tx_req_data(fabric_req_data),
+    .tx_rsp_valid(fabric_rsp_valid),
+    .tx_rsp_data(fabric_rsp_data),
+    .tx_dat_valid(fabric_dat_valid),
+    .tx_dat_data(fabric_dat_data),
+    .rx_req_ready(fabric_req_ready),
+    .rx_rsp_ready(fabric_rsp_ready),
+    .rx_dat_ready(fabric_dat_ready)
+  );
+
   // transmit buffers
   transmit_buffer #(
     .WIDTH(128)
   ) u_transmit_request (
     .clk(fclk),
     .reset_n(fclk_reset_n),
-    .fabric_valid(fab_tx_req_valid),
+    .fabric_valid(fabric_req_valid),
     .fabric_ready(fab_tx_req_ready),
-    .fabric_data(fab_tx_req_data),
+    .fabric_data(fabric_req_data),
     .grant(grant[0]),
     .available_one(available_one[0]),
     .available_two(available_two[0]),
@@ -284,9 +332,9 @@ module d2d_bridge (
   ) u_transmit_response (
     .clk(fclk),
     .reset_n(fclk_reset_n),
-    .fabric_valid(fab_tx_rsp_valid),
+    .fabric_valid(fabric_rsp_valid),
     .fabric_ready(fab_tx_rsp_ready),
-    .fabric_data(fab_tx_rsp_data),
+    .fabric_data(fabric_rsp_data),
     .grant(grant[1]),
     .available_one(available_one[1]),
     .available_two(available_two[1]),
@@ -298,9 +346,9 @@ module d2d_bridge (
   ) u_transmit_line (
     .clk(fclk),
     .reset_n(fclk_reset_n),
-    .fabric_valid(fab_tx_dat_valid),
+    .fabric_valid(fabric_dat_valid),
     .fabric_ready(fab_tx_dat_ready),
-    .fabric_data(fab_tx_dat_data),
+    .fabric_data(fabric_dat_data),
     .grant(grant[2]),
     .available_one(available_one[2]),
     .available_two(available_two[2]),
@@ -400,7 +448,7 @@ module d2d_bridge (
     .port_valid(rx_req_valid),
     .port_data(rx_req_data),
     .fabric_valid(fab_rx_req_valid),
-    .fabric_ready(fab_rx_req_ready),
+    .fabric_ready(fabric_req_ready),
     .fabric_data(fab_rx_req_data),
     .freed(freed[0]),
     .free_count(free_count[0]),
@@ -415,7 +463,7 @@ module d2d_bridge (
     .port_valid(rx_rsp_valid),
     .port_data(rx_rsp_data),
     .fabric_valid(fab_rx_rsp_valid),
-    .fabric_ready(fab_rx_rsp_ready),
+    .fabric_ready(fabric_rsp_ready),
     .fabric_data(fab_rx_rsp_data),
     .freed(freed[1]),
     .free_count(free_count[1]),
@@ -430,7 +478,7 @@ module d2d_bridge (
     .port_valid(rx_dat_valid),
     .port_data(rx_dat_data),
     .fabric_valid(fab_rx_dat_valid),
-    .fabric_ready(fab_rx_dat_ready),
+    .fabric_ready(fabric_dat_ready),
     .fabric_data(fab_rx_dat_data),
     .freed(freed[2]),
     .free_count(free_count[2]),

@@ -51,7 +51,9 @@ module link_control (
   logic [3:0]      err_overflow;
   logic [3:0]      candidate;
   logic [3:0]      candidate_last;
-  logic [6:0]      stable_count;
+  logic [12:0]     stable_count;
+  logic            stable_short;
+  logic            stable_long;
   logic            go_init;
   logic            link_drop;
   logic [3:0]      init_received;
@@ -101,18 +103,22 @@ module link_control (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       candidate_last <= 4'd0;
-      stable_count <= 7'd0;
+      stable_count <= 13'd0;
     end else begin
       candidate_last <= candidate;
       if (!registers_valid || candidate == 4'd0 || candidate != candidate_last) begin
-        stable_count <= 7'd0;
-      end else if (!stable_count[6]) begin
-        stable_count <= stable_count + 7'd1;
+        stable_count <= 13'd0;
+      end else if (!stable_count[12]) begin
+        stable_count <= stable_count + 13'd1;
       end
     end
   end
 
-  assign go_init = (state == WAIT) & stable_count[6] & ((candidate & ~tx_idle) == 4'd0);
+  // a set short of the enabled ports waits 4,096 cycles, so that modules
+  // that finish training at different times are latched together
+  assign stable_short = (|stable_count[12:6]) & (candidate == port_enable);
+  assign stable_long = stable_count[12];
+  assign go_init = (state == WAIT) & (stable_short | stable_long) & ((candidate & ~tx_idle) == 4'd0);
 
   // a port of the candidate set that drops in WAIT means that the far die
   // is restarting, so credits and init flags taken from it are stale
