@@ -54,6 +54,7 @@ package d2d_bench_pkg;
   localparam int FAULT_MASK_OWN_BIT         = 18;
   localparam int FAULT_FORMAT_CODE6_DATA    = 19;
   localparam int FAULT_FORMAT_CODE6_NULL    = 20;
+  localparam int FAULT_INIT_LOST            = 21;
 
   localparam logic [11:0] REG_PORT_ENABLE  = 12'h000;
   localparam logic [11:0] REG_INIT_CREDIT  = 12'h004;

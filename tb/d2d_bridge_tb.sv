@@ -8,6 +8,7 @@ module d2d_bridge_tb;
   localparam int TX_LATENCY_LIMIT = 13;
   localparam int CREDIT_LATENCY_LIMIT = 11;
   localparam real RATE_LIMIT_PCT = 99.9;
+  localparam int FCLK_RESET_CYCLES = 10;
 
   real         period_ns = 1.0;
   string       test_name = "workload";
@@ -360,6 +361,103 @@ module d2d_bridge_tb;
     end
   end
 
+  // the phy takes a link down while either die asserts lp_linkerror, and the
+  // far die asserts it on a port it has disabled
+  logic [3:0] linkerror_sampled = 4'b0;
+  int         far_disabled_cycles[4] = '{0, 0, 0, 0};
+
+  for (genvar port = 0; port < 4; port++) begin : g_phy_check
+    always @(negedge pclk[port]) linkerror_sampled[port] = dut_lp_linkerror[port] | far_lp_linkerror[port];
+
+    always @(posedge pclk[port]) begin
+      #0.02;
+      if (checks_enable && linkerror_sampled[port] && (dut_pl_link_up[port] || far_pl_link_up[port]))
+        report_failure($sformatf("module %0d: link up after an lp_linkerror", port));
+      far_disabled_cycles[port] = u_far.port_enable[port] ? 0 : far_disabled_cycles[port] + 1;
+      if (checks_enable && far_disabled_cycles[port] > 3 && !far_lp_linkerror[port])
+        report_failure($sformatf("module %0d: far die lp_linkerror clear while disabled", port));
+    end
+  end
+
+  // fabric inputs change within 400 ps of a rising fclk edge, since the bridge takes them on the falling edge
+  localparam real FABRIC_CHANGE_NS = 0.4;
+  realtime fclk_rise_time = 0.0;
+
+  always @(posedge fclk) fclk_rise_time = $realtime;
+
+  always @(fab_tx_req_valid, fab_tx_req_data, fab_tx_rsp_valid, fab_tx_rsp_data, fab_tx_dat_valid,
+           fab_tx_dat_data, fab_rx_req_ready, fab_rx_rsp_ready, fab_rx_dat_ready)
+    if (checks_enable && $realtime - fclk_rise_time > FABRIC_CHANGE_NS)
+      report_failure($sformatf("fabric input changed %0.3f ns after a rising fclk edge",
+                               $realtime - fclk_rise_time));
+
+  // aclk_out moves only at rising fclk edges, and every phase lasts one fclk
+  // period, except a low phase stretched by an fclk reset
+  realtime aclk_edge_time = 0.0;
+  logic    aclk_known = 1'b0;
+  logic    reset_in_phase = 1'b0;
+  int      aclk_phases = 0;
+
+  always @(negedge fclk_rst_n) reset_in_phase = 1'b1;
+
+  always @(aclk_out) begin
+    realtime length;
+    length = $realtime - aclk_edge_time;
+    if (checks_enable && aclk_known && (aclk_out === 1'b0 || aclk_out === 1'b1)) begin
+      aclk_phases++;
+      if ($realtime != fclk_rise_time)
+        report_failure($sformatf("aclk_out changed %0.3f ns after a rising fclk edge", $realtime - fclk_rise_time));
+      if (aclk_out === 1'b0 && (length < period_ns - 0.001 || length > period_ns + 0.001))
+        report_failure($sformatf("aclk_out high for %0.3f ns", length));
+      if (aclk_out === 1'b1 && (length < period_ns - 0.001 || (length > period_ns + 0.001 && !reset_in_phase)))
+        report_failure($sformatf("aclk_out low for %0.3f ns outside an fclk reset", length));
+    end
+    aclk_known = aclk_out === 1'b0 || aclk_out === 1'b1;
+    aclk_edge_time = $realtime;
+    reset_in_phase = !fclk_rst_n;
+  end
+
+  // The divider sees fclk_rst_n through two flops both ways: aclk_out keeps
+  // dividing for two fclk edges after the fall, is low from the third, and
+  // rises on the third edge after the release. test_mode masks that reset.
+  int   edges_after_fall = -1;
+  int   edges_after_rise = -1;
+  logic aclk_sampled = 1'b0;
+
+  always @(negedge fclk_rst_n) begin
+    edges_after_fall = 0;
+    edges_after_rise = -1;
+  end
+
+  always @(posedge fclk_rst_n) edges_after_rise = 0;
+
+  always @(posedge fclk) begin
+    logic judge;
+    #0.01;
+    judge = checks_enable && !test_mode;
+    if (edges_after_fall >= 0) begin
+      edges_after_fall++;
+      if (judge && edges_after_fall <= 2 && aclk_out === aclk_sampled)
+        report_failure($sformatf("aclk_out stopped at fclk edge %0d after fclk_rst_n fell, expected the third",
+                                 edges_after_fall));
+      if (judge && edges_after_fall >= 3 && edges_after_rise < 0 && aclk_out !== 1'b0)
+        report_failure($sformatf("aclk_out %b at fclk edge %0d after fclk_rst_n fell", aclk_out, edges_after_fall));
+    end
+    if (edges_after_rise >= 0) begin
+      edges_after_rise++;
+      if (judge && edges_after_rise <= 2 && aclk_out !== 1'b0)
+        report_failure($sformatf("aclk_out rose at fclk edge %0d after fclk_rst_n rose, expected the third",
+                                 edges_after_rise));
+      if (judge && edges_after_rise == 3 && aclk_out !== 1'b1)
+        report_failure("aclk_out still low at the third fclk edge after fclk_rst_n rose");
+      if (edges_after_rise == 3) begin
+        edges_after_fall = -1;
+        edges_after_rise = -1;
+      end
+    end
+    aclk_sampled = aclk_out;
+  end
+
   // latency
   logic latency_tracking = 1'b0;
   localparam int ACCEPT_ENTRIES = 4096;
@@ -677,6 +775,33 @@ module d2d_bridge_tb;
     u_source_out.enable[channel] = 1'b1;
   endtask
 
+  // a fixed number of messages more, outbound (0) or inbound (1)
+  task automatic send_messages(int direction, int channel, int count);
+    if (direction == 0) begin
+      u_source_out.limit[channel] = u_source_out.serial[channel] + count;
+      u_source_out.enable[channel] = 1'b1;
+    end else begin
+      u_source_in.limit[channel] = u_source_in.serial[channel] + count;
+      u_source_in.enable[channel] = 1'b1;
+    end
+  endtask
+
+  // both sources at their limits and the far die's transmit buffers empty
+  task automatic wait_sent(int timeout_cycles);
+    longint start;
+    logic done;
+    start = cycle_count;
+    do begin
+      @(posedge fclk);
+      done = u_source_out.idle() && u_source_in.idle();
+      for (int channel = 0; channel < 3; channel++)
+        if (u_source_out.limit[channel] > u_source_out.serial[channel]
+            || u_source_in.limit[channel] > u_source_in.serial[channel] || u_far.transmit_count[channel] != 0)
+          done = 1'b0;
+    end while (!done && cycle_count - start < timeout_cycles);
+    if (!done) report_failure($sformatf("limited messages not sent within %0d cycles", timeout_cycles));
+  endtask
+
   function automatic int received_total(int direction, int channel);
     return direction == 0 ? u_score_out.received_count[channel] : u_score_in.received_count[channel];
   endfunction
@@ -869,6 +994,112 @@ module d2d_bridge_tb;
     u_far.top_up_credit(CHANNEL_REQ);
     wait_cycles(400);
     if (u_score_out.received_count[CHANNEL_REQ] < 100) report_failure("requests did not resume after the credits returned");
+
+    check_restart_credit();
+    check_early_init();
+  endtask
+
+  // A restart with 100 unread lines in each die's receive buffer of 128: the
+  // lowest port's init flit advertises 28 lines, the others none, and 28 more
+  // lines fit without an overflow.
+  task automatic check_restart_credit();
+    int earlier[8];
+    int far_lines;
+    u_far.credit_cap = '{128, 128, 128};
+    quiesce(3000);
+    wait_cycles(100);
+    u_sink_in.ready_percent[CHANNEL_DAT] = 0;
+    u_sink_out.ready_percent[CHANNEL_DAT] = 0;
+    wait_cycles(4);
+    far_lines = u_far.accepted[CHANNEL_DAT];
+    send_messages(0, CHANNEL_DAT, 100);
+    send_messages(1, CHANNEL_DAT, 100);
+    wait_sent(2000);
+    wait_cycles(200);
+    if (u_far.accepted[CHANNEL_DAT] - far_lines != 100)
+      report_failure($sformatf("%0d of 100 lines in the far die's buffer", u_far.accepted[CHANNEL_DAT] - far_lines));
+
+    read_counts(earlier);
+    restart_link(4'hf);
+    for (int port = 0; port < 4; port++)
+      for (int channel = 0; channel < 3; channel++) begin
+        int expected;
+        expected = port != 0 ? 0 : channel == CHANNEL_DAT ? 28 : 128;
+        if (u_far.init_credit_port[port][channel] != expected)
+          report_failure($sformatf("init flit on port %0d with %0d %s credits, expected %0d", port,
+                                   u_far.init_credit_port[port][channel], channel_name(channel), expected));
+      end
+
+    send_messages(0, CHANNEL_DAT, 40);
+    send_messages(1, CHANNEL_DAT, 40);
+    wait_cycles(400);
+    if (u_far.accepted[CHANNEL_DAT] - far_lines != 128)
+      report_failure($sformatf("%0d lines sent into the far die's 28 free entries",
+                               u_far.accepted[CHANNEL_DAT] - far_lines - 100));
+    if (u_far.credits_received[CHANNEL_DAT] != 28 || u_far.transmit_count[CHANNEL_DAT] != 12)
+      report_failure($sformatf("far die given %0d line credits and holding %0d of 40 lines, expected 28 and 12",
+                               u_far.credits_received[CHANNEL_DAT], u_far.transmit_count[CHANNEL_DAT]));
+    expect_counts("28 lines into 28 free entries", earlier, -1);
+  endtask
+
+  // The far die drops port 3 and passes twice through INIT and its init
+  // timeout while this die, with port 3 still enabled, stays in WAIT and takes
+  // its init flits. The far die's request credits must count once, and line
+  // entries freed after its init flit arrived are advertised, never also returned.
+  task automatic check_early_init();
+    int earlier[8];
+    int entries;
+    int freed_lines;
+    int far_requests;
+    longint start;
+    logic [31:0] status;
+
+    read_counts(earlier);
+    u_sink_out.ready_percent[CHANNEL_REQ] = 0;
+    u_far.credit_cap[CHANNEL_REQ] = 20;
+    u_far.timeout_allowed = 1'b1;
+    entries = u_far.init_entries;
+    u_far.port_enable = 4'b0111;
+    start = cycle_count;
+    while (u_far.init_entries < entries + 2 && cycle_count - start < 4000) @(posedge fclk);
+    wait_cycles(60);
+    read_register(REG_STATUS, status);
+    if (u_far.init_entries < entries + 2 || status[1:0] != STATE_WAIT) begin
+      report_failure($sformatf("far die in INIT %0d times and dut state %0d with port set %b, expected 2 and WAIT",
+                               u_far.init_entries - entries, status[1:0], status[7:4]));
+    end else begin
+      freed_lines = received_total(1, CHANNEL_DAT);
+      u_sink_in.ready_percent[CHANNEL_DAT] = 100;
+      wait_cycles(10);
+      u_sink_in.ready_percent[CHANNEL_DAT] = 0;
+      wait_cycles(4);
+      freed_lines = received_total(1, CHANNEL_DAT) - freed_lines;
+      far_requests = u_far.accepted[CHANNEL_REQ];
+      write_register(REG_PORT_ENABLE, 32'h7);
+      wait_run(4'b0111, 1500);
+      silent_ports = 4'b1000;
+      if (u_far.credits_received[CHANNEL_DAT] != freed_lines)
+        report_failure($sformatf("far die given %0d line credits for %0d free entries",
+                                 u_far.credits_received[CHANNEL_DAT], freed_lines));
+      send_messages(1, CHANNEL_DAT, freed_lines);
+      send_messages(0, CHANNEL_REQ, 40);
+      wait_cycles(400);
+      if (u_far.accepted[CHANNEL_REQ] - far_requests != 20)
+        report_failure($sformatf("%0d requests sent on the far die's 20 request credits",
+                                 u_far.accepted[CHANNEL_REQ] - far_requests));
+      if (u_far.credits_received[CHANNEL_DAT] != freed_lines || u_far.transmit_count[CHANNEL_DAT] != 12)
+        report_failure($sformatf("far die given %0d line credits for %0d free entries, %0d lines left to send",
+                                 u_far.credits_received[CHANNEL_DAT], freed_lines, u_far.transmit_count[CHANNEL_DAT]));
+      expect_counts("far die restarting first", earlier, ERROR_LINKDOWN);
+    end
+
+    u_far.credit_cap[CHANNEL_REQ] = 128;
+    u_far.timeout_allowed = 1'b0;
+    quiesce(3000);
+    silent_ports = 4'b0;
+    u_far.port_enable = 4'hf;
+    write_register(REG_PORT_ENABLE, 32'hf);
+    restart_link(4'hf);
   endtask
 
   task automatic test_inbound();
@@ -971,6 +1202,25 @@ module d2d_bridge_tb;
     u_far.strict = 1'b1;
     wait_cycles(300);
 
+    // fclk reset 50 ps after the fclk edge that raises aclk_out, then after the
+    // one that lowers it, with aclk_rst_n high; the aclk_out checks judge the phases
+    for (int level = 1; level >= 0; level--) begin
+      int phases;
+      phases = aclk_phases;
+      @(aclk_out);
+      while (aclk_out !== 1'(level)) @(aclk_out);
+      #0.05;
+      assert_fclk_reset();
+      wait_cycles(10);
+      between_edges();
+      fclk_rst_n = 1'b1;
+      wait_run(4'hf, 2000);
+      u_far.strict = 1'b1;
+      if (aclk_phases - phases < 20)
+        report_failure($sformatf("only %0d aclk_out phases checked around an fclk reset", aclk_phases - phases));
+      wait_cycles(100);
+    end
+
     // each pclk reset, with a stray beat in the first cycle after it
     for (int port = 0; port < 4; port++) begin
       read_counts(earlier);
@@ -1072,7 +1322,7 @@ module d2d_bridge_tb;
     for (int port = 0; port < 4; port++) if (which[1 + port]) pclk_rst_n[port] = 1'b0;
     fork
       if (which[0]) begin
-        wait_cycles(8);
+        wait_cycles(FCLK_RESET_CYCLES);
         #(period_ns * 0.23);
         fclk_rst_n = 1'b1;
       end
@@ -1157,7 +1407,7 @@ module d2d_bridge_tb;
       port = offset % 4;
       between_edges();
       assert_fclk_reset();
-      wait_cycles(8);
+      wait_cycles(FCLK_RESET_CYCLES);
       #(period_ns * 0.23);
       fclk_rst_n = 1'b1;
       wait_cycles(offset);
@@ -1185,7 +1435,7 @@ module d2d_bridge_tb;
       assert_fclk_reset();
       fork
         begin
-          wait_cycles(8);
+          wait_cycles(FCLK_RESET_CYCLES);
           #(period_ns * 0.23);
           fclk_rst_n = 1'b1;
         end
@@ -1309,6 +1559,7 @@ module d2d_bridge_tb;
   task automatic change_ports(logic [3:0] ports);
     disabled_ports = disabled_ports & ~ports;
     silent_ports = silent_ports & ~ports;
+    u_far.port_enable = ports;
     write_register(REG_PORT_ENABLE, {28'b0, ports});
     wait_cycles(16);
     disabled_ports = ~ports;
@@ -1360,6 +1611,107 @@ module d2d_bridge_tb;
     read_counts(earlier);
     foreach (earlier[kind]) if (earlier[kind] != 0) report_failure($sformatf("%s count %0d after clear", count_name(kind), earlier[kind]));
     wait_cycles(200);
+
+    staggered_link_up();
+    enable_order();
+  endtask
+
+  // Every link taken down, then brought up one module at a time a few hundred
+  // cycles apart. Returns the cycle in which the last one was released.
+  task automatic stagger_links(input logic [3:0] ports, output longint last_release);
+    link_drop = 4'hf;
+    wait_cycles(100);
+    last_release = cycle_count;
+    for (int port = 0; port < 4; port++) begin
+      if (!ports[port]) continue;
+      wait_cycles(200 + random_int(300));
+      link_drop[port] = 1'b0;
+      last_release = cycle_count;
+    end
+  endtask
+
+  // Both dies take the four-port set when the links come up apart, and a
+  // three-port set only after 4,096 cycles when one link stays down.
+  task automatic staggered_link_up();
+    int earlier[8];
+    longint last_release;
+    logic [31:0] status;
+    real rate;
+
+    read_counts(earlier);
+    set_sinks(100, 100);
+    set_sources(3'b111, 3'b111, 0);
+    stagger_links(4'hf, last_release);
+    wait_run(4'hf, 1500);
+    expect_counts("links up one by one", earlier, ERROR_LINKDOWN);
+    wait_cycles(500);
+    measure_rate(2000, 6'b111111, rate);
+    $display("rate after links up one by one %0.2f%%", rate);
+    if (rate < RATE_LIMIT_PCT)
+      report_failure($sformatf("rate %0.2f%% below %0.1f%% after links up one by one", rate, RATE_LIMIT_PCT));
+
+    read_counts(earlier);
+    stagger_links(4'b0111, last_release);
+    silent_ports = 4'b1000;
+    wait_cycles(3900);
+    read_register(REG_STATUS, status);
+    if (status[1:0] != STATE_WAIT || u_far.state != STATE_WAIT)
+      report_failure($sformatf("dut state %0d with port set %b and far die state %0d, %0d cycles after a link came up with one still down",
+                               status[1:0], status[7:4], u_far.state, cycle_count - last_release));
+    wait_run(4'b0111, 1500);
+    $display("three-port set in RUN %0d cycles after the last link came up", cycle_count - last_release);
+    expect_counts("one link down", earlier, ERROR_LINKDOWN);
+    wait_cycles(300);
+    link_drop[3] = 1'b0;
+    wait_cycles(200);
+    read_register(REG_STATUS, status);
+    if (status[1:0] != STATE_RUN || status[7:4] != 4'b0111)
+      report_failure($sformatf("status %h after the fourth link came up in RUN", status));
+    silent_ports = 4'b0;
+    restart_link(4'hf);
+    wait_cycles(200);
+  endtask
+
+  // Either die enabled long after the other: the link starts and carries
+  // traffic both ways. A disabled die holds every link down meanwhile.
+  task automatic enable_order();
+    for (int late = 0; late < 2; late++) begin
+      int earlier[8];
+      int delivered[6];
+      logic [31:0] status;
+      string who;
+      who = late == 0 ? "far die" : "dut";
+      read_counts(earlier);
+      set_sinks(100, 100);
+      set_sources(3'b111, 3'b111, 10);
+      if (late == 0) begin
+        u_far.port_enable = 4'h0;
+      end else begin
+        write_register(REG_PORT_ENABLE, 32'h0);
+        wait_cycles(16);
+        disabled_ports = 4'hf;
+      end
+      wait_cycles(1500);
+      read_register(REG_STATUS, status);
+      if (status[1:0] != STATE_WAIT || u_far.state != STATE_WAIT || dut_pl_link_up != 0)
+        report_failure($sformatf("%s disabled: dut status %h, far die state %0d, links up %b",
+                                 who, status, u_far.state, dut_pl_link_up));
+      if (late == 0) begin
+        u_far.port_enable = 4'hf;
+      end else begin
+        disabled_ports = 4'h0;
+        write_register(REG_PORT_ENABLE, 32'hf);
+      end
+      wait_run(4'hf, 1500);
+      expect_counts({who, " enabled late"}, earlier, ERROR_LINKDOWN);
+      for (int index = 0; index < 6; index++) delivered[index] = received_total(index / 3, index % 3);
+      wait_cycles(300);
+      for (int index = 0; index < 6; index++)
+        if (received_total(index / 3, index % 3) - delivered[index] < 100)
+          report_failure($sformatf("%0d %s messages of direction %0d in 300 cycles after the %s was enabled late",
+                                   received_total(index / 3, index % 3) - delivered[index],
+                                   channel_name(index % 3), index / 3, who));
+    end
   endtask
 
   task automatic inject(int fault, int port, int kind, logic by_restart, int timeout_cycles);
@@ -1382,6 +1734,31 @@ module d2d_bridge_tb;
     wait_run(4'hf, timeout_cycles);
     expect_counts($sformatf("fault %0d", fault), earlier, kind);
     wait_cycles(100);
+  endtask
+
+  // The far die's init flit on port 0 is lost, as when that receive FIFO has
+  // not started yet, and the far die goes on to RUN and sends a data flit there.
+  // This die's init timeout restarts the link, which then starts.
+  task automatic init_lost_restart();
+    int earlier[8];
+    int early;
+    longint start;
+    quiesce(2000);
+    read_counts(earlier);
+    early = u_far.early_data_flits;
+    u_far.fault_port = 0;
+    u_far.fault_kind = FAULT_INIT_LOST;
+    write_register(REG_COMMAND, 32'h1);
+    start = cycle_count;
+    while (u_far.state == STATE_RUN && cycle_count - start < 200) @(posedge fclk);
+    send_messages(1, CHANNEL_REQ, 1);
+    while (u_far.early_data_flits == early && cycle_count - start < 1500) @(posedge fclk);
+    if (u_far.early_data_flits == early) report_failure("no data flit sent on the port whose init flit was lost");
+    wait_run(4'hf, 3000);
+    expect_counts("data flit ahead of its port's init flit", earlier, ERROR_TIMEOUT);
+    set_sinks(90, 90);
+    set_sources(3'b111, 3'b111, 20);
+    wait_cycles(200);
   endtask
 
   task automatic test_errors();
@@ -1414,6 +1791,7 @@ module d2d_bridge_tb;
     inject(FAULT_PARITY_DATA, 0, ERROR_PARITY, 1'b0, 2000);
     inject(FAULT_MISSING_FLIT, 0, ERROR_TIMEOUT, 1'b0, 2000);
     inject(FAULT_INIT_MISSING, 1, ERROR_TIMEOUT, 1'b1, 4000);
+    init_lost_restart();
 
     // overflow: responses sent past their credits into a stalled buffer
     for (int channel = 0; channel < 3; channel++) u_sink_in.ready_percent[channel] = channel == CHANNEL_RSP ? 0 : 90;

@@ -43,6 +43,7 @@ module far_die
   int          credit_cap[3] = '{128, 128, 128};
   logic [2:0]  credit_hold = 3'b0;
   logic        strict = 1'b1;
+  logic        timeout_allowed = 1'b0;
   logic        scatter = 1'b1;
   logic [63:0] packing_state = 64'h2545_f491_4f6c_dd1d;
   logic        restart_request = 1'b0;
@@ -58,6 +59,11 @@ module far_die
   int          run_entries;
   int          faults_applied;
   int          init_credit_seen[3];
+  int          init_credit_port[4][3];
+  int          init_entries;
+  int          credits_received[3];
+  int          accepted[3];
+  int          early_data_flits;
   int          flits_sent;
   int          flits_received;
   int          credit_only_sent;
@@ -81,6 +87,7 @@ module far_die
   logic        init_sent;
   logic        init_late;
   logic [3:0]  init_suppress;
+  logic [3:0]  init_lost;
 
   // dispatch
   int          pool[3];
@@ -291,7 +298,7 @@ module far_die
   function automatic void raise_error(int kind, string message);
     if (state != STATE_INIT && state != STATE_RUN) return;
     if (error_count[kind] < 255) error_count[kind]++;
-    if (strict && kind != ERROR_LINKDOWN)
+    if (strict && kind != ERROR_LINKDOWN && !(kind == ERROR_TIMEOUT && timeout_allowed))
       report_failure($sformatf("far die: %s", message));
     enter_error();
   endfunction
@@ -300,7 +307,10 @@ module far_die
     state = STATE_ERROR;
     state_cycles = 0;
     error_entries++;
-    for (int channel = 0; channel < 3; channel++) pool[channel] = 0;
+    for (int channel = 0; channel < 3; channel++) begin
+      pool[channel] = 0;
+      credits_received[channel] = 0;
+    end
     init_seen = '0;
     ignore_response_credit = 1'b0;
     freeze_cycles = 0;
@@ -367,13 +377,23 @@ module far_die
       pending_credit[channel] = 0;
     end
     pending_age = 0;
+    init_entries++;
     init_suppress = '0;
+    init_lost = '0;
     init_late = fault_kind inside {FAULT_INIT_SEQUENCE, FAULT_INIT_MASK, FAULT_INIT_FORMAT};
     if (fault_kind == FAULT_INIT_MISSING) begin
       init_suppress[fault_port] = 1'b1;
       fault_kind = FAULT_NONE;
       faults_applied++;
       freeze_cycles = 1 << 30;
+    end
+    // The init flit is dropped, as when the receiving FIFO has not started
+    // yet, and the handshake goes on, so data flits reach that port first.
+    if (fault_kind == FAULT_INIT_LOST) begin
+      init_suppress[fault_port] = 1'b1;
+      init_lost[fault_port] = 1'b1;
+      fault_kind = FAULT_NONE;
+      faults_applied++;
     end
     init_sent = 1'b0;
     if (!init_late) queue_init_flits();
@@ -413,6 +433,8 @@ module far_die
         init_format_error[port] = format_error;
         for (int channel = 0; channel < 3; channel++) begin
           pool[channel] += credit_of(flit, channel);
+          credits_received[channel] += credit_of(flit, channel);
+          init_credit_port[port][channel] = credit_of(flit, channel);
           if (credit_of(flit, channel) != 0) init_credit_seen[channel] = credit_of(flit, channel);
         end
         if (strict && credit_of(flit, 0) + credit_of(flit, 1) + credit_of(flit, 2) != 0
@@ -460,6 +482,7 @@ module far_die
     expected_sequence[port] += 8'(set_size);
     for (int channel = 0; channel < 3; channel++) begin
       pool[channel] += credit_of(flit, channel);
+      credits_received[channel] += credit_of(flit, channel);
       if (strict && pool[channel] > RECEIVE_ENTRIES)
         report_failure($sformatf("far die: %0d %s credits held, more than the buffer", pool[channel],
                                  channel_name(channel)));
@@ -500,9 +523,11 @@ module far_die
         return;
       end
     end
-    for (int channel = 0; channel < 3; channel++)
+    for (int channel = 0; channel < 3; channel++) begin
+      accepted[channel] += counts[channel];
       for (int index = 0; index < counts[channel]; index++)
         buffer_push(channel, messages[channel][index]);
+    end
     drain_rank = (drain_rank + 1) % set_size;
   endfunction
 
@@ -614,6 +639,7 @@ module far_die
       end
     end
     flits_sent++;
+    if (init_lost[port]) early_data_flits++;
     if (total == 0) credit_only_sent++;
     next_sequence++;
     turn = (turn + 1) % set_size;
@@ -634,6 +660,9 @@ module far_die
       init_sent = 1'b0;
       init_late = 1'b0;
       init_suppress = '0;
+      init_lost = '0;
+      init_entries = 0;
+      early_data_flits = 0;
       turn = 0;
       next_sequence = 8'd1;
       freeze_cycles = 0;
@@ -651,6 +680,8 @@ module far_die
         buffer_head[channel] = 0;
         buffer_count[channel] = 0;
         init_credit_seen[channel] = 0;
+        credits_received[channel] = 0;
+        accepted[channel] = 0;
       end
       for (int port = 0; port < 4; port++) begin
         port_at[port] = port;
@@ -665,6 +696,7 @@ module far_die
         init_mask[port] = '0;
         init_format_error[port] = 1'b0;
         expected_sequence[port] = 8'd1;
+        for (int channel = 0; channel < 3; channel++) init_credit_port[port][channel] = 0;
       end
       foreach (error_count[kind]) error_count[kind] = 0;
       error_entries = 0;
@@ -712,8 +744,17 @@ module far_die
           candidate = port_enable & link_ok;
           if (candidate == candidate_last && candidate != 0) stable_cycles++;
           else stable_cycles = 0;
+          // a port that leaves the candidate set takes its init flit and credits along
+          if ((candidate_last & ~candidate) != 0) begin
+            init_seen = '0;
+            for (int channel = 0; channel < 3; channel++) begin
+              pool[channel] = 0;
+              credits_received[channel] = 0;
+            end
+          end
           candidate_last = candidate;
-          if (stable_cycles >= 64) begin
+          // a set short of the enabled ports is taken only after 4,096 stable cycles
+          if ((stable_cycles >= 64 && candidate == port_enable) || stable_cycles >= 4096) begin
             logic idle;
             idle = 1'b1;
             for (int port = 0; port < 4; port++)
