@@ -162,8 +162,9 @@ already, or whether the case does not hold.
        returns are cleared in the cycle that samples them. The pool has no
        path from the register file, is held at 0 in ``ERROR`` and is
        cleared when a port leaves the candidate set in ``WAIT``.
-     - Message model of restart. Bench runs ``test=reset_each`` and
-       ``test=reset_min``, with the far die holding full buffers.
+     - Message model of restart. Bench run ``test=credit_stall``, with
+       100 of 128 lines unread on either die at a restart (28 credits on
+       the lowest port, none on the others).
    * - R2
      - Modules that finish training more than 64 cycles apart are latched
        as a partial set. The late module stays out until the next restart,
@@ -172,9 +173,12 @@ already, or whether the case does not hold.
      - Fixed. In ``WAIT`` the set is latched after 64 stable cycles only
        when it equals the enabled ports, and after 4,096 stable cycles
        otherwise. The PHY modules of one die must come up less than 4,096
-       cycles apart.
-     - Bench run (being written). Message model, which leaves ``WAIT``
-       with any set that is not empty.
+       cycles apart. The init timeout grows from 1,024 to 8,192 cycles, so
+       that a die with fewer ports enabled waits in ``INIT`` for the other
+       die's partial set instead of restarting it.
+     - Bench run ``test=ports``: links up 200 to 500 cycles apart, one
+       link held down, and dies with different ports enabled. Message
+       model, which leaves ``WAIT`` with any set that is not empty.
    * - R3
      - A die that is not yet enabled, or whose fclk is in reset, lets its
        links come up. The far die latches its set and sends init flits
@@ -185,8 +189,8 @@ already, or whether the case does not hold.
        of its FIFOs does not run. The fclk copy of ``PORT_ENABLE`` is 0
        from the fclk reset until the register values are valid, so no
        link comes up before both dies are enabled.
-     - Message model with a disabled port. Bench runs ``test=ports`` and
-       ``test=reset_min``.
+     - Message model with a disabled port. Bench run ``test=ports``, with
+       either die enabled 1,500 cycles after the other.
    * - R4
      - An fclk reset asserted between edges reaches the divider's D input
        asynchronously through the reset synchronizer, which can break
@@ -196,17 +200,19 @@ already, or whether the case does not hold.
      - Fixed. The divider takes its own copy of ``fclk_rst_n`` through a
        two-flop synchronizer in both assertion and release, and
        ``test_mode`` masks it. The minimum fclk reset grows to 10 cycles.
-     - Bench run (being written) that checks
-       ``u_clock_div2.rst_n`` against the fclk edges. The existing bench
-       runs pass.
+     - Bench run ``test=reset_each``, which asserts ``fclk_rst_n`` 50 ps
+       after an fclk edge, and a check in every run that ``aclk_out``
+       changes only on rising fclk edges. RTL simulation cannot show a
+       metastable divider, so the check is on the divider's structure.
    * - R5
      - The 710 fabric inputs have a minimum input delay of 0 into
        registers whose fclk arrives about 470 ps late. Each would need
        about 235 ps of hold delay at the fast corner, far beyond the
        top's 10% hold-buffer budget.
      - high
-     - Fixed. Every fabric input is captured on the falling edge of fclk
-       ahead of the existing logic, with no added cycle. This adds 710
-       flops. The receive readies keep half a cycle to the read decision.
+     - Fixed. The 707 transmit valid and data inputs are captured on the
+       falling edge of fclk ahead of the existing logic, with no added
+       cycle. The three receive readies decide a read in their own cycle,
+       so they stay on the rising edge and get hold repair.
      - Setup and hold of the placed and routed top. Bench run
        ``test=latency`` (10 cycles).

@@ -68,9 +68,9 @@ room for two more messages. Each receive valid and data are registered.
 The three channels of a direction are independent, and each keeps its own
 order. Readies and valids are 0 while fclk is in reset.
 
-The inputs of this port (``fab_tx_*_valid``, ``fab_tx_*_data`` and
-``fab_rx_*_ready``) are sampled on the falling edge of fclk. Each must
-change only within 400 ps after a rising edge and then hold until the
+The inputs ``fab_tx_*_valid`` and ``fab_tx_*_data`` are sampled on the
+falling edge of fclk, and ``fab_rx_*_ready`` on the rising edge. Each input
+must change only within 400 ps after a rising edge and then hold until the
 next rising edge. A transfer takes place on the rising edge that ends
 the cycle, as on every valid/ready pair, so a testbench must change these
 inputs just after a rising edge. An input that changes later than 400 ps

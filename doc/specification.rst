@@ -125,6 +125,10 @@ times and still be latched as one set. A partial set is taken only when a
 link stays down for the whole wait. The PHY modules of one die must
 therefore bring their links up less than 4,096 fclk cycles apart. A module
 that comes up later is taken into the set at the next restart of the link.
+When the two dies enable different ports, the die with fewer ports takes its
+set after 64 cycles and the other after 4,096. The init timeout is 8,192
+cycles, longer than that wait, so that the first die does not restart the
+link before the second has sent its init flits.
 
 After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
 of the command register moves the state to ``ERROR`` without counting an
@@ -186,7 +190,7 @@ parity          a line whose data does not match its header's parity
 lap             a FIFO entry whose lap bit does not match the reader's
 overflow        a flit that arrives while both receive queue entries of its
                 port are taken, or a receive buffer write when it is full
-timeout         no init flit on a port of the set within 1,024 cycles of
+timeout         no init flit on a port of the set within 8,192 cycles of
                 entering ``INIT``, or the expected port's flit missing for
                 64 cycles while another port of the set holds one
 link down       a port of the set whose link or FIFOs stop in ``INIT`` or
@@ -250,7 +254,7 @@ credit available and the next port idle:
 ==========  ==================================================
 edge        stage
 ==========  ==================================================
-E-1 fall    fabric inputs captured on the falling edge
+E-1 fall    fabric valid and data captured on the falling edge
 E0          fabric input register
 E1          SRAM write
 E2          grant and credit decrement, decided in the cycle
@@ -387,17 +391,17 @@ runs at 200 MHz, aclk at 100 MHz, ``test_mode`` and ``scan_en`` are 1 and
 the resets are inactive. The divider register is not a scan flop, so aclk
 keeps dividing in ``shift``.
 
-Every fabric input (the transmit valids and data and the receive readies,
-710 bits) is captured on the falling edge of fclk, ahead of the
-rising-edge logic that takes it. The fabric drives these
+The fabric's transmit valids and data (707 bits) are captured on the
+falling edge of fclk, ahead of the rising-edge logic that takes them. The fabric drives these
 inputs from 0 to 400 ps after a rising edge, and the top's fclk reaches
 the capture registers about 470 ps late at the slow corner. Taken on the
 rising edge, each input would need about 235 ps of hold delay at the fast
 corner, far beyond the top's hold-buffer budget. On the falling edge the
-inputs meet hold and setup without delay cells. The logic behind a
-capture register has half a cycle, which matters for the receive readies
-because they decide the receive buffer's read and its output register in
-the same cycle.
+inputs meet hold and setup without delay cells, and the logic behind a
+capture register has half a cycle. The three receive readies decide the
+receive buffer's read and its output register in their own cycle, which
+half a cycle cannot hold, so they are taken on the rising edge and their
+hold is repaired with delay cells.
 
 Memories
 --------

@@ -176,9 +176,6 @@ module d2d_bridge (
   logic [63:0]       fabric_rsp_data;
   logic              fabric_dat_valid;
   logic [511:0]      fabric_dat_data;
-  logic              fabric_req_ready;
-  logic              fabric_rsp_ready;
-  logic              fabric_dat_ready;
 
   // clocks and resets
   reset_sync u_fclk_reset_sync (
@@ -298,18 +295,12 @@ module d2d_bridge (
     .tx_rsp_data_in(fab_tx_rsp_data),
     .tx_dat_valid_in(fab_tx_dat_valid),
     .tx_dat_data_in(fab_tx_dat_data),
-    .rx_req_ready_in(fab_rx_req_ready),
-    .rx_rsp_ready_in(fab_rx_rsp_ready),
-    .rx_dat_ready_in(fab_rx_dat_ready),
     .tx_req_valid(fabric_req_valid),
     .tx_req_data(fabric_req_data),
     .tx_rsp_valid(fabric_rsp_valid),
     .tx_rsp_data(fabric_rsp_data),
     .tx_dat_valid(fabric_dat_valid),
-    .tx_dat_data(fabric_dat_data),
-    .rx_req_ready(fabric_req_ready),
-    .rx_rsp_ready(fabric_rsp_ready),
-    .rx_dat_ready(fabric_dat_ready)
+    .tx_dat_data(fabric_dat_data)
   );
 
   // transmit buffers
@@ -448,7 +439,7 @@ module d2d_bridge (
     .port_valid(rx_req_valid),
     .port_data(rx_req_data),
     .fabric_valid(fab_rx_req_valid),
-    .fabric_ready(fabric_req_ready),
+    .fabric_ready(fab_rx_req_ready),
     .fabric_data(fab_rx_req_data),
     .freed(freed[0]),
     .free_count(free_count[0]),
@@ -463,7 +454,7 @@ module d2d_bridge (
     .port_valid(rx_rsp_valid),
     .port_data(rx_rsp_data),
     .fabric_valid(fab_rx_rsp_valid),
-    .fabric_ready(fabric_rsp_ready),
+    .fabric_ready(fab_rx_rsp_ready),
     .fabric_data(fab_rx_rsp_data),
     .freed(freed[1]),
     .free_count(free_count[1]),
@@ -478,7 +469,7 @@ module d2d_bridge (
     .port_valid(rx_dat_valid),
     .port_data(rx_dat_data),
     .fabric_valid(fab_rx_dat_valid),
-    .fabric_ready(fabric_dat_ready),
+    .fabric_ready(fab_rx_dat_ready),
     .fabric_data(fab_rx_dat_data),
     .freed(freed[2]),
     .free_count(free_count[2]),

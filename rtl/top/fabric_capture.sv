@@ -6,18 +6,12 @@ module fabric_capture (
   input  logic [63:0]  tx_rsp_data_in,
   input  logic         tx_dat_valid_in,
   input  logic [511:0] tx_dat_data_in,
-  input  logic         rx_req_ready_in,
-  input  logic         rx_rsp_ready_in,
-  input  logic         rx_dat_ready_in,
   output logic         tx_req_valid,
   output logic [127:0] tx_req_data,
   output logic         tx_rsp_valid,
   output logic [63:0]  tx_rsp_data,
   output logic         tx_dat_valid,
-  output logic [511:0] tx_dat_data,
-  output logic         rx_req_ready,
-  output logic         rx_rsp_ready,
-  output logic         rx_dat_ready
+  output logic [511:0] tx_dat_data
 );
 
   // the fabric inputs have a minimum input delay of 0 against a late fclk,
@@ -30,9 +24,6 @@ module fabric_capture (
     tx_rsp_data <= tx_rsp_data_in;
     tx_dat_valid <= tx_dat_valid_in;
     tx_dat_data <= tx_dat_data_in;
-    rx_req_ready <= rx_req_ready_in;
-    rx_rsp_ready <= rx_rsp_ready_in;
-    rx_dat_ready <= rx_dat_ready_in;
   end
 
 endmodule

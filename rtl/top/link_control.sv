@@ -60,7 +60,7 @@ module link_control (
   logic [3:0][3:0] init_mask;
   logic [3:0]      mask_mismatch;
   logic            all_received;
-  logic [9:0]      init_timer;
+  logic [12:0]     init_timer;
   logic [4:0]      error_timer;
   logic            init_timeout;
   logic [7:0]      events;
@@ -152,9 +152,9 @@ module link_control (
   // timers
   always_ff @(posedge clk) begin
     if (!reset_n || state != INIT) begin
-      init_timer <= 10'd0;
-    end else if (init_timer != 10'd1023) begin
-      init_timer <= init_timer + 10'd1;
+      init_timer <= 13'd0;
+    end else if (init_timer != 13'd8191) begin
+      init_timer <= init_timer + 13'd1;
     end
   end
 
@@ -166,7 +166,9 @@ module link_control (
     end
   end
 
-  assign init_timeout = (state == INIT) & (init_timer == 10'd1023) & ~all_received;
+  // the timeout outlasts the far die's wait for a partial set, so that dies
+  // with different ports enabled do not restart each other for ever
+  assign init_timeout = (state == INIT) & (init_timer == 13'd8191) & ~all_received;
 
   // link errors, by counter
   assign events[0] = |(err_seq & port_set) | ((state == RUN) & |(rx_init & port_set));
@@ -230,14 +232,14 @@ module link_control (
 
   assign running = state == RUN;
   assign link_idle = (state == WAIT) | (state == ERROR);
-  assign init_enable = (state == INIT) & (init_timer >= 10'd3);
+  assign init_enable = (state == INIT) & (init_timer >= 13'd3);
   assign pool_hold = (state == ERROR) | link_drop;
 
   // port controls
   // the set reaches the ports two cycles ahead of the flush release
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      port_active[port] = port_set[port] & ((state == RUN) | ((state == INIT) & (init_timer >= 10'd2)));
+      port_active[port] = port_set[port] & ((state == RUN) | ((state == INIT) & (init_timer >= 13'd2)));
     end
   end
 
