@@ -9,12 +9,14 @@ module d2d_bridge_tb;
   localparam int CREDIT_LATENCY_LIMIT = 11;
   localparam real RATE_LIMIT_PCT = 99.9;
   localparam int FCLK_RESET_CYCLES = 10;
+  localparam int INIT_TIMEOUT_CYCLES = 8192;
+  localparam int PARTIAL_SET_CYCLES = 4096;
 
   real         period_ns = 1.0;
   string       test_name = "workload";
   int          seed = 1;
   logic [63:0] random_state;
-  int          watchdog_cycles = 40000;
+  int          watchdog_cycles = 60000;
   longint      cycle_count = 0;
 
   // clocks and resets
@@ -595,6 +597,9 @@ module d2d_bridge_tb;
     return 1'b0;
   endfunction
 
+  // set for one pclk cycle after the last beat of a flit from the dut
+  logic [3:0] lp_flit_end = 4'b0;
+
   for (genvar port = 0; port < 4; port++) begin : g_monitor
     int    lp_beat = 0;
     int    pl_beat = 0;
@@ -602,6 +607,7 @@ module d2d_bridge_tb;
     real   beat_time[8];
 
     always @(posedge pclk[port]) begin
+      lp_flit_end[port] = 1'b0;
       if (dut_lp_valid[port]) begin
         lp_flit[256*lp_beat +: 256] = dut_lp_data[port];
         beat_time[lp_beat] = $realtime - period_ns;
@@ -612,6 +618,7 @@ module d2d_bridge_tb;
         end
         credit_only_beat[port] = lp_beat;
         if (lp_beat == 7) begin
+          lp_flit_end[port] = 1'b1;
           credit_only_sending[port] = 1'b0;
           flit_departed(port, lp_flit, beat_time);
           lp_beat = 0;
@@ -1042,10 +1049,11 @@ module d2d_bridge_tb;
     expect_counts("28 lines into 28 free entries", earlier, -1);
   endtask
 
-  // The far die drops port 3 and passes twice through INIT and its init
-  // timeout while this die, with port 3 still enabled, stays in WAIT and takes
-  // its init flits. The far die's request credits must count once, and line
-  // entries freed after its init flit arrived are advertised, never also returned.
+  // The far die drops port 3 and enters INIT twice, restarting once from INIT,
+  // while this die, with port 3 still enabled, stays in WAIT for the partial
+  // set and takes its init flits. The far die's request credits must count
+  // once, and line entries freed after its init flit arrived are advertised,
+  // never also returned.
   task automatic check_early_init();
     int earlier[8];
     int entries;
@@ -1057,11 +1065,13 @@ module d2d_bridge_tb;
     read_counts(earlier);
     u_sink_out.ready_percent[CHANNEL_REQ] = 0;
     u_far.credit_cap[CHANNEL_REQ] = 20;
-    u_far.timeout_allowed = 1'b1;
     entries = u_far.init_entries;
     u_far.port_enable = 4'b0111;
     start = cycle_count;
-    while (u_far.init_entries < entries + 2 && cycle_count - start < 4000) @(posedge fclk);
+    while (u_far.init_entries < entries + 1 && cycle_count - start < 1000) @(posedge fclk);
+    wait_cycles(100);
+    u_far.restart_request = 1'b1;
+    while (u_far.init_entries < entries + 2 && cycle_count - start < 2000) @(posedge fclk);
     wait_cycles(60);
     read_register(REG_STATUS, status);
     if (u_far.init_entries < entries + 2 || status[1:0] != STATE_WAIT) begin
@@ -1094,7 +1104,6 @@ module d2d_bridge_tb;
     end
 
     u_far.credit_cap[CHANNEL_REQ] = 128;
-    u_far.timeout_allowed = 1'b0;
     quiesce(3000);
     silent_ports = 4'b0;
     u_far.port_enable = 4'hf;
@@ -1584,6 +1593,7 @@ module d2d_bridge_tb;
     for (int port = 0; port < 4; port++) begin
       change_ports(4'b0001 << (port + 2) % 4);
       wait_cycles(250);
+      restart_lone_port(4'b0001 << (port + 2) % 4);
     end
     change_ports(4'b1010);
     wait_cycles(300);
@@ -1614,6 +1624,23 @@ module d2d_bridge_tb;
 
     staggered_link_up();
     enable_order();
+    unequal_enables();
+  endtask
+
+  // Restarts of a lone port under full load, each issued one cycle later after
+  // the end of a flit than the one before. Some restart then comes while one
+  // flit is sending and the next waits closed. The waiting flit must be
+  // discarded, or the port never counts as idle and the link stays in WAIT.
+  task automatic restart_lone_port(logic [3:0] ports);
+    for (int offset = 0; offset < 8; offset++) begin
+      longint start;
+      start = cycle_count;
+      while ((lp_flit_end & ports) == 0 && cycle_count - start < 200) @(posedge fclk);
+      if ((lp_flit_end & ports) == 0) report_failure($sformatf("no flit sent on port set %b under full load", ports));
+      wait_cycles(offset);
+      restart_link(ports);
+      wait_cycles(40);
+    end
   endtask
 
   // Every link taken down, then brought up one module at a time a few hundred
@@ -1714,6 +1741,67 @@ module d2d_bridge_tb;
     end
   endtask
 
+  // One die enables ports 1011 and the other 1111, each way round. The die
+  // with fewer ports takes its set 64 cycles after the links come up and waits
+  // in INIT, while the other takes the partial set only after 4,096 cycles.
+  // Both must then reach RUN with the set 1011, with no timeout on either die.
+  task automatic unequal_enables();
+    for (int fewer = 0; fewer < 2; fewer++) begin
+      int earlier[8];
+      int delivered[6];
+      longint start;
+      logic [31:0] status;
+      string who;
+      who = fewer == 0 ? "dut" : "far die";
+      read_counts(earlier);
+      set_sinks(100, 100);
+      set_sources(3'b111, 3'b111, 10);
+      start = cycle_count;
+      if (fewer == 0) begin
+        write_register(REG_PORT_ENABLE, 32'hb);
+        wait_cycles(16);
+        disabled_ports = 4'b0100;
+      end else begin
+        u_far.port_enable = 4'b1011;
+      end
+
+      wait_cycles(PARTIAL_SET_CYCLES / 2);
+      read_register(REG_STATUS, status);
+      if (fewer == 0 && (status[1:0] != STATE_INIT || status[7:4] != 4'b1011 || u_far.state != STATE_WAIT))
+        report_failure($sformatf("dut enabling 1011: dut status %h and far die state %0d, expected INIT and WAIT",
+                                 status, u_far.state));
+      if (fewer == 1 && (status[1:0] != STATE_WAIT || u_far.state != STATE_INIT || u_far.port_set != 4'b1011))
+        report_failure($sformatf("far die enabling 1011: dut status %h and far die state %0d with set %b, expected WAIT and INIT",
+                                 status, u_far.state, u_far.port_set));
+
+      wait_run(4'b1011, PARTIAL_SET_CYCLES);
+      silent_ports = 4'b0100;
+      $display("%s enabling 1011: port set 1011 in RUN after %0d cycles", who, cycle_count - start);
+      if (cycle_count - start < PARTIAL_SET_CYCLES)
+        report_failure($sformatf("%s enabling 1011: RUN after %0d cycles, before the wait for a partial set",
+                                 who, cycle_count - start));
+      expect_counts({who, " enabling 1011"}, earlier, ERROR_LINKDOWN);
+      for (int index = 0; index < 6; index++) delivered[index] = received_total(index / 3, index % 3);
+      wait_cycles(300);
+      for (int index = 0; index < 6; index++)
+        if (received_total(index / 3, index % 3) - delivered[index] < 100)
+          report_failure($sformatf("%0d %s messages of direction %0d in 300 cycles with the %s enabling 1011",
+                                   received_total(index / 3, index % 3) - delivered[index],
+                                   channel_name(index % 3), index / 3, who));
+
+      if (fewer == 0) begin
+        disabled_ports = 4'b0;
+        write_register(REG_PORT_ENABLE, 32'hf);
+      end else begin
+        u_far.port_enable = 4'hf;
+      end
+      wait_cycles(100);
+      silent_ports = 4'b0;
+      restart_link(4'hf);
+      wait_cycles(100);
+    end
+  endtask
+
   task automatic inject(int fault, int port, int kind, logic by_restart, int timeout_cycles);
     int earlier[8];
     int applied;
@@ -1754,7 +1842,7 @@ module d2d_bridge_tb;
     send_messages(1, CHANNEL_REQ, 1);
     while (u_far.early_data_flits == early && cycle_count - start < 1500) @(posedge fclk);
     if (u_far.early_data_flits == early) report_failure("no data flit sent on the port whose init flit was lost");
-    wait_run(4'hf, 3000);
+    wait_run(4'hf, INIT_TIMEOUT_CYCLES + 1000);
     expect_counts("data flit ahead of its port's init flit", earlier, ERROR_TIMEOUT);
     set_sinks(90, 90);
     set_sources(3'b111, 3'b111, 20);
@@ -1790,7 +1878,7 @@ module d2d_bridge_tb;
     inject(FAULT_PARITY_HEADER, 0, ERROR_PARITY, 1'b0, 2000);
     inject(FAULT_PARITY_DATA, 0, ERROR_PARITY, 1'b0, 2000);
     inject(FAULT_MISSING_FLIT, 0, ERROR_TIMEOUT, 1'b0, 2000);
-    inject(FAULT_INIT_MISSING, 1, ERROR_TIMEOUT, 1'b1, 4000);
+    inject(FAULT_INIT_MISSING, 1, ERROR_TIMEOUT, 1'b1, INIT_TIMEOUT_CYCLES + 1000);
     init_lost_restart();
 
     // overflow: responses sent past their credits into a stalled buffer

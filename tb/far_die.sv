@@ -37,13 +37,13 @@ module far_die
 
   localparam int RECEIVE_ENTRIES  = 128;
   localparam int TRANSMIT_ENTRIES = 64;
+  localparam int INIT_TIMEOUT_CYCLES = 8192;
 
   // settings, written by the test
   logic [3:0]  port_enable = 4'hf;
   int          credit_cap[3] = '{128, 128, 128};
   logic [2:0]  credit_hold = 3'b0;
   logic        strict = 1'b1;
-  logic        timeout_allowed = 1'b0;
   logic        scatter = 1'b1;
   logic [63:0] packing_state = 64'h2545_f491_4f6c_dd1d;
   logic        restart_request = 1'b0;
@@ -298,7 +298,7 @@ module far_die
   function automatic void raise_error(int kind, string message);
     if (state != STATE_INIT && state != STATE_RUN) return;
     if (error_count[kind] < 255) error_count[kind]++;
-    if (strict && kind != ERROR_LINKDOWN && !(kind == ERROR_TIMEOUT && timeout_allowed))
+    if (strict && kind != ERROR_LINKDOWN)
       report_failure($sformatf("far die: %s", message));
     enter_error();
   endfunction
@@ -765,8 +765,8 @@ module far_die
         STATE_INIT: begin
           if (init_late && !init_sent && (init_seen & port_set) == port_set) queue_init_flits();
           if (state == STATE_INIT && init_sent && (init_seen & port_set) == port_set) enter_run();
-          else if (state == STATE_INIT && state_cycles >= 1024)
-            raise_error(ERROR_TIMEOUT, "no init flit within 1024 cycles");
+          else if (state == STATE_INIT && state_cycles >= INIT_TIMEOUT_CYCLES)
+            raise_error(ERROR_TIMEOUT, $sformatf("no init flit within %0d cycles", INIT_TIMEOUT_CYCLES));
         end
         STATE_RUN: begin
           drain_step();
