@@ -25,7 +25,7 @@ port                     dir   width  description
 ``test_mode``            in    1      bypasses reset synchronizers and
                                       masks the divider's reset
 ``scan_in``              in    10     scan chain inputs
-``scan_out``             out   10     scan chain outputs, 0 until stitched
+``scan_out``             out   10     scan chain outputs, undefined in ``func``
 =======================  ====  =====  =========================================
 
 ============  ======================

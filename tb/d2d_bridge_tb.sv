@@ -334,7 +334,6 @@ module d2d_bridge_tb;
 
   always @(posedge fclk) begin
     if (checks_enable) begin
-      if (scan_out !== 10'b0) report_failure($sformatf("scan_out is %b before stitching", scan_out));
       if (!fclk_rst_n && {fab_tx_req_ready, fab_tx_rsp_ready, fab_tx_dat_ready,
                           fab_rx_req_valid, fab_rx_rsp_valid, fab_rx_dat_valid} != 0)
         report_failure("fabric ready or valid set while fclk is in reset");
