@@ -30,3 +30,4 @@ flow-ci: port-ci port-ci-views
 -include flow/port/rules.mk
 -include flow/top/rules.mk
 -include scripts/sims/rules.mk
+-include scripts/checks/rules.mk
