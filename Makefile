@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 6
 
-.PHONY: all test lint model bench signoff-ci early ci clean-build FORCE
+.PHONY: all test lint model bench signoff-ci early ci clean-build signoff FORCE
 
 all: port-place top-place
 
@@ -17,8 +17,8 @@ model:
 	$(MAKE) -C formal
 
 bench-ci:
-	signoff run signoff/d2d_port.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci/d2d_port
-	signoff run signoff/d2d_bridge.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci/d2d_bridge
+	signoff run signoff/d2d_port.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci/d2d_port
+	signoff run signoff/d2d_bridge.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci/d2d_bridge
 
 # flow to global placement of the port, then the early checks of both levels;
 # the top is judged on its synthesized netlist over the port's ci views
@@ -26,6 +26,11 @@ flow-ci: port-ci port-ci-views
 	signoff run signoff/d2d_port.toml --early build/port/ci/3_place.odb --out build/signoff-ci/d2d_port.early
 	$(MAKE) top-synth TOP_PORT_LEF=build/port/ci/d2d_port.lef TOP_PORT_LIB=build/port/ci/d2d_port_slow.lib
 	signoff run signoff/d2d_bridge.toml -D port_views=build/port/ci --early build/top/1_synth.v --out build/signoff-ci/d2d_bridge.early
+
+# every level to GDS, the sign-off command on each, then the project's own
+# scripts; hours, outside ci
+signoff: port-signoff top-signoff
+	$(MAKE) checks sims
 
 -include flow/port/rules.mk
 -include flow/top/rules.mk

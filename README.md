@@ -89,7 +89,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run --only lock,design,bench,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
+| `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | the reference model's self-test and both Murphi models |
 | `make lint` | Verilator lint of the whole RTL |
 | `make port-place`, `make top-place` | synthesis to detailed placement of each level |
