@@ -1,4 +1,8 @@
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written without a driving cell, because the top
+# drives these pins from its own cells and each arc would count it twice.
+if {!([info exists ::port_view] && $::port_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # on-chip variation

@@ -1,16 +1,26 @@
 source flow/port/stage.tcl
 
+# one corner a session, so that each view has its own corner's delays
 read_stage_input
-read_constraints constraints/d2d_port_func.sdc
+set tree [expr {$::env(PORT_TREE) ne "none"}]
+if {$tree} {
+  set ::clock_tree_built 1
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# the top drives these pins from its own cells, so the view leaves the
-# driving cell out; otherwise every arc carries it twice at the top
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
+# extracted parasitics once routed, estimates on a placed tree, both ahead of
+# the SDC so that the port budgets count from the mean arrival they give
+if {$::env(PORT_TREE) eq "routed"} {
+  read_spef $::env(PORT_SPEF)
+} else {
+  if {$tree} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+}
+set ::port_view 1
+read_constraints constraints/d2d_port_func.sdc
 
-
-# one corner a session, so that each view has its own corner's delays
 set view $::env(PORT_VIEW)
 set model $::env(PORT_OUTPUT)_$view.lib
 if {$view eq "slow"} {
@@ -22,12 +32,12 @@ write_timing_model -library_name d2d_port_$view $model
 # delay would enter the model as a clock tree path of over 1 ns; the top is
 # placed with ideal clocks too, so the model's clock tree paths are set to 0
 # and its clock pins to one buffer input until the port has its tree
-if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+if {!$tree} {
   set file [open $model]
   set text [read $file]
   close $file
-  set tree {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
-  set count [regsub -all $tree $text {\10.0\20.0\3} text]
+  set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+  set count [regsub -all $tree_path $text {\10.0\20.0\3} text]
   if {$count != 4} {
     error "expected 4 clock tree paths in the model, found $count"
   }

@@ -30,11 +30,13 @@ port_stage = mkdir -p $(PORT_REPORTS) $(dir $(4)) && \
   openroad -exit -no_init -threads $(PORT_THREADS) flow/port/$(1).tcl > $(4) 2>&1 \
   || { tail -n 20 $(4); exit 1; }
 
-PORT_RTL = $(wildcard rtl/port/*.sv rtl/common/*.sv)
+# the files that config.mk reads, so that an edit of another common file
+# leaves the port alone
+PORT_RTL = $(wildcard rtl/port/*.sv) rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/sync_2ff.sv
 PORT_CONSTRAINTS = flow/port/stage.tcl constraints/d2d_port_func.sdc constraints/d2d_port_shift.sdc \
   constraints/d2d_port_common.sdc
 
-.PHONY: port-synth port-floorplan port-place port-check port-early port-ci port-faults port-image FORCE
+.PHONY: port-synth port-floorplan port-place port-scan port-cts port-cts-views port-grt port-route port-eco port-final port-views port-signoff port-route-image port-abstract port-ci-views port-check port-early port-ci port-faults port-image FORCE
 
 # synthesis
 $(PORT_STAMPS)/synth_depth$(PORT_FIFO_DEPTH): FORCE
@@ -70,6 +72,93 @@ $(PORT_BUILD)/3_place.odb: $(PORT_STAMPS)/place
 	$(call port_stage,place,$(PORT_BUILD)/2_floorplan.odb,$@,$(PORT_BUILD)/logs/3_place.log,PORT_PLACE_STEPS=full)
 
 port-place: $(PORT_BUILD)/3_place.odb
+
+# scan chains by location, one per clock domain
+$(PORT_STAMPS)/scan: FORCE $(PORT_BUILD)/3_place.odb
+	@scripts/update_hash $@ $(PORT_STAMPS)/place $(PORT_CONSTRAINTS) flow/port/scan.tcl flow/port/chains.tcl \
+	  scripts/scan_stitch.tcl
+
+$(PORT_BUILD)/3_scan.odb: $(PORT_STAMPS)/scan
+	$(call port_stage,scan,$(PORT_BUILD)/3_place.odb,$@,$(PORT_BUILD)/logs/3_scan.log,PORT_SCAN_CHAINS=$(PORT_REPORTS)/scan_chains_placed.txt)
+
+port-scan: $(PORT_BUILD)/3_scan.odb
+
+# clock trees, then setup and hold repair at both corners
+$(PORT_STAMPS)/cts: FORCE $(PORT_BUILD)/3_scan.odb
+	@scripts/update_hash $@ $(PORT_STAMPS)/scan $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/cts.tcl
+
+$(PORT_BUILD)/4_cts.odb: $(PORT_STAMPS)/cts
+	$(call port_stage,cts,$(PORT_BUILD)/3_scan.odb,$@,$(PORT_BUILD)/logs/4_cts.log,PORT_FAST_LIBERTY='$(call port_liberty_at,BC)' PORT_SCAN_CHAINS=$(PORT_BUILD)/scan_chains.txt)
+
+port-cts: $(PORT_BUILD)/4_cts.odb
+
+# early views of the placed tree, for the top's clock tree
+$(PORT_BUILD)/cts/d2d_port.lef: $(PORT_BUILD)/4_cts.odb flow/port/abstract.tcl constraints/d2d_port_common.sdc
+	@mkdir -p $(PORT_BUILD)/cts
+	$(call port_views,$<,$(PORT_BUILD)/cts/d2d_port,$(PORT_BUILD)/logs/cts_abstract,placed)
+
+port-cts-views: $(PORT_BUILD)/cts/d2d_port.lef
+
+# global route with repair, signal layers M2 to M5
+$(PORT_STAMPS)/grt: FORCE $(PORT_BUILD)/4_cts.odb
+	@scripts/update_hash $@ $(PORT_STAMPS)/cts $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/grt.tcl
+
+$(PORT_BUILD)/5_1_grt.odb: $(PORT_STAMPS)/grt
+	$(call port_stage,grt,$(PORT_BUILD)/4_cts.odb,$@,$(PORT_BUILD)/logs/5_1_grt.log,PORT_FAST_LIBERTY='$(call port_liberty_at,BC)')
+
+port-grt: $(PORT_BUILD)/5_1_grt.odb
+
+# detailed route
+$(PORT_STAMPS)/route: FORCE $(PORT_BUILD)/5_1_grt.odb
+	@scripts/update_hash $@ $(PORT_STAMPS)/grt flow/port/route.tcl
+
+$(PORT_BUILD)/5_2_route.odb: $(PORT_STAMPS)/route
+	$(call port_stage,route,$(PORT_BUILD)/5_1_grt.odb,$@,$(PORT_BUILD)/logs/5_2_route.log)
+
+port-route: $(PORT_BUILD)/5_2_route.odb
+
+# last setup and hold repair on extracted parasitics
+$(PORT_STAMPS)/eco: FORCE $(PORT_BUILD)/5_2_route.odb
+	@scripts/update_hash $@ $(PORT_STAMPS)/route $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/eco.tcl
+
+$(PORT_BUILD)/5_3_eco.odb: $(PORT_STAMPS)/eco
+	$(call port_stage,eco,$(PORT_BUILD)/5_2_route.odb,$@,$(PORT_BUILD)/logs/5_3_eco.log,PORT_FAST_LIBERTY='$(call port_liberty_at,BC)')
+
+port-eco: $(PORT_BUILD)/5_3_eco.odb
+
+# fill, netlist, parasitics and GDS
+$(PORT_STAMPS)/final: FORCE $(PORT_BUILD)/5_3_eco.odb
+	@scripts/update_hash $@ $(PORT_STAMPS)/eco flow/port/final.tcl
+
+$(PORT_BUILD)/6_final.odb: $(PORT_STAMPS)/final
+	$(call port_stage,final,$(PORT_BUILD)/5_3_eco.odb,$@,$(PORT_BUILD)/logs/6_final.log,PORT_DEF=$(PORT_SYNTH)/6_final.def PORT_NETLIST=$(PORT_BUILD)/6_final.v PORT_SPEF=$(PORT_BUILD)/d2d_port)
+
+# the stock merge reads the DEF beside its generated layer file, so that the
+# LEF paths in it resolve and the vias are kept
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb
+	$(PORT_ORFS) do-gds > $(PORT_BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(PORT_BUILD)/logs/6_gds.log; exit 1; }
+	cp $(PORT_SYNTH)/6_final.gds $@
+
+port-final: $(PORT_BUILD)/6_final.gds
+
+# hand-off views of the routed port, with extracted parasitics
+$(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/6_final.odb flow/port/abstract.tcl constraints/d2d_port_common.sdc
+	$(call port_views,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract,routed,$(PORT_BUILD)/d2d_port_slow.spef)
+
+$(PORT_BUILD)/d2d_port_slow.lib $(PORT_BUILD)/d2d_port_typical.lib $(PORT_BUILD)/d2d_port_fast.lib: $(PORT_BUILD)/d2d_port.lef
+
+port-views port-abstract: $(PORT_BUILD)/d2d_port.lef $(PORT_BUILD)/6_final.gds
+
+# sign-off of the routed port, every check
+port-signoff: $(PORT_BUILD)/6_final.gds
+	signoff run signoff/d2d_port.toml -j 4 --out build/signoff/d2d_port
+
+# routed layout for the run records
+port-route-image: $(PORT_BUILD)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen PORT_INPUT=$< PORT_OUTPUT=$(PORT_BUILD)/route.png \
+	  openroad -exit -no_init flow/port/image.tcl > $(PORT_BUILD)/logs/route_image.log 2>&1
+	@mkdir -p $(PORT_BUILD)/records
+	convert $(PORT_BUILD)/route.png -colors 8 PNG8:$(PORT_BUILD)/records/d2d_port_route.png
 
 port-check: $(PORT_BUILD)/3_place.odb
 	$(call port_stage,check_floorplan,$<,,$(PORT_BUILD)/logs/check_floorplan.log)
@@ -108,22 +197,17 @@ port-image: $(PORT_BUILD)/3_place.odb
 	  openroad -exit -no_init flow/port/image.tcl > $(PORT_BUILD)/logs/image.log 2>&1
 	convert $(PORT_BUILD)/place.png -colors 8 PNG8:runs/d2d_port_place.png
 
-# views for the top: abstract and slow-corner timing model of the placed port
 port_liberty_at = $(shell $(PORT_ORFS) CORNER=$(1) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
 
-# port_views DATABASE OUTPUT LOG: abstract and a timing model for each corner
+# port_views DATABASE OUTPUT LOG TREE [SPEF]: abstract and a timing model for
+# each corner, with TREE none (ideal clocks), placed or routed
 port_views = \
-  $(call port_stage,abstract,$(1),$(2),$(3)_slow.log,PORT_VIEW=slow) && \
-  $(call port_stage,abstract,$(1),$(2),$(3)_typical.log,PORT_VIEW=typical PORT_LIBERTY='$(call port_liberty_at,TC)') && \
-  $(call port_stage,abstract,$(1),$(2),$(3)_fast.log,PORT_VIEW=fast PORT_LIBERTY='$(call port_liberty_at,BC)')
-
-$(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/3_place.odb flow/port/abstract.tcl
-	$(call port_views,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract)
-
-port-abstract: $(PORT_BUILD)/d2d_port.lef
+  $(call port_stage,abstract,$(1),$(2),$(3)_slow.log,PORT_VIEW=slow PORT_TREE=$(4) PORT_SPEF=$(5)) && \
+  $(call port_stage,abstract,$(1),$(2),$(3)_typical.log,PORT_VIEW=typical PORT_TREE=$(4) PORT_SPEF=$(5) PORT_LIBERTY='$(call port_liberty_at,TC)') && \
+  $(call port_stage,abstract,$(1),$(2),$(3)_fast.log,PORT_VIEW=fast PORT_TREE=$(4) PORT_SPEF=$(5) PORT_LIBERTY='$(call port_liberty_at,BC)')
 
 # views from the ci placement, for the top's synthesis in ci
 $(PORT_BUILD)/ci/d2d_port.lef: $(PORT_BUILD)/ci/3_place.odb flow/port/abstract.tcl
-	$(call port_views,$<,$(PORT_BUILD)/ci/d2d_port,$(PORT_BUILD)/ci/abstract)
+	$(call port_views,$<,$(PORT_BUILD)/ci/d2d_port,$(PORT_BUILD)/ci/abstract,none)
 
 port-ci-views: $(PORT_BUILD)/ci/d2d_port.lef

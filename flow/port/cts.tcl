@@ -1,0 +1,103 @@
+source flow/port/stage.tcl
+source flow/port/corners.tcl
+source scripts/scan_stitch.tcl
+
+read_corners
+read_constraints constraints/d2d_port_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set reports $::env(PORT_REPORTS)
+
+# The platform estimates clock wires at 51 ohm/um, where M5, which carries the
+# trunks, has 19. The tree is built without non-default rules because timing
+# repair after the tree stops on them (ODB-0445).
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+report_to_file $reports/cts_tree_built.txt {
+  report_insertion
+}
+
+# chains follow the tree's leaves
+source flow/port/chains.tcl
+set reorder [scan_reorder $scan_chains $scan_first_stages]
+write_scan_chains $reorder $::env(PORT_SCAN_CHAINS)
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints constraints/d2d_port_func.sdc
+estimate_parasitics -placement
+report_corners $reports/cts_pre_repair.txt
+
+# Port inputs count from the mean arrival with a -min of 0, and the
+# registers behind them sit late in the tree, so each needs about 60 ps of
+# data delay at the fast corner. Their input buffers become the kit's slowest
+# hold buffer, to save a cell on each input where the pins crowd.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set swapped 0
+foreach port [get_ports -filter "direction == input" {tx_* ctl_* fdi_pl_* scan_in*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $delay_master
+  incr swapped
+}
+puts "input buffers made hold buffers: $swapped"
+estimate_parasitics -placement
+
+# setup, then hold at the fast corner with margin for the top's flat timing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The kit's hold buffers (HB*xp67) are freed for this, since the platform's
+# *xp* pattern bars them: BUFx2 alone took over 9,000 cells.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_corners $reports/cts_timing.txt
+report_to_file $reports/cts_tree.txt {
+  report_insertion
+}
+report_to_file $reports/cts_electrical.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# size
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+  if {[$master getType] ne "CORE_WELLTAP"} { incr cells }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+report_to_file $reports/cts_size.txt {
+  puts "cells $cells"
+  puts [format "cell_area_um2 %.1f" $cell_area]
+  puts [format "hold_buffer_area_um2 %.1f" $hold_area]
+  puts [format "hold_buffer_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
+  puts [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
+}
+
+check_constraints
+check_supplies
+check_macros
+
+write_db $::env(PORT_OUTPUT)

@@ -1,0 +1,109 @@
+source flow/port/stage.tcl
+source flow/port/corners.tcl
+
+read_corners
+set ::clock_tree_built 1
+read_constraints constraints/d2d_port_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+set block [ord::get_db_block]
+set reports $::env(PORT_REPORTS)
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef [file rootname $::env(PORT_OUTPUT)].spef
+
+# the kit has one set of extraction rules, read at both corners
+define_process_corner -ext_model_index 0 X
+proc extract {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+extract $rules $spef
+report_corners $reports/eco_before.txt
+report_to_file $reports/eco_electrical_before.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "before: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  [expr {1e12 * $setup}] [expr {1e12 * $hold}] $electrical]
+
+# Slew and capacitance misses are counted, not repaired here. On this
+# database the repair's router run left up to 7,702 pins of untouched nets
+# unvisited, even with the unchanged cells locked.
+if {$setup < 0 || $hold < 0} {
+  # cells as they stand, to find the nets that the repair touches
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -verbose
+
+  # Cells that stay as they were are locked while the new ones are legalized.
+  # Without that, legalizing moved enough cells to leave 7,381 pins of
+  # untouched nets unvisited in the router.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net on a new, moved or resized cell are removed, so that
+  # the router rebuilds them to the new pins.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets rerouted: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  check_placement -verbose
+
+  write_db $::env(PORT_OUTPUT)
+
+  # Note that the first extraction has dropped the router's patches on the
+  # nets that this round leaves alone.
+  extract $rules $spef
+  report_corners $reports/eco_after.txt
+  puts [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  report_to_file $reports/eco_electrical.txt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+} else {
+  # extract_parasitics drops the router's patches in memory, so the routed
+  # database is passed on as it was read
+  puts "no setup or hold violation, nothing to repair"
+  file copy -force $::env(PORT_INPUT) $::env(PORT_OUTPUT)
+  file mtime $::env(PORT_OUTPUT) [clock seconds]
+}
