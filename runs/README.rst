@@ -70,3 +70,13 @@ placed-database timing model and is an estimate.
      - not run
      - 2,555.7 and 6,179.7 of SRAM
      - d2d_bridge_floorplan.rst, d2d_bridge_congestion.rst
+   * - port-route-2
+     - d2d_port
+     - GDS, full signoff run
+     - +22.7 (extracted)
+     - 0
+     - +3.1 (fast corner)
+     - 0
+     - 0 router, 0 deck (36 of 108 windows)
+     - 6,647.8
+     - d2d_port_scan_cts.rst, d2d_port_route.rst
