@@ -419,3 +419,28 @@ request     2                128 x 128
 response    1                128 x 64
 line        8                128 x 512
 ==========  ===============  =============
+
+Floorplan
+---------
+
+The top is an L of 400.032 x 280.80 um. The strip along the south edge is
+157.68 um high and holds the four ports side by side at a pitch of 100.224
+um, so that the channels between them are 10.224 um. Below the ports lie
+4.32 um of fdi buffer rows, and above them a band of 38.61 um carries the
+east-west wiring between the leg and the ports on M2 to M7. The leg rises
+from the west end of the strip, 112.32 um wide and 123.12 um high, and
+holds the 22 macros in three rows of eight places, transmit buffers on the
+west half and receive buffers on the east half, each pair facing a 10 um
+logic column. The notch east of the leg (287.712 x 123.12 um) belongs to
+the neighboring slice and is blocked on every layer.
+
+The port is 90 x 114.75 um, with its fdi pins on the south edge in the
+module's bump order and its top-facing pins on the north edge. It routes
+on M2 to M5 and leaves M6 to the top apart from its supply straps. The top
+routes to M7.
+
+The band was first sized at 17.01 um from the plan's count of about 1,600
+east-west nets. The top's global route showed that the router cannot use
+M6 over the ports to reach the ports' north pins across the ports' M6
+straps, so the band carries those nets alone, and its height was taken from
+the leg's south zone with the die size unchanged.
