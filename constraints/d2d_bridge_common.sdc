@@ -71,7 +71,9 @@ set chain_clocks {fclk aclk fclk pclk0 fclk pclk1 fclk pclk2 fclk pclk3}
 foreach chain {0 1 2 3 4 5 6 7 8 9} {
   set clock [lindex $chain_clocks $chain]
   set outside [at_mean_arrival $clock]
-  set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
+  # a generated clock has no period of its own until it is timed
+  set period [expr {$clock eq "aclk" ? 2 * $fclk_period : $fclk_period}]
+  set budget [expr {0.2 * $period}]
   set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]

@@ -19,7 +19,10 @@ set port_pitch [snap_up [expr {$port_width + 10.0}] $x_step]
 set channel [expr {$port_pitch - $port_width}]
 set strip_margin [snap 4.32 $x_step]
 set fdi_gap [snap 4.32 $y_step]
-set band_top [snap [expr {$fdi_gap + $port_height + 16.0}] $y_step]
+# The band carries about 1,600 east-west nets on M2, M4 and M6. M6 over the
+# ports helps little, because the router cannot climb back from it to the
+# ports' north pins across their M6 straps, so the band takes them all.
+set band_top [snap [expr {$fdi_gap + $port_height + 38.0}] $y_step]
 set band [expr {$band_top - $fdi_gap - $port_height}]
 set die_width [snap 400.0 $x_step]
 
@@ -29,10 +32,11 @@ set sram_height [um [$sram_master getHeight]]
 set logic_column 10.0
 set leg_edge 2.7
 set leg_width [snap_up [expr {8 * $sram_width + 4 * $logic_column + 2 * $leg_edge}] $x_step]
-set die_height [snap [expr {$band_top + 145.0}] $y_step]
-set leg_height [expr {$die_height - $band_top}]
-set leg_south_zone [snap 25.92 $y_step]
+set leg_south_zone [snap 4.32 $y_step]
+set leg_north_zone [snap 15.12 $y_step]
 set sram_row_pitch [snap_up $sram_height $y_step]
+set die_height [expr {$band_top + $leg_south_zone + 3 * $sram_row_pitch + $leg_north_zone}]
+set leg_height [expr {$die_height - $band_top}]
 
 puts [format "die %.3f x %.3f, strip %.3f high, band %.3f, channel %.3f, leg %.3f x %.3f" \
   $die_width $die_height $band_top $band $channel $leg_width $leg_height]

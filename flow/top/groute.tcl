@@ -1,8 +1,7 @@
 set input build/top/3_place.odb
 source flow/top/load.tcl
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/top/route_layers.tcl
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file build/top/reports/3_1_congestion.rpt
 write_guides build/top/3_1_groute.guide

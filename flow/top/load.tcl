@@ -2,14 +2,41 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/top
 file mkdir $build/reports
 
-# slow corner views
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]] {
-    read_liberty $lib
+# slow corner views; the fast corner alone where a stage repairs hold, and
+# both where a stage only reports. The macro has a typical view only, which
+# every corner reads. A divided clock takes the slow corner's latency up to
+# its divider at the fast corner too when both are loaded, so repairs run
+# with one corner loaded.
+if {[info exists top_corners] && $top_corners eq {slow fast}} {
+  define_corners slow fast
+  set port_lib(slow) $::env(TOP_PORT_LIB)
+  set port_lib(fast) [regsub {_slow\.lib$} $::env(TOP_PORT_LIB) _fast.lib]
+  foreach corner {slow fast} kit {SS FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit}_nldm_2*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty -corner $corner $port_lib($corner)
   }
+} elseif {[info exists top_corners] && $top_corners eq {fast}} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty [regsub {_slow\.lib$} $::env(TOP_PORT_LIB) _fast.lib]
+} else {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty $::env(TOP_PORT_LIB)
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $::env(TOP_PORT_LIB)
 
 read_db $input
 source $platform/setRC.tcl

@@ -2,7 +2,7 @@ set input build/top/2_1_scan.odb
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set density 0.60
 
@@ -51,6 +51,38 @@ buffer_ports
 # placement without the pins, the fabric and west pins then follow their cells
 global_placement -skip_io -density $density
 source flow/top/place_pins.tcl
+
+# scan chains by location, one a domain; the divider register is off them
+source scripts/scan_stitch.tcl
+set chains {
+  {name fclk clock fclk scan_in scan_in[0] scan_out scan_out[0]}
+  {name aclk clock aclk scan_in scan_in[1] scan_out scan_out[1]}
+}
+set stitch [scan_stitch $chains scan_en scan_tie_lo BUFx4_ASAP7_75t_R {*sync*.meta*}]
+write_scan_chains $stitch build/top/reports/scan_chains.txt
+puts "scan: [dict get $stitch gates] clock gates on scan_en"
+foreach chain {fclk aclk} {
+  puts "scan: chain $chain [llength [dict get $stitch $chain order]] flops"
+}
+
+# The port buffer that held each scan output low now drives nothing, so it
+# goes with its tie cell.
+foreach chain {0 1} {
+  set net [$block findNet "scan_out\[$chain\]_tie"]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+      set tie [[lindex [$input getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      odb::dbNet_destroy $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 

@@ -13,12 +13,13 @@ top_verilog := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.s
 top_sdc := $(wildcard constraints/d2d_bridge_*.sdc)
 top_views := $(TOP_PORT_LEF) $(TOP_PORT_LIB)
 top_scan_swap := $(wildcard scripts/scan_swap.tcl)
+top_scan_stitch := $(wildcard scripts/scan_stitch.tcl)
 
 top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
   openroad -exit -no_init -threads $(TOP_THREADS)
 top_log = $(TOP_BUILD)/logs/$(1).log
 
-.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-check top-early top-images
+.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-cts top-route top-eco top-final top-gds top-views top-signoff top-image-route top-check top-early top-images
 FORCE:
 
 # stamps follow the content of each stage's inputs
@@ -29,9 +30,19 @@ $(TOP_BUILD)/stamps/floorplan: FORCE
 $(TOP_BUILD)/stamps/scan: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/scan.tcl $(top_scan_swap)
 $(TOP_BUILD)/stamps/place: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/place.tcl flow/top/place_pins.tcl $(top_sdc)
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/place.tcl flow/top/place_pins.tcl $(top_sdc) $(top_scan_stitch)
+$(TOP_BUILD)/stamps/tree: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
+$(TOP_BUILD)/stamps/setup: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts_repair.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
+$(TOP_BUILD)/stamps/cts: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/hold.tcl
+$(TOP_BUILD)/stamps/route: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/route.tcl flow/top/route_layers.tcl
+$(TOP_BUILD)/stamps/final: FORCE
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/final.tcl
 $(TOP_BUILD)/stamps/groute: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/groute.tcl flow/top/dump_shapes.tcl
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/groute.tcl flow/top/route_layers.tcl flow/top/dump_shapes.tcl
 
 # synthesis in orfs, at the slow corner
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
@@ -40,7 +51,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
 	  TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
-	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
+	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*" \
 	  synth > $(call top_log,1_synth) 2>&1 || { tail -40 $(call top_log,1_synth); exit 1; }
 	cp $(TOP_ORFS)/results/asap7/d2d_bridge/base/1_2_yosys.v $@
 	cp $(TOP_ORFS)/results/asap7/d2d_bridge/base/1_synth.odb $(TOP_BUILD)/1_synth.odb
@@ -58,11 +69,63 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_1_scan.odb $(TOP_BUILD)/stamps/place
 $(TOP_BUILD)/3_1_groute.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/groute
 	$(top_openroad) flow/top/groute.tcl > $(call top_log,3_1_groute) 2>&1 || { tail -40 $(call top_log,3_1_groute); exit 1; }
 
+$(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/stamps/tree
+	$(top_openroad) flow/top/cts.tcl > $(call top_log,4_1_tree) 2>&1 || { tail -40 $(call top_log,4_1_tree); exit 1; }
+
+# schedule offsets and setup repair at the slow corner, then hold repair at
+# the fast corner, each with its corner alone
+$(TOP_BUILD)/4_2_setup.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_BUILD)/stamps/setup
+	$(top_openroad) flow/top/cts_repair.tcl > $(call top_log,4_2_setup) 2>&1 || { tail -40 $(call top_log,4_2_setup); exit 1; }
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_2_setup.odb $(TOP_BUILD)/stamps/cts
+	$(top_openroad) flow/top/hold.tcl > $(call top_log,4_cts) 2>&1 || { tail -40 $(call top_log,4_cts); exit 1; }
+
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/route
+	$(top_openroad) flow/top/route.tcl > $(call top_log,5_1_groute) 2>&1 || { tail -40 $(call top_log,5_1_groute); exit 1; }
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
+	$(top_openroad) flow/top/droute.tcl > $(call top_log,5_route) 2>&1 || { tail -40 $(call top_log,5_route); exit 1; }
+
+# repairs on the routed top against extracted parasitics, for the last misses
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl
+	$(top_openroad) flow/top/eco.tcl > $(call top_log,5_3_eco) 2>&1 || { tail -40 $(call top_log,5_3_eco); exit 1; }
+
+# the final stage takes the routed database, or the eco's (TOP_FINAL_INPUT)
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/6_final.odb: $(TOP_FINAL_INPUT) $(TOP_BUILD)/stamps/final
+	TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(top_openroad) flow/top/final.tcl > $(call top_log,6_final) 2>&1 || { tail -40 $(call top_log,6_final); exit 1; }
+
+# layout of the top with the port's and the cells' layouts merged by the
+# flow's klayout step; the macro has no layout of its own
+TOP_PORT_GDS ?= build/port/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PORT_GDS)
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	  TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
+	  ADDITIONAL_GDS=$(abspath $(TOP_PORT_GDS)) GDS_ALLOW_EMPTY=fakeregfile.* \
+	  do-gds > $(call top_log,6_gds) 2>&1 || { tail -40 $(call top_log,6_gds); exit 1; }
+	cp $(TOP_ORFS)/results/asap7/d2d_bridge/base/6_final.gds $@
+
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-scan: $(TOP_BUILD)/2_1_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-groute: $(TOP_BUILD)/3_1_groute.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+
+# hand-off views: layout, netlist, parasitics and constraints of the top
+top-views: $(TOP_BUILD)/6_final.gds
+	@ls -l $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.sdc
+
+# sign-off of the routed top; the design rule deck is most of a top's run
+# and is left out until the rest passes
+TOP_SIGNOFF_CHECKS ?= function,logic,layout,timing,project,lvs
+top-signoff: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/d2d_bridge.toml --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/d2d_bridge
 
 top-check: $(TOP_BUILD)/3_place.odb
 	TOP_CHECK_DB=$< $(top_openroad) flow/top/check_floorplan.tcl > $(call top_log,check_floorplan) 2>&1 \
@@ -81,3 +144,9 @@ top-images: $(TOP_BUILD)/3_place.odb
 	  -rd shapes=$(TOP_BUILD)/reports/3_place.shapes -rd image=runs/d2d_bridge_place.png
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/top/draw.py \
 	  -rd shapes=$(TOP_BUILD)/reports/3_1_congestion.shapes -rd image=runs/d2d_bridge_congestion.png
+
+# routed top for the run records, in eight colours to stay small
+top-image-route: $(TOP_BUILD)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen TOP_IMAGE_INPUT=$< TOP_IMAGE_OUTPUT=$(TOP_BUILD)/route.png \
+	  openroad -exit -no_init flow/top/image_route.tcl > $(call top_log,image_route) 2>&1
+	convert $(TOP_BUILD)/route.png +dither -colors 8 PNG8:$(TOP_BUILD)/records/d2d_bridge_route.png

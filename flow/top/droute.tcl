@@ -1,0 +1,15 @@
+set top_corners {slow}
+set ::clock_tree_built 1
+set input build/top/5_1_groute.odb
+source flow/top/load.tcl
+source flow/top/route_layers.tcl
+read_guides build/top/5_1_route.guide
+
+# detailed route
+detailed_route -droute_end_iter 30 -verbose 1 \
+  -output_drc build/top/reports/5_2_route_drc.rpt -save_guide_updates
+check_antennas -report_file build/top/reports/5_2_antenna.rpt
+
+global_connect
+check_stage
+write_db build/top/5_route.odb

@@ -1,0 +1,62 @@
+set top_corners {slow}
+set ::clock_tree_built 1
+set input build/top/5_route.odb
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+source flow/top/route_layers.tcl
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/top/reports/6_eco_before.spef
+read_spef build/top/reports/6_eco_before.spef
+report_worst_slack -max > build/top/reports/6_eco_timing.rpt
+
+# Fill gives way to the repairs. Unchanged cells are locked, so that only
+# new and resized cells move in legalisation.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# nets whose pins changed or moved are routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+}
+puts "eco: $touched pins on changed cells"
+global_route -end_incremental -congestion_report_file build/top/reports/6_eco_congestion.rpt
+
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fillers
+global_connect
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc build/top/reports/6_eco_drc.rpt
+
+global_connect
+check_stage
+write_db build/top/5_3_eco.odb

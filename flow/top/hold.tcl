@@ -1,0 +1,44 @@
+set top_corners {fast}
+set ::clock_tree_built 1
+set input build/top/4_2_setup.odb
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -min > build/top/reports/4_hold_timing.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> build/top/reports/4_hold_timing.rpt
+
+# The fdi inputs miss hold at the ports' pins by the ports' own pclk trees,
+# since the top has no pclk register to count their budget from. That delay
+# belongs in front of each port's fdi registers, so the top leaves these nets
+# alone.
+set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
+set_dont_touch $fdi_nets
+puts "hold: [llength $fdi_nets] fdi nets left to the ports"
+
+# Hold at the fast corner, with a small margin for routing. Only this corner
+# is loaded, so the setup side is guarded by the slow corner's margin left at
+# the previous stage.
+set area_before [rsz::design_area]
+# a repair that reaches the buffer cap keeps what it inserted, and the misses
+# stand in the report below
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+  puts "hold: $message"
+}
+set area_after [rsz::design_area]
+unset_dont_touch $fdi_nets
+puts [format "hold: cell area %.1f um2 before, %.1f um2 after" [expr {$area_before * 1e12}] [expr {$area_after * 1e12}]]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -min >> build/top/reports/4_hold_timing.rpt
+report_tns -min >> build/top/reports/4_hold_timing.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> build/top/reports/4_hold_timing.rpt
+
+global_connect
+check_stage
+write_db build/top/4_cts.odb

@@ -1,0 +1,107 @@
+source constraints/d2d_bridge_schedule.tcl
+
+# late clock arrival of a register's clock pin at one corner (the only one
+# in a session that loads one), in ps
+proc pin_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark]} continue
+      if {$path_corner ne $corner && $path_corner ne "default"} continue
+      set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [expr {[$path arrival] - [[sta::find_clock $clock] time $clock_edge]}]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+  }
+  return [expr {$latest eq "" ? "" : 1e12 * $latest}]
+}
+
+proc mean_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [pin_arrival $pin $corner]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# clock pins of the top's own fclk registers, the reference of every offset
+proc fclk_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks fclk]] {
+    set cell [[$pin instance] cell]
+    if {[$cell name] in {d2d_port fakeregfile_128x64}} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc schedule_pins {pattern} {
+  set pins {}
+  foreach name $pattern {
+    foreach pin [get_pins -quiet $name] { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Each late offset is built as a buffer chain on the sinks' own leaf nets, a
+# buffer at a time, until the sinks' mean arrival reaches the offset.
+proc apply_schedule {corner} {
+  set reference [mean_arrival [fclk_register_pins] $corner]
+  if {$reference eq ""} { error "schedule: no clock arrival at the top's registers" }
+  set report {}
+  foreach entry $::clock_schedule {
+    set name [dict get $entry name]
+    set offset [dict get $entry offset]
+    set pins [schedule_pins [dict get $entry sinks]]
+    if {![llength $pins]} { error "schedule: $name matches no clock pin" }
+    if {$offset < 0} { error "schedule: $name asks for an early offset, which this flow builds by hand only" }
+    set cell [dict get $entry cell]
+    set stage 0
+    while {1} {
+      estimate_parasitics -placement
+      set measured [expr {[mean_arrival $pins $corner] - $reference}]
+      if {$measured >= $offset - 5 || $stage >= 8} break
+      set nets {}
+      foreach pin $pins {
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+      }
+      set index 0
+      dict for {net loads} $nets {
+        set buffer_name schedule_${name}_${stage}_$index
+        incr index
+        insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+          -buffer_name $buffer_name -net_name ${buffer_name}_clock
+      }
+      incr stage
+    }
+    puts [format "schedule: %s %d ps planned, %.1f ps built in %d stages" $name $offset $measured $stage]
+    lappend report [list $name $offset $measured]
+  }
+  return $report
+}
+
+# measured offsets against the plan, within the given tolerance
+proc check_schedule {corner tolerance} {
+  set reference [mean_arrival [fclk_register_pins] $corner]
+  if {$reference eq ""} { error "schedule: no clock arrival at the top's registers" }
+  set misses 0
+  foreach entry $::clock_schedule {
+    set name [dict get $entry name]
+    set offset [dict get $entry offset]
+    set measured [expr {[mean_arrival [schedule_pins [dict get $entry sinks]] $corner] - $reference}]
+    set verdict [expr {abs($measured - $offset) <= $tolerance ? "met" : "MISS"}]
+    if {$verdict ne "met"} { incr misses }
+    puts [format "schedule %s planned %d ps measured %.1f ps %s" $name $offset $measured $verdict]
+  }
+  puts [format "schedule reference: mean fclk arrival at the top's registers %.1f ps" $reference]
+  return $misses
+}
