@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is one run that reached the stage named. Figures are at the slow
-corner (SS, 0.63 V, 100 C) in mode ``func`` with ideal clocks, from the
-commit named. Slack against the SRAM rests on its typical-only view and is
-an estimate. Slack at the top against the ports rests on the port's
-placed-database timing model and is an estimate.
+Each row is one run that reached the stage named. Setup figures are at the
+slow corner (SS, 0.63 V, 100 C) and hold figures at the fast corner, in mode
+``func``, with ideal clocks before the clock tree and with the tree after it.
+Slack against the SRAM rests on its typical-only view and is an estimate.
+Slack at the top rests on the port's timing model from placement or, after
+the top's tree, from the port's clock tree database, and is an estimate. The
+overall results of the sign-off command are in ``signoff.csv``, written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +83,33 @@ placed-database timing model and is an estimate.
      - 0 router, 0 deck (36 of 108 windows)
      - 6,647.8
      - d2d_port_scan_cts.rst, d2d_port_route.rst
+   * - top-groute-3
+     - d2d_bridge
+     - detailed placement, global route
+     - -62.5 (half-cycle ready path, since removed)
+     - not read
+     - not run
+     - 873 (10 iterations)
+     - not run
+     - not read
+     - d2d_bridge_band.rst
+   * - top-cts
+     - d2d_bridge
+     - clock tree, setup and hold repair
+     - +3.0
+     - 0
+     - -36.6 (6,500 hold buffers, at the cap)
+     - not run
+     - not run
+     - 3,555.0 and 6,179.7 of SRAM
+     - d2d_bridge_clock_tree.rst
+   * - top-route-1
+     - d2d_bridge
+     - global route after the tree
+     - -308.6
+     - -85,466
+     - not read
+     - 1,484 (5 iterations)
+     - detailed route not finished
+     - not read
+     - d2d_bridge_route.rst

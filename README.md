@@ -11,75 +11,85 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![placed top: ports in blue, macros in orange, logic in green](runs/d2d_bridge_place.png)
+![routed port d2d_port](runs/d2d_port_route.png)
 
-The design is **not signed off**. It is placed at full size at both levels
-with scan flops in; clock trees, routing, GDS and the full `signoff` run are
-not done yet.
+The design is **not signed off**. The port is routed to GDS with its
+hand-off views, and its full `signoff` run fails only on 16 slew misses. The
+top has its clock tree and a global route but is not routed, and has no
+`signoff` run beyond `--early`.
+
+**RTL freeze** is declared at commit 712862d: the RTL of both levels has not
+changed since. A later RTL change needs a reason from a report, a review or a
+failing test. The top's return bus from `u_port3` to the receive buffers,
+which misses setup at the top's global route (below), is the likeliest such
+reason.
 
 ## Targets and results
 
-The RTL has not changed since commit fd4d572, and the bench figures are from
-commit 78e70a9. The placement figures name their run in [runs/](runs/README.rst),
-made by the flow of commit 5f665d2 (port) and the top flow as last committed. Timing is at the slow corner in mode
-`func` after detailed placement with ideal clocks. Slack that involves the
-SRAM rests on its typical-only view, and slack at the top against the ports
-rests on the port's timing model from placement, so both are estimates.
+The figures come from commit 3e57c81 or earlier, as the run column says; the
+runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
+mode `func` for setup and at the fast corner for hold. Slack that involves
+the SRAM rests on its typical-only view, and figures of the top rest on the
+port's early timing views from its clock tree, so both are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, four ports | 99.9% | 100% | bench `test=workload` |
 | tx latency, idle port | 13 cycles | 10 | bench `test=latency` |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage` |
+| mutants caught | 85% and 70% in control | port 28/30 and 17/20, top 27/30 and 19/20 | signoff `mutants` |
 | port cells (plan) | 24,000 | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
-| top's own cells (plan) | 17,000 | 10,648 synthesized | `make top-synth` |
-| port setup WNS, placed | within 50 ps of 0 | +105.6 ps | port-depth3 |
-| top setup WNS, placed | within 50 ps of 0 | +75.4 ps (estimate) | top-port-views-2 |
-| port utilization | 58% | 57.7% (90 x 114.75 um) | port-depth3 |
-| top utilization over the L less the ports | 52% | 29.7% (miss) | top-port-views-2 |
-| channels between ports | at most 12 um | 10.224 um | top-port-views-2 |
-| SLVT share | at most 32% of cells | 0% port, 4.3% top | placement reports |
-| global-route overflow at the top | none | 55,978 total overflow (10 iterations) | top-port-views-2 |
-| hold, skew, insertion, IR drop, DRC, LVS | see the specification | not run | |
+| top's own cells (plan) | 17,000 | 12,141 synthesized, 707 of them falling-edge capture flops | `make top-synth` |
+| port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
+| port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
+| top setup WNS | 0 | -308.6 ps at global route (estimate) | top-route-1 |
+| port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
+| top utilization over the L less the ports | 52% | 28.1% after the tree (miss) | top-cts, `make checks-top` |
+| channels between ports | at most 12 um | 10.224 um | `make checks-top` |
+| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2 |
+| port routing and DRC | clean | 0 router violations, 0 deck violations in 36 of 108 windows | port-route-2, signoff |
+| top global-route overflow | none | 873 after placement, 1,484 after the tree (miss) | top-groute-3, top-route-1 |
+| SLVT share | at most 32% of cells | 0% port, 2.8% top | `make checks-port checks-top` |
+| hold buffers | under 8% port, 10% top | 5.8% port, 13.3% top (miss) | `make checks-port checks-top` |
+| pclk insertion | 350 ps | 186.5 ps mean | port-route-2, signoff |
+| fclk to partition flops | 600 ps, planned 450 to 550 | port's own 289.2 ps; about 417 to 439 ps from the top's fclk (estimate) | port-route-2, top-cts |
+| aclk insertion | 420 ps | 586 ps (miss, estimate) | top-cts |
+| skew in the port | 80 ps | 54.9 ps clock, 28.4 ps at port registers | port-route-2, signoff |
+| IR drop | 3% per rail, 1% in the port | 0.47% in the port | port-route-2, signoff |
+| scan chains | every chain shifts | port 8,935 and 1,312 flops (routed); top 4,218 and 106 (placed) | `make sims` |
+| four-state reset | no control output unknown | none unknown (RTL, port netlist) | `make sim-reset` |
+| flat timing, skew across levels, schedule offsets | see the specification | scripts ready, not run: the top is not routed | `make checks-flat checks-schedule` |
 
 ## What is closed and what is open
 
-Closed in this state: the specification and review table, the Murphi models
-and the reference model (`make model`), the RTL of both levels, the testbench
-(twelve runs, mutants and coverage), constraints of both modes at both levels,
-and the flow from synthesis to detailed placement at both levels on the
-designed floorplan.
+Closed: the specification and review tables (DR1 to DR13 and the second
+review's R1 to R5), the Murphi models and the reference model (`make model`),
+the RTL of both levels, the testbench (twelve runs with mutants and coverage in
+CI), constraints of both modes at both levels, and the port from synthesis to
+GDS with its LEF, Liberty at three corners, netlist and SPEF.
 
-Open:
+Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's global route still overflows. With the return bus chained the
-  cuts carry about 1,575 nets, but the router keeps to the band and the
-  notch edge instead of M6 further south over the ports, see
-  [runs/d2d_bridge_congestion.rst](runs/d2d_bridge_congestion.rst).
-- The port is larger than planned (27,426 cells against 24,000 at the
-  smallest FIFO depth, so its die is 114.75 um high against the plan's 105).
-- The top's utilization misses 52%, as the design review expected: the band
-  and the channels are wiring. No logic is added to reach it.
-- The scan chains are not stitched: scan flops are swapped in, with scan
-  enable and scan input tied until the stitch stage exists.
-- Clock trees, the skew schedule, routing, hold at the fast corner, GDS,
-  hand-off views at both corners and the whole `signoff` run are not done.
-  The project's own scripts for flat timing, skew, insertion, schedule
-  offsets, hold-buffer share, IR drop split, scan flush and the four-state
-  reset simulation are not written yet.
-
-- The top is placed against the port's views written with ideal clocks at
-  three corners (+75.4 ps). An earlier model written from the port before
-  its clock tree had put over 1 ns of clock tree delay into the top's
-  paths ([runs/d2d_bridge_port_views.rst](runs/d2d_bridge_port_views.rst)).
-  The placement step rebuilds the return bus's ORs as a chain from
-  `u_port3` westward, which the RTL does not express yet.
-- Each Murphi counterexample of a specification reading (init credits
-  counted twice, pending returns cleared late, a data flit ahead of its
-  port's init flit) has no bench run of its own yet.
-
-Every miss of the sign-off checks that have been run, and of the project's
-own figures, stands in [signoff/pending](signoff/pending).
+- The top is not routed. After the clock tree its global route overflows by
+  1,484 and the return bus from `u_port3` to the receive buffers misses setup
+  by 308.6 ps at global-route parasitics
+  ([runs/d2d_bridge_route.rst](runs/d2d_bridge_route.rst)). The band was
+  raised to 38.61 um to carry the east-west nets
+  ([runs/d2d_bridge_band.rst](runs/d2d_bridge_band.rst)).
+- The top's hold buffers reach 13.3% of its cell area, and aclk arrives 175
+  ps after fclk ([runs/d2d_bridge_clock_tree.rst](runs/d2d_bridge_clock_tree.rst)).
+- The port misses the slew limit on 16 pins, on long input nets driven by
+  HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
+  ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)).
+- Utilization misses at both levels: the port grew from 57.7% placed to
+  67.7% routed, and the top's band and channels are wiring. No logic is
+  added to reach a size.
+- The port is larger than planned (27,426 cells against 24,000).
+- Four surviving top mutants are argued unobservable and two port mutants
+  are listed as misses ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
+- The own scripts for flat timing, skew and insertion across the levels,
+  schedule offsets after routing and the IR sum wait for the routed top.
 
 ## Building and testing
 
@@ -90,12 +100,15 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | command | what it does |
 |---|---|
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
+| `make signoff` | every level to GDS, `signoff run` on each, then the own scripts (`make checks sims`); hours, outside CI |
+| `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
+| `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run without the DRC deck |
+| `make checks`, `make checks-faults` | the own layout and timing scripts, and each seen to fail on a planted fault |
+| `make sims`, `make sim-faults` | scan shift through every chain and the four-state reset simulation, and their planted faults |
 | `make model` | the reference model's self-test and both Murphi models |
 | `make lint` | Verilator lint of the whole RTL |
-| `make port-place`, `make top-place` | synthesis to detailed placement of each level |
-| `make port-check`, `make top-check` | floorplan and scan targets of the placed level |
 | `tests/run_fifo_depth.sh` | the partition at FIFO depths 3 and 6 with the pclk phase swept |
 
-`make test` took 11 minutes at 6 threads from an empty build on this machine.
-`build/` holds every result and is rebuilt by `make` from the committed files.
-A stage is redone when the content of its inputs changes.
+`make test` took about 14 minutes at 6 threads from an empty build on this
+machine. `build/` holds every result and is rebuilt by `make` from the
+committed files; a stage is redone when the content of its inputs changes.
