@@ -53,7 +53,7 @@ port's early timing views from its clock tree, so both are estimates.
 | SLVT share | at most 32% of cells | 0% port, 2.8% top | `make checks-port checks-top` |
 | hold buffers | under 8% port, 10% top | 5.8% port, 13.3% top (miss) | `make checks-port checks-top` |
 | pclk insertion | 350 ps | 186.5 ps mean | port-route-2, signoff |
-| fclk to partition flops | 600 ps, planned 450 to 550 | port's own 289.2 ps; about 417 to 439 ps from the top's fclk (estimate) | port-route-2, top-cts |
+| fclk to partition flops | 600 ps, planned 450 to 550 | port's own 289.2 ps; 383 to 473 ps from the top's fclk port (estimate) | port-route-2, top-cts |
 | aclk insertion | 420 ps | 586 ps (miss, estimate) | top-cts |
 | skew in the port | 80 ps | 54.9 ps clock, 28.4 ps at port registers | port-route-2, signoff |
 | IR drop | 3% per rail, 1% in the port | 0.47% in the port | port-route-2, signoff |
