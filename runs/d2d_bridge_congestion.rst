@@ -67,3 +67,10 @@ router overflows there rather than take the free M6 tracks further south,
 and 10 iterations did not move it. A run of 30 iterations on the scratch
 views was stopped after 16 iterations, about 25 minutes. Routing is not
 closed here, and the global route is not part of ci.
+
+The chain was also tried in the RTL, written as ``((p3 | p2) | p1) | p0``
+per bit and as named wires, in a trial synthesis of the top. Synthesis
+rebuilt the same OR4s either way (757 and 766 of them), and with ``keep``
+on the wires it built OR3 and OR2 gates and left the first OR2 driving
+nothing. The RTL therefore keeps the plain OR, and the place stage's
+rebuild stays.
