@@ -36,8 +36,10 @@ the finding, and whether it has been run.
        registered credit flags, precomputed slot positions). Offsets only
        on top-level registers and macro clock pins, each with the path
        that pays for it.
-     - Placed timing of both loops with no offset. Schedule check after
-       routing and hold-buffer share script (not yet run).
+     - Placed timing of both loops with no offset, and after the top's
+       tree one offset only, on the transmit capture registers. Hold-buffer
+       share script run after the tree (13.3% at the top, a miss); schedule
+       check after routing not yet run.
    * - DR3
      - With inbound traffic only, a credit flit goes out every 2 cycles,
        all four FDIs are busy, and a lone outbound line leaves at E19 to
@@ -93,8 +95,10 @@ the finding, and whether it has been run.
      - fclk logic uses register values only after a synchronized
        aclk-ready flag. AXI handshake outputs gated by the aclk reset.
        Divider register kept off the chains.
-     - Four-state reset simulation and scan flush of the aclk chain (not
-       yet written). Bench run of all resets together from a random start.
+     - Four-state reset simulation (``make sim-reset``, passes on the RTL)
+       and scan flush of the aclk chain on the placed top (``make
+       sim-scan-top``, passes). Bench run of all resets together from a
+       random start.
    * - DR9
      - A 90 x 90 um port holds about 10,400 scan flops at 47% alone and
        lands at 60 to 68%.
@@ -132,8 +136,10 @@ the finding, and whether it has been run.
        the 100 ps skew across the levels.
      - low
      - Partition flops planned at 450 to 550 ps.
-     - Insertion and cross-level skew script after the clock tree (not
-       yet written).
+     - Insertion and cross-level skew script (``make checks-flat``),
+       written but not yet run, since the top is not routed. After the
+       top's tree the partition flops read 383 to 473 ps from the fclk port
+       (placement estimate, runs/d2d_bridge_clock_tree.rst).
 
 Second review
 -------------
