@@ -39,6 +39,7 @@ Fill uses the filler and decap cells of all three thresholds; with the LVT
 ones alone the filler placement stops on the RVT and SLVT rows (DPL-0050).
 The kit has no metal density rules in the flow, so there is no metal fill.
 
-Not done at the time of writing: detailed routing, antenna check, the final
+A detailed route was started on that database and ended in its first
+iteration without a result. Not done: detailed routing, antenna check, the final
 database, SPEF and GDS, the ECO stage and the sign-off run. ASAP7 has no
 antenna rules, so ``check_antennas`` can only report zero.
