@@ -2,14 +2,15 @@ Bench: mutants and their survivors
 ==================================
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic, and the bench must catch 85% and 70% of them. The figures below are
-from ``signoff run --only bench,mutants -j 4`` on commit 55d8c2d.
+logic, and the bench must catch 85% and 70% of them. The top's figures are
+from ``signoff run --only bench,mutants -j 4`` on commit 55d8c2d, the port's
+from the same run on the bench that first catches port mutant 20 (below).
 
 =========  ==============  ===========  ========
 level      all modules     control      time
 =========  ==============  ===========  ========
 top        27 of 30        19 of 20     449 s
-port       28 of 30        17 of 20     218 s
+port       29 of 30        17 of 20     not kept
 =========  ==============  ===========  ========
 
 Before the run ``test=ports`` restarted a lone port at every cycle offset
@@ -58,11 +59,6 @@ mutant                     finding
 96, 103                    The clearing of ``current_take`` could show only on
                            a flit that is not taken while the flush is low.
                            Every such case raises an error and the link drops.
-20                         The receive FIFO's valid bits set instead of
-                           cleared when the writer stops. A scratch run with
-                           pclk resets at 20 phases under full traffic gave
-                           the same results with and without it. No argument
-                           that it cannot be seen was found.
 97                         The first stage of the pclk reset synchronizer
                            without reset. It can be seen: the link error is
                            held 20 cycles instead of 21 in ``test=reset_each``.
@@ -70,3 +66,26 @@ mutant                     finding
                            a pclk reset, so no test pins it. This is a listed
                            miss of the bench.
 =========================  ===================================================
+
+Port mutant 20
+--------------
+
+The mutant sets the receive FIFO's valid bits, instead of clearing them,
+while its writer is in reset or stopped. After a pclk reset at FIFO depth 3
+the reader makes exactly one read of such an entry. The bench's PHY model
+took the link down on the first pclk edge after ``lp_linkerror`` rose, so
+that read always fell in the cycle in which ``link_run`` fell and the
+unpacker ignored it. The specification only requires the PHY to take the
+link down while ``lp_linkerror`` is asserted, so the model now keeps a link
+up for a set number of cycles of ``lp_linkerror`` (``linkerror_delay``, 0
+by default), and its check allows that delay. ``test=reset_each`` now
+resets each pclk alone on an idle link with a delay of one to four cycles
+and expects only the link-down count to rise. With the mutant, the stale
+entry holds the last beat on the wire, which the unpacker takes as the start
+of a flit with mask 0. The sequence and port-mask counts then rise, and the
+run fails in 12 checks, three a port. The changed PHY check was seen to fail
+when the model's delay was set one cycle above what the check allows.
+
+The test rests on a PHY that holds the link after ``lp_linkerror``, which
+the specification allows but does not require. There is no test at FIFO
+depths 4 to 6, since the bench cannot override the port's parameters.

@@ -196,6 +196,7 @@ module d2d_bridge_tb;
   );
 
   int   phase_ps[4] = '{0, 0, 0, 0};
+  int   linkerror_delay[4] = '{0, 0, 0, 0};
   logic [3:0] link_drop = 4'b0;
   logic [3:0] stray_beat = 4'b0;
 
@@ -205,6 +206,7 @@ module d2d_bridge_tb;
       .pclk(pclk[port]),
       .period_ns(period_ns),
       .phase_ps(phase_ps[port]),
+      .linkerror_delay(linkerror_delay[port]),
       .drop(link_drop[port]),
       .stray_beat(stray_beat[port]),
       .near_lp_valid(dut_lp_valid[port]),
@@ -362,9 +364,10 @@ module d2d_bridge_tb;
     end
   end
 
-  // the phy takes a link down while either die asserts lp_linkerror, and the
-  // far die asserts it on a port it has disabled
+  // the phy takes a link down within its set delay of an lp_linkerror from
+  // either die, and the far die asserts lp_linkerror on a port it has disabled
   logic [3:0] linkerror_sampled = 4'b0;
+  int         linkerror_cycles[4] = '{0, 0, 0, 0};
   int         far_disabled_cycles[4] = '{0, 0, 0, 0};
 
   for (genvar port = 0; port < 4; port++) begin : g_phy_check
@@ -372,8 +375,11 @@ module d2d_bridge_tb;
 
     always @(posedge pclk[port]) begin
       #0.02;
-      if (checks_enable && linkerror_sampled[port] && (dut_pl_link_up[port] || far_pl_link_up[port]))
-        report_failure($sformatf("module %0d: link up after an lp_linkerror", port));
+      linkerror_cycles[port] = linkerror_sampled[port] ? linkerror_cycles[port] + 1 : 0;
+      if (checks_enable && linkerror_cycles[port] > linkerror_delay[port]
+          && (dut_pl_link_up[port] || far_pl_link_up[port]))
+        report_failure($sformatf("module %0d: link up %0d cycles after an lp_linkerror", port,
+                                 linkerror_cycles[port]));
       far_disabled_cycles[port] = u_far.port_enable[port] ? 0 : far_disabled_cycles[port] + 1;
       if (checks_enable && far_disabled_cycles[port] > 3 && !far_lp_linkerror[port])
         report_failure($sformatf("module %0d: far die lp_linkerror clear while disabled", port));
@@ -1246,6 +1252,30 @@ module d2d_bridge_tb;
       expect_counts($sformatf("pclk%0d reset", port), earlier, ERROR_LINKDOWN);
       wait_cycles(200);
     end
+
+    // each pclk reset on an idle link, with the phy taking the link down one to
+    // four cycles after lp_linkerror rises. The receive FIFO then holds no valid
+    // beat, and the reader, which runs until it sees the writer stop, must pass
+    // none to the unpacker while the link is still up.
+    quiesce(2000);
+    for (int port = 0; port < 4; port++) begin
+      wait_cycles(100);
+      read_counts(earlier);
+      linkerror_delay[port] = port + 1;
+      @(posedge pclk[port]);
+      #(period_ns * 0.23);
+      assert_pclk_reset(port);
+      repeat (12) @(posedge pclk[port]);
+      #(period_ns * 0.23);
+      pclk_rst_n[port] = 1'b1;
+      wait_run(4'hf, 2000);
+      linkerror_delay[port] = 0;
+      expect_counts($sformatf("pclk%0d reset with a link-down delay of %0d", port, port + 1), earlier,
+                    ERROR_LINKDOWN);
+    end
+    set_sinks(90, 90);
+    set_sources(3'b111, 3'b111, 20);
+    wait_cycles(200);
 
     for (int port = 0; port < 4; port++) sweep_pclk_release(port);
 

@@ -5,6 +5,7 @@ module phy_model (
   output logic         pclk,
   input  real          period_ns,
   input  int           phase_ps,
+  input  int           linkerror_delay,
   input  logic         drop,
   input  logic         stray_beat,
 
@@ -27,6 +28,7 @@ module phy_model (
 
   int   applied_phase_ps;
   int   retrain_count = 0;
+  int   linkerror_cycles = 0;
   logic link_up = 1'b0;
   logic [1:0]         near_stage_valid = '0;
   logic [1:0][255:0]  near_stage_data = '0;
@@ -58,7 +60,11 @@ module phy_model (
   always @(posedge pclk) begin
     logic link_next;
 
-    if (near_lp_linkerror || far_lp_linkerror || drop) begin
+    // a link that is up stays up for the first linkerror_delay cycles of lp_linkerror
+    if (near_lp_linkerror || far_lp_linkerror) linkerror_cycles++;
+    else linkerror_cycles = 0;
+
+    if (drop || linkerror_cycles > linkerror_delay || (linkerror_cycles != 0 && !link_up)) begin
       retrain_count = RETRAIN_CYCLES;
       link_next = 1'b0;
     end else if (retrain_count != 0) begin

@@ -51,11 +51,13 @@ module sim_reset_tb;
   logic         axi_wready;
   logic [31:0]  axi_wdata = '0;
   logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
   logic [1:0]   axi_bresp;
   logic         axi_arvalid = 1'b0;
   logic         axi_arready;
   logic [11:0]  axi_araddr = '0;
   logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
 
@@ -153,13 +155,13 @@ module sim_reset_tb;
     .axi_wdata(axi_wdata),
     .axi_wstrb(4'hf),
     .axi_bvalid(axi_bvalid),
-    .axi_bready(1'b1),
+    .axi_bready(axi_bready),
     .axi_bresp(axi_bresp),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(1'b1),
+    .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp)
   );
@@ -302,6 +304,10 @@ module sim_reset_tb;
 
     // idle, a register access, then every reset alone while the others run
     #30.1;
+    // the master takes no response until here, so that a response flop left
+    // unknown by its reset is not cleared by bready or rready
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
     register_access(12'h000, 32'h0000_000f);
     #30.1;
     every_reset_alone();

@@ -1,16 +1,23 @@
 #!/bin/bash
-# usage: scripts/sims/reset_sim.sh rtl|port|fault
+# usage: scripts/sims/reset_sim.sh rtl|port|top|fault|top-fault
 set -u
 mode=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
-out=build/sims/reset_$mode
+build=${SIMS_BUILD:-build/sims}
+out=$build/reset_$mode
 rm -rf "$out"
 mkdir -p "$out"
 
 fail() {
   echo "RESET FAIL $mode: $*"
   exit 1
+}
+
+# kit cells from liberty, written for this mode alone so that modes can run side by side
+cell_models() {
+  SIMS_MODELS=$out/cell_models.v yosys -q -c scripts/sims/cell_models.tcl \
+    > "$out/cell_models.log" 2>&1 || fail "cell models not written"
 }
 
 # bench of the mode with the given sources
@@ -28,6 +35,22 @@ simulate() {
   [ "$(grep '^RESET' "$out/$name.log" | tail -n 1)" = "RESET PASS" ]
 }
 
+# the top's synthesized netlist and the port's final netlist, copied first
+# because the flow rewrites the top's netlist while it runs
+top_netlists() {
+  local synth=${SIMS_TOP_SYNTH:-build/top/1_synth.v}
+  local port=${SIMS_PORT_NETLIST:-build/port/6_final.v}
+  [ -f "$synth" ] || fail "no netlist $synth"
+  [ -f "$port" ] || fail "no netlist $port"
+  cp "$synth" "$out/d2d_bridge.v"
+  cp "$port" "$out/d2d_port.v"
+  grep -q '^module d2d_bridge' "$out/d2d_bridge.v" || fail "no module d2d_bridge in $synth"
+  grep -q '^module d2d_port' "$out/d2d_port.v" || fail "no module d2d_port in $port"
+  echo "top netlist: $synth"
+  echo "port netlist: $port"
+  (cd "$out" && md5sum d2d_bridge.v d2d_port.v > netlists.md5)
+}
+
 case $mode in
   rtl)
     bench=sim_reset_tb
@@ -42,11 +65,20 @@ case $mode in
     synth=${SIMS_PORT_SYNTH:-build/port/orfs/depth3/results/1_2_yosys.v}
     [ -f "$synth" ] || fail "no netlist $synth"
     echo "port netlist: $synth"
-    SIMS_MODELS=build/sims/models/asap7_cells.v yosys -q -c scripts/sims/cell_models.tcl \
-      > "$out/cell_models.log" 2>&1 || fail "cell models not written"
+    cell_models
     bench=sim_reset_port_tb
-    compile build/sims/models/asap7_cells.v "$synth"
+    compile "$out/cell_models.v" "$synth"
     simulate netlist
+    ;;
+  top)
+    top_netlists
+    cell_models
+    bench=sim_reset_tb
+    compile "$out/cell_models.v" tb/models/fakeregfile_128x64.sv "$out/d2d_port.v" "$out/d2d_bridge.v"
+    status=0
+    simulate together +scenario=together +seed=1 || status=1
+    simulate staggered +scenario=staggered +seed=2 || status=1
+    exit $status
     ;;
   fault)
     # a copy of the RTL with the planted fault; the run passes when the bench fails on it
@@ -59,6 +91,51 @@ case $mode in
     fi
     grep -q '^RESET axi_.* is x' "$out/together.log" || fail "the bench failed without an unknown AXI output"
     echo "RESET fault caught: write_response unreset"
+    ;;
+  top-fault)
+    # the top's netlist with the reset input of the gate at one register's D
+    # tied inactive; the run passes when the bench fails on it
+    top_netlists
+    register=$(awk '$1 == "register" {print $2}' tests/cases/sims/top_netlist_unreset.txt)
+    reset=$(awk '$1 == "reset" {print $2}' tests/cases/sims/top_netlist_unreset.txt)
+    [ -n "$register" ] && [ -n "$reset" ] || fail "no register or reset in tests/cases/sims/top_netlist_unreset.txt"
+    mv "$out/d2d_bridge.v" "$out/d2d_bridge_clean.v"
+    python3 - "$out/d2d_bridge_clean.v" "$register" "$reset" "$out/d2d_bridge.v" > "$out/cut.log" 2>&1 <<'EOF'
+import re
+import sys
+
+source, register, reset, target = sys.argv[1:]
+text = open(source).read()
+cells = list(re.finditer(r'^  (\w+) (\\\S+|\w+)\s*\((.*?)\);$', text, re.M | re.S))
+
+def pins(cell):
+    return dict(re.findall(r'\.(\w+)\(([^()]*)\)', cell.group(3)))
+
+flops = [cell for cell in cells if cell.group(2).startswith('\\' + register + '$')]
+if len(flops) != 1:
+    sys.exit(f'{len(flops)} flops named {register}')
+data = pins(flops[0]).get('D', '').strip()
+drivers = [cell for cell in cells if pins(cell).get('Y', '').strip() == data]
+if len(drivers) != 1:
+    sys.exit(f'{len(drivers)} cells drive {data}')
+driver = drivers[0]
+body, count = re.subn(r'\(' + re.escape(reset) + r'\)', "(1'b1)", driver.group(3))
+if count == 0:
+    sys.exit(f'{driver.group(2)} at the D of {flops[0].group(2)} does not take {reset}')
+open(target, 'w').write(text[:driver.start(3)] + body + text[driver.end(3):])
+print(f'{driver.group(1)} {driver.group(2)}: {reset} tied to 1 at the D of {flops[0].group(2)}')
+EOF
+    planted=$?
+    cat "$out/cut.log"
+    [ $planted -eq 0 ] || fail "fault not planted"
+    cell_models
+    bench=sim_reset_tb
+    compile "$out/cell_models.v" tb/models/fakeregfile_128x64.sv "$out/d2d_port.v" "$out/d2d_bridge.v"
+    if simulate together +scenario=together +seed=1; then
+      fail "the bench passed the top's netlist with $register unreset"
+    fi
+    grep -q '^RESET axi_.* is x' "$out/together.log" || fail "the bench failed without an unknown AXI output"
+    echo "RESET fault caught: $register unreset in the top's netlist"
     ;;
   *)
     fail "no mode $mode"

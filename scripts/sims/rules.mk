@@ -1,6 +1,9 @@
 SIMS_THREADS ?= 2
+SIMS_TOP_SYNTH ?= $(TOP_BUILD)/1_synth.v
+SIMS_PORT_NETLIST ?= $(PORT_BUILD)/6_final.v
 
-.PHONY: sims sim-scan-port sim-scan-top sim-reset sim-faults sim-scan-fault sim-reset-fault
+.PHONY: sims sim-scan-port sim-scan-top sim-reset sim-reset-rtl sim-reset-port sim-reset-top sim-faults \
+  sim-scan-fault sim-reset-fault sim-reset-top-fault
 
 sims: sim-scan-port sim-scan-top sim-reset sim-faults
 
@@ -11,13 +14,21 @@ sim-scan-port:
 sim-scan-top:
 	SIMS_THREADS=$(SIMS_THREADS) scripts/sims/scan_shift.sh top
 
-# four-state reset, on the RTL and on the port's synthesized netlist
-sim-reset:
+# four-state reset, on the RTL and on the netlists of both levels
+sim-reset: sim-reset-rtl sim-reset-port sim-reset-top
+
+sim-reset-rtl:
 	scripts/sims/reset_sim.sh rtl
+
+sim-reset-port:
 	scripts/sims/reset_sim.sh port
 
+# the netlists as they stand, since a rebuild here would start the flow
+sim-reset-top:
+	SIMS_TOP_SYNTH=$(SIMS_TOP_SYNTH) SIMS_PORT_NETLIST=$(SIMS_PORT_NETLIST) scripts/sims/reset_sim.sh top
+
 # each simulation seen to fail on a planted fault
-sim-faults: sim-scan-fault sim-reset-fault
+sim-faults: sim-scan-fault sim-reset-fault sim-reset-top-fault
 
 sim-scan-fault:
 	@if SIMS_THREADS=$(SIMS_THREADS) scripts/sims/scan_shift.sh port cut; then \
@@ -27,3 +38,6 @@ sim-scan-fault:
 
 sim-reset-fault:
 	scripts/sims/reset_sim.sh fault
+
+sim-reset-top-fault:
+	SIMS_TOP_SYNTH=$(SIMS_TOP_SYNTH) SIMS_PORT_NETLIST=$(SIMS_PORT_NETLIST) scripts/sims/reset_sim.sh top-fault
