@@ -12,4 +12,12 @@ set clock_schedule {
     reason "The transmit channels' valid and data are taken on the falling edge, 400 ps after the rising edge that the fabric launches them on, so the input buffer and the wire from the leg's north edge had 30 ps. At the tree they missed by 58 ps at the slow corner."
     pays "The half cycle from these registers to the transmit buffers' input registers and write data, inside the leg."
   }
+  {
+    name sram_clock
+    offset -35
+    sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}
+    cell none
+    reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root."
+    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the falling-edge capture registers, which keep 500 - 70 - 35 ps."
+  }
 }

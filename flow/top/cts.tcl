@@ -34,72 +34,111 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
-# macro clock pins onto the nearest fclk leaf of the register tree
-proc leaf_nets {} {
-  set aclk_registers {}
-  foreach cell [all_registers -cells -clock [get_clocks aclk]] { dict set aclk_registers [string map {\\ {}} [get_full_name $cell]] 1 }
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]] || ![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set flops 0
-    set aclk 0
-    foreach iterm [$net getITerms] {
-      set sink [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$sink getMaster] getName]]} continue
-      incr flops
-      if {[dict exists $aclk_registers [string map {\\ {}} [$sink getName]]]} { incr aclk }
-    }
-    if {$flops && !$aclk} { lappend leaves [list $inst $net] }
-  }
-  return $leaves
-}
-set leaves [leaf_nets]
-foreach {iterm net} $sram_pins {
-  set pin_box [$iterm getBBox]
-  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf buffer leaf_net
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $px) + abs($by - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
+source flow/top/schedule.tcl
+
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
 }
 
-# fclk trunk to the ports: a buffer at the north end of the channel that
-# fclk enters by, and one above each port's fclk pin in the band, so that the
-# ports' flops (pin and the port's own tree) meet the top's registers
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Macro clock pins on a small tree of their own, rooted beside the register
+# tree's root, so that they run early by the schedule's sram_clock offset.
+# The macros want 50 ps of hold on every input at every corner, and hung on
+# the register tree's leaves they were clocked after the registers that feed
+# them, so hold repair put about five buffers on each input. The tree is a
+# buffer a macro row and a buffer a macro, beside its clock pins, built by
+# hand since a second run of the tree builder stops (CTS-0065).
+set register [lindex [fclk_register_pins] 0]
+set root [[[sta::sta_to_db_pin $register] getNet] getFirstOutput]
+set root [$root getInst]
+while {1} {
+  set upper [[[$root findITerm A] getNet] getFirstOutput]
+  if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} break
+  set root [$upper getInst]
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set macro_root [clock_buffer fclk_macros BUFx12f_ASAP7_75t_L [[$root findITerm A] getNet] {*}[$root getLocation]]
+set row_index 0
+foreach y [lsort -integer [dict keys $rows]] {
+  set macros [dict get $rows $y]
+  set xs {}
+  set ys {}
+  foreach inst $macros {
+    lassign [pin_center [$inst findITerm rclk]] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  set row_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set row_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set row_net [clock_buffer fclk_macros_row$row_index BUFx12f_ASAP7_75t_L $macro_root $row_x $row_y]
+  foreach inst $macros {
+    lassign [pin_center [$inst findITerm rclk]] rx ry
+    lassign [pin_center [$inst findITerm wclk]] wx wy
+    set name fclk_macro_[string map {. _ [ _ ] _} [$inst getName]]
+    set net [clock_buffer $name BUFx4_ASAP7_75t_L $row_net [expr {($rx + $wx) / 2.0}] [expr {($ry + $wy) / 2.0}]]
+    [$inst findITerm rclk] connect $net
+    [$inst findITerm wclk] connect $net
+  }
+  incr row_index
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_entry [lsearch -inline -index 1 $clock_schedule sram_clock]
+puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %d ps planned" $row_index [$root getName] \
+  [expr {[mean_arrival [schedule_pins [dict get $sram_entry sinks]] slow] - [mean_arrival [fclk_register_pins] slow]}] \
+  [dict get $sram_entry offset]]
+
+# fclk trunk to the ports, built as a balanced tree in the band: a root
+# buffer at the north end of the channel that fclk enters by, a branch buffer
+# midway between the fclk pins of u_port0 and u_port1 and another between
+# those of u_port2 and u_port3, and a tap above each port's fclk pin. Every
+# wire is then 100 um at most. One buffer that drove all four taps over
+# 300 um read a slew of 770 ps and 260 ps of wire at the global route
+# (runs/d2d_bridge_route.rst). The trunk's nets take double width and
+# spacing.
 set fclk_net [$block findNet fclk]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set fclk_pin [lindex [[lindex [$fclk_net getBTerms] 0] getBPins] 0]
 set port_top [[[$block findInst u_port1] getBBox] yMax]
-set trunk [odb::dbInst_create $block $buffer_master fclk_trunk]
-set trunk_net [odb::dbNet_create $block fclk_trunk]
-$trunk_net setSigType CLOCK
-[$trunk findITerm A] connect $fclk_net
-[$trunk findITerm Y] connect $trunk_net
-$trunk setLocation [[$fclk_pin getBBox] xMin] [expr {$port_top + [dbu 2.0]}]
-$trunk setPlacementStatus PLACED
-foreach port {0 1 2 3} {
-  set pin [[$block findInst u_port$port] findITerm fclk]
-  set tap [odb::dbInst_create $block $buffer_master fclk_port$port]
-  set tap_net [odb::dbNet_create $block fclk_port$port]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $trunk_net
-  [$tap findITerm Y] connect $tap_net
-  $pin connect $tap_net
-  $tap setLocation [[$pin getBBox] xMin] [expr {$port_top + [dbu 1.0]}]
-  $tap setPlacementStatus PLACED
+set trunk_nets {}
+proc trunk_buffer {name input x y} {
+  lappend ::trunk_nets $name
+  return [clock_buffer $name BUFx12f_ASAP7_75t_L $input $x $y]
 }
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set trunk_net [trunk_buffer fclk_trunk $fclk_net [[$fclk_pin getBBox] xMin] [expr {$port_top + [dbu 2.0]}]]
+foreach {side ports} {west {0 1} east {2 3}} {
+  set pins [lmap port $ports {[$block findInst u_port$port] findITerm fclk}]
+  set middle [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 1]]) / 2}]
+  set branch_net [trunk_buffer fclk_$side $trunk_net $middle [expr {$port_top + [dbu 3.0]}]]
+  foreach port $ports pin $pins {
+    set tap_net [trunk_buffer fclk_port$port $branch_net [pin_x $pin] [expr {$port_top + [dbu 1.0]}]]
+    $pin connect $tap_net
+  }
+}
+create_ndr -name fclk_trunk_rule -spacing {*2} -width {*2}
+foreach name $trunk_nets { assign_ndr -ndr fclk_trunk_rule -net $name }
 detailed_placement
 
 # The port's view gives its flops 200 to 268 ps behind its fclk pin at the
@@ -164,6 +203,25 @@ if {$best eq ""} {
 set divider_iterm [[$block findInst u_clock_div2.u_divider_reg] findITerm CLK]
 $divider_iterm disconnect
 $divider_iterm connect $best
+# On the trunk, the divider's wire would load the ports' branches, so it
+# gets a buffer of its own beside the trunk's root, and a repeater every
+# 80 um on the way to the divider.
+if {[$best getName] in $trunk_nets} {
+  set divider [$block findInst u_clock_div2.u_divider_reg]
+  lassign [[$block findInst fclk_trunk] getLocation] x0 y0
+  lassign [$divider getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / double([dbu 80.0]))))}]
+  $divider_iterm disconnect
+  set net $best
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set net [trunk_buffer fclk_divider$stage $net [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+  }
+  $divider_iterm connect $net
+  puts [format "cts: divider %.1f um from the trunk's root, %d buffers" [um $length] $stages]
+}
 estimate_parasitics -placement
 puts [format "cts: divider on %s at %.1f ps, aclk mean now %.1f ps" [$best getName] $best_arrival \
   [mean_arrival $aclk_pins slow]]

@@ -6,7 +6,10 @@ source flow/top/route_layers.tcl
 read_guides build/top/5_1_route.guide
 
 # detailed route
-detailed_route -droute_end_iter 30 -verbose 1 \
+# TOP_DROUTE_ITERATIONS bounds the router's passes, for a dirty but
+# complete database when time is short
+set iterations [expr {[info exists ::env(TOP_DROUTE_ITERATIONS)] ? $::env(TOP_DROUTE_ITERATIONS) : 30}]
+detailed_route -droute_end_iter $iterations -verbose 1 \
   -output_drc build/top/reports/5_2_route_drc.rpt -save_guide_updates
 check_antennas -report_file build/top/reports/5_2_antenna.rpt
 

@@ -22,6 +22,11 @@ puts "hold: [llength $fdi_nets] fdi nets left to the ports"
 # Hold at the fast corner, with a small margin for routing. Only this corner
 # is loaded, so the setup side is guarded by the slow corner's margin left at
 # the previous stage.
+# The delay cells are barred with the rest of the narrow cells, which left
+# hold repair to buffers of about 10 ps at this corner, up to eight on a
+# macro input (7,657 buffers, stopped at the cap). They serve the short nets
+# in the leg here.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set area_before [rsz::design_area]
 # a repair that reaches the buffer cap keeps what it inserted, and the misses
 # stand in the report below

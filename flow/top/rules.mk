@@ -99,6 +99,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_FINAL_INPUT) $(TOP_BUILD)/stamps/final
 # flow's klayout step; the macro has no layout of its own
 TOP_PORT_GDS ?= build/port/6_final.gds
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PORT_GDS)
+	mkdir -p $(TOP_ORFS)/logs/asap7/d2d_bridge/base
 	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
 	  TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \

@@ -63,7 +63,14 @@ proc apply_schedule {corner} {
     set offset [dict get $entry offset]
     set pins [schedule_pins [dict get $entry sinks]]
     if {![llength $pins]} { error "schedule: $name matches no clock pin" }
-    if {$offset < 0} { error "schedule: $name asks for an early offset, which this flow builds by hand only" }
+    # an early offset cannot be built by adding delay: the tree stage hangs
+    # those sinks higher up the tree (flow/top/cts.tcl)
+    if {$offset < 0} {
+      set measured [expr {[mean_arrival $pins $corner] - $reference}]
+      puts [format "schedule: %s %d ps planned, %.1f ps built by the tree stage" $name $offset $measured]
+      lappend report [list $name $offset $measured]
+      continue
+    }
     set cell [dict get $entry cell]
     set stage 0
     while {1} {
