@@ -72,3 +72,47 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[timing.offset]]
 name = ["u_fabric_capture.tx_*"]
 reason = "scheduled 70 ps late so that the transmit channels, taken on the falling edge, keep their 400 ps input budget; the half cycle into the transmit buffers pays for it"
+
+# resets and link status from outside, into the top's synchronizers and the
+# ports' own
+[[crossing]]
+scheme = "reset"
+from = ["fclk_rst_n"]
+to = ["u_fclk_reset_sync.meta", "u_fclk_reset_sync.stable"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the fclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aclk_rst_n"]
+to = ["u_aclk_reset_sync.meta", "u_aclk_reset_sync.stable"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the aclk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fclk_rst_n"]
+to = ["u_divider_sync.meta"]
+reason = "the divider takes its own copy of the fclk reset through a plain two-stage synchronizer, so that aclk phases change only on fclk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["fclk_rst_n", "pclk*_rst_n", "fdi*_pl_link_up"]
+to = ["u_port*.fclk_rst_n", "u_port*.pclk_rst_n", "u_port*.fdi_pl_link_up"]
+reason = "each enters a port, which takes it through its own reset or link-up synchronizers; the port's own run judges those crossings"
+
+# register file: word addresses, and no writable field above bit 23
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, and address bits 1:0 are ignored (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register has a field above bit 23, so the top byte of a write is dropped"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers only OKAY (0) and SLVERR (2), so bit 0 of each response is 0"

@@ -125,8 +125,9 @@ top-views: $(TOP_BUILD)/6_final.gds
 # sign-off of the routed top; the design rule deck is most of a top's run
 # and is left out until the rest passes
 TOP_SIGNOFF_CHECKS ?= function,logic,layout,timing,project,lvs
+TOP_SIGNOFF_JOBS ?= 4
 top-signoff: $(TOP_BUILD)/6_final.gds
-	signoff run signoff/d2d_bridge.toml --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/d2d_bridge
+	signoff run signoff/d2d_bridge.toml -j $(TOP_SIGNOFF_JOBS) --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/d2d_bridge
 
 top-check: $(TOP_BUILD)/3_place.odb
 	TOP_CHECK_DB=$< $(top_openroad) flow/top/check_floorplan.tcl > $(call top_log,check_floorplan) 2>&1 \

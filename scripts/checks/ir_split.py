@@ -24,6 +24,7 @@ def level_drops(path, name):
     if not check:
         fail(f"{path} has no ir check; it ran without it")
     drops = {}
+    rounding = 0.0
     for item in check.get("items", []):
         match = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
         if not match:
@@ -32,10 +33,13 @@ def level_drops(path, name):
         if not value:
             fail(f"{path}: unparsed drop of {match.group(1)}: {item.get('text')!r}")
         drops[match.group(1)] = float(value.group(1))
+        decimals = len(value.group(1).partition(".")[2])
+        rounding = max(rounding, 0.5 * 10 ** -decimals)
     worst = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
     if not drops or worst is None:
         fail(f"{path}: the ir check gave no drop ({check.get('status')})")
-    if abs(max(drops.values()) - worst) > 1e-6:
+    # the items print the drop rounded, the figure keeps every digit
+    if abs(max(drops.values()) - worst) > rounding + 1e-9:
         fail(f"{path}: the worst rail's drop {max(drops.values())} is not the figure {worst}")
     return drops
 
