@@ -113,3 +113,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - detailed route not finished
      - not read
      - d2d_bridge_route.rst
+   * - top-route-2
+     - d2d_bridge
+     - detailed route (four passes), extracted, sign-off without DRC
+     - -386.5 (signoff, SS)
+     - -90,939 (flow's extraction)
+     - -67.4 (signoff, FF)
+     - 12,754 at global route
+     - 6,775 router violations, 131 shorts
+     - 3,450.5 and 6,179.7 of SRAM
+     - d2d_bridge_route.rst, d2d_bridge_signoff.rst

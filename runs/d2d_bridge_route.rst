@@ -104,3 +104,28 @@ Fill uses the filler and decap cells of all three thresholds. With the LVT
 ones alone the filler placement stops on the RVT and SLVT rows (DPL-0050).
 The kit has no metal density rules in the flow, so there is no metal fill.
 ASAP7 has no antenna rules, so ``check_antennas`` can only report zero.
+
+Detailed route
+--------------
+
+The detailed route of top-route-2 ran at 14 threads with its passes bounded
+to four (``TOP_DROUTE_ITERATIONS=4``), since the first pass alone took 28.5
+minutes and 20 GB. It ended after 1 h 53 min with 6,717 violations, so the
+database is complete but not clean.
+
+========  ==========  ==========
+pass      violations  minutes
+========  ==========  ==========
+0         50,913      28.5
+1         20,503      about 40
+2         19,542      about 30
+3         7,974       about 14
+final     6,717
+========  ==========  ==========
+
+Of the 6,717, 5,815 lie in the band, 544 in the notch, 131 in the fdi rows,
+128 in the leg and 94 over the ports' interiors. By kind: 2,356 end-of-line
+keep-outs, 2,018 shorts, 900 metal spacings, 512 end-of-line spacings, 501
+cut spacings and 341 cut shorts, mostly on M2 to M5. The band is full: the
+fix belongs before routing, in the band's height or in what crosses it, not
+in more router passes.

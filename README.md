@@ -11,26 +11,30 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![routed port d2d_port](runs/d2d_port_route.png)
+![routed top d2d_bridge, run top-route-2](runs/d2d_bridge_route.png)
 
-The design is **not signed off**. The port is routed to GDS with its
-hand-off views, and its full `signoff` run fails only on 16 slew misses. The
-top has its clock tree and a global route but is not routed, and has no
-`signoff` run beyond `--early`.
+The design is **not signed off**. Both levels reach GDS. The port's full
+`signoff` run fails only on 16 slew misses. The top is routed on the port's
+routed views with its detailed route cut at four passes, so it keeps 6,775
+router violations, and its `signoff` run (without the DRC deck) fails on
+slack, electrical, clocks, routing, LVS shorts, IR drop and levels
+([runs/d2d_bridge_signoff.rst](runs/d2d_bridge_signoff.rst)).
 
 **RTL freeze** is declared at commit 712862d: the RTL of both levels has not
 changed since. A later RTL change needs a reason from a report, a review or a
-failing test. The top's return bus from `u_port3` to the receive buffers,
-which misses setup at the top's global route (below), is the likeliest such
-reason.
+failing test. Two stand now: the routed top misses setup by 386.5 ps on the
+transmit bus to `u_port3`, for which the plan holds a spare cycle for a band
+register, and the four-state reset simulation of the top's netlist shows
+`fdiN_lp_linkerror` unknown after reset.
 
 ## Targets and results
 
-The figures come from commit 3e57c81 or earlier, as the run column says; the
+The figures come from commit 1e151af or earlier, as the run column says (top-route-2 ran its detailed route with `TOP_DROUTE_ITERATIONS=4`); the
 runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
-the SRAM rests on its typical-only view, and figures of the top rest on the
-port's early timing views from its clock tree, so both are estimates.
+the SRAM rests on its typical-only view, and the top's sign-off times the
+ports by their Liberty views, so both are estimates. Flat figures come from
+`make checks-flat` on both netlists with each port's parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,47 +42,57 @@ port's early timing views from its clock tree, so both are estimates.
 | tx latency, idle port | 13 cycles | 10 | bench `test=latency` |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
 | coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 28/30 and 17/20, top 27/30 and 19/20 | signoff `mutants` |
+| mutants caught | 85% and 70% in control | port 29/30 and 17/20, top 27/30 and 19/20 | signoff `mutants` |
 | port cells (plan) | 24,000 | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
 | top's own cells (plan) | 17,000 | 12,141 synthesized, 707 of them falling-edge capture flops | `make top-synth` |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
-| top setup WNS | 0 | -308.6 ps at global route (estimate) | top-route-1 |
+| top setup WNS, routed | 0 | -386.5 ps, transmit bus to `u_port3` (miss) | top-route-2, signoff |
+| top hold WNS, routed | 0 | -67.4 ps, `tx_credit` to `u_port0` (miss) | top-route-2, signoff |
+| flat setup and hold | 0 | setup -1,162.2 ps, hold -66.2 ps (miss) | top-route-2, `make checks-flat` |
 | port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
-| top utilization over the L less the ports | 52% | 28.1% after the tree (miss) | top-cts, `make checks-top` |
+| top utilization over the L less the ports | 52% | 27.8% routed (miss) | top-route-2, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | `make checks-top` |
-| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2 |
+| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-2 |
 | port routing and DRC | clean | 0 router violations, 0 deck violations in 36 of 108 windows | port-route-2, signoff |
-| top global-route overflow | none | 873 after placement, 1,484 after the tree (miss) | top-groute-3, top-route-1 |
-| SLVT share | at most 32% of cells | 0% port, 2.8% top | `make checks-port checks-top` |
-| hold buffers | under 8% port, 10% top | 5.8% port, 13.3% top (miss) | `make checks-port checks-top` |
-| pclk insertion | 350 ps | 186.5 ps mean | port-route-2, signoff |
-| fclk to partition flops | 600 ps, planned 450 to 550 | port's own 289.2 ps; 383 to 473 ps from the top's fclk port (estimate) | port-route-2, top-cts |
-| aclk insertion | 420 ps | 586 ps (miss, estimate) | top-cts |
-| skew in the port | 80 ps | 54.9 ps clock, 28.4 ps at port registers | port-route-2, signoff |
-| IR drop | 3% per rail, 1% in the port | 0.47% in the port | port-route-2, signoff |
-| scan chains | every chain shifts | port 8,935 and 1,312 flops (routed); top 4,218 and 106 (placed) | `make sims` |
-| four-state reset | no control output unknown | none unknown (RTL, port netlist) | `make sim-reset` |
-| flat timing, skew across levels, schedule offsets | see the specification | scripts ready, not run: the top is not routed | `make checks-flat checks-schedule` |
+| top routing | clean | 12,754 global-route overflow, 6,775 router violations, 131 shorts (miss); DRC deck not run | top-route-2, signoff |
+| SLVT share | at most 32% of cells | 0% port, 8.3% top | `make checks-port checks-top` |
+| hold buffers | under 8% port, 10% top | 5.8% port, 9.5% top | `make checks-port checks-top` |
+| pclk insertion | 350 ps | 212.5 ps (flat) | top-route-2, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 586.5 to 695.5 ps (miss at `u_port0`, `u_port1`) | top-route-2, `make checks-flat` |
+| aclk insertion | 420 ps | 642.9 ps (miss) | top-route-2, `make checks-flat` |
+| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 329.8 ps (miss) | top-route-2, `make checks-flat` |
+| skew across the levels | 100 ps | 426.9 ps (miss) | top-route-2, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | transmit capture 75.9 ps for 70; macros -66.9 ps for -35 (miss) | top-route-2, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.55% (miss), summed 3.00% on VSS (miss) | signoff, `make checks-ir` |
+| power | none set | port 19.85 mW, top 266.2 mW with the ports (estimate) | signoff `power` |
+| scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-2, `make sim-scan-top` |
+| four-state reset | no control output unknown | none unknown on the RTL and the port's netlist; `fdiN_lp_linkerror` unknown for up to 12 samples on the top's netlist (miss) | `make sim-reset` |
 
 ## What is closed and what is open
 
 Closed: the specification and review tables (DR1 to DR13 and the second
 review's R1 to R5), the Murphi models and the reference model (`make model`),
 the RTL of both levels, the testbench (twelve runs with mutants and coverage in
-CI), constraints of both modes at both levels, and the port from synthesis to
-GDS with its LEF, Liberty at three corners, netlist and SPEF.
+CI), constraints of both modes at both levels, the port from synthesis to
+GDS with its LEF, Liberty at three corners, netlist and SPEF, and the top's
+layout flow from synthesis to GDS and its sign-off run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top is not routed. After the clock tree its global route overflows by
-  1,484 and the return bus from `u_port3` to the receive buffers misses setup
-  by 308.6 ps at global-route parasitics
-  ([runs/d2d_bridge_route.rst](runs/d2d_bridge_route.rst)). The band was
-  raised to 38.61 um to carry the east-west nets
-  ([runs/d2d_bridge_band.rst](runs/d2d_bridge_band.rst)).
-- The top's hold buffers reach 13.3% of its cell area, and aclk arrives 175
-  ps after fclk ([runs/d2d_bridge_clock_tree.rst](runs/d2d_bridge_clock_tree.rst)).
+- The top's band is over capacity where the leg's east-west nets leave it at
+  its south-east corner: the global route overflows by 12,754, mostly over
+  `u_port1` and in the notch, and the detailed route, cut at four passes,
+  leaves 6,775 violations and 131 shorts
+  ([runs/d2d_bridge_route.rst](runs/d2d_bridge_route.rst)).
+- The top misses setup by 386.5 ps on the transmit bus to `u_port3` and hold
+  by 67.4 ps, and fclk reaches `u_port0`'s flops 100 ps after `u_port3`'s.
+  No ECO stage has been run on the top.
+- The top's scan enable has no buffer tree (6,036 pins over the slew limit),
+  aclk arrives at 642.9 ps, the macros' clock offset measures -66.9 ps for
+  -35 ps, and the top's IR drop is 2.55%.
+- The four-state reset simulation fails on the top's netlist: `aclk_ready`
+  is unknown when the fclk side first samples it.
 - The port misses the slew limit on 16 pins, on long input nets driven by
   HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
   ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)).
@@ -86,10 +100,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   67.7% routed, and the top's band and channels are wiring. No logic is
   added to reach a size.
 - The port is larger than planned (27,426 cells against 24,000).
-- Four surviving top mutants are argued unobservable and two port mutants
-  are listed as misses ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
-- The own scripts for flat timing, skew and insertion across the levels,
-  schedule offsets after routing and the IR sum wait for the routed top.
+- Four surviving top mutants are argued unobservable and one port mutant is
+  listed as a miss ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
 
 ## Building and testing
 
