@@ -261,17 +261,28 @@ E2          grant and credit decrement, decided in the cycle
             from E1, and SRAM read address
 E3          read-data register at the leg's south end, with
             per-port valid
-E4          port input register
+E4          port input register (``u_port0`` and ``u_port1``),
+            band register (``u_port2`` and ``u_port3``)
 E5          slot placed in the filling flit buffer, flit closed
 E6          beat 0 written into the transmit FIFO
 E8 to E9    beat 0 on ``fdi_lp_data`` (E7 to E8 at depth 3)
 E10 to E11  beat 2, the last slot of a lone line
 ==========  ==================================================
 
+At ``u_port2`` and ``u_port3`` every stage from the port input register on
+comes one cycle later: port input register at E5, beat 0 at E9 to E10
+and beat 2 at E11 to E12.
+
 The falling-edge capture takes the inputs that the fabric drives for the
 cycle that ends at E0, so it adds no cycle. The limit is 13 cycles. One of
-the two spare cycles is held for a band register to the far ports, to be
-added only if the read path to ``u_port3`` cannot be closed.
+the two spare cycles went to the band register to the far ports
+(``u_band``), since the routed top missed setup by 386.5 ps on the
+broadcast from dispatch to ``u_port3``, which spans the band in one cycle
+(run top-route-2). The register stands in the band between ``u_port1`` and
+``u_port2`` and takes everything that dispatch sends to the far ports:
+data, valids, closes, init, sequence, mask and credits, so that each port
+sees its flits whole and in order, one cycle later at the far ports. One
+cycle is spare.
 
 Credit return, for a credit that arrives in slot 0 of a beat registered at
 pclk edge P0:
@@ -366,7 +377,14 @@ reset             min length   effect
 
 The aclk synchronous reset acts on the first aclk edges after the
 synchronizer releases it, so an aclk reset that falls inside an fclk reset
-still takes effect. The error counters are in the fclk domain and are
+still takes effect. Since aclk stops during the fclk reset, the aclk-ready
+flag keeps its old value until the first aclk edge after the fclk reset,
+which comes with the first fclk edge out of it. The flag's fclk
+synchronizer is therefore held in reset for four fclk cycles more, and
+samples the flag only after aclk has had an edge under its own reset or has
+kept running. Without that wait the four-state simulation of the top's
+netlist showed ``fdiN_lp_linkerror`` unknown for up to 12 samples after
+reset. The error counters are in the fclk domain and are
 cleared by the fclk reset.
 
 Clocks and modes

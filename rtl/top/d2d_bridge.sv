@@ -139,6 +139,17 @@ module d2d_bridge (
   logic [7:0]      tx_seq;
   logic [3:0]      tx_mask;
   logic [2:0][7:0] tx_credit;
+  logic [3:2]      far_req_valid;
+  logic [127:0]    far_req_data;
+  logic [3:2]      far_rsp_valid;
+  logic [63:0]     far_rsp_data;
+  logic [3:2]      far_dat_valid;
+  logic [511:0]    far_dat_data;
+  logic [3:2]      far_close;
+  logic            far_init;
+  logic [7:0]      far_seq;
+  logic [3:0]      far_mask;
+  logic [2:0][7:0] far_credit;
   logic [3:0]      ctl_flush;
   logic [3:0]      ctl_linkerror;
   logic [3:0]      ctl_mask;
@@ -490,6 +501,34 @@ module d2d_bridge (
     .due(credit_due)
   );
 
+  // band register to the far ports
+  band_register u_band (
+    .clk(fclk),
+    .reset_n(fclk_reset_n),
+    .tx_req_valid_in(tx_req_valid[3:2]),
+    .tx_req_data_in(tx_req_data),
+    .tx_rsp_valid_in(tx_rsp_valid[3:2]),
+    .tx_rsp_data_in(tx_rsp_data),
+    .tx_dat_valid_in(tx_dat_valid[3:2]),
+    .tx_dat_data_in(tx_dat_data),
+    .tx_close_in(tx_close[3:2]),
+    .tx_init_in(tx_init),
+    .tx_seq_in(tx_seq),
+    .tx_mask_in(tx_mask),
+    .tx_credit_in(tx_credit),
+    .tx_req_valid(far_req_valid),
+    .tx_req_data(far_req_data),
+    .tx_rsp_valid(far_rsp_valid),
+    .tx_rsp_data(far_rsp_data),
+    .tx_dat_valid(far_dat_valid),
+    .tx_dat_data(far_dat_data),
+    .tx_close(far_close),
+    .tx_init(far_init),
+    .tx_seq(far_seq),
+    .tx_mask(far_mask),
+    .tx_credit(far_credit)
+  );
+
   // ports, west to east
 
   d2d_port u_port0 (
@@ -625,19 +664,19 @@ module d2d_bridge (
     .test_mode(test_mode),
     .scan_in(scan_in[7:6]),
     .scan_out(scan_out[7:6]),
-    .tx_req_valid(tx_req_valid[2]),
-    .tx_req_data(tx_req_data),
-    .tx_rsp_valid(tx_rsp_valid[2]),
-    .tx_rsp_data(tx_rsp_data),
-    .tx_dat_valid(tx_dat_valid[2]),
-    .tx_dat_data(tx_dat_data),
-    .tx_close(tx_close[2]),
-    .tx_init(tx_init),
-    .tx_seq(tx_seq),
-    .tx_mask(tx_mask),
-    .tx_credit_req(tx_credit[0]),
-    .tx_credit_rsp(tx_credit[1]),
-    .tx_credit_dat(tx_credit[2]),
+    .tx_req_valid(far_req_valid[2]),
+    .tx_req_data(far_req_data),
+    .tx_rsp_valid(far_rsp_valid[2]),
+    .tx_rsp_data(far_rsp_data),
+    .tx_dat_valid(far_dat_valid[2]),
+    .tx_dat_data(far_dat_data),
+    .tx_close(far_close[2]),
+    .tx_init(far_init),
+    .tx_seq(far_seq),
+    .tx_mask(far_mask),
+    .tx_credit_req(far_credit[0]),
+    .tx_credit_rsp(far_credit[1]),
+    .tx_credit_dat(far_credit[2]),
     .ctl_flush(ctl_flush[2]),
     .ctl_linkerror(ctl_linkerror[2]),
     .ctl_mask(ctl_mask),
@@ -684,19 +723,19 @@ module d2d_bridge (
     .test_mode(test_mode),
     .scan_in(scan_in[9:8]),
     .scan_out(scan_out[9:8]),
-    .tx_req_valid(tx_req_valid[3]),
-    .tx_req_data(tx_req_data),
-    .tx_rsp_valid(tx_rsp_valid[3]),
-    .tx_rsp_data(tx_rsp_data),
-    .tx_dat_valid(tx_dat_valid[3]),
-    .tx_dat_data(tx_dat_data),
-    .tx_close(tx_close[3]),
-    .tx_init(tx_init),
-    .tx_seq(tx_seq),
-    .tx_mask(tx_mask),
-    .tx_credit_req(tx_credit[0]),
-    .tx_credit_rsp(tx_credit[1]),
-    .tx_credit_dat(tx_credit[2]),
+    .tx_req_valid(far_req_valid[3]),
+    .tx_req_data(far_req_data),
+    .tx_rsp_valid(far_rsp_valid[3]),
+    .tx_rsp_data(far_rsp_data),
+    .tx_dat_valid(far_dat_valid[3]),
+    .tx_dat_data(far_dat_data),
+    .tx_close(far_close[3]),
+    .tx_init(far_init),
+    .tx_seq(far_seq),
+    .tx_mask(far_mask),
+    .tx_credit_req(far_credit[0]),
+    .tx_credit_rsp(far_credit[1]),
+    .tx_credit_dat(far_credit[2]),
     .ctl_flush(ctl_flush[3]),
     .ctl_linkerror(ctl_linkerror[3]),
     .ctl_mask(ctl_mask),

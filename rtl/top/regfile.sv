@@ -58,6 +58,8 @@ module regfile (
   logic        clear_pulse;
   logic        aclk_ready;
   logic        aclk_ready_seen;
+  logic [3:0]  ready_wait;
+  logic        ready_sampling;
   logic        restart_last;
   logic        clear_last;
 
@@ -177,9 +179,24 @@ module regfile (
   assign axi_rvalid = read_response & aclk_reset_n;
 
   // fclk side
+  // aclk stops during the fclk reset, so aclk_ready holds whatever it held
+  // until the first aclk edge after it, and that edge comes with the first
+  // fclk edge out of reset. The synchronizer therefore stays in reset for
+  // four fclk cycles more, by which time aclk has had at least one edge under
+  // its own reset, or has kept running with aclk_ready set.
+  always_ff @(posedge fclk) begin
+    if (!fclk_reset_n) begin
+      ready_wait <= 4'd0;
+    end else begin
+      ready_wait <= {ready_wait[2:0], 1'b1};
+    end
+  end
+
+  assign ready_sampling = ready_wait[3];
+
   sync_2ff u_ready_sync (
     .clk(fclk),
-    .rst_n(fclk_reset_n),
+    .rst_n(ready_sampling),
     .d(aclk_ready),
     .q(aclk_ready_seen)
   );
