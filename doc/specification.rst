@@ -441,10 +441,10 @@ line        8                128 x 512
 Floorplan
 ---------
 
-The top is an L of 400.032 x 280.80 um. The strip along the south edge is
-157.68 um high and holds the four ports side by side at a pitch of 100.224
+The top is an L of 400.032 x 293.76 um. The strip along the south edge is
+170.64 um high and holds the four ports side by side at a pitch of 100.224
 um, so that the channels between them are 10.224 um. Below the ports lie
-4.32 um of fdi buffer rows, and above them a band of 38.61 um carries the
+4.32 um of fdi buffer rows, and above them a band of 51.57 um carries the
 east-west wiring between the leg and the ports on M2 to M7. The leg rises
 from the west end of the strip, 112.32 um wide and 123.12 um high, and
 holds the 22 macros in three rows of eight places, transmit buffers on the

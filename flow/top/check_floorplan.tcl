@@ -126,7 +126,7 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 # the band is sized from the global route, see the floorplan script
-if {![near $band 38.6 2]} { miss "outline: band is $band um, not about 38.6" }
+if {![near $band 52.0 2]} { miss "outline: band is $band um, not about 52" }
 
 # srams in the leg, R0 or MY, mirrored in pairs around a logic column
 set srams {}

@@ -90,7 +90,7 @@ foreach y [lsort -integer [dict keys $rows]] {
   foreach inst $macros {
     lassign [pin_center [$inst findITerm rclk]] rx ry
     lassign [pin_center [$inst findITerm wclk]] wx wy
-    set name fclk_macro_[string map {. _ [ _ ] _} [$inst getName]]
+    set name fclk_macro_[string map {. _ [ _ ] _ "\\" ""} [$inst getName]]
     set net [clock_buffer $name BUFx4_ASAP7_75t_L $row_net [expr {($rx + $wx) / 2.0}] [expr {($ry + $wy) / 2.0}]]
     [$inst findITerm rclk] connect $net
     [$inst findITerm wclk] connect $net
@@ -108,11 +108,15 @@ puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %
 # fclk trunk to the ports, built as a balanced tree in the band: a root
 # buffer at the north end of the channel that fclk enters by, a branch buffer
 # midway between the fclk pins of u_port0 and u_port1 and another between
-# those of u_port2 and u_port3, and a tap above each port's fclk pin. Every
-# wire is then 100 um at most. One buffer that drove all four taps over
-# 300 um read a slew of 770 ps and 260 ps of wire at the global route
-# (runs/d2d_bridge_route.rst). The trunk's nets take double width and
-# spacing.
+# those of u_port2 and u_port3, and a tap above each port's fclk pin. One
+# buffer that drove all four taps over 300 um read a slew of 770 ps and
+# 260 ps of wire at the global route (runs/d2d_bridge_route.rst). With a
+# wire of up to 100 um from each buffer, the routed trunk still reached the
+# ports' pins at 285 to 392 ps against 203 ps at placement (run top-route-2):
+# the routed wires read about 40 ohm/um in the extraction, against the
+# 19 ohm/um that the placement estimate takes. A repeater now stands every
+# 50 um at most, so that each wire's delay is a quarter of what it was. The
+# trunk's nets take double width and spacing.
 set fclk_net [$block findNet fclk]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set fclk_pin [lindex [[lindex [$fclk_net getBTerms] 0] getBPins] 0]
@@ -127,11 +131,20 @@ proc pin_x {iterm} {
   set box [$iterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set trunk_net [trunk_buffer fclk_trunk $fclk_net [[$fclk_pin getBBox] xMin] [expr {$port_top + [dbu 2.0]}]]
+set trunk_x [[$fclk_pin getBBox] xMin]
+set trunk_net [trunk_buffer fclk_trunk $fclk_net $trunk_x [expr {$port_top + [dbu 2.0]}]]
+set repeat [dbu 50.0]
 foreach {side ports} {west {0 1} east {2 3}} {
   set pins [lmap port $ports {[$block findInst u_port$port] findITerm fclk}]
   set middle [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 1]]) / 2}]
-  set branch_net [trunk_buffer fclk_$side $trunk_net $middle [expr {$port_top + [dbu 3.0]}]]
+  # repeaters from the root toward the branch
+  set steps [expr {int(ceil(abs($middle - $trunk_x) / double($repeat)))}]
+  set input $trunk_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$trunk_x + ($middle - $trunk_x) * $step / double($steps)}]
+    set input [trunk_buffer fclk_${side}_repeater$step $input $x [expr {$port_top + [dbu 3.0]}]]
+  }
+  set branch_net [trunk_buffer fclk_$side $input $middle [expr {$port_top + [dbu 3.0]}]]
   foreach port $ports pin $pins {
     set tap_net [trunk_buffer fclk_port$port $branch_net [pin_x $pin] [expr {$port_top + [dbu 1.0]}]]
     $pin connect $tap_net

@@ -14,6 +14,22 @@ write_spef build/top/reports/6_eco_before.spef
 read_spef build/top/reports/6_eco_before.spef
 report_worst_slack -max > build/top/reports/6_eco_timing.rpt
 
+# Threshold swaps first: a swap keeps the cell's outline and pins, so the
+# routed wires stay as they are and need no router.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp
+report_worst_slack -max >> build/top/reports/6_eco_timing.rpt
+report_tns >> build/top/reports/6_eco_timing.rpt
+
+# Sizes and buffers follow only with TOP_ECO_REROUTE=1, since each brings
+# an incremental global route and a detailed route of the whole top.
+if {![info exists ::env(TOP_ECO_REROUTE)] || $::env(TOP_ECO_REROUTE) ne "1"} {
+  global_connect
+  check_stage
+  write_db build/top/5_3_eco.odb
+  exit
+}
+
 # Fill gives way to the repairs. Unchanged cells are locked, so that only
 # new and resized cells move in legalisation.
 remove_fillers

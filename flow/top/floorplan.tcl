@@ -22,7 +22,10 @@ set fdi_gap [snap 4.32 $y_step]
 # The band carries about 1,600 east-west nets on M2, M4 and M6. M6 over the
 # ports helps little, because the router cannot climb back from it to the
 # ports' north pins across their M6 straps, so the band takes them all.
-set band_top [snap [expr {$fdi_gap + $port_height + 38.0}] $y_step]
+# At 38.6 um the routed band kept 5,815 router violations after four passes
+# and the global route overflowed along the ports' north edges next to the
+# leg (run top-route-2), so it is a third taller.
+set band_top [snap [expr {$fdi_gap + $port_height + 52.0}] $y_step]
 set band [expr {$band_top - $fdi_gap - $port_height}]
 set die_width [snap 400.0 $x_step]
 

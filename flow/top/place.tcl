@@ -9,7 +9,11 @@ set density 0.60
 # Return bus: synthesis merges the four ports' outputs in one OR per bit at
 # the push register, so every port's bus runs to the leg. Each such OR4 is
 # rebuilt as a chain from u_port3 westward, which leaves one bus at each cut.
-set or2 [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
+# Each OR drives about 100 um of wire to the next port's, so it is the
+# strongest LVT OR2: with OR2x2 in RVT behind a BUFx2 each stage read
+# 170 to 224 ps at the global route, and the chain from u_port3 missed by
+# 329 ps there.
+set or2 [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
 set chained 0
 foreach inst [$block getInsts] {
   if {![string match OR4x* [[$inst getMaster] getName]]} continue
@@ -86,7 +90,15 @@ foreach chain {0 1} {
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 
+# The functional constraints hold scan_en at 0, and repair_design leaves a
+# constant net alone, so scan_en reached its 4,339 sinks without a buffer
+# (slews up to 96 ns at sign-off, run top-route-2). It is freed for the
+# repair, which then buffers it with the rest, and held again after.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+puts "scan: scan_en drives [llength [$scan_en_net getITerms]] pins after repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,18 +13,20 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max > build/top/reports/5_1_groute_timing.rpt
 
-# Repair against the global route's parasitics, by threshold swaps and sizes
-# of the same footprint. The cells that grow are legalised, and the routing
-# is then done again. Incremental routing took over 30 minutes here, and a
-# route with no congestion iterations overflowed by 344,490.
-repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -skip_last_gasp
-detailed_placement
-global_route -congestion_iterations 5 -allow_congestion -verbose \
-  -congestion_report_file build/top/reports/5_1_congestion_repair.rpt
+# Repair against the global route's parasitics by threshold swaps alone,
+# which keep each cell's outline and pins, so that the global route stays
+# valid and is not run again. Swaps and sizes of the same footprint followed
+# by a second global route overflowed by 12,754 (run top-route-2) and by
+# 14,187 against 698 before the repair (first run of top-route-3): the
+# grown cells' legalisation and the route's own restarts, which dropped the
+# trunk's rule, spread the overflow over u_port1 and the band's north edge.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp
 estimate_parasitics -global_routing
 report_worst_slack -max >> build/top/reports/5_1_groute_timing.rpt
 report_tns >> build/top/reports/5_1_groute_timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  >> build/top/reports/5_1_groute_timing.rpt
 
 # fill and decap cells ahead of detailed routing, so that the router sees them
 set fillers {}
