@@ -123,3 +123,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 6,775 router violations, 131 shorts
      - 3,450.5 and 6,179.7 of SRAM
      - d2d_bridge_route.rst, d2d_bridge_signoff.rst
+   * - top-route-3
+     - d2d_bridge
+     - detailed route (passes 0 to 8)
+     - -106.6 (global route, after threshold swaps)
+     - -2,166 (global route)
+     - +4.5 (after the tree, estimate)
+     - 844 at global route
+     - 2,171 router violations
+     - not measured
+     - d2d_bridge_route3.rst

@@ -14,22 +14,30 @@ review in [doc/design_review.rst](doc/design_review.rst).
 ![routed top d2d_bridge, run top-route-2](runs/d2d_bridge_route.png)
 
 The design is **not signed off**. Both levels reach GDS. The port's full
-`signoff` run fails only on 16 slew misses. The top is routed on the port's
-routed views with its detailed route cut at four passes, so it keeps 6,775
-router violations, and its `signoff` run (without the DRC deck) fails on
-slack, electrical, clocks, routing, LVS shorts, IR drop and levels
-([runs/d2d_bridge_signoff.rst](runs/d2d_bridge_signoff.rst)).
+`signoff` run fails only on 16 slew misses. The top's last sign-off run was
+on run top-route-2, whose detailed route was cut at four passes with 6,775
+router violations; that run (without the DRC deck) fails on slack,
+electrical, clocks, routing, LVS shorts, IR drop and levels
+([runs/d2d_bridge_signoff.rst](runs/d2d_bridge_signoff.rst)). Run
+top-route-3, with the band register, a taller band and a swap-only repair at
+the global route, overflows by 844 at the global route (12,754 before) and
+ends its detailed route with 2,171 violations; its final stage and sign-off
+run have not been run yet
+([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
 
-**RTL freeze** is declared at commit 712862d: the RTL of both levels has not
-changed since. A later RTL change needs a reason from a report, a review or a
-failing test. Two stand now: the routed top misses setup by 386.5 ps on the
-transmit bus to `u_port3`, for which the plan holds a spare cycle for a band
-register, and the four-state reset simulation of the top's netlist shows
-`fdiN_lp_linkerror` unknown after reset.
+**RTL freeze** is declared at commit 712862d. A later RTL change needs a
+reason from a report, a review or a failing test. One change has been made
+since, at commit 3071d77, to the top only, for two such reasons: the band
+register to the far ports (`u_band`, the spare transmit cycle that the plan
+held), since the routed top missed setup by 386.5 ps on the transmit bus to
+`u_port3` (run top-route-2), and a four-cycle wait before the fclk side
+samples the aclk-ready flag, since the four-state reset simulation of the
+top's netlist showed `fdiN_lp_linkerror` unknown after reset. The port's RTL
+is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from commit 1e151af or earlier, as the run column says (top-route-2 ran its detailed route with `TOP_DROUTE_ITERATIONS=4`); the
+The figures come from commit 1e151af or earlier where the run column names top-route-2 or the port (top-route-2 ran its detailed route with `TOP_DROUTE_ITERATIONS=4`), from commit 3071d77 for the bench and reset rows, and from commit ad953f4 for top-route-3 (`TOP_DROUTE_ITERATIONS=8`); the
 runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
 the SRAM rests on its typical-only view, and the top's sign-off times the
@@ -39,7 +47,7 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, four ports | 99.9% | 100% | bench `test=workload` |
-| tx latency, idle port | 13 cycles | 10 | bench `test=latency` |
+| tx latency, idle port | 13 cycles | 11 (with the band register) | bench `test=latency`, 3071d77 |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
 | coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage` |
 | mutants caught | 85% and 70% in control | port 29/30 and 17/20, top 27/30 and 19/20 | signoff `mutants` |
@@ -47,7 +55,7 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | top's own cells (plan) | 17,000 | 12,141 synthesized, 707 of them falling-edge capture flops | `make top-synth` |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
-| top setup WNS, routed | 0 | -386.5 ps, transmit bus to `u_port3` (miss) | top-route-2, signoff |
+| top setup WNS, routed | 0 | -386.5 ps, transmit bus to `u_port3` (miss); top-route-3 at its global route: -106.6 ps, credit pools' return sums (miss, estimate) | top-route-2, signoff; top-route-3, flow |
 | top hold WNS, routed | 0 | -67.4 ps, `tx_credit` to `u_port0` (miss) | top-route-2, signoff |
 | flat setup and hold | 0 | setup -1,162.2 ps, hold -66.2 ps (miss) | top-route-2, `make checks-flat` |
 | port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
@@ -55,7 +63,7 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | channels between ports | at most 12 um | 10.224 um | `make checks-top` |
 | routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-2 |
 | port routing and DRC | clean | 0 router violations, 0 deck violations in 36 of 108 windows | port-route-2, signoff |
-| top routing | clean | 12,754 global-route overflow, 6,775 router violations, 131 shorts (miss); DRC deck not run | top-route-2, signoff |
+| top routing | clean | top-route-2: 12,754 global-route overflow, 6,775 router violations, 131 shorts (miss); top-route-3: 844 overflow, 2,171 router violations (miss); DRC deck not run | top-route-2, signoff; top-route-3, flow |
 | SLVT share | at most 32% of cells | 0% port, 8.3% top | `make checks-port checks-top` |
 | hold buffers | under 8% port, 10% top | 5.8% port, 9.5% top | `make checks-port checks-top` |
 | pclk insertion | 350 ps | 212.5 ps (flat) | top-route-2, `make checks-flat` |
@@ -67,7 +75,7 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.55% (miss), summed 3.00% on VSS (miss) | signoff, `make checks-ir` |
 | power | none set | port 19.85 mW, top 266.2 mW with the ports (estimate) | signoff `power` |
 | scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-2, `make sim-scan-top` |
-| four-state reset | no control output unknown | none unknown on the RTL and the port's netlist; `fdiN_lp_linkerror` unknown for up to 12 samples on the top's netlist (miss) | `make sim-reset` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's netlist and the top's netlist (12 unknown samples before 3071d77) | `make sim-reset`, 3071d77 |
 
 ## What is closed and what is open
 
@@ -80,19 +88,22 @@ layout flow from synthesis to GDS and its sign-off run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's band is over capacity where the leg's east-west nets leave it at
-  its south-east corner: the global route overflows by 12,754, mostly over
-  `u_port1` and in the notch, and the detailed route, cut at four passes,
-  leaves 6,775 violations and 131 shorts
-  ([runs/d2d_bridge_route.rst](runs/d2d_bridge_route.rst)).
-- The top misses setup by 386.5 ps on the transmit bus to `u_port3` and hold
-  by 67.4 ps, and fclk reaches `u_port0`'s flops 100 ps after `u_port3`'s.
-  No ECO stage has been run on the top.
-- The top's scan enable has no buffer tree (6,036 pins over the slew limit),
-  aclk arrives at 642.9 ps, the macros' clock offset measures -66.9 ps for
-  -35 ps, and the top's IR drop is 2.55%.
-- The four-state reset simulation fails on the top's netlist: `aclk_ready`
-  is unknown when the fclk side first samples it.
+- The top's detailed route is not clean: 2,171 violations after nine passes
+  of top-route-3, 1,933 of them in the band
+  ([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
+- Top-route-3 has not yet been taken through its ECO (threshold swaps on the
+  routed top), final stage, sign-off run and own scripts; the sign-off and
+  own-script figures above are those of top-route-2.
+- Timing at the top: top-route-2 missed setup by 386.5 ps and hold by 67.4
+  ps; top-route-3 reads -106.6 ps at its global route, on paths from the
+  ports into the top (credit return sums, return bus) and on the line
+  buffers' read enables. The routed fclk trunk reaches the ports' pins 40 to
+  90 ps later than the placement estimate, so the ports' flops run 150 ps or
+  more behind the top's registers.
+- top-route-2 left `scan_en` without a buffer tree (6,036 pins over the slew
+  limit); top-route-3 buffers it, not yet judged by sign-off. aclk arrived
+  at 642.9 ps, the macros' clock offset measured -66.9 ps for -35 ps (-56.9
+  ps at top-route-3's tree), and the top's IR drop was 2.55%.
 - The port misses the slew limit on 16 pins, on long input nets driven by
   HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
   ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)).
