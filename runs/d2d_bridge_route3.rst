@@ -131,3 +131,26 @@ violations lie has not been mapped yet. In the first attempt of this run
 the band register's 749 cells stood along the band's bottom edge (y 114.5
 to 126.1 um, x 95.1 to 248.1 um), beside the ports' north pins; the second
 attempt was not measured.
+
+Extraction and the ECO stage
+----------------------------
+
+The ECO stage (``flow/top/eco.tcl``) extracted the routed top with the
+flow's rules and read setup -231.9 ps at the slow corner, TNS -22,335 ps,
+195 endpoints, worst at ``u_transmit_line.g_slice[5].u_sram.u_macro/ren_in``
+(an estimate: port views and the SRAM's typical view). Its threshold swaps
+then crashed in the first swap, twice, once with the global router's
+settings loaded and once without:
+
+::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+    6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+The same swaps ran on the unrouted database at the global route. The final
+stage therefore takes the routed database by default, and top-route-3 has
+not yet had its final stage, GDS, sign-off run or own scripts.

@@ -5,7 +5,6 @@ source flow/top/load.tcl
 
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
-source flow/top/route_layers.tcl
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -15,7 +14,10 @@ read_spef build/top/reports/6_eco_before.spef
 report_worst_slack -max > build/top/reports/6_eco_timing.rpt
 
 # Threshold swaps first: a swap keeps the cell's outline and pins, so the
-# routed wires stay as they are and need no router.
+# routed wires stay as they are and need no router. On top-route-3 this
+# crashed in its first swap (signal 11 in GlobalRouter::addDirtyNet, called
+# from dbInst::swapMaster) with and without the router's settings loaded,
+# so the stage is outside the default path until that is mended.
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_last_gasp
 report_worst_slack -max >> build/top/reports/6_eco_timing.rpt
@@ -29,6 +31,8 @@ if {![info exists ::env(TOP_ECO_REROUTE)] || $::env(TOP_ECO_REROUTE) ne "1"} {
   write_db build/top/5_3_eco.odb
   exit
 }
+
+source flow/top/route_layers.tcl
 
 # Fill gives way to the repairs. Unchanged cells are locked, so that only
 # new and resized cells move in legalisation.

@@ -90,8 +90,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl
 	$(top_openroad) flow/top/eco.tcl > $(call top_log,5_3_eco) 2>&1 || { tail -40 $(call top_log,5_3_eco); exit 1; }
 
-# the final stage takes the eco stage's database (TOP_FINAL_INPUT)
-TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_3_eco.odb
+# the final stage takes the routed database, or the eco stage's (TOP_FINAL_INPUT=build/top/5_3_eco.odb)
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/6_final.odb: $(TOP_FINAL_INPUT) $(TOP_BUILD)/stamps/final
 	TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(top_openroad) flow/top/final.tcl > $(call top_log,6_final) 2>&1 || { tail -40 $(call top_log,6_final); exit 1; }
 

@@ -91,9 +91,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The top's detailed route is not clean: 2,171 violations after nine passes
   of top-route-3, 1,933 of them in the band
   ([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
-- Top-route-3 has not yet been taken through its ECO (threshold swaps on the
-  routed top), final stage, sign-off run and own scripts; the sign-off and
-  own-script figures above are those of top-route-2.
+- Top-route-3 has not yet been taken through its final stage, sign-off run
+  and own scripts; the sign-off and own-script figures above are those of
+  top-route-2. The flow's extraction of its routed database reads setup
+  -231.9 ps (estimate). The ECO stage's threshold swaps crash on the routed
+  top (signal 11 in the global router's callback), so the final stage takes
+  the routed database by default.
 - Timing at the top: top-route-2 missed setup by 386.5 ps and hold by 67.4
   ps; top-route-3 reads -106.6 ps at its global route, on paths from the
   ports into the top (credit return sums, return bus) and on the line
