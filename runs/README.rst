@@ -125,11 +125,11 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - d2d_bridge_route.rst, d2d_bridge_signoff.rst
    * - top-route-3
      - d2d_bridge
-     - detailed route (passes 0 to 8)
-     - -106.6 (global route, after threshold swaps)
-     - -2,166 (global route)
-     - +4.5 (after the tree, estimate)
+     - detailed route (passes 0 to 8), ECO of 463 threshold swaps, extracted, sign-off without DRC
+     - -178.5 (signoff, SS)
+     - -6,900.6 (flow's extraction)
+     - -76.2 (signoff, SS), -44.8 (signoff, FF)
      - 844 at global route
-     - 2,171 router violations
-     - not measured
+     - 2,171 router violations, 105 shorts
+     - 3,964.7 and 6,179.7 of SRAM
      - d2d_bridge_route3.rst

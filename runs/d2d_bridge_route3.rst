@@ -135,12 +135,16 @@ attempt was not measured.
 Extraction and the ECO stage
 ----------------------------
 
-The ECO stage (``flow/top/eco.tcl``) extracted the routed top with the
-flow's rules and read setup -231.9 ps at the slow corner, TNS -22,335 ps,
-195 endpoints, worst at ``u_transmit_line.g_slice[5].u_sram.u_macro/ren_in``
-(an estimate: port views and the SRAM's typical view). Its threshold swaps
-then crashed in the first swap, twice, once with the global router's
-settings loaded and once without:
+The first ECO stage (``flow/top/eco.tcl``) extracted the routed top with
+the flow's rules and read setup -231.9 ps; that figure is wrong, since the
+return bus's chain nets carried their OR gates' names and the parasitics
+reader took their nodes for the gates' pins (the final stage renames them;
+both stages now take the renames from ``flow/top/names.tcl``). With the
+names mended the routed top reads -178.3 ps, TNS -14,098.6 ps, 347
+endpoints (flow extraction, estimate).
+
+The ECO's threshold swaps then crashed in the first swap, once with the
+global router's settings loaded and once without:
 
 ::
 
@@ -151,6 +155,73 @@ settings loaded and once without:
     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
 
-The same swaps ran on the unrouted database at the global route. The final
-stage therefore takes the routed database by default, and top-route-3 has
-not yet had its final stage, GDS, sign-off run or own scripts.
+With ``global_route -start_incremental`` ahead of the repair the swaps ran
+(463 cells), but the router then took the routed wires off every net of a
+swapped cell: the sign-off run on that database found 1,078 of 34,579 nets
+open, and the flow's extraction, blind to the missing wires, read -122.1
+ps. That sign-off run was stopped and its figures are not used. The stage
+now writes the chosen swaps to a list, and ``flow/top/eco_apply.tcl`` makes
+them on the routed database in a session with no timing repair and no
+router, and fails if any net loses its wire (34,564 routed nets before and
+after). The final stage takes the ECO database by default.
+
+=========================================  ==========  ==========
+figure (flow extraction, slow corner)      routed      after ECO
+=========================================  ==========  ==========
+setup WNS (ps)                             -178.3      -178.5
+setup TNS (ps)                             -14,098.6   -6,900.6
+threshold swaps                            none        463
+nets without a routed wire                 0           0
+=========================================  ==========  ==========
+
+Sign-off run
+------------
+
+``signoff run signoff/d2d_bridge.toml --only
+function,logic,layout,timing,project,lvs`` on the final database after the
+ECO, with the DRC deck left out: SIGNOFF PARTIAL, 21 checks passed; open
+routing, ir, lvs, slack, clocks, electrical and levels. Figures against
+top-route-2's run (``d2d_bridge_signoff.rst``):
+
+=========================================  ===============  ===============
+figure                                     top-route-2      top-route-3
+=========================================  ===============  ===============
+setup, SS (ps)                             -386.5           -178.5
+setup endpoints missing, SS                1,328            510
+output setup, SS (ps)                      -301.9           -143.2
+hold, SS (ps)                              not recorded     -76.2 (58)
+hold, FF (ps)                              -67.4 (561)      -44.8 (119)
+slew over 320 ps, SS (pins)                6,036            1,954
+capacitance over limit (pins)              186              6
+router violations (sign-off count)         6,775            2,166
+LVS shorts                                 131              105
+IR drop VDD / VSS                          2.33% / 2.55%    2.36% / 2.60%
+fclk port-register skew (ps)               65.1             69.3
+power (mW, estimate)                       266.2            269.3
+=========================================  ===============  ===============
+
+- Setup: the worst path runs from ``u_dispatch.done[3]`` to the read enable
+  of ``u_transmit_line.g_slice[5]``'s macro. Read from the final database,
+  the data path has 258 ps of slew at its first gate after a BUFx2 and
+  wires of 30 to 79 ps; the macro's clock pin arrives 224 ps before the
+  launching register's.
+- Hold at SS: 58 endpoints from the error counters (fclk) to
+  ``u_regfile.axi_rdata`` (aclk); aclk reaches its registers at 646 ps,
+  245 ps after those counters, through a repair buffer on the divider's
+  output (BUFx2, 159 ps slew) and a clock buffer 72 um away from the
+  divider. Hold was repaired at the fast corner only.
+- Slew: the worst pins are two cells at 826 and 732 ps; the band
+  register's inputs read up to 652 ps at TT.
+- The router violations sit where the route left them: 2,002 of 2,171 in
+  x 75 to 125 um, y 110 to 135 um, at the facing corners of ``u_port0``
+  and ``u_port1``. The global route's overflow (844) lay in the same place:
+  about 650 of it in and around the channel between those ports, y 90 to
+  120 um, horizontal, where the placer had put 57 flops, 57 inverters and
+  their buffers whose nets could leave the channel only across the ports.
+- Routed length: signal nets of 50 um or more ran 1.42 times their pins'
+  bounding box at the median (7,136 nets), two-pin nets 1.30 times (4,467).
+  The return bus's 100 um hops ran 211 to 235 um; the placer had put the
+  chain's ORs on the band's bottom rows, beside the ports' pins.
+- The extraction reads 29 ohm/um and 0.204 fF/um over signal nets of 20 um
+  or more (8,854 nets), against the placement estimate's 32.3 ohm/um and
+  0.173 fF/um.

@@ -40,7 +40,7 @@ $(TOP_BUILD)/stamps/cts: FORCE
 $(TOP_BUILD)/stamps/route: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/route.tcl flow/top/route_layers.tcl
 $(TOP_BUILD)/stamps/final: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/final.tcl
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/final.tcl flow/top/names.tcl
 $(TOP_BUILD)/stamps/groute: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/groute.tcl flow/top/route_layers.tcl flow/top/dump_shapes.tcl
 
@@ -87,11 +87,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 	$(top_openroad) flow/top/droute.tcl > $(call top_log,5_route) 2>&1 || { tail -40 $(call top_log,5_route); exit 1; }
 
 # repairs on the routed top against extracted parasitics, for the last misses
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/names.tcl flow/top/route_layers.tcl flow/top/load.tcl
 	$(top_openroad) flow/top/eco.tcl > $(call top_log,5_3_eco) 2>&1 || { tail -40 $(call top_log,5_3_eco); exit 1; }
+	if [ "$(TOP_ECO_REROUTE)" != 1 ]; then \
+	  openroad -exit -no_init flow/top/eco_apply.tcl > $(call top_log,5_3_eco_apply) 2>&1 || { tail -40 $(call top_log,5_3_eco_apply); exit 1; }; fi
 
-# the final stage takes the routed database, or the eco stage's (TOP_FINAL_INPUT=build/top/5_3_eco.odb)
-TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_route.odb
+# the final stage takes the eco stage's database, or the routed one (TOP_FINAL_INPUT=build/top/5_route.odb)
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_3_eco.odb
 $(TOP_BUILD)/6_final.odb: $(TOP_FINAL_INPUT) $(TOP_BUILD)/stamps/final
 	TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(top_openroad) flow/top/final.tcl > $(call top_log,6_final) 2>&1 || { tail -40 $(call top_log,6_final); exit 1; }
 

@@ -11,18 +11,15 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![routed top d2d_bridge, run top-route-2](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run top-route-3](runs/d2d_bridge_route.png)
 
 The design is **not signed off**. Both levels reach GDS. The port's full
-`signoff` run fails only on 16 slew misses. The top's last sign-off run was
-on run top-route-2, whose detailed route was cut at four passes with 6,775
-router violations; that run (without the DRC deck) fails on slack,
+`signoff` run fails only on 16 slew misses. The top's last sign-off run,
+without the DRC deck, is on run top-route-3 (taller band, band register,
+swap-only repair at the global route, 463 threshold swaps in an ECO on the
+routed database): its detailed route ends with 2,171 violations after nine
+passes, and the run fails on slack (setup -178.5 ps, hold -76.2 ps),
 electrical, clocks, routing, LVS shorts, IR drop and levels
-([runs/d2d_bridge_signoff.rst](runs/d2d_bridge_signoff.rst)). Run
-top-route-3, with the band register, a taller band and a swap-only repair at
-the global route, overflows by 844 at the global route (12,754 before) and
-ends its detailed route with 2,171 violations; its final stage and sign-off
-run have not been run yet
 ([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
@@ -37,7 +34,7 @@ is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from commit 1e151af or earlier where the run column names top-route-2 or the port (top-route-2 ran its detailed route with `TOP_DROUTE_ITERATIONS=4`), from commit 3071d77 for the bench and reset rows, and from commit ad953f4 for top-route-3 (`TOP_DROUTE_ITERATIONS=8`); the
+The figures come from commit 1e151af or earlier where the run column names the port, from commit 3071d77 for the bench and reset rows, and for top-route-3 from the flow of commit ad953f4 to its detailed route (`TOP_DROUTE_ITERATIONS=8`) with the ECO and final stages committed with its records; the
 runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
 the SRAM rests on its typical-only view, and the top's sign-off times the
@@ -55,26 +52,26 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | top's own cells (plan) | 17,000 | 12,141 synthesized, 707 of them falling-edge capture flops | `make top-synth` |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
-| top setup WNS, routed | 0 | -386.5 ps, transmit bus to `u_port3` (miss); top-route-3 at its global route: -106.6 ps, credit pools' return sums (miss, estimate) | top-route-2, signoff; top-route-3, flow |
-| top hold WNS, routed | 0 | -67.4 ps, `tx_credit` to `u_port0` (miss) | top-route-2, signoff |
-| flat setup and hold | 0 | setup -1,162.2 ps, hold -66.2 ps (miss) | top-route-2, `make checks-flat` |
+| top setup WNS, routed | 0 | -178.5 ps, `u_dispatch` to the line buffers' read enables (miss) | top-route-3, signoff |
+| top hold WNS, routed | 0 | -76.2 ps at SS, error counters to `u_regfile`; -44.8 ps at FF (miss) | top-route-3, signoff |
+| flat setup and hold | 0 | setup -347.6 ps, hold -76.2 ps (miss) | top-route-3, `make checks-flat` |
 | port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
-| top utilization over the L less the ports | 52% | 27.8% routed (miss) | top-route-2, `make checks-top` |
+| top utilization over the L less the ports | 52% | 25.6% routed (miss) | top-route-3, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | `make checks-top` |
-| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-2 |
+| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-3 |
 | port routing and DRC | clean | 0 router violations, 0 deck violations in 36 of 108 windows | port-route-2, signoff |
-| top routing | clean | top-route-2: 12,754 global-route overflow, 6,775 router violations, 131 shorts (miss); top-route-3: 844 overflow, 2,171 router violations (miss); DRC deck not run | top-route-2, signoff; top-route-3, flow |
-| SLVT share | at most 32% of cells | 0% port, 8.3% top | `make checks-port checks-top` |
-| hold buffers | under 8% port, 10% top | 5.8% port, 9.5% top | `make checks-port checks-top` |
-| pclk insertion | 350 ps | 212.5 ps (flat) | top-route-2, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 586.5 to 695.5 ps (miss at `u_port0`, `u_port1`) | top-route-2, `make checks-flat` |
-| aclk insertion | 420 ps | 642.9 ps (miss) | top-route-2, `make checks-flat` |
-| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 329.8 ps (miss) | top-route-2, `make checks-flat` |
-| skew across the levels | 100 ps | 426.9 ps (miss) | top-route-2, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | transmit capture 75.9 ps for 70; macros -66.9 ps for -35 (miss) | top-route-2, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.55% (miss), summed 3.00% on VSS (miss) | signoff, `make checks-ir` |
-| power | none set | port 19.85 mW, top 266.2 mW with the ports (estimate) | signoff `power` |
-| scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-2, `make sim-scan-top` |
+| top routing | clean | 844 global-route overflow, 2,171 router violations, 105 shorts (miss); DRC deck not run | top-route-3, signoff |
+| SLVT share | at most 32% of cells | 0% port, 7.6% top | `make checks-port checks-top`, top-route-3 |
+| hold buffers | under 8% port, 10% top | 5.8% port, 8.5% top | `make checks-port checks-top`, top-route-3 |
+| pclk insertion | 350 ps | 212.5 ps (flat) | top-route-3, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 588.0 to 606.8 ps (miss at `u_port2`, `u_port3`) | top-route-3, `make checks-flat` |
+| aclk insertion | 420 ps | 650.6 ps (miss) | top-route-3, `make checks-flat` |
+| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 389.1 ps (miss), aclk 14.4 ps | top-route-3, `make checks-flat` |
+| skew across the levels | 100 ps | 396.7 ps (miss) | top-route-3, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | transmit capture 60.5 ps for 70; macros -66.8 ps for -35 (miss) | top-route-3, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.60% (miss), summed 3.06% on VSS (miss) | signoff, `make checks-ir`, top-route-3 |
+| power | none set | port 19.85 mW, top 269.3 mW with the ports (estimate) | signoff `power`, top-route-3 |
+| scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-3, `make sim-scan-top` |
 | four-state reset | no control output unknown | none unknown on the RTL, the port's netlist and the top's netlist (12 unknown samples before 3071d77) | `make sim-reset`, 3071d77 |
 
 ## What is closed and what is open
@@ -89,24 +86,19 @@ layout flow from synthesis to GDS and its sign-off run.
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The top's detailed route is not clean: 2,171 violations after nine passes
-  of top-route-3, 1,933 of them in the band
+  of top-route-3, 2,002 of them at the facing corners of `u_port0` and
+  `u_port1`, where the global route had overflowed
   ([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
-- Top-route-3 has not yet been taken through its final stage, sign-off run
-  and own scripts; the sign-off and own-script figures above are those of
-  top-route-2. The flow's extraction of its routed database reads setup
-  -231.9 ps (estimate). The ECO stage's threshold swaps crash on the routed
-  top (signal 11 in the global router's callback), so the final stage takes
-  the routed database by default.
-- Timing at the top: top-route-2 missed setup by 386.5 ps and hold by 67.4
-  ps; top-route-3 reads -106.6 ps at its global route, on paths from the
-  ports into the top (credit return sums, return bus) and on the line
-  buffers' read enables. The routed fclk trunk reaches the ports' pins 40 to
-  90 ps later than the placement estimate, so the ports' flops run 150 ps or
-  more behind the top's registers.
-- top-route-2 left `scan_en` without a buffer tree (6,036 pins over the slew
-  limit); top-route-3 buffers it, not yet judged by sign-off. aclk arrived
-  at 642.9 ps, the macros' clock offset measured -66.9 ps for -35 ps (-56.9
-  ps at top-route-3's tree), and the top's IR drop was 2.55%.
+- Timing at the top (top-route-3, sign-off): setup -178.5 ps on 510
+  endpoints (line buffers' read enables, return bus, credit pools), output
+  setup -143.2 ps on the scan outputs of `u_port3`, hold -76.2 ps at SS on
+  error-counter reads into aclk. The placement estimate had read -8.7 ps;
+  routed nets ran 1.30 to 1.42 times their bounding box and the extraction's
+  capacitance is 18% above the kit's estimate. Top-route-4 calibrates the
+  estimate to these figures.
+- 1,954 pins over the slew limit at SS (worst 826 ps); aclk arrives at 650.6
+  ps against 420 ps; the macros' clock offset measures -66.8 ps for -35 ps;
+  the top's IR drop is 2.60% on VSS against its 2% share.
 - The port misses the slew limit on 16 pins, on long input nets driven by
   HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
   ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)).
