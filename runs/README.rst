@@ -133,3 +133,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 2,171 router violations, 105 shorts
      - 3,964.7 and 6,179.7 of SRAM
      - d2d_bridge_route3.rst
+   * - top-route-4
+     - d2d_bridge
+     - global route (detailed route running)
+     - -172.5 (global route, after threshold swaps)
+     - -286 (global route)
+     - +4.65 (after the tree, FF, estimate)
+     - 96 at global route
+     - not finished
+     - not measured
+     - d2d_bridge_route4.rst

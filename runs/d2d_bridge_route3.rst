@@ -225,3 +225,5 @@ power (mW, estimate)                       266.2            269.3
 - The extraction reads 29 ohm/um and 0.204 fF/um over signal nets of 20 um
   or more (8,854 nets), against the placement estimate's 32.3 ohm/um and
   0.173 fF/um.
+
+These findings are what top-route-4 acts on (``d2d_bridge_route4.rst``).

@@ -29,6 +29,31 @@ foreach port {0 1 2 3} {
   [[$block findInst u_port$port] findITerm fclk] disconnect
 }
 
+# The divider's output ran 72 um to its clock buffer by the west edge,
+# through a buffer of the placement's repair (BUFx2, 159 ps of slew), and
+# the clock buffer read 135 ps behind it: aclk reached its registers at
+# 646 ps against 420 ps, and the fclk registers that feed them 245 ps
+# earlier, which left hold short by 76.2 ps at the slow corner (run
+# top-route-3, sign-off). The repair's buffers on the divided net go, and
+# the clock buffer stands beside the divider, so that the tree below it
+# starts there.
+set divider [$block findInst u_clock_div2.u_divider_reg]
+set clock_buffer [$block findInst u_clock_div2.u_clock_buffer]
+set divided [[$divider findITerm QN] getNet]
+set repair_buffers {}
+foreach iterm [$divided getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $divider || $inst eq $clock_buffer} continue
+  if {[string match BUF* [[$inst getMaster] getName]]} { lappend repair_buffers [$inst getName] }
+}
+if {$repair_buffers ne {}} { remove_buffers [get_cells $repair_buffers] }
+lassign [$divider getLocation] x y
+$clock_buffer setLocation $x [expr {$y + [dbu 0.27]}]
+$clock_buffer setPlacementStatus PLACED
+detailed_placement
+puts [format "cts: %d buffers off the divided net, clock buffer beside the divider at %.1f %.1f um" \
+  [llength $repair_buffers] [um $x] [um $y]]
+
 # tree
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \

@@ -22,6 +22,21 @@ report_tns >> build/top/reports/4_cts_timing.rpt
 # setup at the slow corner
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+
+# Hold at this corner as well, ahead of the fast corner's stage: with the
+# fast corner's repair alone, 58 endpoints missed hold at the slow corner
+# after routing, by up to 76.2 ps, where aclk's registers take data from
+# fclk registers clocked earlier (run top-route-3, sign-off). The fdi inputs
+# are left to the ports, as at the fast corner.
+set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
+set_dont_touch $fdi_nets
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  puts "hold: $message"
+}
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_touch $fdi_nets
+report_worst_slack -min >> build/top/reports/4_cts_timing.rpt
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

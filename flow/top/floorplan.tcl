@@ -101,6 +101,18 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 
+# The channels between the ports and the strip's margins carry wires only.
+# In run top-route-3 the placer put flops and buffers in the channel between
+# u_port0 and u_port1, whose nets could leave it only across the ports on M6
+# and M7: about 650 of the global route's 844 overflow lay there. The rows
+# beside the ports go, so that cells stand only in the fdi rows, the band and
+# the leg.
+set port_top [um [[[$block findInst u_port0] getBBox] yMax]]
+foreach row [$block getRows] {
+  set y [um [lindex [$row getOrigin] 1]]
+  if {$y >= $fdi_gap - 1e-6 && $y < $port_top - 1e-6} { odb::dbRow_destroy $row }
+}
+
 # srams
 source flow/top/place_macros.tcl
 

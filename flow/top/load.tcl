@@ -46,6 +46,24 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Wire estimates calibrated to the extraction of run top-route-3. There the
+# signal wires of 20 um or more read 29 ohm/um and 0.204 fF/um on average
+# (8,854 nets), against the kit's 32.3 ohm/um and 0.173 fF/um, and the
+# two-pin nets of 50 um or more ran 1.30 times their pins' bounding box
+# (4,467 nets), which the placement's Steiner estimate leaves out. The
+# placement estimate takes both, 1.17 times the kit's resistance and 1.53
+# times its capacitance; the global route's estimate, which has the routed
+# length, takes 1.17 times each layer's capacitance. Without them the flow's
+# extraction of that run read setup -178.3 ps where the placement estimate
+# had read -8.7 ps.
+set_wire_rc -signal -resistance 3.77e-02 -capacitance 2.65e-01
+foreach {layer resistance capacitance} {
+  M2 4.62311E-02 1.84542E-01 M3 3.63251E-02 1.53955E-01 M4 2.03083E-02 1.89434E-01
+  M5 1.93005E-02 1.71593E-01 M6 1.18619E-02 1.76146E-01 M7 1.25311E-02 1.47030E-01
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.17}]
+}
+
 # constraints, with any warning taken as a constraint that matched nothing
 set sdc_warnings {}
 rename ::sta::sta_warn ::sta::sta_warn_original

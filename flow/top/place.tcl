@@ -88,6 +88,26 @@ foreach chain {0 1} {
   odb::dbNet_destroy $net
 }
 global_placement -timing_driven -density $density
+
+# The placer puts the return bus's ORs along the ports' north edges, where
+# the ports' 1,514 pins each and the cells that serve them fill the lowest
+# rows of the band. In run top-route-3 the router took each 100 um hop of
+# the chain up through the band and back, at 2.1 times its length (215 um
+# for 101 um), and the hops read 113 to 132 ps each on the extracted
+# layout. Each OR now stands in the middle of the band, above where it was
+# placed, so that its hop runs straight along the band's free upper half
+# and only the short climb from the port's pin stays below.
+set port_top [[[$block findInst u_port0] getBBox] yMax]
+set band_middle [expr {$port_top + [dbu 24.0]}]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $or2} continue
+  if {![regexp {_port[012]$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  $inst setLocation [$box xMin] [expr {$band_middle + [dbu 0.27] * ($lifted % 16)}]
+  incr lifted
+}
+puts "return bus: $lifted ors lifted to the middle of the band"
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en at 0, and repair_design leaves a

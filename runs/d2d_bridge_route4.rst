@@ -1,0 +1,81 @@
+d2d_bridge: the fourth route (run top-route-4)
+==============================================
+
+Run top-route-4 rebuilds the top from its floorplan on the same synthesis
+and the same port views as top-route-3, with five flow changes that the
+records of top-route-3 called for (``d2d_bridge_route3.rst``). The RTL is
+unchanged. Figures are at the slow corner in ``func`` unless named, against
+the port's Liberty views and the SRAM's typical-only view, so they are
+estimates.
+
+Changes
+-------
+
+- Channels (``flow/top/floorplan.tcl``): the rows beside the ports, in the
+  three channels and the strip's two margins, are removed, so that no cell
+  stands where its nets can leave only across the ports.
+- Return bus (``flow/top/place.tcl``): after the timing-driven placement
+  each of the chain's 2,121 ORs is moved up into the middle of the band
+  (24 um above the ports' north edge, over 16 rows), above where it was
+  placed, so that each 100 um hop can run straight along the band's upper
+  half.
+- Wire estimates (``flow/top/load.tcl``): calibrated to top-route-3's
+  extraction and routed lengths. The placement estimate takes 37.7 ohm/um
+  and 0.265 fF/um for signal wires (the kit's 32.3 and 0.173 times 1.17 and
+  1.53), the global route's estimate 1.17 times each layer's capacitance.
+- aclk (``flow/top/cts.tcl``): before the tree, buffers on the divider's
+  output are removed and the divider's clock buffer is put beside the
+  divider, so that the aclk tree starts there.
+- Hold at the slow corner (``flow/top/cts_repair.tcl``): after the setup
+  repair, a hold repair at the slow corner with a 5 ps margin and the fdi
+  inputs left to the ports, ahead of the fast corner's stage.
+
+Placement to global route
+-------------------------
+
+A first attempt (top-route-4a) had only the first two changes. Its global
+route overflowed by 96 (all on M7, at most 1 per gcell) against 844, and its
+wirelength fell from 1,270,533 to 1,173,524 um; but after the swaps it read
+-208.0 ps (TNS -6,434 ps) against -106.6 ps, worst at
+``u_link_control.u_error_counters.count[6]``. The same path read +244.0 ps
+on the placement estimate: the launching flop ``port_set[3]`` drove 21.7 fF
+at placement and 47.8 fF at the global route, with 624 ps of slew. The
+placement estimate was too short for the repair to see such nets, which is
+what the calibration mends. The attempt was stopped at the global route and
+the run restarted from the floorplan with all five changes.
+
+=========================================  ===========  ===========  ===========
+figure                                     top-route-3  top-route-4a top-route-4
+=========================================  ===========  ===========  ===========
+setup at placement (ps, own estimate)      -8.7         -10.1        -12.5
+setup after the tree, before repair (ps)   not read     -114.8       -238.1
+setup after the tree's repair (ps)         +1.3         +6.9         -66.5
+hold buffers, slow corner stage            none         none         1,505
+hold buffers, fast corner stage            3,250        3,091        1,234
+global route overflow                      844          96           96
+global route wirelength (um)               1,270,533    1,173,524    1,176,667
+setup at global route, after swaps (ps)    -106.6       -208.0       -172.5
+setup TNS at global route (ps)             -2,166       -6,434       -286
+=========================================  ===========  ===========  ===========
+
+After the swaps the global route of top-route-4 misses on 81 endpoints:
+the scan outputs of ``u_port3`` (-172.5 ps) and ``u_port2`` (-71.5 ps),
+and by at most 13.1 ps on ``u_link_control.state[0]``, an ICG enable, four
+of the line buffers' read enables and three of the fabric capture
+registers. The scan outputs run from each port's north edge to the west
+edge, about 350 um for ``u_port3``, after 470 ps inside the port, against
+an output budget of 770 ps.
+
+The tree: the top's fclk registers at 488.5 ps (estimate), the ports' flops
+about 484 to 508 ps, so the levels meet within 24 ps at placement; the
+divider is 169.7 um from the trunk's root and aclk's registers stand at
+612.5 ps, 124 ps behind fclk's; the repair found no buffer on the divided
+net this time. The macros' mean clock offset is -48.8 ps against -35 ps
+planned.
+
+Detailed route
+--------------
+
+The detailed route runs at 12 threads with ``TOP_DROUTE_ITERATIONS=10``.
+Pass 0 ended with 22,695 violations in 19.3 minutes (top-route-3: 30,159
+in 18.5 minutes at 14 threads).

@@ -20,7 +20,10 @@ swap-only repair at the global route, 463 threshold swaps in an ECO on the
 routed database): its detailed route ends with 2,171 violations after nine
 passes, and the run fails on slack (setup -178.5 ps, hold -76.2 ps),
 electrical, clocks, routing, LVS shorts, IR drop and levels
-([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
+([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)). Run top-route-4,
+with the calibrated wire estimates, empty channels and the return bus in
+the band's middle, is in its detailed route
+([runs/d2d_bridge_route4.rst](runs/d2d_bridge_route4.rst)).
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -34,7 +37,7 @@ is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from commit 1e151af or earlier where the run column names the port, from commit 3071d77 for the bench and reset rows, and for top-route-3 from the flow of commit ad953f4 to its detailed route (`TOP_DROUTE_ITERATIONS=8`) with the ECO and final stages committed with its records; the
+The figures come from commit 1e151af or earlier where the run column names the port, from commit 3071d77 for the bench and reset rows, and for top-route-3 from the flow of commit ad953f4 to its detailed route (`TOP_DROUTE_ITERATIONS=8`) with the ECO and final stages of commit d1d58ba; the
 runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
 the SRAM rests on its typical-only view, and the top's sign-off times the
