@@ -135,11 +135,11 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - d2d_bridge_route3.rst
    * - top-route-4
      - d2d_bridge
-     - global route (detailed route running)
-     - -172.5 (global route, after threshold swaps)
-     - -286 (global route)
-     - +4.65 (after the tree, FF, estimate)
+     - detailed route (passes 0 to 10), ECO of 246 threshold swaps, extracted, sign-off without DRC
+     - -11.1 (signoff, SS, func); -158.5 on the scan output of u_port3
+     - -330.1 (flow's extraction)
+     - -101.2 (signoff, SS), -101.1 (signoff, FF)
      - 96 at global route
-     - not finished
-     - not measured
+     - 163 router violations, 2 shorts
+     - 4,131.4 and 6,179.7 of SRAM
      - d2d_bridge_route4.rst

@@ -76,6 +76,82 @@ planned.
 Detailed route
 --------------
 
-The detailed route runs at 12 threads with ``TOP_DROUTE_ITERATIONS=10``.
-Pass 0 ended with 22,695 violations in 19.3 minutes (top-route-3: 30,159
-in 18.5 minutes at 14 threads).
+The detailed route ran at 12 threads with ``TOP_DROUTE_ITERATIONS=10``
+(passes 0 to 10) and took 1 h 14 min. It ended with 163 violations,
+against 2,171 for top-route-3 after passes 0 to 8.
+
+========  ==============  ==============
+pass      top-route-3     top-route-4
+========  ==============  ==============
+0         30,159          22,695
+1         11,539          7,557
+2         9,982           5,624
+3         3,837           588
+4         2,778           302
+5         2,572           247
+6         2,339           196
+7         2,238           186
+8         2,171           177
+9         not run         174
+10        not run         163
+========  ==============  ==============
+
+Of the 163, 114 lie in the fdi rows: each is an M5 spacing between an fdi
+pin at the die's south edge (y 0.47 to 0.52 um) and the VDD strap beside
+it, so they follow where the pins fall against the M5 straps' pitch, not
+congestion. The other 49 lie in the band and the leg: 36 rect-only
+shapes on the fclk trunk's double-width wires, 10 at the AXI pins on the
+west edge (8 M6 spacings and 2 M6 shorts to VDD and VSS), one M3 short to
+VDD and two spacings on M3 and M4. By kind: 124 metal spacings, 36
+rect-only, 3 shorts.
+
+ECO and final stage
+-------------------
+
+The ECO stage listed 246 threshold swaps and ``eco_apply.tcl`` made them on
+the routed database with every routed net kept (35,448 before and after).
+The flow's extraction then reads setup -158.5 ps, TNS -330.1 ps: the scan
+outputs of ``u_port3`` (-158.5 ps) and ``u_port2`` (-48.4 ps), and in fclk
+at most -7.3 ps, on the fabric capture registers (estimate).
+
+Sign-off run
+------------
+
+``signoff run signoff/d2d_bridge.toml --only
+function,logic,layout,timing,project,lvs`` on the final database, DRC deck
+left out: SIGNOFF PARTIAL, 21 checks passed; open routing, ir, lvs, slack,
+clocks, electrical and levels.
+
+=========================================  ===============  ===============
+figure                                     top-route-3      top-route-4
+=========================================  ===============  ===============
+setup, SS (ps)                             -178.5           -11.1
+setup endpoints missing, SS                510              305
+setup TNS, SS (ns)                         7.65             0.80
+output setup, SS (ps)                      -143.2           -158.5
+hold, SS (ps)                              -76.2 (58)       -101.2 (55)
+hold, FF (ps)                              -44.8 (119)      -101.1 (136)
+slew over 320 ps, SS (pins)                1,954            394
+capacitance over limit (pins)              6                0
+router violations (sign-off count)         2,166            163
+LVS shorts                                 105              2
+IR drop VDD / VSS                          2.36% / 2.60%    4.42% / 2.60%
+fclk port-register skew (ps)               69.3             66.2
+power (mW, estimate)                       269.3            267.7
+=========================================  ===============  ===============
+
+- Setup: the worst functional path is ``fab_tx_dat_data[510]`` into its
+  falling-edge capture register (-11.1 ps); 305 endpoints miss by 0.80 ns
+  in all. The output setup miss is the scan output of ``u_port3``, 350 um
+  from the west edge: a repeater chain along the band, or a functional-mode
+  exception with its written reason, are the two ways left.
+- Hold: the worst misses are on the band register's scan chain
+  (``u_band.tx_dat_data[459]`` QN to ``tx_dat_data[486]`` SI, -101.2 ps)
+  at every corner; the hold repair at both corners ran on the placement
+  estimate, and these flops' routed clock differs from it. Not yet read in
+  detail.
+- IR: the VDD drop rose to 4.42%, at ``wire14893`` at (350.46, 170.64) um,
+  on the band's top row under the notch's edge; VSS is unchanged at the
+  receive line's macro. The cause at the notch's edge is not yet read.
+- The two LVS shorts are the router's M6 shorts to VDD and VSS at the AXI
+  pins on the west edge.

@@ -5,19 +5,19 @@ d2d_bridge,bench_cycles,5290
 d2d_bridge,bench_stalled_rate_pct,100
 d2d_bridge,bench_sustained_rate_pct,100
 d2d_bridge,bench_tx_latency_cycles,11
-d2d_bridge,cell_area_um2,3964.68
+d2d_bridge,cell_area_um2,4131.37
 d2d_bridge,core_area_um2,117297
 d2d_bridge,die_area_um2,117513
 d2d_bridge,excepted_endpoints,46
 d2d_bridge,exceptions,5
-d2d_bridge,hold_slack_ns,-0.076204
+d2d_bridge,hold_slack_ns,-0.101211
 d2d_bridge,max_delays_ns,1
 d2d_bridge,period_ns,1
-d2d_bridge,power_mw,269.308
-d2d_bridge,setup_slack_ns,-0.178532
+d2d_bridge,power_mw,267.672
+d2d_bridge,setup_slack_ns,-0.158491
 d2d_bridge,synth_cells,13574
 d2d_bridge,timed_endpoints,35577
-d2d_bridge,wire_length_um,1.12455e+06
+d2d_bridge,wire_length_um,1.06504e+06
 d2d_port,bench_busy_tx_latency_cycles,10
 d2d_port,bench_credit_latency_cycles,8
 d2d_port,bench_cycles,5288

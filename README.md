@@ -11,19 +11,20 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![routed top d2d_bridge, run top-route-3](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run top-route-4](runs/d2d_bridge_route.png)
 
 The design is **not signed off**. Both levels reach GDS. The port's full
 `signoff` run fails only on 16 slew misses. The top's last sign-off run,
-without the DRC deck, is on run top-route-3 (taller band, band register,
-swap-only repair at the global route, 463 threshold swaps in an ECO on the
-routed database): its detailed route ends with 2,171 violations after nine
-passes, and the run fails on slack (setup -178.5 ps, hold -76.2 ps),
-electrical, clocks, routing, LVS shorts, IR drop and levels
-([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)). Run top-route-4,
-with the calibrated wire estimates, empty channels and the return bus in
-the band's middle, is in its detailed route
-([runs/d2d_bridge_route4.rst](runs/d2d_bridge_route4.rst)).
+without the DRC deck, is on run top-route-4 (empty channels, the return
+bus's ORs in the band's middle, wire estimates calibrated to the previous
+run's extraction, hold repaired at both corners, 246 threshold swaps in an
+ECO on the routed database): its detailed route ends with 163 violations,
+114 of them fdi pins against the M5 straps at the south edge, and the run
+fails on slack (functional setup -11.1 ps, the scan output of `u_port3`
+-158.5 ps, hold -101.2 ps on the band register's scan chain), electrical
+(394 slew pins), clocks, routing, two LVS shorts, IR drop and levels
+([runs/d2d_bridge_route4.rst](runs/d2d_bridge_route4.rst); the run before,
+top-route-3, in [runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -37,7 +38,9 @@ is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from commit 1e151af or earlier where the run column names the port, from commit 3071d77 for the bench and reset rows, and for top-route-3 from the flow of commit ad953f4 to its detailed route (`TOP_DROUTE_ITERATIONS=8`) with the ECO and final stages of commit d1d58ba; the
+The figures come from commit 1e151af or earlier where the run column names
+the port, from commit 3071d77 for the bench and reset rows, and for
+top-route-4 from the flow of commit 0e8a48e (`TOP_DROUTE_ITERATIONS=10`); the
 runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
 the SRAM rests on its typical-only view, and the top's sign-off times the
@@ -55,26 +58,26 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | top's own cells (plan) | 17,000 | 12,141 synthesized, 707 of them falling-edge capture flops | `make top-synth` |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
-| top setup WNS, routed | 0 | -178.5 ps, `u_dispatch` to the line buffers' read enables (miss) | top-route-3, signoff |
-| top hold WNS, routed | 0 | -76.2 ps at SS, error counters to `u_regfile`; -44.8 ps at FF (miss) | top-route-3, signoff |
-| flat setup and hold | 0 | setup -347.6 ps, hold -76.2 ps (miss) | top-route-3, `make checks-flat` |
+| top setup WNS, routed | 0 | -11.1 ps in func, fabric inputs to their capture registers; output setup -158.5 ps on the scan output of `u_port3` (miss) | top-route-4, signoff |
+| top hold WNS, routed | 0 | -101.2 ps at SS and -101.1 ps at FF, the band register's scan chain (miss) | top-route-4, signoff |
+| flat setup and hold | 0 | setup -121.8 ps at SS (met at FF), hold -101.2 ps (miss) | top-route-4, `make checks-flat` |
 | port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
-| top utilization over the L less the ports | 52% | 25.6% routed (miss) | top-route-3, `make checks-top` |
+| top utilization over the L less the ports | 52% | 25.7% routed (miss) | top-route-4, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | `make checks-top` |
-| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-3 |
+| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-4 |
 | port routing and DRC | clean | 0 router violations, 0 deck violations in 36 of 108 windows | port-route-2, signoff |
-| top routing | clean | 844 global-route overflow, 2,171 router violations, 105 shorts (miss); DRC deck not run | top-route-3, signoff |
-| SLVT share | at most 32% of cells | 0% port, 7.6% top | `make checks-port checks-top`, top-route-3 |
-| hold buffers | under 8% port, 10% top | 5.8% port, 8.5% top | `make checks-port checks-top`, top-route-3 |
-| pclk insertion | 350 ps | 212.5 ps (flat) | top-route-3, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 588.0 to 606.8 ps (miss at `u_port2`, `u_port3`) | top-route-3, `make checks-flat` |
-| aclk insertion | 420 ps | 650.6 ps (miss) | top-route-3, `make checks-flat` |
-| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 389.1 ps (miss), aclk 14.4 ps | top-route-3, `make checks-flat` |
-| skew across the levels | 100 ps | 396.7 ps (miss) | top-route-3, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | transmit capture 60.5 ps for 70; macros -66.8 ps for -35 (miss) | top-route-3, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.60% (miss), summed 3.06% on VSS (miss) | signoff, `make checks-ir`, top-route-3 |
-| power | none set | port 19.85 mW, top 269.3 mW with the ports (estimate) | signoff `power`, top-route-3 |
-| scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-3, `make sim-scan-top` |
+| top routing | clean | 96 global-route overflow, 163 router violations (114 of them fdi pins against M5 straps), 2 shorts (miss); DRC deck not run | top-route-4, signoff |
+| SLVT share | at most 32% of cells | 0% port, 5.8% top | `make checks-port checks-top`, top-route-4 |
+| hold buffers | under 8% port, 10% top | 5.8% port, 6.8% top | `make checks-port checks-top`, top-route-4 |
+| pclk insertion | 350 ps | 212.5 ps (flat) | top-route-4, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 550.4 to 575.7 ps | top-route-4, `make checks-flat` |
+| aclk insertion | 420 ps | 634.6 ps at SS (miss), 363.5 ps at FF | top-route-4, `make checks-flat` |
+| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 413.0 ps (miss), aclk 12.1 ps | top-route-4, `make checks-flat` |
+| skew across the levels | 100 ps | 413.0 ps (miss) | top-route-4, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | transmit capture 61.4 ps for 70; macros -71.0 ps for -35 (miss) | top-route-4, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 4.42% VDD and 2.60% VSS (miss), summed 4.89% and 3.06% (miss) | signoff, `make checks-ir`, top-route-4 |
+| power | none set | port 19.85 mW, top 267.7 mW with the ports (estimate) | signoff `power`, top-route-4 |
+| scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-4, `make sim-scan-top` |
 | four-state reset | no control output unknown | none unknown on the RTL, the port's netlist and the top's netlist (12 unknown samples before 3071d77) | `make sim-reset`, 3071d77 |
 
 ## What is closed and what is open
@@ -88,20 +91,20 @@ layout flow from synthesis to GDS and its sign-off run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's detailed route is not clean: 2,171 violations after nine passes
-  of top-route-3, 2,002 of them at the facing corners of `u_port0` and
-  `u_port1`, where the global route had overflowed
-  ([runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
-- Timing at the top (top-route-3, sign-off): setup -178.5 ps on 510
-  endpoints (line buffers' read enables, return bus, credit pools), output
-  setup -143.2 ps on the scan outputs of `u_port3`, hold -76.2 ps at SS on
-  error-counter reads into aclk. The placement estimate had read -8.7 ps;
-  routed nets ran 1.30 to 1.42 times their bounding box and the extraction's
-  capacitance is 18% above the kit's estimate. Top-route-4 calibrates the
-  estimate to these figures.
-- 1,954 pins over the slew limit at SS (worst 826 ps); aclk arrives at 650.6
-  ps against 420 ps; the macros' clock offset measures -66.8 ps for -35 ps;
-  the top's IR drop is 2.60% on VSS against its 2% share.
+- The top's detailed route is not clean: 163 violations after eleven passes
+  of top-route-4 (2,171 at top-route-3): 114 M5 spacings between the fdi pins
+  and the VDD straps at the south edge, 36 rect-only shapes on the fclk
+  trunk's double-width wires, 10 at the AXI pins, where the two LVS shorts
+  are ([runs/d2d_bridge_route4.rst](runs/d2d_bridge_route4.rst)).
+- Timing at the top (top-route-4, sign-off): functional setup -11.1 ps on
+  305 endpoints (0.80 ns in all); the scan output of `u_port3` misses its
+  output budget by 158.5 ps over 350 um to the west edge; hold misses by
+  101.2 ps on the band register's scan chain at every corner.
+- 394 pins over the slew limit at SS (worst 702 ps); aclk arrives at 634.6
+  ps against 420 ps; the spread of fclk at the top's registers is 413 ps;
+  the macros' clock offset measures -71.0 ps for -35 ps; the top's IR drop
+  is 4.42% on VDD, at the band's top row under the notch's edge, and 2.60%
+  on VSS, against its 2% share.
 - The port misses the slew limit on 16 pins, on long input nets driven by
   HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
   ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)).
