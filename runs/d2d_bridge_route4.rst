@@ -147,9 +147,14 @@ power (mW, estimate)                       269.3            267.7
   exception with its written reason, are the two ways left.
 - Hold: the worst misses are on the band register's scan chain
   (``u_band.tx_dat_data[459]`` QN to ``tx_dat_data[486]`` SI, -101.2 ps)
-  at every corner; the hold repair at both corners ran on the placement
-  estimate, and these flops' routed clock differs from it. Not yet read in
-  detail.
+  at every corner. Read from the sign-off's SS report: the capturing flop's
+  leaf buffer ``clkbuf_leaf_261_fclk_regs`` reads 186.9 ps, behind a
+  branch buffer that drives 69.6 fF, so the capturing clock arrives 190 ps
+  after the launching one (0.667 against 0.477 ns) on a scan path with no
+  logic. The hold repairs ran on the placement estimate, which takes the
+  clock wires at M5's 19.3 ohm/um; top-route-3's extraction read 27.8
+  ohm/um over clock nets, and this net was routed longer than placed. The
+  clock wires' estimate is not calibrated yet.
 - IR: the VDD drop rose to 4.42%, at ``wire14893`` at (350.46, 170.64) um,
   on the band's top row under the notch's edge; VSS is unchanged at the
   receive line's macro. The cause at the notch's edge is not yet read.
