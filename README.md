@@ -55,7 +55,7 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage` |
 | mutants caught | 85% and 70% in control | port 29/30 and 17/20, top 27/30 and 19/20 | signoff `mutants` |
 | port cells (plan) | 24,000 | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
-| top's own cells (plan) | 17,000 | 12,141 synthesized, 707 of them falling-edge capture flops | `make top-synth` |
+| top's own cells (plan) | 17,000 | 13,574 synthesized with the band register, 707 of them falling-edge capture flops | `make top-synth`, 3071d77 |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
 | top setup WNS, routed | 0 | -11.1 ps in func, fabric inputs to their capture registers; output setup -158.5 ps on the scan output of `u_port3` (miss) | top-route-4, signoff |
