@@ -28,9 +28,13 @@ flow-ci: port-ci port-ci-views
 	signoff run signoff/d2d_bridge.toml -D port_views=build/port/ci --early build/top/1_synth.v --out build/signoff-ci/d2d_bridge.early
 
 # every level to GDS, the sign-off command on each, then the project's own
-# scripts; hours, outside ci
-signoff: port-signoff top-signoff
-	$(MAKE) checks sims
+# scripts; hours, outside ci. A stage of the flow that fails stops it. A
+# sign-off run or a check that misses lets the others run (make -k), and the
+# target fails at the end.
+signoff:
+	$(MAKE) port-views port-final top-gds
+	$(MAKE) -k port-signoff top-signoff checks sims || \
+	  { echo "signoff: a sign-off run, check or simulation missed: see build/signoff and build/checks"; exit 1; }
 
 -include flow/port/rules.mk
 -include flow/top/rules.mk

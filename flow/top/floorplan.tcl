@@ -153,5 +153,67 @@ source flow/top/place_pins.tcl
 # power grid
 source flow/top/pdn.tcl
 
+# The M5 straps over the fdi rows start 0.52 um above the south edge, and a
+# pin straight below one is closer to its end than the layer's end-of-line
+# spacing allows: in run top-route-4 that gave 114 of the router's 163
+# violations, none of which its passes could mend. Each south pin on M5 that
+# stands within 0.072 um of a strap moves sideways, in steps of an M5 track,
+# to the nearest place clear of the straps and two tracks from any other
+# south pin; the router then jogs to the port's pin above.
+set strap_clearance [dbu 0.072]
+set pin_step [dbu 0.048]
+set pin_distance [dbu 0.096]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      if {[$wire yMin] < [dbu 2.0]} { lappend straps [list [$wire xMin] [$wire xMax]] }
+    }
+  }
+}
+if {[llength $straps] == 0} { error "pins: no M5 straps found near the south edge" }
+set south {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne "M5"} continue
+      dict set south [$bterm getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+proc pin_clear {x0 x1 name} {
+  foreach strap $::straps {
+    if {$x1 + $::strap_clearance > [lindex $strap 0] && $x0 - $::strap_clearance < [lindex $strap 1]} {
+      return 0
+    }
+  }
+  dict for {other span} $::south {
+    if {$other eq $name} continue
+    if {abs(($x0 + $x1) / 2 - ([lindex $span 0] + [lindex $span 1]) / 2) < $::pin_distance} { return 0 }
+  }
+  return 1
+}
+set moved 0
+dict for {name span} $south {
+  lassign $span x0 x1
+  if {[pin_clear $x0 $x1 $name]} continue
+  set found 0
+  for {set step 1} {$step <= 40 && !$found} {incr step} {
+    foreach sign {-1 1} {
+      set shift [expr {$sign * $step * $pin_step}]
+      if {[pin_clear [expr {$x0 + $shift}] [expr {$x1 + $shift}] $name]} { set found 1; break }
+    }
+  }
+  if {!$found} { error "pins: no place clear of the M5 straps for $name" }
+  set x0 [expr {$x0 + $shift}]
+  set x1 [expr {$x1 + $shift}]
+  dict set south $name [list $x0 $x1]
+  place_pin -pin_name $name -layer M5 -location [list [um [expr {($x0 + $x1) / 2}]] 0] \
+    -pin_size [list [um [expr {$x1 - $x0}]] 0.4] -force_to_die_boundary
+  incr moved
+}
+puts "pins: $moved south pins on M5 moved clear of the straps, [dict size $south] in all"
+
 check_stage
 write_db build/top/2_floorplan.odb

@@ -40,5 +40,7 @@ foreach port {0 1 2 3} {
   set_io_pin_constraint -pin_names pclk${port}_rst_n -region bottom:[um [$box xMin]]-[um [$box xMax]]
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
+# West pins on M4 only: on M6 they met the top's M6 straps that run to the
+# west edge (8 spacings and 2 shorts in run top-route-4), and M4 has none.
+place_pins -hor_layers {M4} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
   -exclude top:$leg_width-$die_width -exclude right:0-$die_height
