@@ -4,3 +4,12 @@ set fclk_period 1000
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source constraints/d2d_bridge_common.sdc
+
+# scan_out is undefined in the functional mode (doc/interface.rst, top
+# ports): the tester samples it only in scan shift, whose constraints time it
+# at 200 MHz with a fifth of that period outside. In func no receiver exists
+# for it, and the ports' chain ends lie up to 350 um from the west edge, so
+# their setup is not timed at 1 GHz. Only the output ports are named, and
+# only setup: their hold check and every register path of the chains stay
+# timed.
+set_false_path -setup -to [get_ports {scan_out[*]}]
