@@ -53,10 +53,15 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# rows above the strip are cut back to the leg
+# Rows above the strip are cut back to the leg, and so is the band's top
+# row. The notch's obstructions end the M5 straps east of the leg at the
+# band's second row, so the rail on the strip's top edge had no via there
+# and was fed only from the leg, 290 um away: in run top-route-4 sign-off
+# read 4.42% of drop on VDD along it. Without the row, the strip's top rail
+# east of the leg is the second row's, which the straps reach.
 foreach row [$block getRows] {
   set origin [$row getOrigin]
-  if {[um [lindex $origin 1]] < $band_top - 1e-6} continue
+  if {[um [lindex $origin 1]] < $band_top - $row_height - 1e-6} continue
   set name [$row getName]
   set site_object [$row getSite]
   set orient [$row getOrient]
