@@ -34,9 +34,9 @@ $(TOP_BUILD)/stamps/place: FORCE
 $(TOP_BUILD)/stamps/tree: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
 $(TOP_BUILD)/stamps/setup: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts_repair.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts_repair.tcl flow/top/clock_rc.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
 $(TOP_BUILD)/stamps/cts: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/hold.tcl
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/hold.tcl flow/top/clock_rc.tcl
 $(TOP_BUILD)/stamps/route: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/route.tcl flow/top/route_layers.tcl
 $(TOP_BUILD)/stamps/final: FORCE
