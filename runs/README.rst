@@ -143,3 +143,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 163 router violations, 2 shorts
      - 4,131.4 and 6,179.7 of SRAM
      - d2d_bridge_route4.rst
+   * - top-route-4-hold
+     - d2d_bridge
+     - hold repair on top-route-4's routed database, stopped at a fifth of the router's first pass
+     - +8.4 (flow's extraction, FF, before the repair)
+     - not read
+     - -101.1 before, -17.0 after the repair (flow's extraction, FF, before rerouting)
+     - not read
+     - 1,142,643 at 20% of the first pass
+     - 1,483 hold buffers added
+     - d2d_bridge_hold_eco.rst
