@@ -153,3 +153,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 1,142,643 at 20% of the first pass
      - 1,483 hold buffers added
      - d2d_bridge_hold_eco.rst
+   * - port-route-3
+     - d2d_port
+     - make signoff from a clean clone: the port rebuilt from the files of port-route-2, routed, sign-off
+     - +22.7 (signoff, SS)
+     - 0
+     - +3.1 (signoff, FF)
+     - 0
+     - 0 router violations
+     - 6,647.8
+     - d2d_bridge_route5.rst
+   * - top-route-5
+     - d2d_bridge
+     - make signoff from a clean clone: detailed route (passes 0 to 15), ECO (no swap), extracted, sign-off without DRC
+     - -10.5 (signoff, SS, func)
+     - 0 (flow's extraction)
+     - -41.1 (signoff, SS), -44.9 (signoff, FF)
+     - 96 at global route
+     - 16 router violations, 0 shorts
+     - 4,232.2 and 6,179.7 of SRAM
+     - d2d_bridge_route5.rst

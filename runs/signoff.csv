@@ -5,25 +5,25 @@ d2d_bridge,bench_cycles,5290
 d2d_bridge,bench_stalled_rate_pct,100
 d2d_bridge,bench_sustained_rate_pct,100
 d2d_bridge,bench_tx_latency_cycles,11
-d2d_bridge,cell_area_um2,4131.37
+d2d_bridge,cell_area_um2,4232.17
 d2d_bridge,core_area_um2,117297
 d2d_bridge,die_area_um2,117513
-d2d_bridge,excepted_endpoints,46
-d2d_bridge,exceptions,5
-d2d_bridge,hold_slack_ns,-0.101211
+d2d_bridge,excepted_endpoints,56
+d2d_bridge,exceptions,6
+d2d_bridge,hold_slack_ns,-0.044939
 d2d_bridge,max_delays_ns,1
 d2d_bridge,period_ns,1
-d2d_bridge,power_mw,267.672
-d2d_bridge,setup_slack_ns,-0.158491
+d2d_bridge,power_mw,268.158
+d2d_bridge,setup_slack_ns,-0.010546
 d2d_bridge,synth_cells,13574
-d2d_bridge,timed_endpoints,35577
-d2d_bridge,wire_length_um,1.06504e+06
-d2d_port,bench_busy_tx_latency_cycles,10
+d2d_bridge,timed_endpoints,35567
+d2d_bridge,wire_length_um,1.05875e+06
+d2d_port,bench_busy_tx_latency_cycles,11
 d2d_port,bench_credit_latency_cycles,8
-d2d_port,bench_cycles,5288
+d2d_port,bench_cycles,5290
 d2d_port,bench_stalled_rate_pct,100
 d2d_port,bench_sustained_rate_pct,100
-d2d_port,bench_tx_latency_cycles,10
+d2d_port,bench_tx_latency_cycles,11
 d2d_port,cell_area_um2,6647.79
 d2d_port,core_area_um2,9885.85
 d2d_port,die_area_um2,10327.5
@@ -32,7 +32,7 @@ d2d_port,exceptions,9
 d2d_port,hold_slack_ns,0.003115
 d2d_port,max_delays_ns,1
 d2d_port,period_ns,1
-d2d_port,power_mw,19.8475
+d2d_port,power_mw,19.8533
 d2d_port,setup_slack_ns,0.022659
 d2d_port,synth_cells,27426
 d2d_port,timed_endpoints,53492

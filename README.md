@@ -11,20 +11,20 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![routed top d2d_bridge, run top-route-4](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run top-route-5](runs/d2d_bridge_route.png)
 
-The design is **not signed off**. Both levels reach GDS. The port's full
-`signoff` run fails only on 16 slew misses. The top's last sign-off run,
-without the DRC deck, is on run top-route-4 (empty channels, the return
-bus's ORs in the band's middle, wire estimates calibrated to the previous
-run's extraction, hold repaired at both corners, 246 threshold swaps in an
-ECO on the routed database): its detailed route ends with 163 violations,
-114 of them fdi pins against the M5 straps at the south edge, and the run
-fails on slack (functional setup -11.1 ps, the scan output of `u_port3`
--158.5 ps, hold -101.2 ps on the band register's scan chain), electrical
-(394 slew pins), clocks, routing, two LVS shorts, IR drop and levels
-([runs/d2d_bridge_route4.rst](runs/d2d_bridge_route4.rst); the run before,
-top-route-3, in [runs/d2d_bridge_route3.rst](runs/d2d_bridge_route3.rst)).
+The design is **not signed off**. Both levels reach GDS from a clean
+checkout with `make signoff` (runs port-route-3 and top-route-5, the files
+of commit 16b2fdf; how the run went is in
+[runs/d2d_bridge_route5.rst](runs/d2d_bridge_route5.rst)). The port's full
+`signoff` run is open only on 16 slew misses. The top's sign-off run, without
+the DRC deck, is open on routing (16 router violations, all on the fclk
+trunk's double-width wires), slack (functional setup -10.5 ps on 4
+endpoints, hold -41.1 ps at SS and -44.9 ps at FF), electrical (319 slew
+pins), clocks (fclk port-register skew 66.5 ps), IR drop (2.35% VDD and
+2.60% VSS at one macro) and levels (the port's run is open). Its LVS
+failed only because its pending row had nothing left to excuse; the row is
+gone.
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -39,9 +39,10 @@ is unchanged since 712862d.
 ## Targets and results
 
 The figures come from commit 1e151af or earlier where the run column names
-the port, from commit 3071d77 for the bench and reset rows, and for
-top-route-4 from the flow of commit 0e8a48e (`TOP_DROUTE_ITERATIONS=10`); the
-runs are listed in [runs/](runs/README.rst). Timing is at the slow corner in
+port-route-2, from commit 3071d77 for the bench and reset rows, and for
+port-route-3 and top-route-5 from the files of commit 16b2fdf, built by
+`make signoff` in a clean clone; the runs are listed in
+[runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
 the SRAM rests on its typical-only view, and the top's sign-off times the
 ports by their Liberty views, so both are estimates. Flat figures come from
@@ -58,27 +59,27 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | top's own cells (plan) | 17,000 | 13,574 synthesized with the band register, 707 of them falling-edge capture flops | `make top-synth`, 3071d77 |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
-| top setup WNS, routed | 0 | -11.1 ps in func, fabric inputs to their capture registers; output setup -158.5 ps on the scan output of `u_port3` (miss) | top-route-4, signoff |
-| top hold WNS, routed | 0 | -101.2 ps at SS and -101.1 ps at FF, the band register's scan chain (miss) | top-route-4, signoff |
-| flat setup and hold | 0 | setup -121.8 ps at SS (met at FF), hold -101.2 ps (miss) | top-route-4, `make checks-flat` |
+| top setup WNS, routed | 0 | -10.5 ps in func on 4 endpoints, fabric inputs to their capture registers (miss); `scan_out` is timed in shift only | top-route-5, signoff |
+| top hold WNS, routed | 0 | -41.1 ps at SS (fclk error counters into aclk read data) and -44.9 ps at FF (`u_port2` into `u_link_control`) (miss) | top-route-5, signoff |
+| flat setup and hold | 0 | setup -211.4 ps at SS, the band register into `u_port3` (met at FF); hold -41.1 ps at SS and -59.9 ps at FF (miss) | top-route-5, `make checks-flat` |
 | port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
-| top utilization over the L less the ports | 52% | 25.7% routed (miss) | top-route-4, `make checks-top` |
+| top utilization over the L less the ports | 52% | 25.9% routed (miss) | top-route-5, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | `make checks-top` |
-| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-2, top-route-4 |
-| port routing and DRC | clean | 0 router violations, 0 deck violations in 36 of 108 windows | port-route-2, signoff |
-| top routing | clean | 96 global-route overflow, 163 router violations (114 of them fdi pins against M5 straps), 2 shorts (miss); DRC deck not run | top-route-4, signoff |
-| SLVT share | at most 32% of cells | 0% port, 5.8% top | `make checks-port checks-top`, top-route-4 |
-| hold buffers | under 8% port, 10% top | 5.8% port, 6.8% top | `make checks-port checks-top`, top-route-4 |
-| pclk insertion | 350 ps | 212.5 ps (flat) | top-route-4, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 550.4 to 575.7 ps | top-route-4, `make checks-flat` |
-| aclk insertion | 420 ps | 634.6 ps at SS (miss), 363.5 ps at FF | top-route-4, `make checks-flat` |
-| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 413.0 ps (miss), aclk 12.1 ps | top-route-4, `make checks-flat` |
-| skew across the levels | 100 ps | 413.0 ps (miss) | top-route-4, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | transmit capture 61.4 ps for 70; macros -71.0 ps for -35 (miss) | top-route-4, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 4.42% VDD and 2.60% VSS (miss), summed 4.89% and 3.06% (miss) | signoff, `make checks-ir`, top-route-4 |
-| power | none set | port 19.85 mW, top 267.7 mW with the ports (estimate) | signoff `power`, top-route-4 |
-| scan chains | every chain shifts | all ten chains of the routed top, with the routed port in each port | top-route-4, `make sim-scan-top` |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's netlist and the top's netlist (12 unknown samples before 3071d77) | `make sim-reset`, 3071d77 |
+| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-3, top-route-5 |
+| port routing and DRC | clean | 0 router violations, 0 judged deck violations in 36 of 108 windows | port-route-3, signoff |
+| top routing | clean | 96 global-route overflow, 16 router violations on the fclk trunk's double-width wires, 0 shorts (miss); DRC deck not run | top-route-5, signoff |
+| SLVT share | at most 32% of cells | 0% port, 6.0% top | `make checks-port checks-top`, top-route-5 |
+| hold buffers | under 8% port, 10% top | 5.8% port, 7.9% top | `make checks-port checks-top`, top-route-5 |
+| pclk insertion | 350 ps | 212.7 ps (flat) | top-route-5, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 560.4 to 606.6 ps at SS, `u_port0` and `u_port1` over (miss) | top-route-5, `make checks-flat` |
+| aclk insertion | 420 ps | 681.5 ps at SS (miss), 408.3 ps at FF | top-route-5, `make checks-flat` |
+| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 298.4 ps (miss), aclk 14.8 ps | top-route-5, `make checks-flat` |
+| skew across the levels | 100 ps | 298.4 ps (miss) | top-route-5, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | transmit capture 75.3 ps for 70; macros -74.3 ps for -35 (miss) | top-route-5, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.35% VDD and 2.60% VSS (miss), summed 2.82% and 3.06% (VSS miss) | signoff, `make checks-ir`, top-route-5 |
+| power | none set | port 19.85 mW, top 268.2 mW with the ports (estimate) | signoff `power`, top-route-5 |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | top-route-5, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's netlist and the top's netlist (12 unknown samples before 3071d77) | `make sims`, top-route-5 |
 
 ## What is closed and what is open
 
@@ -91,23 +92,28 @@ layout flow from synthesis to GDS and its sign-off run.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's detailed route is not clean: 163 violations after eleven passes
-  of top-route-4 (2,171 at top-route-3): 114 M5 spacings between the fdi pins
-  and the VDD straps at the south edge, 36 rect-only shapes on the fclk
-  trunk's double-width wires, 10 at the AXI pins, where the two LVS shorts
-  are ([runs/d2d_bridge_route4.rst](runs/d2d_bridge_route4.rst)).
-- Timing at the top (top-route-4, sign-off): functional setup -11.1 ps on
-  305 endpoints (0.80 ns in all); the scan output of `u_port3` misses its
-  output budget by 158.5 ps over 350 um to the west edge; hold misses by
-  101.2 ps on the band register's scan chain at every corner.
-- 394 pins over the slew limit at SS (worst 702 ps); aclk arrives at 634.6
-  ps against 420 ps; the spread of fclk at the top's registers is 413 ps;
-  the macros' clock offset measures -71.0 ps for -35 ps; the top's IR drop
-  is 4.42% on VDD, at the band's top row under the notch's edge, and 2.60%
-  on VSS, against its 2% share.
+- The top's detailed route keeps 16 violations after sixteen passes of
+  top-route-5 (163 at top-route-4): 15 rect-only shapes on the fclk trunk's
+  double-width wires and one M5 spacing on it. The DRC deck has not been
+  run on the top.
+- Timing at the top (top-route-5, sign-off): functional setup -10.5 ps on 4
+  fabric capture endpoints; hold -41.1 ps at SS from the link's error
+  counters (fclk) into the register file's read data (aclk), and -44.9 ps
+  at FF from `u_port2` into `u_link_control`. The slow corner's hold repair
+  stops at its buffer cap. Flat timing misses setup by 211.4 ps from the
+  band register into `u_port3`'s packer, which the port's Liberty view
+  does not show.
+- 319 pins over the slew limit at SS (worst 551 ps); fclk port-register
+  skew 66.5 ps; aclk arrives at 681.5 ps against 420 ps; fclk reaches the
+  flops of `u_port0` and `u_port1` at 606 ps against 600 ps; the spread of
+  fclk at the top's registers is 298 ps; the macros' clock offset measures
+  -74.3 ps for -35 ps; IR drop 2.35% VDD and 2.60% VSS at one receive-line
+  macro against the top's 2% share, and 3.06% summed on VSS.
 - The port misses the slew limit on 16 pins, on long input nets driven by
   HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
-  ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)).
+  ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)). A hold repair on
+  the routed top was tried and stopped, since the router then took the
+  whole top again ([runs/d2d_bridge_hold_eco.rst](runs/d2d_bridge_hold_eco.rst)).
 - Utilization misses at both levels: the port grew from 57.7% placed to
   67.7% routed, and the top's band and channels are wiring. No logic is
   added to reach a size.
@@ -124,7 +130,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | command | what it does |
 |---|---|
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
-| `make signoff` | every level to GDS, `signoff run` on each, then the own scripts (`make checks sims`); hours, outside CI |
+| `make signoff` | every level to GDS, then `signoff run` on each and the own scripts (`make checks sims`), all run before it fails on a miss; about four hours at 10 threads, outside CI |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
 | `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run without the DRC deck |
 | `make checks`, `make checks-faults` | the own layout and timing scripts, and each seen to fail on a planted fault |
