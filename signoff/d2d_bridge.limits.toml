@@ -95,3 +95,12 @@ max = 13
 [[goal]]
 figure = "bench_credit_latency_cycles"
 max = 11
+
+# outline at the specification's utilization, as the L's bounding box (the
+# notch is inside it): four ports of 90 x 133.52 um at 58%, the fdi rows of
+# 4.32 um, the top's own cells, taps and macros (10,562 um2, run
+# top-route-5) at 52% of the L outside the ports, a strip 400.032 um wide
+# and a leg 112.32 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 102300

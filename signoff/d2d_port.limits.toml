@@ -47,3 +47,10 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# outline at the specification's 58% utilization: the routed port's cells
+# with taps (6,693 um2, run port-route-3) over 0.58 as core, 87.84 um wide,
+# with the 1.08 um margins and a row's rounding
+[[goal]]
+figure = "die_area_um2"
+max = 12100
