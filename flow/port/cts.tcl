@@ -36,21 +36,35 @@ report_corners $reports/cts_pre_repair.txt
 
 # Port inputs count from the mean arrival with a -min of 0, and the
 # registers behind them sit late in the tree, so each needs about 60 ps of
-# data delay at the fast corner. Their input buffers become the kit's slowest
-# hold buffer, to save a cell on each input where the pins crowd.
+# data delay at the fast corner. An input buffer whose loads stand within
+# 10 um becomes the kit's slowest hold buffer, to save a cell where the pins
+# crowd. On longer nets HB4xp67 missed the slew limit (run port-route-3).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set swapped 0
+set kept 0
 foreach port [get_ports -filter "direction == input" {tx_* ctl_* fdi_pl_* scan_in*}] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   set loads [$net getITerms]
   if {[llength $loads] != 1} continue
   set inst [[lindex $loads 0] getInst]
   if {![string match BUF* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set reach 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {$reach > 10 * $dbu} {
+    incr kept
+    continue
+  }
   $inst swapMaster $delay_master
   incr swapped
 }
-puts "input buffers made hold buffers: $swapped"
+puts "input buffers made hold buffers: $swapped, kept for reach: $kept"
 estimate_parasitics -placement
 
 # setup, then hold at the fast corner with margin for the top's flat timing
@@ -73,7 +87,6 @@ report_to_file $reports/cts_electrical.txt {
 }
 
 # size
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
 set cells 0

@@ -24,13 +24,15 @@ report_to_file $::env(PORT_REPORTS)/scan_swap.txt {
 puts "scan swap: [dict get $swap swapped] swapped, [dict get $swap kept] kept,\
   [tcl::mathop::+ 0 {*}[dict values [dict get $swap skipped]]] skipped"
 
-# die height from the cell area after the swap, with 3% more for the taps and
-# repair buffers that placement adds, so that placed utilization comes to 58%
+# Die height from the cell area after the swap, grown to the routed size, so
+# that the routed port comes to 58%. Taps, scan enable buffers, the tree and
+# hold buffers took the cell area from 5,556.6 um2 here to 6,693 um2 routed
+# in run port-route-3.
 set width 90.0
 set margin 1.08
 set row_height 0.27
 set utilization 0.58
-set placement_growth 1.03
+set placement_growth 1.205
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -7,7 +7,35 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set reports $::env(PORT_REPORTS)
 
+# Port buffers stand at their pins, so that no net from a pin crosses the
+# port. In run port-route-3 the placer took the input buffers to their loads,
+# and 16 of them, made hold buffers, missed the slew limit on nets up to
+# 71 um long. They are fixed through global placement, then legalized.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {[$pin yMin] <= [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend port_buffers $inst
+}
+puts "port buffers at their pins: [llength $port_buffers]"
+
 global_placement -timing_driven -density 0.64
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # continuous integration stops after global placement

@@ -19,26 +19,36 @@ set port_pitch [snap_up [expr {$port_width + 10.0}] $x_step]
 set channel [expr {$port_pitch - $port_width}]
 set strip_margin [snap 4.32 $x_step]
 set fdi_gap [snap 4.32 $y_step]
-# The band carries about 1,600 east-west nets on M2, M4 and M6. M6 over the
-# ports helps little, because the router cannot climb back from it to the
-# ports' north pins across their M6 straps, so the band takes them all.
-# At 38.6 um the routed band kept 5,815 router violations after four passes
-# and the global route overflowed along the ports' north edges next to the
-# leg (run top-route-2), so it is a third taller.
-set band_top [snap [expr {$fdi_gap + $port_height + 52.0}] $y_step]
+# The band carries the east-west nets to the ports beyond the leg on M2, M4
+# and M6. At 38.6 um the routed band kept 5,815 router violations after four
+# passes and the global route overflowed along the ports' north edges next
+# to the leg (run top-route-2), so it was 52 um through run top-route-5.
+set band_height [expr {[info exists ::env(TOP_BAND_UM)] ? $::env(TOP_BAND_UM) : 52.0}]
+set band_top [snap [expr {$fdi_gap + $port_height + $band_height}] $y_step]
 set band [expr {$band_top - $fdi_gap - $port_height}]
 set die_width [snap 400.0 $x_step]
 
-# leg: eight macro columns in facing pairs around logic columns
+# Leg: macro columns in facing pairs around logic columns. With three rows
+# of eight it was 112 um wide, and its height counted across the whole strip
+# in the outline's bounding box. Two rows of twelve reach east over u_port1,
+# so that the nets of u_port0 and u_port1 drop from the leg and the band
+# carries only those of u_port2 and u_port3.
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
-set logic_column 10.0
+set sram_rows [expr {[info exists ::env(TOP_SRAM_ROWS)] ? $::env(TOP_SRAM_ROWS) : 2}]
+set sram_columns [expr {$sram_rows == 3 ? 8 : 12}]
 set leg_edge 2.7
-set leg_width [snap_up [expr {8 * $sram_width + 4 * $logic_column + 2 * $leg_edge}] $x_step]
+if {$sram_rows == 3} {
+  set logic_column 10.0
+  set leg_width [snap_up [expr {$sram_columns * $sram_width + $sram_columns / 2 * $logic_column + 2 * $leg_edge}] $x_step]
+} else {
+  set leg_width [snap_up [expr {$strip_margin + 2 * $port_pitch - $channel / 2}] $x_step]
+  set logic_column [expr {floor(($leg_width - 2 * $leg_edge - $sram_columns * $sram_width) / ($sram_columns / 2) / 0.054) * 0.054 - 0.054}]
+}
 set leg_south_zone [snap 4.32 $y_step]
 set leg_north_zone [snap 15.12 $y_step]
 set sram_row_pitch [snap_up $sram_height $y_step]
-set die_height [expr {$band_top + $leg_south_zone + 3 * $sram_row_pitch + $leg_north_zone}]
+set die_height [expr {$band_top + $leg_south_zone + $sram_rows * $sram_row_pitch + $leg_north_zone}]
 set leg_height [expr {$die_height - $band_top}]
 
 puts [format "die %.3f x %.3f, strip %.3f high, band %.3f, channel %.3f, leg %.3f x %.3f" \

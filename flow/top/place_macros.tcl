@@ -1,5 +1,5 @@
-# transmit buffers fill the west four columns and receive buffers the east
-# four, south row first; even columns are mirrored so that each pair's pins
+# transmit buffers fill the west half of the columns and receive buffers the
+# east half, south row first; even columns are mirrored so that each pair's pins
 # face the logic column between them
 set sram_order {request 0 request 1 response 0 line 0 line 1 line 2 line 3 line 4 line 5 line 6 line 7}
 set site_width 0.054
@@ -21,8 +21,9 @@ foreach buffer {transmit receive} half {0 1} {
   foreach {kind slice} $sram_order {
     if {![dict exists $srams $buffer $kind $slice]} continue
     set name [dict get $srams $buffer $kind $slice]
-    set row [expr {$place / 4}]
-    set column [expr {$half * 4 + $place % 4}]
+    set half_columns [expr {$sram_columns / 2}]
+    set row [expr {$place / $half_columns}]
+    set column [expr {$half * $half_columns + $place % $half_columns}]
     set pair [expr {$column / 2}]
     set x [snap [expr {$leg_edge + $pair * $pair_pitch}] $site_width]
     if {$column % 2} {
