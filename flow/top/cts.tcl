@@ -11,16 +11,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the registers around them, so their clock pins are taken off the net here
 # and hung on the register tree's leaves after it is built.
 set sram_master [$db findMaster fakeregfile_128x64]
-set sram_pins {}
+set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram_master} continue
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
-    lappend sram_pins $iterm [$iterm getNet]
+    lappend sram_clock_pins $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
-puts "cts: [expr {[llength $sram_pins] / 2}] macro clock pins held off the tree"
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] macro clock pins held off the tree"
 
 # The ports' fclk pins are left to the trunk below. On the tree builder's
 # macro tree they put a chain of delay buffers at the root of the register
@@ -31,12 +31,14 @@ foreach port {0 1 2 3} {
 
 # The divider's output ran 72 um to its clock buffer by the west edge,
 # through a buffer of the placement's repair (BUFx2, 159 ps of slew), and
-# the clock buffer read 135 ps behind it: aclk reached its registers at
-# 646 ps against 420 ps, and the fclk registers that feed them 245 ps
-# earlier, which left hold short by 76.2 ps at the slow corner (run
-# top-route-3, sign-off). The repair's buffers on the divided net go, and
-# the clock buffer stands beside the divider, so that the tree below it
-# starts there.
+# the clock buffer read 135 ps behind it (run top-route-3). The repair's
+# buffers on the divided net go, and the clock buffer stands beside the
+# divider, so that the tree below it starts there.
+# Hung 160 ps down the fclk tree, the divider was clocked at 335 ps at SS
+# once routed, and aclk reached its registers at 681.5 ps against 420 ps
+# (run top-route-5). The divider and its clock buffer now stand in the fdi
+# row beside the fclk pin, clocked from the pin's own net, and aclk's tree
+# covers the way to its registers.
 set divider [$block findInst u_clock_div2.u_divider_reg]
 set clock_buffer [$block findInst u_clock_div2.u_clock_buffer]
 set divided [[$divider findITerm QN] getNet]
@@ -47,15 +49,24 @@ foreach iterm [$divided getITerms] {
   if {[string match BUF* [[$inst getMaster] getName]]} { lappend repair_buffers [$inst getName] }
 }
 if {$repair_buffers ne {}} { remove_buffers [get_cells $repair_buffers] }
-lassign [$divider getLocation] x y
-$clock_buffer setLocation $x [expr {$y + [dbu 0.27]}]
+set fclk_pin_box [[lindex [[$block findBTerm fclk] getBPins] 0] getBBox]
+set row_y [dbu 0.27]
+$divider setLocation [expr {[$fclk_pin_box xMin] - [dbu 2.0]}] $row_y
+$clock_buffer setLocation [expr {[$fclk_pin_box xMin] + [dbu 1.0]}] $row_y
+$divider setPlacementStatus PLACED
 $clock_buffer setPlacementStatus PLACED
 detailed_placement
-puts [format "cts: %d buffers off the divided net, clock buffer beside the divider at %.1f %.1f um" \
-  [llength $repair_buffers] [um $x] [um $y]]
+puts [format "cts: %d buffers off the divided net, divider and clock buffer beside the fclk pin at %.1f um" \
+  [llength $repair_buffers] [um [$fclk_pin_box xMin]]]
 
-# tree
-set_wire_rc -clock -layer M5
+# aclk_out leaves by the west edge, far from the clock buffer, so it is held
+# off the root net and hung on aclk's tree after it is built
+set aclk_out [$block findBTerm aclk_out]
+$aclk_out disconnect
+
+# tree, balanced on the clock wires as extracted
+source flow/top/clock_rc.tcl
+set_extracted_clock_rc
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
@@ -125,10 +136,23 @@ foreach y [lsort -integer [dict keys $rows]] {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The macro tree came out 13 ps early at placement and 39 ps early once
+# routed (run top-route-5), so it gets delay buffers at its root until the
+# placed offset meets the schedule's.
 set sram_entry [lsearch -inline -index 1 $clock_schedule sram_clock]
-puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %d ps planned" $row_index [$root getName] \
-  [expr {[mean_arrival [schedule_pins [dict get $sram_entry sinks]] slow] - [mean_arrival [fclk_register_pins] slow]}] \
-  [dict get $sram_entry offset]]
+set sram_pins [schedule_pins [dict get $sram_entry sinks]]
+set sram_offset [dict get $sram_entry offset]
+set stage 0
+while {1} {
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}]
+  if {$offset >= $sram_offset - 5 || $stage >= 8} break
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[$block findInst fclk_macros] findITerm A] getNet] getName] \
+    -load_pins [get_pins fclk_macros/A] -buffer_name fclk_macros_delay$stage -net_name fclk_macros_delay$stage
+  incr stage
+}
+puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %d ps planned, %d delay buffers" \
+  $row_index [$root getName] $offset $sram_offset $stage]
 
 # fclk trunk to the ports, built as a balanced tree in the band: a root
 # buffer at the north end of the channel that fclk enters by, a branch buffer
@@ -141,7 +165,7 @@ puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %
 # the routed wires read about 40 ohm/um in the extraction, against the
 # 19 ohm/um that the placement estimate takes. A repeater now stands every
 # 50 um at most, so that each wire's delay is a quarter of what it was. The
-# trunk's nets take double width and spacing.
+# trunk's nets take double spacing.
 set fclk_net [$block findNet fclk]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set fclk_pin [lindex [[lindex [$fclk_net getBTerms] 0] getBPins] 0]
@@ -175,7 +199,10 @@ foreach {side ports} {west {0 1} east {2 3}} {
     $pin connect $tap_net
   }
 }
-create_ndr -name fclk_trunk_rule -spacing {*2} -width {*2}
+# Double width broke the M3 and M4 minimum rectangle rule where the router
+# stepped between layers (15 of the 16 router violations of run
+# top-route-5), so the rule keeps the default width.
+create_ndr -name fclk_trunk_rule -spacing {*2}
 foreach name $trunk_nets { assign_ndr -ndr fclk_trunk_rule -net $name }
 detailed_placement
 
@@ -202,67 +229,67 @@ foreach port {0 1 2 3} {
 }
 detailed_placement
 
-# The divider register sits on an fclk leaf, so aclk and aclk_out reach
-# their registers a divider and a tree later than fclk does, which is timed
-# as hold and setup between the two clocks. The divider is moved up the fclk
-# tree to the buffer whose output arrives that much earlier, at the slow
-# corner.
+# The divider leaves the leaf that the tree builder gave it for the fclk
+# pin's own net, beside which it stands.
+set divider_iterm [$divider findITerm CLK]
+$divider_iterm disconnect
+$divider_iterm connect [[$block findBTerm fclk] getNet]
+
+# aclk_out on the aclk leaf buffer nearest its pin, so that the axi4-lite
+# master sees the clock of aclk's registers
+set aclk_out_box [[lindex [$aclk_out getBPins] 0] getBBox]
+set nearest ""
+set nets [list [[$clock_buffer findITerm Y] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential]} {
+      incr sinks
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {!$sinks || $driver eq "NULL" || [$driver getInst] eq $clock_buffer} continue
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {abs($x - [$aclk_out_box xMin]) + abs($y - [$aclk_out_box yMin])}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $net
+    set nearest_distance $distance
+  }
+}
+if {$nearest eq ""} { error "cts: no aclk leaf buffer for aclk_out" }
+$aclk_out connect $nearest
+puts [format "cts: aclk_out on %s, %.1f um from its pin" [$nearest getName] [um $nearest_distance]]
+
+# aclk's registers take data from fclk registers and give it back, so aclk
+# is brought by delay buffers at its root toward the fclk registers' mean,
+# within 30 ps of its 420 ps limit at SS
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set aclk_pins [all_registers -clock_pins -clock [get_clocks aclk]]
-set fclk_mean [mean_arrival [fclk_register_pins] slow]
-set aclk_mean [mean_arrival $aclk_pins slow]
-set divider_arrival [pin_arrival [get_pins u_clock_div2.u_divider_reg/CLK] slow]
-set target [expr {$divider_arrival - ($aclk_mean - $fclk_mean)}]
-puts [format "cts: fclk mean %.1f ps, aclk mean %.1f ps, divider clock %.1f ps, target %.1f ps" \
-  $fclk_mean $aclk_mean $divider_arrival $target]
-set best ""
-set earliest ""
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || ![string match *fclk* [$inst getName]]} continue
-  set arrival [pin_arrival [get_pins [$inst getName]/Y] slow]
-  if {$arrival eq ""} continue
-  if {$earliest eq "" || $arrival < $earliest_arrival} {
-    set earliest [[$inst findITerm Y] getNet]
-    set earliest_arrival $arrival
-  }
-  if {$arrival > $target} continue
-  if {$best eq "" || $arrival > $best_arrival} {
-    set best [[$inst findITerm Y] getNet]
-    set best_arrival $arrival
-  }
+set aclk_target [expr {min(390.0, [mean_arrival [fclk_register_pins] slow])}]
+set stage 0
+while {1} {
+  set aclk_mean [mean_arrival $aclk_pins slow]
+  if {$aclk_mean >= $aclk_target - 10 || $stage >= 8} break
+  set loads [lmap iterm [[[$clock_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$clock_buffer findITerm Y] getNet] getName] -load_pins $loads \
+    -buffer_name aclk_delay$stage -net_name aclk_delay$stage
+  estimate_parasitics -placement
+  incr stage
 }
-# with no buffer that early, the earliest one serves
-if {$best eq ""} {
-  set best $earliest
-  set best_arrival $earliest_arrival
-}
-set divider_iterm [[$block findInst u_clock_div2.u_divider_reg] findITerm CLK]
-$divider_iterm disconnect
-$divider_iterm connect $best
-# On the trunk, the divider's wire would load the ports' branches, so it
-# gets a buffer of its own beside the trunk's root, and a repeater every
-# 80 um on the way to the divider.
-if {[$best getName] in $trunk_nets} {
-  set divider [$block findInst u_clock_div2.u_divider_reg]
-  lassign [[$block findInst fclk_trunk] getLocation] x0 y0
-  lassign [$divider getLocation] x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / double([dbu 80.0]))))}]
-  $divider_iterm disconnect
-  set net $best
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set net [trunk_buffer fclk_divider$stage $net [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
-      [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
-  }
-  $divider_iterm connect $net
-  puts [format "cts: divider %.1f um from the trunk's root, %d buffers" [um $length] $stages]
-}
-estimate_parasitics -placement
-puts [format "cts: divider on %s at %.1f ps, aclk mean now %.1f ps" [$best getName] $best_arrival \
-  [mean_arrival $aclk_pins slow]]
+puts [format "cts: divider clock %.1f ps, aclk mean %.1f ps for %.1f ps, %d delay buffers, fclk registers' mean %.1f ps" \
+  [pin_arrival [get_pins u_clock_div2.u_divider_reg/CLK] slow] $aclk_mean $aclk_target $stage \
+  [mean_arrival [fclk_register_pins] slow]]
 
 detailed_placement
 check_placement -verbose
