@@ -58,7 +58,9 @@ The notch belongs to the neighboring slice. The top places no rows, cells,
 wires or straps there and holds a hard placement blockage over it and an
 obstruction on every routing and cut layer. The obstructions start 0.054 um
 inside the notch's edges, so that the rails along the notch keep their
-vias. The east edge and the notch's edges carry no pins.
+vias. The die area in the databases is the bounding box, and the notch is
+marked by that blockage and those obstructions alone. No pin stands on the
+east edge or on the north edge east of the leg.
 
 The top routes signals on M2 to M7 (clocks on M4 to M7) and its supply on
 M1 to M9. Over each port it blocks M1 to M5 and the cuts up to V5, except
