@@ -188,16 +188,24 @@ foreach name {VDD VSS} {
   }
 }
 if {[llength $straps] == 0} { error "pins: no M5 straps found near the south edge" }
+# Every south pin keeps its place in the bump order: a moved pin stays
+# between the centres of its neighbours on any layer.
 set south {}
+set centres {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMin] != 0} continue
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[[$box getTechLayer] getName] ne "M5"} continue
       dict set south [$bterm getName] [list [$box xMin] [$box xMax]]
     }
   }
 }
-proc pin_clear {x0 x1 name} {
+set centres [lsort -integer $centres]
+proc pin_clear {x0 x1 name low high} {
+  set centre [expr {($x0 + $x1) / 2}]
+  if {$centre <= $low || $centre >= $high} { return 0 }
   foreach strap $::straps {
     if {$x1 + $::strap_clearance > [lindex $strap 0] && $x0 - $::strap_clearance < [lindex $strap 1]} {
       return 0
@@ -212,15 +220,18 @@ proc pin_clear {x0 x1 name} {
 set moved 0
 dict for {name span} $south {
   lassign $span x0 x1
-  if {[pin_clear $x0 $x1 $name]} continue
+  set index [lsearch -exact -integer $centres [expr {($x0 + $x1) / 2}]]
+  set low [expr {$index > 0 ? [lindex $centres [expr {$index - 1}]] : -1}]
+  set high [expr {$index < [llength $centres] - 1 ? [lindex $centres [expr {$index + 1}]] : [dbu $die_width]}]
+  if {[pin_clear $x0 $x1 $name $low $high]} continue
   set found 0
   for {set step 1} {$step <= 40 && !$found} {incr step} {
     foreach sign {-1 1} {
       set shift [expr {$sign * $step * $pin_step}]
-      if {[pin_clear [expr {$x0 + $shift}] [expr {$x1 + $shift}] $name]} { set found 1; break }
+      if {[pin_clear [expr {$x0 + $shift}] [expr {$x1 + $shift}] $name $low $high]} { set found 1; break }
     }
   }
-  if {!$found} { error "pins: no place clear of the M5 straps for $name" }
+  if {!$found} { error "pins: no place clear of the M5 straps for $name between its neighbours" }
   set x0 [expr {$x0 + $shift}]
   set x1 [expr {$x1 + $shift}]
   dict set south $name [list $x0 $x1]
