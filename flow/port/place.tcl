@@ -13,22 +13,16 @@ set reports $::env(PORT_REPORTS)
 # 71 um long. They are fixed through global placement, then legalized.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {SIGNAL}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} continue
-  set inst [[lindex $iterms 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+set port_buffers [port_buffers]
+foreach inst $port_buffers {
+  set bterms [concat [[[$inst findITerm A] getNet] getBTerms] [[[$inst findITerm Y] getNet] getBTerms]]
+  set pin [[lindex $bterms 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
   set y [expr {[$pin yMin] <= [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  lappend port_buffers $inst
 }
 puts "port buffers at their pins: [llength $port_buffers]"
 
@@ -43,6 +37,8 @@ if {$::env(PORT_PLACE_STEPS) eq "full"} {
   repair_design
   detailed_placement
   optimize_mirroring
+  # later legalizations keep them at their pins
+  set_port_buffers_status FIRM
   check_placement -verbose
   estimate_parasitics -placement
 }

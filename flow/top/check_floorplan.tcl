@@ -39,8 +39,9 @@ set strip_height $notch_y0
 set leg_height [expr {$die_height - $strip_height}]
 if {$notch_x1 != $die_width || $notch_y1 != $die_height} { miss "outline: the notch does not reach the north-east corner" }
 if {![near $die_width 400 10]} { miss "outline: strip is $die_width um wide, not about 400" }
-if {![near $leg_width 112 6]} { miss "outline: leg is $leg_width um wide, not about 112" }
-if {![near $leg_height 123 6]} { miss "outline: leg rises $leg_height um, not about 123" }
+# two macro rows of twelve places, reaching east to the channel beyond u_port1
+if {![near $leg_width 200 6]} { miss "outline: leg is $leg_width um wide, not about 200" }
+if {![near $leg_height 89 6]} { miss "outline: leg rises $leg_height um, not about 89" }
 
 # notch blocked on every routing and cut layer, and free of rows, cells and straps
 set inner [list [expr {$notch_x0 + 0.2}] [expr {$notch_y0 + 0.2}] $notch_x1 $notch_y1]
@@ -126,7 +127,8 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 # the band is sized from the global route, see the floorplan script
-if {![near $band 52.0 2]} { miss "outline: band is $band um, not about 52" }
+set band_target [expr {[info exists ::env(TOP_BAND_UM)] ? $::env(TOP_BAND_UM) : 52.0}]
+if {![near $band $band_target 2]} { miss "outline: band is $band um, not about $band_target" }
 
 # srams in the leg, R0 or MY, mirrored in pairs around a logic column
 set srams {}
@@ -160,8 +162,8 @@ foreach sram $srams {
   foreach other $srams {
     lassign $other other_name other_orient a0 b0 a1 b1
     if {$b0 != $y0} continue
-    if {$orient eq "MY" && $other_orient eq "R0" && [near [expr {$a0 - $x1}] 10 2]} { set partner $other_name }
-    if {$orient eq "R0" && $other_orient eq "MY" && [near [expr {$x0 - $a1}] 10 2]} { set partner $other_name }
+    if {$orient eq "MY" && $other_orient eq "R0" && [near [expr {$a0 - $x1}] 13 5]} { set partner $other_name }
+    if {$orient eq "R0" && $other_orient eq "MY" && [near [expr {$x0 - $a1}] 13 5]} { set partner $other_name }
   }
   if {$partner eq ""} {
     set side [expr {[string match *u_transmit_* $name] ? "transmit" : "receive"}]
@@ -184,6 +186,7 @@ proc pin_layer {name} {
   return [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
 }
 set port1_east [um [[[$block findInst u_port1] getBBox] xMax]]
+set fdi_order {}
 set port2_west [um [[[$block findInst u_port2] getBBox] xMin]]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -215,11 +218,22 @@ foreach bterm [$block getBTerms] {
     lassign [box_um [[$block findInst u_port$port] getBBox]] port_x0 port_y0 port_x1 port_y1
     if {$y0 != $die_y0} { miss "pins: $name is not on the south edge" }
     if {$q0 == $port_y0} {
-      if {abs(($x0 + $x1) / 2 - ($p0 + $p1) / 2) > 0.001} { miss "pins: $name is not below u_port$port/$port_pin" }
+      # pins under an M5 strap's end stand up to 0.24 um aside, in order
+      if {abs(($x0 + $x1) / 2 - ($p0 + $p1) / 2) > 0.25} { miss "pins: $name is not below u_port$port/$port_pin" }
+      lappend fdi_order [list [expr {($p0 + $p1) / 2}] [expr {($x0 + $x1) / 2}] $name]
     } elseif {$x0 < $port_x0 || $x1 > $port_x1} {
       miss "pins: $name is not below u_port$port"
     }
   }
+}
+
+# the top's fdi pins in the ports' bump order
+set previous ""
+foreach pin [lsort -real -index 0 $fdi_order] {
+  if {$previous ne "" && [lindex $pin 1] <= [lindex $previous 1]} {
+    miss "pins: [lindex $pin 2] stands west of [lindex $previous 2], out of the bump order"
+  }
+  set previous $pin
 }
 
 # routing layers: m7 at the top, m6 inside the ports

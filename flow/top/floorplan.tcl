@@ -171,13 +171,11 @@ source flow/top/pdn.tcl
 # The M5 straps over the fdi rows start 0.52 um above the south edge, and a
 # pin straight below one is closer to its end than the layer's end-of-line
 # spacing allows: in run top-route-4 that gave 114 of the router's 163
-# violations, none of which its passes could mend. Each south pin on M5 that
-# stands within 0.072 um of a strap moves sideways, in steps of an M5 track,
-# to the nearest place clear of the straps and two tracks from any other
-# south pin; the router then jogs to the port's pin above.
+# violations, none of which its passes could mend. Moved sideways clear of
+# the straps, some pins passed their neighbours and broke the bump order, so
+# each south pin on M5 within 0.072 um of a strap goes to M3 in its place,
+# where the top has no straps; the router then climbs to the port's pin.
 set strap_clearance [dbu 0.072]
-set pin_step [dbu 0.048]
-set pin_distance [dbu 0.096]
 set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
@@ -188,58 +186,27 @@ foreach name {VDD VSS} {
   }
 }
 if {[llength $straps] == 0} { error "pins: no M5 straps found near the south edge" }
-# Every south pin keeps its place in the bump order: a moved pin stays
-# between the centres of its neighbours on any layer.
-set south {}
-set centres {}
+set south 0
+set under {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box yMin] != 0} continue
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[[$box getTechLayer] getName] ne "M5"} continue
-      dict set south [$bterm getName] [list [$box xMin] [$box xMax]]
+      if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne "M5"} continue
+      incr south
+      foreach strap $straps {
+        if {[$box xMax] + $strap_clearance > [lindex $strap 0] && [$box xMin] - $strap_clearance < [lindex $strap 1]} {
+          lappend under [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+          break
+        }
+      }
     }
   }
 }
-set centres [lsort -integer $centres]
-proc pin_clear {x0 x1 name low high} {
-  set centre [expr {($x0 + $x1) / 2}]
-  if {$centre <= $low || $centre >= $high} { return 0 }
-  foreach strap $::straps {
-    if {$x1 + $::strap_clearance > [lindex $strap 0] && $x0 - $::strap_clearance < [lindex $strap 1]} {
-      return 0
-    }
-  }
-  dict for {other span} $::south {
-    if {$other eq $name} continue
-    if {abs(($x0 + $x1) / 2 - ([lindex $span 0] + [lindex $span 1]) / 2) < $::pin_distance} { return 0 }
-  }
-  return 1
+foreach {name x} $under {
+  place_pin -pin_name $name -layer M3 -location [list [um $x] 0] -pin_size {0.018 0.4} -force_to_die_boundary
 }
-set moved 0
-dict for {name span} $south {
-  lassign $span x0 x1
-  set index [lsearch -exact -integer $centres [expr {($x0 + $x1) / 2}]]
-  set low [expr {$index > 0 ? [lindex $centres [expr {$index - 1}]] : -1}]
-  set high [expr {$index < [llength $centres] - 1 ? [lindex $centres [expr {$index + 1}]] : [dbu $die_width]}]
-  if {[pin_clear $x0 $x1 $name $low $high]} continue
-  set found 0
-  for {set step 1} {$step <= 40 && !$found} {incr step} {
-    foreach sign {-1 1} {
-      set shift [expr {$sign * $step * $pin_step}]
-      if {[pin_clear [expr {$x0 + $shift}] [expr {$x1 + $shift}] $name $low $high]} { set found 1; break }
-    }
-  }
-  if {!$found} { error "pins: no place clear of the M5 straps for $name between its neighbours" }
-  set x0 [expr {$x0 + $shift}]
-  set x1 [expr {$x1 + $shift}]
-  dict set south $name [list $x0 $x1]
-  place_pin -pin_name $name -layer M5 -location [list [um [expr {($x0 + $x1) / 2}]] 0] \
-    -pin_size [list [um [expr {$x1 - $x0}]] 0.4] -force_to_die_boundary
-  incr moved
-}
-puts "pins: $moved south pins on M5 moved clear of the straps, [dict size $south] in all"
+set moved [expr {[llength $under] / 2}]
+puts "pins: $moved south pins under the M5 straps put on M3, of $south on M5"
 
 check_stage
 write_db build/top/2_floorplan.odb
