@@ -55,9 +55,23 @@ $divider setLocation [expr {[$fclk_pin_box xMin] - [dbu 2.0]}] $row_y
 $clock_buffer setLocation [expr {[$fclk_pin_box xMin] + [dbu 1.0]}] $row_y
 $divider setPlacementStatus PLACED
 $clock_buffer setPlacementStatus PLACED
+# the divider's next-state gates follow it, or its toggle loop runs to the
+# leg and back
+set loop {}
+foreach iterm [concat [$divided getITerms] [[[$divider findITerm D] getNet] getITerms]] {
+  set inst [$iterm getInst]
+  if {$inst eq $divider || $inst eq $clock_buffer || $inst in $loop} continue
+  lappend loop $inst
+}
+set offset [dbu 3.0]
+foreach inst $loop {
+  $inst setLocation [expr {[$fclk_pin_box xMin] - $offset}] $row_y
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + [dbu 1.0]}]
+}
 detailed_placement
-puts [format "cts: %d buffers off the divided net, divider and clock buffer beside the fclk pin at %.1f um" \
-  [llength $repair_buffers] [um [$fclk_pin_box xMin]]]
+puts [format "cts: %d buffers off the divided net, divider, its clock buffer and %d gates beside the fclk pin at %.1f um" \
+  [llength $repair_buffers] [llength $loop] [um [$fclk_pin_box xMin]]]
 
 # aclk_out leaves by the west edge, far from the clock buffer, so it is held
 # off the root net and hung on aclk's tree after it is built
@@ -83,6 +97,55 @@ proc clock_buffer {name master input x y} {
   $inst setPlacementStatus PLACED
   return $net
 }
+
+# The tree builder leaves the wire from a clock's source to its root buffer
+# unbuffered: from the divider beside the fclk pin to aclk's root in the leg
+# the clock buffer took 964 ps. Every clock wire of more than 60 um from its
+# driver to a load gets a repeater every 50 um on the way.
+proc repeat_clock_wire {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x0 y0
+  } else {
+    set bterms [$net getBTerms]
+    if {![llength $bterms]} { return 0 }
+    set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+  }
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= [dbu 60.0]} continue
+    set stages [expr {int(ceil($length / double([dbu 50.0])))}]
+    $iterm disconnect
+    set input $net
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      set fraction [expr {double($stage) / $stages}]
+      set name [$net getName]_repeater${added}_$stage
+      set name [string map {. _ [ _ ] _ "\\" ""} $name]
+      set input [clock_buffer $name BUFx12f_ASAP7_75t_L $input \
+        [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    $iterm connect $input
+    incr added
+  }
+  return $added
+}
+
+set repeated 0
+foreach net [concat [list [[$block findBTerm fclk] getNet] [[$clock_buffer findITerm Y] getNet]] [lmap inst [$block getInsts] {
+  if {![regexp {^(clkbuf|wire)} [$inst getName]]} continue
+  [$inst findITerm Y] getNet
+}]] {
+  if {$net eq "NULL"} continue
+  incr repeated [repeat_clock_wire $net]
+}
+detailed_placement
+puts "cts: $repeated long clock wires repeated"
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
