@@ -123,8 +123,9 @@ proc repeat_clock_wire {net} {
     set stages [expr {int(ceil($length / double([dbu 50.0])))}]
     $iterm disconnect
     set input $net
-    for {set stage 1} {$stage < $stages} {incr stage} {
-      set fraction [expr {double($stage) / $stages}]
+    # the first repeater stands by the driver, which may be a weak cell
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fraction [expr {$stage ? double($stage) / $stages : [dbu 2.0] / double($length)}]
       set name [$net getName]_repeater${added}_$stage
       set name [string map {. _ [ _ ] _ "\\" ""} $name]
       set input [clock_buffer $name BUFx12f_ASAP7_75t_L $input \
@@ -136,11 +137,23 @@ proc repeat_clock_wire {net} {
   return $added
 }
 
+# the tree builder takes the divider's clock buffer to aclk's root, so it
+# returns beside the divider and the divided net is repeated instead
+$clock_buffer setLocation [expr {[$fclk_pin_box xMin] + [dbu 1.0]}] $row_y
+set source_nets [list $divided [[$clock_buffer findITerm Y] getNet]]
+set nets [list [[$block findBTerm fclk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend source_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match wire* [[$iterm getInst] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
 set repeated 0
-foreach net [concat [list [[$block findBTerm fclk] getNet] [[$clock_buffer findITerm Y] getNet]] [lmap inst [$block getInsts] {
-  if {![regexp {^(clkbuf|wire)} [$inst getName]]} continue
-  [$inst findITerm Y] getNet
-}]] {
+foreach net $source_nets {
   if {$net eq "NULL"} continue
   incr repeated [repeat_clock_wire $net]
 }
