@@ -61,12 +61,9 @@ foreach port [get_ports -filter "direction == input" {tx_* ctl_* fdi_pl_* scan_i
     incr kept
     continue
   }
-  $inst setPlacementStatus PLACED
   $inst swapMaster $delay_master
   incr swapped
 }
-detailed_placement
-set_port_buffers_status FIRM
 puts "input buffers made hold buffers: $swapped, kept for reach: $kept"
 estimate_parasitics -placement
 

@@ -4,11 +4,10 @@
 # about 1.30 times their placed length. In run top-route-4 the band
 # register's scan chain then missed hold by 101 ps at SS and FF after
 # routing: a branch buffer drove 69.6 fF, and the capturing leaf's clock
-# came 190 ps after the launching one. Every stage from the tree on takes
-# 36.1 ohm/um and 0.235 fF/um (the extraction's values times the detour).
-# With the estimate of M5 for the tree, the routed fclk spread at the top's
-# registers was 298 ps at SS (run top-route-5), since the tree builder
-# balanced wires that it took for half their delay.
+# came 190 ps after the launching one. The hold repairs take 36.1 ohm/um
+# and 0.235 fF/um (the extraction's values times the detour), so that they
+# see that skew; the tree, the setup repair and the reports keep the
+# estimate of M5.
 proc set_extracted_clock_rc {} {
   set_wire_rc -clock -resistance 3.61e-02 -capacitance 2.35e-01
 }

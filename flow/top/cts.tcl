@@ -78,9 +78,11 @@ puts [format "cts: %d buffers off the divided net, divider, its clock buffer and
 set aclk_out [$block findBTerm aclk_out]
 $aclk_out disconnect
 
-# tree, balanced on the clock wires as extracted
-source flow/top/clock_rc.tcl
-set_extracted_clock_rc
+# Tree on M5's estimate of the clock wires. Built on the extraction's
+# values (36.1 ohm/um with the detour), the tree's own balancing took the
+# mean at the top's registers from 488 ps to 582 ps at placement, beyond
+# what the ports' flops can meet under 600 ps.
+set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 

@@ -7,8 +7,7 @@ source flow/top/load.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/top/clock_rc.tcl
-set_extracted_clock_rc
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # clock offsets from the schedule
@@ -29,13 +28,18 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 # after routing, by up to 76.2 ps, where aclk's registers take data from
 # fclk registers clocked earlier (run top-route-3, sign-off). The fdi inputs
 # are left to the ports, as at the fast corner.
+# The hold repair takes the clock wires as they were extracted (see
+# flow/top/hold.tcl), and the estimate of M5 returns for the reports.
 set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
 set_dont_touch $fdi_nets
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+source flow/top/clock_rc.tcl
+set_extracted_clock_rc
 estimate_parasitics -placement
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
   puts "hold: $message"
 }
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 unset_dont_touch $fdi_nets

@@ -6,8 +6,7 @@ source flow/top/load.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
-source flow/top/clock_rc.tcl
-set_extracted_clock_rc
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min > build/top/reports/4_hold_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> build/top/reports/4_hold_timing.rpt
@@ -29,6 +28,8 @@ puts "hold: [llength $fdi_nets] fdi nets left to the ports"
 # in the leg here.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set area_before [rsz::design_area]
+source flow/top/clock_rc.tcl
+set_extracted_clock_rc
 estimate_parasitics -placement
 report_worst_slack -min >> build/top/reports/4_hold_timing.rpt
 # a repair that reaches the buffer cap keeps what it inserted, and the misses
@@ -37,6 +38,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]}
   puts "hold: $message"
 }
 set area_after [rsz::design_area]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 unset_dont_touch $fdi_nets
 puts [format "hold: cell area %.1f um2 before, %.1f um2 after" [expr {$area_before * 1e12}] [expr {$area_after * 1e12}]]

@@ -32,7 +32,7 @@ $(TOP_BUILD)/stamps/scan: FORCE
 $(TOP_BUILD)/stamps/place: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/place.tcl flow/top/place_pins.tcl $(top_sdc) $(top_scan_stitch)
 $(TOP_BUILD)/stamps/tree: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts.tcl flow/top/clock_rc.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
 $(TOP_BUILD)/stamps/setup: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts_repair.tcl flow/top/clock_rc.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
 $(TOP_BUILD)/stamps/cts: FORCE
