@@ -34,11 +34,12 @@ foreach port {0 1 2 3} {
 # the clock buffer read 135 ps behind it (run top-route-3). The repair's
 # buffers on the divided net go, and the clock buffer stands beside the
 # divider, so that the tree below it starts there.
-# Hung 160 ps down the fclk tree, the divider was clocked at 335 ps at SS
-# once routed, and aclk reached its registers at 681.5 ps against 420 ps
-# (run top-route-5). The divider and its clock buffer now stand in the fdi
-# row beside the fclk pin, clocked from the pin's own net, and aclk's tree
-# covers the way to its registers.
+# Hung 160 ps down the fclk tree's trunk, the divider was clocked at 335 ps
+# at SS once routed, and aclk reached its registers at 681.5 ps against
+# 420 ps (run top-route-5). Beside the fclk pin, with aclk's root wire
+# repeated up the channel and along the band, aclk read 651 ps at placement,
+# so the divider stays by aclk's registers and takes its clock from the
+# register tree's root net below (tried and left, see the run record).
 set divider [$block findInst u_clock_div2.u_divider_reg]
 set clock_buffer [$block findInst u_clock_div2.u_clock_buffer]
 set divided [[$divider findITerm QN] getNet]
@@ -49,32 +50,15 @@ foreach iterm [$divided getITerms] {
   if {[string match BUF* [[$inst getMaster] getName]]} { lappend repair_buffers [$inst getName] }
 }
 if {$repair_buffers ne {}} { remove_buffers [get_cells $repair_buffers] }
-set fclk_pin_box [[lindex [[$block findBTerm fclk] getBPins] 0] getBBox]
-set row_y [dbu 0.27]
-$divider setLocation [expr {[$fclk_pin_box xMin] - [dbu 2.0]}] $row_y
-$clock_buffer setLocation [expr {[$fclk_pin_box xMin] + [dbu 1.0]}] $row_y
-$divider setPlacementStatus PLACED
+lassign [$divider getLocation] x y
+$clock_buffer setLocation $x [expr {$y + [dbu 0.27]}]
 $clock_buffer setPlacementStatus PLACED
-# the divider's next-state gates follow it, or its toggle loop runs to the
-# leg and back
-set loop {}
-foreach iterm [concat [$divided getITerms] [[[$divider findITerm D] getNet] getITerms]] {
-  set inst [$iterm getInst]
-  if {$inst eq $divider || $inst eq $clock_buffer || $inst in $loop} continue
-  lappend loop $inst
-}
-set offset [dbu 3.0]
-foreach inst $loop {
-  $inst setLocation [expr {[$fclk_pin_box xMin] - $offset}] $row_y
-  $inst setPlacementStatus PLACED
-  set offset [expr {$offset + [dbu 1.0]}]
-}
 detailed_placement
-puts [format "cts: %d buffers off the divided net, divider, its clock buffer and %d gates beside the fclk pin at %.1f um" \
-  [llength $repair_buffers] [llength $loop] [um [$fclk_pin_box xMin]]]
+puts [format "cts: %d buffers off the divided net, clock buffer beside the divider at %.1f %.1f um" \
+  [llength $repair_buffers] [um $x] [um $y]]
 
-# aclk_out leaves by the west edge, far from the clock buffer, so it is held
-# off the root net and hung on aclk's tree after it is built
+# aclk_out is held off aclk's root net and hung on its tree after it is
+# built, so that the axi4-lite master sees the clock of aclk's registers
 set aclk_out [$block findBTerm aclk_out]
 $aclk_out disconnect
 
@@ -104,7 +88,7 @@ proc clock_buffer {name master input x y} {
 # unbuffered: from the divider beside the fclk pin to aclk's root in the leg
 # the clock buffer took 964 ps. Every clock wire of more than 60 um from its
 # driver to a load gets a repeater every 50 um on the way.
-proc repeat_clock_wire {net} {
+proc repeat_clock_wire {net {only {}}} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -119,6 +103,7 @@ proc repeat_clock_wire {net} {
   set added 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[llength $only] && $iterm ni $only} continue
     lassign [[$iterm getInst] getLocation] x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     if {$length <= [dbu 60.0]} continue
@@ -139,9 +124,6 @@ proc repeat_clock_wire {net} {
   return $added
 }
 
-# the tree builder takes the divider's clock buffer to aclk's root, so it
-# returns beside the divider and the divided net is repeated instead
-$clock_buffer setLocation [expr {[$fclk_pin_box xMin] + [dbu 1.0]}] $row_y
 set source_nets [list $divided [[$clock_buffer findITerm Y] getNet]]
 set nets [list [[$block findBTerm fclk] getNet]]
 while {[llength $nets]} {
@@ -214,9 +196,9 @@ foreach y [lsort -integer [dict keys $rows]] {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The macro tree came out 13 ps early at placement and 39 ps early once
-# routed (run top-route-5), so it gets delay buffers at its root until the
-# placed offset meets the schedule's.
+# The macro tree's offset came out 26 ps earlier routed than placed (-74.3
+# against -48.3 ps, run top-route-5), so delay buffers go at its root until
+# the placed offset stands that much later than the schedule's.
 set sram_entry [lsearch -inline -index 1 $clock_schedule sram_clock]
 set sram_pins [schedule_pins [dict get $sram_entry sinks]]
 set sram_offset [dict get $sram_entry offset]
@@ -224,7 +206,7 @@ set stage 0
 while {1} {
   estimate_parasitics -placement
   set offset [expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}]
-  if {$offset >= $sram_offset - 5 || $stage >= 8} break
+  if {$offset >= $sram_offset + 26 - 10 || $stage >= 8} break
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[$block findInst fclk_macros] findITerm A] getNet] getName] \
     -load_pins [get_pins fclk_macros/A] -buffer_name fclk_macros_delay$stage -net_name fclk_macros_delay$stage
   incr stage
@@ -307,11 +289,23 @@ foreach port {0 1 2 3} {
 }
 detailed_placement
 
-# The divider leaves the leaf that the tree builder gave it for the fclk
-# pin's own net, beside which it stands.
+# The divider leaves the leaf that the tree builder gave it for the net into
+# the register tree's root, the earliest point of fclk in the leg, with
+# repeaters on the way.
+set register [lindex [fclk_register_pins] 0]
+set tree_root [[[sta::sta_to_db_pin $register] getNet] getFirstOutput]
+set tree_root [$tree_root getInst]
+while {1} {
+  set upper [[[$tree_root findITerm A] getNet] getFirstOutput]
+  if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} break
+  set tree_root [$upper getInst]
+}
 set divider_iterm [$divider findITerm CLK]
 $divider_iterm disconnect
-$divider_iterm connect [[$block findBTerm fclk] getNet]
+set root_net [[$tree_root findITerm A] getNet]
+$divider_iterm connect $root_net
+repeat_clock_wire $root_net [list $divider_iterm]
+detailed_placement
 
 # aclk_out on the aclk leaf buffer nearest its pin, so that the axi4-lite
 # master sees the clock of aclk's registers
@@ -346,12 +340,12 @@ puts [format "cts: aclk_out on %s, %.1f um from its pin" [$nearest getName] [um 
 
 # aclk's registers take data from fclk registers and give it back, so aclk
 # is brought by delay buffers at its root toward the fclk registers' mean,
-# within 30 ps of its 420 ps limit at SS
+# within 10 ps of its 420 ps limit at SS
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set aclk_pins [all_registers -clock_pins -clock [get_clocks aclk]]
-set aclk_target [expr {min(390.0, [mean_arrival [fclk_register_pins] slow])}]
+set aclk_target [expr {min(410.0, [mean_arrival [fclk_register_pins] slow])}]
 set stage 0
 while {1} {
   set aclk_mean [mean_arrival $aclk_pins slow]
