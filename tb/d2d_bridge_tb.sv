@@ -1189,6 +1189,9 @@ module d2d_bridge_tb;
     logic [1:0] response;
     int errors_before;
 
+    // phase 0 on module 0 and a pclk edge between fclk edges on the others,
+    // for the exact lp_linkerror release in sweep_pclk_release
+    for (int port = 0; port < 4; port++) phase_ps[port] = port * int'(period_ns * 250.0);
     power_on();
     set_sinks(90, 90);
     set_sources(3'b111, 3'b111, 20);
@@ -1318,12 +1321,28 @@ module d2d_bridge_tb;
 
   // Long pclk resets, each released one cycle later than the one before. The
   // dut is back in WAIT by the release, so only the FIFOs hold lp_linkerror up.
-  // While its reader is stopped, the transmit FIFO writer runs and stops in
-  // turns of at least 8 cycles, so one of 16 consecutive releases comes as a run
-  // begins. That reader then waits out the run and the next stop and sees the
-  // start through its synchronizer, which keeps lp_linkerror set for at least
-  // 18 cycles. The receive FIFO alone restarts sooner.
-  localparam int WRITER_RESTART_CYCLES = 18;
+  // Counted from the release, it falls on pclk edge 15, once the receive FIFO
+  // has restarted, or three edges after the transmit FIFO's writer starts its
+  // first run from edge 3 on, whichever is later. While its reader is in reset,
+  // that writer stops on the third fclk edge after the first pclk edge in reset
+  // and starts a run on every 16th fclk edge from the 11th, so the sixteen
+  // releases meet every phase of it. At phase 0 an fclk flop takes a pclk
+  // change one edge later.
+  localparam int RECEIVE_RESTART_EDGE = 15;
+  localparam int WRITER_FIRST_RUN_EDGE = 11;
+  localparam int WRITER_RUN_PERIOD = 16;
+  localparam int WRITER_EARLIEST_RUN_EDGE = 3;
+  localparam int WRITER_SEEN_EDGES = 3;
+
+  function automatic int linkerror_release_edge(int reset_edges, int phase);
+    int late;
+    int writer_start;
+    late = (phase == 0) ? 1 : 0;
+    writer_start = WRITER_FIRST_RUN_EDGE + late - reset_edges;
+    while (writer_start < WRITER_EARLIEST_RUN_EDGE) writer_start += WRITER_RUN_PERIOD;
+    if (writer_start + WRITER_SEEN_EDGES > RECEIVE_RESTART_EDGE + late) return writer_start + WRITER_SEEN_EDGES;
+    return RECEIVE_RESTART_EDGE + late;
+  endfunction
 
   task automatic sweep_pclk_release(int port);
     int earlier[8];
@@ -1331,6 +1350,8 @@ module d2d_bridge_tb;
     latest = 0;
     for (int step = 0; step < 16; step++) begin
       int fall;
+      int expected;
+      int rise;
       read_counts(earlier);
       @(posedge pclk[port]);
       #(period_ns * 0.23);
@@ -1344,14 +1365,27 @@ module d2d_bridge_tb;
         #0.02;
         fall++;
       end
+      expected = linkerror_release_edge(72 + step, phase_ps[port]);
+      if (fall != expected)
+        report_failure($sformatf("module %0d: lp_linkerror fell on pclk edge %0d after a reset of %0d cycles at phase %0d ps, expected edge %0d",
+                                 port, fall, 72 + step, phase_ps[port], expected));
       if (fall > latest) latest = fall;
+
+      // a release by a writer run that the reader missed would rise again within a run
+      rise = 0;
+      for (int edge_count = fall + 1; edge_count <= fall + WRITER_RUN_PERIOD; edge_count++) begin
+        @(posedge pclk[port]);
+        #0.02;
+        if (dut_lp_linkerror[port] && rise == 0) rise = edge_count;
+      end
+      if (rise != 0)
+        report_failure($sformatf("module %0d: lp_linkerror rose again on pclk edge %0d after a reset of %0d cycles",
+                                 port, rise, 72 + step));
+
       wait_run(4'hf, 2000);
       expect_counts($sformatf("pclk%0d reset of %0d cycles", port, 72 + step), earlier, ERROR_LINKDOWN);
     end
     $display("module %0d: lp_linkerror held up to %0d cycles after a pclk reset", port, latest);
-    if (latest < WRITER_RESTART_CYCLES)
-      report_failure($sformatf("module %0d: lp_linkerror fell within %0d cycles of every pclk reset release, before the transmit FIFO can restart",
-                               port, latest));
   endtask
 
   // one reset pattern at minimum length: bit 0 fclk, bits 4:1 pclk, bit 5 aclk
