@@ -241,7 +241,9 @@ Each status crosses through a two-flop synchronizer. The start offset
 places each read between one and two cycles after the write of that entry
 at depth 3, and between two and three cycles at depths 4 to 6, which keeps
 at least one cycle from both the write and the next write of the entry at
-every phase. The receive FIFO's writer masks ``fdi_pl_valid`` with
+every phase. An entry is written again ``FIFO_DEPTH`` cycles after its
+write, and the read spans one cycle of unknown phase with a cycle clear on
+each side, so at least three cycles are needed and 3 is the smallest depth. The receive FIFO's writer masks ``fdi_pl_valid`` with
 ``fdi_pl_link_up``. The unpacker restarts its beat count while the link is
 down or the FIFO does not run.
 
@@ -456,6 +458,40 @@ The port is 90 x 114.75 um, with its fdi pins on the south edge in the
 module's bump order and its top-facing pins on the north edge. It routes
 on M2 to M5 and leaves M6 to the top apart from its supply straps. The top
 routes to M7.
+
+The port is built at ``FIFO_DEPTH`` 3, the smallest depth that the FIFOs
+accept (see Mesochronous FIFOs). Synthesis gives 27,426 cells (``make
+port-synth``): 10,251 flops, 77 clock gates, 1,991 buffers and 15,107 other
+logic cells, for 4,808.5 um2. This is an estimate of the port's size, not a
+target. Storage sets it, and the flops counted from the RTL are these.
+
+==============================================  =======
+store                                           flops
+==============================================  =======
+two transmit flit buffers, each holding two     3,072
+requests, two responses and two lines with
+their parity (1,536 bits)
+two receive queue entries of the same messages  2,816
+without parity (1,408 bits)
+FIFO entries, two FIFOs of three 257-bit        1,542
+entries
+beat registers: FDI input, FDI output and the   768
+fclk beat register
+message registers at the top-facing ports,      1,408
+704 bits each way
+slot formats and positions, header fields,      661
+credits, parity sums and control
+total                                           10,267
+==============================================  =======
+
+Synthesis removes 16 of them. Each further step of ``FIFO_DEPTH`` adds an
+entry of 258 flops (data, lap and valid) to each FIFO, and its read select.
+With scan flops the area is 5,555.8 um2 (0.0729 um2 more for each flop).
+Adding 3% for the taps and repair buffers that placement inserts and
+dividing by a utilization of 58% over the 87.84 um core width gives 417
+rows of 0.27 um, which with the 1.08 um margins is the port's height of
+114.75 um. The floorplan takes the cell area after the scan swap, so the
+row count from the synthesis report is an estimate of it.
 
 The band was first sized at 17.01 um from the plan's count of about 1,600
 east-west nets. The top's global route showed that the router cannot use
