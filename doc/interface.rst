@@ -93,7 +93,12 @@ port                      dir   width  description
 The FDI has no per-beat backpressure. Outputs and inputs are registered on
 pclkN. The eight beats of a flit are sent on eight consecutive cycles.
 ``fdiN_lp_valid`` is 0 and ``fdiN_lp_linkerror`` is 1 while pclkN is in
-reset.
+reset. Counting pclkN edges from the first one after ``pclkN_rst_n``
+rises, ``fdiN_lp_linkerror`` falls on edge 15, or on the third edge after
+the transmit FIFO's writer starts its first run from edge 3 on when that
+is later, so on edge 15 to 21, unless the link state still holds it. The
+resets section of the specification gives the writer's phase and the
+effect of coincident clock edges.
 
 AXI4-Lite (aclk_out)
 ~~~~~~~~~~~~~~~~~~~~

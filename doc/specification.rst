@@ -377,6 +377,44 @@ reset             min length   effect
                                disturbed.
 ================  ===========  =========================================
 
+After ``pclkN_rst_n`` rises, ``fdi_lp_linkerror`` stays asserted until
+both FIFOs have restarted. With pclk edges numbered from the first one
+after the release, the reset synchronizer releases on edge 2 and the pclk
+logic leaves reset on edge 3. With the fclk side out of reset and the link
+state not asserting the link error of the port, ``fdi_lp_linkerror`` falls
+on the later of these edges:
+
+* edge 15, set by the receive FIFO
+* the third pclk edge after the fclk edge that follows pclk edge ``s``,
+  where ``s`` is the first edge from 3 on at which the transmit FIFO's
+  writer starts a run
+
+The receive FIFO's writer counts its stopped cycles from edge 3 and
+starts on edge 10. Its fclk reader sees that on the second fclk edge and runs from
+the third, and the writer sees the reader running after two more pclk
+edges, on edge 14. The register that drives ``fdi_lp_linkerror`` then
+clears on edge 15.
+
+While the transmit FIFO's reader is in reset, its writer runs and stops in
+turns of 8 fclk cycles. It stops on the third fclk edge after the first
+pclk edge in reset and starts a run on every 16th fclk edge from the 11th,
+so after a reset of ``n`` pclk edges its runs start on the fclk edges that
+follow release edges ``11 - n + 16k``. The reader takes only a run that starts after it has seen
+the writer stopped, which it can first do on edge 4, so a run that starts
+before edge 3 is not taken and the next one is. The reader sees the run
+through its synchronizer on edge ``s + 2``. Since ``s`` lies between 3 and
+18, ``fdi_lp_linkerror`` falls on the 15th to the 21st pclk edge after the
+release, on the 15th for ten of the sixteen phases of the writer. A link
+error that the link state still asserts after the release holds
+``fdi_lp_linkerror`` until the third pclk edge after the fclk edge that
+registers ``ctl_linkerror`` low in the port.
+
+These counts take every fclk edge to lie strictly between two pclk edges.
+When an fclk edge is close enough to a pclk edge that a synchronizer misses
+a change, that crossing takes one cycle more. In RTL simulation with
+coincident edges every crossing from pclk to fclk does, so the receive FIFO
+sets edge 16 and the writer's runs start one edge later.
+
 The aclk synchronous reset acts on the first aclk edges after the
 synchronizer releases it, so an aclk reset that falls inside an fclk reset
 still takes effect. Since aclk stops during the fclk reset, the aclk-ready
