@@ -128,10 +128,10 @@ port               dir   width
 The readies are registered. ``axi_awready`` and ``axi_wready`` are 1
 while no write response is waiting and that half of the write has not
 been taken, so an address or data that arrives alone is held until the
-other half comes. The write is done in the cycle after both halves are
-taken, and ``axi_bvalid`` follows. ``axi_arready`` is 1 while no read data
-is waiting, and ``axi_rvalid`` follows the cycle after a read is taken. Address bits
-1:0 are ignored and ``axi_wstrb`` enables bytes. An unmapped address reads
+other half comes. The register is written on the edge that takes the
+second half, and ``axi_bvalid`` is 1 from the next cycle. ``axi_arready``
+is 1 while no read data is waiting, and ``axi_rvalid`` is 1 from the cycle
+after a read is taken. Address bits 1:0 are ignored and ``axi_wstrb`` enables bytes. An unmapped address reads
 0, ignores writes and answers SLVERR (2). Mapped addresses answer OKAY.
 When a read and a write are accepted in the same cycle, the read returns
 the value from before the write. The handshake outputs are 0 while the
@@ -151,16 +151,20 @@ offset  name              access  reset       fields
                                               reads 0
 0x00C   ``STATUS``        R       0           1:0 state (0 ``WAIT``, 1 ``INIT``,
                                               2 ``RUN``, 3 ``ERROR``), 7:4 port
-                                              set, 11:8 link up of port N
+                                              set, 11:8 link up and FIFOs
+                                              running on port N
 0x010   ``ERROR_COUNT0``  R       0           7:0 sequence, 15:8 port mask,
                                               23:16 format, 31:24 parity
 0x014   ``ERROR_COUNT1``  R       0           7:0 lap, 15:8 overflow,
                                               23:16 timeout, 31:24 link down
 ======  ================  ======  ==========  ===================================
 
-Bits not listed read 0 and ignore writes. A new port enable takes effect at the next restart of the link, except that
-a disabled port asserts its ``fdi_lp_linkerror`` at once. A new initial
-credit takes effect at the next ``INIT``. The error counts saturate at 255.
+Bits not listed read 0 and ignore writes. A new port enable takes effect
+when the next port set is latched in ``WAIT``, except that a disabled port
+asserts its ``fdi_lp_linkerror`` at once, which is a link down error for a
+port of the set. Restart and clear can be written together, and each acts
+once per write. A new initial credit takes effect at the next ``INIT``. The
+error counts saturate at 255.
 A clear and an error in the same fclk cycle leave that count at 1. The
 fclk logic keeps a copy of ``PORT_ENABLE`` and ``INIT_CREDIT`` that follows
 the registers only while the synchronized aclk-ready flag is set. The copy
@@ -175,12 +179,28 @@ Parameter ``FIFO_DEPTH`` (3 to 6) sets both FIFOs' depth.
 Clocks, FDI and test
 ~~~~~~~~~~~~~~~~~~~~
 
-``fclk``, ``fclk_rst_n``, ``pclk``, ``pclk_rst_n``, ``fdi_lp_valid``,
-``fdi_lp_data``, ``fdi_lp_linkerror``, ``fdi_pl_valid``, ``fdi_pl_data``,
-``fdi_pl_link_up``, ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and
-``scan_out[1:0]`` behave as the top's ports of the same names. Chain 0 is
-fclk and chain 1 is pclk. ``fclk_rst_n`` comes from the top's port of that
-name.
+These ports behave as the top's ports of the same names, with ``pclk``
+for ``pclkN``.
+
+======================  ====  =====  ========================================
+port                    dir   width  description
+======================  ====  =====  ========================================
+``fclk``                in    1      core clock
+``fclk_rst_n``          in    1      fclk domain reset, the top's
+                                     ``fclk_rst_n``
+``pclk``                in    1      FDI clock of the module
+``pclk_rst_n``          in    1      pclk domain reset
+``fdi_lp_valid``        out   1      beat valid toward the PHY
+``fdi_lp_data``         out   256    beat
+``fdi_lp_linkerror``    out   1      link error toward the PHY
+``fdi_pl_valid``        in    1      beat valid from the PHY
+``fdi_pl_data``         in    256    beat
+``fdi_pl_link_up``      in    1      link up, asynchronous
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      bypasses the reset synchronizers
+``scan_in``             in    2      chain 0 fclk, chain 1 pclk
+``scan_out``            out   2      chain 0 fclk, chain 1 pclk
+======================  ====  =====  ========================================
 
 Top-facing ports (fclk)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +236,8 @@ port                        dir   width  description
                                          message
 ``ctl_tx_idle``             out   1      no flit filling, waiting or sending
 ``ctl_rx_flit``             out   1      a checked data flit was queued
-``ctl_rx_init``             out   1      an init flit arrived
+``ctl_rx_init``             out   1      an init flit with sequence 0 and
+                                         no format error arrived
 ``ctl_rx_init_mask``        out   4      with ``ctl_rx_init``: its mask
 ``ctl_credit_valid``        out   1      credit returns of a received flit
 ``ctl_credit_req``          out   8

@@ -132,7 +132,9 @@ link before the second has sent its init flits.
 
 After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
 of the command register moves the state to ``ERROR`` without counting an
-error, and is ignored in ``ERROR``. In ``WAIT`` and ``ERROR`` each port's
+error, and is ignored in ``ERROR``. In ``WAIT`` a restart takes precedence
+over the move to ``INIT`` in the same cycle, and a link error in the cycle
+of a restart is still counted. In ``WAIT`` and ``ERROR`` each port's
 flit-buffer credits return to 2 and the count of outstanding credit-only
 flits to 0. In ``WAIT`` the pool and the received init flags are also
 cleared when a port drops out of the candidate set, so that the credits
@@ -149,9 +151,9 @@ simply add up in every state. The pending credit-return counts are cleared
 in the cycle in which the init flit of the lowest port samples the free
 receive entries. Clearing them when the far die's init credits arrive
 instead lets an entry freed in between be both advertised and returned,
-which the message model shows as a receive buffer written when full. An init flit is captured whenever it
-arrives in ``WAIT`` or ``INIT``, because the far die can start its handshake
-a few cycles before this die does.
+which the message model shows as a receive buffer written when full. An
+init flit is captured whenever it arrives in ``WAIT`` or ``INIT``, because
+the far die can start its handshake a few cycles before this die does.
 
 Data flits are numbered from 1 after the init, modulo 256, and are dealt to
 the ports of the set in rotation from the lowest-numbered one. A port of
@@ -169,14 +171,20 @@ A flit is sent only when it holds a message or a credit return. Credit
 returns normally ride on message flits. A flit that carries only credits is
 sent when a channel's pending count reaches 8 or when credits have been
 pending for 32 cycles, and at most one such flit is queued or sending at a
-time.
+time. A flit takes every pending return in the cycle of its close, and an
+entry freed in that same cycle stays pending for the next flit. The credit
+pool adds the returns and subtracts a grant in the same cycle. Returns that
+reach it while it is held at 0 are dropped, since it starts again from the
+far die's init credits.
 
 Link errors
 -----------
 
 Each of these is a link error. It moves the state to ``ERROR`` and
 increments its 8-bit saturating counter. Errors are counted only in
-``INIT`` and ``RUN``.
+``INIT`` and ``RUN`` and, apart from the receive buffers' overflow, only
+from ports of the set. A counter takes one count per cycle, however many
+ports report its error in that cycle.
 
 ==============  ===========================================================
 counter         event
@@ -189,7 +197,10 @@ format          a format error
 parity          a line whose data does not match its header's parity
 lap             a FIFO entry whose lap bit does not match the reader's
 overflow        a flit that arrives while both receive queue entries of its
-                port are taken, or a receive buffer write when it is full
+                port are taken, or a receive buffer write when it is full.
+                An entry in the second cycle of its push counts as free.
+                A buffer that is full at the start of a cycle drops a write
+                in it, even when the fabric takes an entry in that cycle.
 timeout         no init flit on a port of the set within 8,192 cycles of
                 entering ``INIT``, or the expected port's flit missing for
                 64 cycles while another port of the set holds one
@@ -243,9 +254,12 @@ at depth 3, and between two and three cycles at depths 4 to 6, which keeps
 at least one cycle from both the write and the next write of the entry at
 every phase. An entry is written again ``FIFO_DEPTH`` cycles after its
 write, and the read spans one cycle of unknown phase with a cycle clear on
-each side, so at least three cycles are needed and 3 is the smallest depth. The receive FIFO's writer masks ``fdi_pl_valid`` with
-``fdi_pl_link_up``. The unpacker restarts its beat count while the link is
-down or the FIFO does not run.
+each side, so at least three cycles are needed and 3 is the smallest depth.
+
+The receive FIFO's writer masks the registered ``fdi_pl_valid`` with
+``fdi_pl_link_up`` taken through a two-flop pclk synchronizer. The unpacker
+restarts its beat count while the link, seen through an fclk synchronizer,
+is down or the FIFO does not run.
 
 Pipeline and latency
 --------------------
@@ -385,29 +399,29 @@ state not asserting the link error of the port, ``fdi_lp_linkerror`` falls
 on the later of these edges:
 
 * edge 15, set by the receive FIFO
-* the third pclk edge after the fclk edge that follows pclk edge ``s``,
-  where ``s`` is the first edge from 3 on at which the transmit FIFO's
-  writer starts a run
+* edge ``s + 3``, where ``s`` is the first pclk edge from edge 3 on that
+  is followed by an fclk edge on which the transmit FIFO's writer starts a
+  run
 
-The receive FIFO's writer counts its stopped cycles from edge 3 and
-starts on edge 10. Its fclk reader sees that on the second fclk edge and runs from
+The receive FIFO's writer counts its stopped cycles from edge 3 and starts
+on edge 10. Its fclk reader sees that on the second fclk edge and runs from
 the third, and the writer sees the reader running after two more pclk
 edges, on edge 14. The register that drives ``fdi_lp_linkerror`` then
 clears on edge 15.
 
-While the transmit FIFO's reader is in reset, its writer runs and stops in
-turns of 8 fclk cycles. It stops on the third fclk edge after the first
+While the transmit FIFO's reader does not read, its writer runs and stops
+in turns of 8 fclk cycles. It stops on the third fclk edge after the first
 pclk edge in reset and starts a run on every 16th fclk edge from the 11th,
 so after a reset of ``n`` pclk edges its runs start on the fclk edges that
-follow release edges ``11 - n + 16k``. The reader takes only a run that starts after it has seen
-the writer stopped, which it can first do on edge 4, so a run that starts
-before edge 3 is not taken and the next one is. The reader sees the run
-through its synchronizer on edge ``s + 2``. Since ``s`` lies between 3 and
-18, ``fdi_lp_linkerror`` falls on the 15th to the 21st pclk edge after the
-release, on the 15th for ten of the sixteen phases of the writer. A link
-error that the link state still asserts after the release holds
-``fdi_lp_linkerror`` until the third pclk edge after the fclk edge that
-registers ``ctl_linkerror`` low in the port.
+follow release edges ``11 - n + 16k``. The reader takes only a run that
+starts after it has seen the writer stopped, which it can first do on edge
+4, so a run that starts before edge 3 is not taken and the next one is.
+The reader sees the run through its synchronizer on edge ``s + 2``. Since
+``s`` lies between 3 and 18, ``fdi_lp_linkerror`` falls on the 15th to the
+21st pclk edge after the release, on the 15th for ten of the sixteen phases
+of the writer. A link error that the link state still asserts after the
+release holds ``fdi_lp_linkerror`` until the third pclk edge after the fclk
+edge that registers ``ctl_linkerror`` low in the port.
 
 These counts take every fclk edge to lie strictly between two pclk edges.
 When an fclk edge is close enough to a pclk edge that a synchronizer misses
@@ -466,9 +480,11 @@ Memories
 
 All 22 macros are ``fakeregfile_128x64``, behind the wrapper
 ``sram_2p_128x64``. The macro writes on ``wclk`` and reads on ``rclk``, both
-fclk. Read data follow the read clock edge. The platform gives the macro a
-typical timing view only, so its timing carries a 10% derate and every
-figure that rests on it is an estimate.
+fclk. Read data follow the read clock edge. A buffer reads an entry on the
+edge after its write at the earliest, so a read and a write of one word on
+the same edge never occur and the macro's outcome for them is not used. The
+platform gives the macro a typical timing view only, so its timing carries
+a 10% derate and every figure that rests on it is an estimate.
 
 ==========  ===============  =============
 buffer      macros each way  organization
@@ -501,7 +517,7 @@ The port is built at ``FIFO_DEPTH`` 3, the smallest depth that the FIFOs
 accept (see Mesochronous FIFOs). Synthesis gives 27,426 cells (``make
 port-synth``): 10,251 flops, 77 clock gates, 1,991 buffers and 15,107 other
 logic cells, for 4,808.5 um2. This is an estimate of the port's size, not a
-target. Storage sets it, and the flops counted from the RTL are these.
+target. Storage sets it. The flops, counted from the RTL, are these.
 
 ==============================================  =======
 store                                           flops
@@ -531,7 +547,7 @@ rows of 0.27 um, which with the 1.08 um margins is the port's height of
 114.75 um. The floorplan takes the cell area after the scan swap, so the
 row count from the synthesis report is an estimate of it.
 
-The band was first sized at 17.01 um from the plan's count of about 1,600
+The band was first sized at 17.01 um from an early count of about 1,600
 east-west nets. The top's global route showed that the router cannot use
 M6 over the ports to reach the ports' north pins across the ports' M6
 straps, so the band carries those nets alone, and its height was taken from
