@@ -182,9 +182,9 @@ Link errors
 
 Each of these is a link error. It moves the state to ``ERROR`` and
 increments its 8-bit saturating counter. Errors are counted only in
-``INIT`` and ``RUN`` and, apart from the receive buffers' overflow, only
-from ports of the set. A counter takes one count per cycle, however many
-ports report its error in that cycle.
+``INIT`` and ``RUN``, and an error that a port reports counts only for a
+port of the set. A counter takes one count per cycle, however many ports
+report its error in that cycle.
 
 ==============  ===========================================================
 counter         event
