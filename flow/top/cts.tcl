@@ -84,10 +84,8 @@ proc clock_buffer {name master input x y} {
   return $net
 }
 
-# The tree builder leaves the wire from a clock's source to its root buffer
-# unbuffered: from the divider beside the fclk pin to aclk's root in the leg
-# the clock buffer took 964 ps. Every clock wire of more than 60 um from its
-# driver to a load gets a repeater every 50 um on the way.
+# a repeater every 50 um on a clock wire of over 60 um from its driver to
+# each load given
 proc repeat_clock_wire {net {only {}}} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
@@ -124,25 +122,6 @@ proc repeat_clock_wire {net {only {}}} {
   return $added
 }
 
-set source_nets [list $divided [[$clock_buffer findITerm Y] getNet]]
-set nets [list [[$block findBTerm fclk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  lappend source_nets $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match wire* [[$iterm getInst] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-}
-set repeated 0
-foreach net $source_nets {
-  if {$net eq "NULL"} continue
-  incr repeated [repeat_clock_wire $net]
-}
-detailed_placement
-puts "cts: $repeated long clock wires repeated"
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
@@ -289,22 +268,30 @@ foreach port {0 1 2 3} {
 }
 detailed_placement
 
-# The divider leaves the leaf that the tree builder gave it for the net into
-# the register tree's root, the earliest point of fclk in the leg, with
-# repeaters on the way.
-set register [lindex [fclk_register_pins] 0]
-set tree_root [[[sta::sta_to_db_pin $register] getNet] getFirstOutput]
-set tree_root [$tree_root getInst]
-while {1} {
-  set upper [[[$tree_root findITerm A] getNet] getFirstOutput]
-  if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} break
-  set tree_root [$upper getInst]
+# The tree builder takes the divider's clock buffer to aclk's root, and the
+# divided net then ran 250 um (run top-route-5 and placement trials). The
+# divider and its clock buffer go beside aclk's root instead, and the
+# divider takes fclk from a buffer of its own beside the trunk's root, at
+# the north end of fclk's channel, with a repeater every 50 um to the leg.
+# From the register tree's root net it was clocked at 395 ps at placement.
+set aclk_root [[[[$clock_buffer findITerm Y] getNet] getFirstOutput] getInst]
+foreach iterm [[[$clock_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} { set aclk_root [$iterm getInst] }
+}
+lassign [$aclk_root getLocation] x y
+$divider setLocation [expr {$x - [dbu 1.0]}] $y
+$clock_buffer setLocation [expr {$x + [dbu 1.0]}] $y
+foreach iterm [concat [$divided getITerms] [[[$divider findITerm D] getNet] getITerms]] {
+  set inst [$iterm getInst]
+  if {$inst eq $divider || $inst eq $clock_buffer} continue
+  $inst setLocation [expr {$x - [dbu 3.0]}] $y
 }
 set divider_iterm [$divider findITerm CLK]
 $divider_iterm disconnect
-set root_net [[$tree_root findITerm A] getNet]
-$divider_iterm connect $root_net
-repeat_clock_wire $root_net [list $divider_iterm]
+lassign [[$block findInst fclk_trunk] getLocation] x y
+set divider_net [clock_buffer fclk_divider BUFx12f_ASAP7_75t_L $fclk_net $x [expr {$y + [dbu 0.27]}]]
+$divider_iterm connect $divider_net
+repeat_clock_wire $divider_net [list $divider_iterm]
 detailed_placement
 
 # aclk_out on the aclk leaf buffer nearest its pin, so that the axi4-lite
