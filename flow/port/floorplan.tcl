@@ -92,21 +92,39 @@ for {set lane 15} {$lane >= 0} {incr lane -1} {
   lappend south {*}[lane_bits fdi_pl_data $lane]
 }
 
-# top-facing ports on the north edge, transmit west and receive east, with the
-# clock, resets and test ports between them
-set north {}
-foreach name {
+# Top-facing ports on the north edge, transmit and receive bits alternating
+# with the clock, resets and test ports in the middle. With transmit in the
+# west half and receive in the east, the west half held every input, its
+# input and hold buffers, and the global route overflowed there.
+proc group_bits {names} {
+  set bits {}
+  foreach name $names { lappend bits {*}[bus_bits $name] }
+  return $bits
+}
+set transmit [group_bits {
   tx_req_valid tx_req_data tx_rsp_valid tx_rsp_data tx_dat_valid tx_dat_data
   tx_close tx_init tx_seq tx_mask tx_credit_req tx_credit_rsp tx_credit_dat
   ctl_flush ctl_linkerror ctl_mask ctl_rank ctl_size ctl_push
-  scan_en scan_in test_mode fclk_rst_n fclk pclk_rst_n scan_out
+}]
+set middle [group_bits {scan_en scan_in test_mode fclk_rst_n fclk pclk_rst_n scan_out}]
+set receive [group_bits {
   ctl_tx_done ctl_tx_done_credit ctl_tx_idle ctl_rx_flit ctl_rx_init ctl_rx_init_mask
   ctl_credit_valid ctl_credit_req ctl_credit_rsp ctl_credit_dat ctl_link_up
   ctl_err_seq ctl_err_mask ctl_err_format ctl_err_parity ctl_err_lap ctl_err_overflow
   rx_req_valid rx_req_data rx_rsp_valid rx_rsp_data rx_dat_valid rx_dat_data
-} {
-  lappend north {*}[bus_bits $name]
+}]
+set mixed {}
+set count [expr {max([llength $transmit], [llength $receive])}]
+for {set index 0} {$index < $count} {incr index} {
+  foreach group [list $transmit $receive] {
+    set position [expr {$index * [llength $group] / $count}]
+    if {$index * [llength $group] % $count < [llength $group] && $position < [llength $group]} {
+      lappend mixed [lindex $group $position]
+    }
+  }
 }
+set half [expr {[llength $mixed] / 2}]
+set north [concat [lrange $mixed 0 [expr {$half - 1}]] $middle [lrange $mixed $half end]]
 
 set listed [concat $south $north]
 foreach bterm [$block getBTerms] {

@@ -14,7 +14,7 @@ set reports $::env(PORT_REPORTS)
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $reports/grt_pre_repair.txt
 

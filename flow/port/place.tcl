@@ -7,7 +7,32 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set reports $::env(PORT_REPORTS)
 
+# Port buffers start at their pins and are fixed through global placement,
+# so that the port's logic is drawn toward its pins. In run port-route-3 the
+# placer took the input buffers to their loads, and 16 of them, made hold
+# buffers, missed the slew limit on nets up to 71 um long. Held at their
+# pins to the end, with their hold buffers beside them, the north-west
+# corner overflowed by 4,086 and 8,772 at global route, so they are
+# legalized and move freely after global placement.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_buffers [port_buffers]
+foreach inst $port_buffers {
+  set bterms [concat [[[$inst findITerm A] getNet] getBTerms] [[[$inst findITerm Y] getNet] getBTerms]]
+  set pin [[lindex $bterms 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {[$pin yMin] <= [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+puts "port buffers at their pins: [llength $port_buffers]"
+
 global_placement -timing_driven -density 0.64
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # continuous integration stops after global placement

@@ -131,3 +131,18 @@ proc report_to_file {file command} {
   uplevel 1 $command
   utl::redirectFileEnd
 }
+
+# buffers between a port and its one load or driver, which stand at the pin
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend buffers $inst }
+  }
+  return $buffers
+}
