@@ -208,6 +208,7 @@ puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %
 set fclk_net [$block findNet fclk]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set fclk_pin [lindex [[lindex [$fclk_net getBTerms] 0] getBPins] 0]
+set fclk_pin_box [$fclk_pin getBBox]
 set port_top [[[$block findInst u_port1] getBBox] yMax]
 set trunk_nets {}
 proc trunk_buffer {name input x y} {
@@ -292,6 +293,19 @@ lassign [[$block findInst fclk_trunk] getLocation] x y
 set divider_net [clock_buffer fclk_divider BUFx12f_ASAP7_75t_L $fclk_net $x [expr {$y + [dbu 0.27]}]]
 $divider_iterm connect $divider_net
 repeat_clock_wire $divider_net [list $divider_iterm]
+
+# The pin's own driver took 93 ps over the 134 um of the channel to the
+# trunk's root and the divider's buffer, which a buffer at the pin drives.
+# The divider and its clock buffer, kit cells of the RTL in RVT, take SLVT
+# for their clock-to-output.
+set channel_net [clock_buffer fclk_channel BUFx16f_ASAP7_75t_L $fclk_net [$fclk_pin_box xMin] [dbu 0.27]]
+foreach name {fclk_trunk fclk_divider} {
+  set iterm [[$block findInst $name] findITerm A]
+  $iterm disconnect
+  $iterm connect $channel_net
+}
+$divider swapMaster [$db findMaster DFFHQNx1_ASAP7_75t_SL]
+$clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
 detailed_placement
 
 # aclk_out on the aclk leaf buffer nearest its pin, so that the axi4-lite
