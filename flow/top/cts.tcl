@@ -221,7 +221,10 @@ proc pin_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set trunk_x [[$fclk_pin getBBox] xMin]
-set trunk_net [trunk_buffer fclk_trunk $fclk_net $trunk_x [expr {$port_top + [dbu 2.0]}]]
+# The pin's own driver took 93 ps over the 134 um of the channel to the
+# trunk's root, so a buffer at the pin drives the channel.
+set channel_net [clock_buffer fclk_channel BUFx16f_ASAP7_75t_L $fclk_net [$fclk_pin_box xMin] [dbu 0.27]]
+set trunk_net [trunk_buffer fclk_trunk $channel_net $trunk_x [expr {$port_top + [dbu 2.0]}]]
 set repeat [dbu 50.0]
 foreach {side ports} {west {0 1} east {2 3}} {
   set pins [lmap port $ports {[$block findInst u_port$port] findITerm fclk}]
@@ -294,16 +297,11 @@ set divider_net [clock_buffer fclk_divider BUFx12f_ASAP7_75t_L $fclk_net $x [exp
 $divider_iterm connect $divider_net
 repeat_clock_wire $divider_net [list $divider_iterm]
 
-# The pin's own driver took 93 ps over the 134 um of the channel to the
-# trunk's root and the divider's buffer, which a buffer at the pin drives.
 # The divider and its clock buffer, kit cells of the RTL in RVT, take SLVT
 # for their clock-to-output.
-set channel_net [clock_buffer fclk_channel BUFx16f_ASAP7_75t_L $fclk_net [$fclk_pin_box xMin] [dbu 0.27]]
-foreach name {fclk_trunk fclk_divider} {
-  set iterm [[$block findInst $name] findITerm A]
-  $iterm disconnect
-  $iterm connect $channel_net
-}
+set iterm [[$block findInst fclk_divider] findITerm A]
+$iterm disconnect
+$iterm connect $channel_net
 $divider swapMaster [$db findMaster DFFHQNx1_ASAP7_75t_SL]
 $clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
 detailed_placement
