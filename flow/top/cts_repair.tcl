@@ -27,7 +27,10 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 # fast corner's repair alone, 58 endpoints missed hold at the slow corner
 # after routing, by up to 76.2 ps, where aclk's registers take data from
 # fclk registers clocked earlier (run top-route-3, sign-off). The fdi inputs
-# are left to the ports, as at the fast corner.
+# are left to the ports, as at the fast corner. At a cap of 5% of the
+# instances the repair stopped (RSZ-0060) with misses left (run
+# top-route-5), so the cap is 8%, under the 10% of area that hold buffers
+# may take.
 # The hold repair takes the clock wires as they were extracted (see
 # flow/top/hold.tcl), and the estimate of M5 returns for the reports.
 set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
@@ -36,7 +39,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 source flow/top/clock_rc.tcl
 set_extracted_clock_rc
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 8} message]} {
   puts "hold: $message"
 }
 set_wire_rc -clock -layer M5
