@@ -59,13 +59,20 @@ mutant                     finding
 96, 103                    The clearing of ``current_take`` could show only on
                            a flit that is not taken while the flush is low.
                            Every such case raises an error and the link drops.
-97                         The first stage of the pclk reset synchronizer
-                           without reset. It can be seen: the link error is
-                           held 20 cycles instead of 21 in ``test=reset_each``.
-                           The specification gives no exact release delay for
-                           a pclk reset, so no test pins it. This is a listed
-                           miss of the bench.
 =========================  ===================================================
+
+Port mutant 97
+--------------
+
+The mutant takes the reset off the first stage of the pclk reset
+synchronizer, so that ``fdi_lp_linkerror`` falls one pclk edge early after a
+pclk reset. It survived while the specification gave only a lower bound on
+that release. The specification now gives the exact edge, and
+``test=reset_each`` checks it after each long pclk reset of every module, at
+0, 250, 500 and 750 ps of phase. The mutant is caught there: "lp_linkerror
+fell on pclk edge 15 after a reset of 72 cycles at phase 0 ps, expected
+edge 16" (``signoff run --only lock,design,bench,mutants``, 29 of 30 caught,
+18 of 20 in control logic).
 
 Port mutant 20
 --------------
