@@ -249,12 +249,12 @@ create_ndr -name fclk_trunk_rule -spacing {*2}
 foreach name $trunk_nets { assign_ndr -ndr fclk_trunk_rule -net $name }
 detailed_placement
 
-# The port's view gives its flops 200 to 268 ps behind its fclk pin at the
-# slow corner (its clock tree paths). Each port's tap gets delay buffers
+# The port's view gives its flops 197 to 287 ps behind its fclk pin at the
+# slow corner (its clock tree paths, run port-route-4's tree). Each port's tap gets delay buffers
 # until the middle of that range meets the top's mean.
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
-set port_tree 234.0
+set port_tree 242.0
 foreach port {0 1 2 3} {
   set stage 0
   while {1} {
@@ -270,6 +270,34 @@ foreach port {0 1 2 3} {
   puts [format "cts: u_port%d fclk pin %.1f ps, flops about %.1f ps, top registers %.1f ps, %d delay buffers" \
     $port $pin_arrival [expr {$pin_arrival + $port_tree}] $top_mean $stage]
 }
+detailed_placement
+
+# The trunk brings the ports' flops to about 490 ps, from the pin's far
+# side of the channel, and the register tree sometimes came out 60 ps
+# earlier, which left every transmit input of the ports short of hold
+# (1,761 endpoints at SS in a placement trial). Delay buffers at the roots
+# of the register and macro trees then bring the top's registers to within
+# 15 ps of the ports' flops.
+set root_net [[$root findITerm A] getNet]
+set stage 0
+while {1} {
+  estimate_parasitics -placement
+  set top_mean [mean_arrival [fclk_register_pins] slow]
+  set port_mean 0.0
+  foreach port {0 1 2 3} {
+    set port_mean [expr {$port_mean + ([pin_arrival [get_pins u_port$port/fclk] slow] + $port_tree) / 4}]
+  }
+  if {$top_mean >= $port_mean - 15 || $stage >= 6} break
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/A] }
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] -load_pins $loads \
+    -buffer_name fclk_regs_delay$stage -net_name fclk_regs_delay$stage
+  incr stage
+}
+puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, %d delay buffers at the tree roots" \
+  $top_mean $port_mean $stage]
 detailed_placement
 
 # The tree builder takes the divider's clock buffer to aclk's root, and the

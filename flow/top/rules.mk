@@ -124,9 +124,8 @@ top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_BUILD)/6_final.gds
 	@ls -l $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.sdc
 
-# sign-off of the routed top; the design rule deck is most of a top's run
-# and is left out until the rest passes
-TOP_SIGNOFF_CHECKS ?= function,logic,layout,timing,project,lvs
+# sign-off of the routed top, the design rule deck included
+TOP_SIGNOFF_CHECKS ?= function,logic,layout,timing,project,lvs,drc
 TOP_SIGNOFF_JOBS ?= 4
 top-signoff: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/d2d_bridge.toml -j $(TOP_SIGNOFF_JOBS) --only $(TOP_SIGNOFF_CHECKS) --out build/signoff/d2d_bridge
