@@ -18,22 +18,22 @@ global_route -congestion_iterations 60 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 report_corners $reports/grt_pre_repair.txt
 
-# repair on the routed estimates
+# Repair on the routed estimates, each round followed by a full global
+# route: after the first round the incremental route, legalization having
+# moved most of the cells, ran over 40 minutes without an end.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # A second round for the nets that the incremental route detoured: after the
 # first, 20 pins were over the slew limit, up to 658 ps.
 repair_design
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_second.rpt
+global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion_second.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners $reports/grt_timing.txt
