@@ -114,9 +114,12 @@ checks-clocks-%:
 	  CHECK_SKEW_PS=$(CHECKS_SKEW_PS) CHECK_LEVEL_SKEW_PS=$(CHECKS_LEVEL_SKEW_PS) CHECK_INSERTION_PS='$(CHECKS_INSERTION_PS)',\
 	  $(checks_sta) scripts/checks/clock_tree.tcl)
 
-# offsets are set for the slow corner, where the setup paths that they serve bind
-checks-schedule:
-	@$(call checks_run,schedule,$(checks_flat_inputs) CHECK_CORNER=slow CHECK_SCHEDULE=$(CHECKS_SCHEDULE) \
+# offsets are planned at the slow corner, where the setup paths that they
+# serve bind, and measured at both
+checks-schedule: checks-schedule-slow checks-schedule-fast
+
+checks-schedule-%:
+	@$(call checks_run,schedule_$*,$(checks_flat_inputs) CHECK_CORNER=$* CHECK_SCHEDULE=$(CHECKS_SCHEDULE) \
 	  CHECK_TOLERANCE_PS=$(CHECKS_SCHEDULE_TOLERANCE_PS),\
 	  $(checks_sta) scripts/checks/schedule.tcl)
 
@@ -144,7 +147,7 @@ checks-faults:
 	@$(call checks_expect,checks-port-hold,port_hold_share,CHECKS_PORT_ODB=$(CHECKS_FAULTS)/hold_renamed.odb)
 	@$(call checks_expect,checks-ir,ir_sum_VDD,CHECKS_TOP_REPORT=tests/cases/checks/ir_bridge_over.json \
 	  CHECKS_PORT_REPORT=tests/cases/checks/ir_port_over.json)
-	@$(call checks_expect,checks-schedule,offset_divider_late_slow,\
+	@$(call checks_expect,checks-schedule-slow,offset_divider_late_slow,\
 	  CHECKS_SCHEDULE=tests/cases/checks/schedule_divider_late.tcl)
 	@$(call checks_expect,checks-flat-func-slow,flat_setup_wns_func_slow,CHECKS_PORT_PARASITICS=$(CHECKS_FAULTS)/port_parasitics)
 	@$(call checks_expect,checks-clocks-slow,insertion_fclk_u_port0_slow,CHECKS_PORT_PARASITICS=$(CHECKS_FAULTS)/port_parasitics)

@@ -31,6 +31,7 @@ run_check schedule {
         error "$name moves $pin, which is no fclk sink"
       }
       lappend arrivals [dict get $latencies $pin]
+      puts [format "sink %s %s %.1f ps" $name $pin [expr {[dict get $latencies $pin] - $reference}]]
     }
     set measured [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $reference}]
     check offset_${name}_$corner [ps $measured] [format %+g±%gps $offset $tolerance] \
