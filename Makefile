@@ -40,3 +40,4 @@ signoff:
 -include flow/top/rules.mk
 -include scripts/sims/rules.mk
 -include scripts/checks/rules.mk
+-include scripts/handoff/rules.mk
