@@ -35,6 +35,13 @@ CHECKS_INSERTION_PS ?= pclk 350 aclk 420 fclk 600
 CHECKS_SCHEDULE_TOLERANCE_PS ?= 15
 CHECKS_IR_PCT ?= 3
 
+# timing views against flat timing on the worst boundary pins of each level
+CHECKS_PORT_VIEWS ?= build/port
+CHECKS_TOP_VIEWS ?= build/handoff/d2d_bridge
+CHECKS_VIEW_PATHS ?= 10
+CHECKS_VIEW_LIMIT_PS ?= 10
+CHECKS_VIEW_PINS ?=
+
 checks_flat_inputs = CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_PORT_NETLIST=$(CHECKS_PORT_NETLIST) \
   CHECK_TOP_PARASITICS=$(CHECKS_TOP_PARASITICS) CHECK_PORT_PARASITICS=$(CHECKS_PORT_PARASITICS)
 checks_openroad = openroad -no_init -exit -threads $(CHECKS_THREADS)
@@ -51,12 +58,12 @@ checks_run = mkdir -p $(CHECKS_BUILD) && \
 
 # the corner targets are left off the list, since make finds no pattern rule
 # for a phony target
-.PHONY: checks checks-port checks-top checks-flat checks-faults \
+.PHONY: checks checks-port checks-top checks-flat checks-faults checks-views \
   checks-port-utilization checks-port-slvt checks-port-hold \
   checks-top-utilization checks-top-channels checks-top-slvt checks-top-hold checks-ir checks-schedule
 
 # every check runs; make -k reports them all before it fails
-checks: checks-port checks-top checks-flat
+checks: checks-port checks-top checks-flat checks-views
 
 # port database
 checks-port: checks-port-utilization checks-port-slvt checks-port-hold
@@ -123,6 +130,19 @@ checks-schedule-%:
 	  CHECK_TOLERANCE_PS=$(CHECKS_SCHEDULE_TOLERANCE_PS),\
 	  $(checks_sta) scripts/checks/schedule.tcl)
 
+# Each level's Liberty against flat timing: setup at the slow corner, hold at
+# the fast one. One flat session picks the pins, then the top is timed with
+# the port's view and the top's view is timed alone.
+checks-views: checks-views-slow checks-views-fast
+
+checks_view_step = CHECK_STEP=$(1) $(checks_sta) scripts/checks/views.tcl
+
+checks-views-%: $(CHECKS_PORT_VIEWS)/d2d_port_%.lib $(CHECKS_TOP_VIEWS)/d2d_bridge_%.lib
+	@$(call checks_run,views_$*,$(checks_flat_inputs) CHECK_CORNER=$* CHECK_VIEW_TABLE=$(CHECKS_BUILD)/views_$*.table \
+	  CHECK_VIEW_PATHS=$(CHECKS_VIEW_PATHS) CHECK_VIEW_LIMIT_PS=$(CHECKS_VIEW_LIMIT_PS) CHECK_VIEW_PINS='$(CHECKS_VIEW_PINS)' \
+	  CHECK_PORT_LIB=$(CHECKS_PORT_VIEWS)/d2d_port_$*.lib CHECK_TOP_LIB=$(CHECKS_TOP_VIEWS)/d2d_bridge_$*.lib,\
+	  sh -c '$(call checks_view_step,flat) && { $(call checks_view_step,port); port=$$?; $(call checks_view_step,top) && [ $$port -eq 0 ]; }')
+
 # each check seen to fail once on a bad input, made under $(CHECKS_FAULTS)
 CHECKS_FAULTS ?= $(CHECKS_BUILD)/faults
 checks_fault_db = mkdir -p $(CHECKS_FAULTS) && env FAULT_KIND=$(1) FAULT_INPUT=$(2) FAULT_OUTPUT=$(CHECKS_FAULTS)/$(1).odb \
@@ -151,3 +171,12 @@ checks-faults:
 	  CHECKS_SCHEDULE=tests/cases/checks/schedule_divider_late.tcl)
 	@$(call checks_expect,checks-flat-func-slow,flat_setup_wns_func_slow,CHECKS_PORT_PARASITICS=$(CHECKS_FAULTS)/port_parasitics)
 	@$(call checks_expect,checks-clocks-slow,insertion_fclk_u_port0_slow,CHECKS_PORT_PARASITICS=$(CHECKS_FAULTS)/port_parasitics)
+	@mkdir -p $(CHECKS_FAULTS)/views
+	@tclsh tests/cases/checks/liberty_shift.tcl $(CHECKS_PORT_VIEWS)/d2d_port_slow.lib $(CHECKS_FAULTS)/views/d2d_port_slow.lib \
+	  rx_req_valid rising_edge 20
+	@tclsh tests/cases/checks/liberty_shift.tcl $(CHECKS_TOP_VIEWS)/d2d_bridge_slow.lib $(CHECKS_FAULTS)/views/d2d_bridge_slow.lib \
+	  fab_rx_req_valid rising_edge 20
+	@$(call checks_expect,checks-views-slow,view_port_u_port0/rx_req_valid_setup_slow,CHECKS_PORT_VIEWS=$(CHECKS_FAULTS)/views \
+	  CHECKS_TOP_VIEWS=$(CHECKS_FAULTS)/views CHECKS_VIEW_PINS='u_port0/rx_req_valid fab_rx_req_valid')
+	@grep -E '^CHECK view_top_fab_rx_req_valid_setup_slow .* FAIL$$' $(CHECKS_FAULTS)/checks-views-slow.out \
+	  || { echo "missed: checks-views-slow passed the top's shifted arc"; exit 1; }
