@@ -14,6 +14,7 @@ if {[info exists top_corners] && $top_corners eq {slow fast}} {
   foreach corner {slow fast} kit {SS FF} {
     foreach vt {LVT RVT SLVT} {
       foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit}_nldm_2*]] {
+        if {[string match *_250407.* $lib]} continue
         read_liberty -corner $corner $lib
       }
     }
@@ -21,8 +22,11 @@ if {[info exists top_corners] && $top_corners eq {slow fast}} {
     read_liberty -corner $corner $port_lib($corner)
   }
 } elseif {[info exists top_corners] && $top_corners eq {fast}} {
+  # the kit's SIMPLE_RVT_FF comes in two releases, of which the platform
+  # and the checks read the 211120 one
   foreach vt {LVT RVT SLVT} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*]] {
+      if {[string match *_250407.* $lib]} continue
       read_liberty $lib
     }
   }
