@@ -28,6 +28,21 @@ if {$view eq "slow"} {
 }
 write_timing_model -library_name d2d_port_$view $model
 
+# The model carries no transition limit, so the top never repaired the
+# slew at the port's pins: in run top-route-5 a BUFx3 of the top drove
+# 71.8 fF across the band into u_port3 with a 1,016 ps edge, which flat
+# timing read as a 211 ps setup miss and the model did not show. The model
+# takes the kit's default limit of 320 ps.
+set file [open $model]
+set text [read $file]
+close $file
+if {![regsub {(time_unit\s*:\s*"1ps";)} $text "\\1\n  default_max_transition : 320;" text]} {
+  error "no time unit in the model"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+
 # before the clock tree each clock is one unbuffered net of about 1 pF, whose
 # delay would enter the model as a clock tree path of over 1 ns; the top is
 # placed with ideal clocks too, so the model's clock tree paths are set to 0
