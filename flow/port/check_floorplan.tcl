@@ -13,10 +13,11 @@ proc miss {text} {
   puts "miss: $text"
 }
 
-# utilization
-# repairs add 1 to 3% of area between global and detailed placement, and a
-# row more or less moves the figure by 0.2 points, so a die that was sized
-# right lands within 3 points of 58%
+# Utilization as routed: the die is sized for the growth from the scan
+# netlist to routing (1.205, run port-route-3), so the placed cells times
+# that growth must land within 3 points of 58%. A row more or less moves the
+# figure by 0.2 points.
+set routed_growth 1.205
 set cell_area 0.0
 set taps 0
 foreach inst [$block getInsts] {
@@ -25,9 +26,10 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_WELLTAP"} { incr taps }
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-puts [format "utilization %.1f%%" $utilization]
-if {abs($utilization - 58.0) > 3.0} {
-  miss [format "utilization %.1f%% is outside 55%% to 61%%" $utilization]
+set routed [expr {$utilization * $routed_growth}]
+puts [format "utilization %.1f%% placed, %.1f%% expected routed" $utilization $routed]
+if {abs($routed - 58.0) > 3.0} {
+  miss [format "expected routed utilization %.1f%% is outside 55%% to 61%%" $routed]
 }
 if {[$die dx] != 90 * $dbu} {
   miss "die is [expr {[$die dx] / double($dbu)}] um wide, not 90"
