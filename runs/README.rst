@@ -173,3 +173,43 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 16 router violations, 0 shorts
      - 4,232.2 and 6,179.7 of SRAM
      - d2d_bridge_route5.rst
+   * - port-resize
+     - d2d_port
+     - five trials of the port at 90 x 133.65 um to its first global route, pins and port buffers varied
+     - +47.6 (tree stage, SS)
+     - 0 (tree stage)
+     - +7.0 (tree stage, FF)
+     - 8,772 to 0 (see record)
+     - not run
+     - 6,734.1 at the tree stage
+     - d2d_port_resize.rst
+   * - top-outline-1
+     - d2d_bridge
+     - leg of two macro rows of twelve, band 52.11 um, to global route on the port's tree views
+     - -135.6 before, -80.1 after threshold swaps (global route)
+     - -594.6 (global route)
+     - not read
+     - 153, M7 only
+     - not run
+     - not read
+     - d2d_bridge_outline.rst
+   * - top-outline-2
+     - d2d_bridge
+     - the same leg, band 36.99 um, to global route
+     - -56.0 before, -22.0 after threshold swaps (global route)
+     - -7,263.8 (global route)
+     - not read
+     - 1,139
+     - not run
+     - not read
+     - d2d_bridge_outline.rst
+   * - top-tree-trials
+     - d2d_bridge
+     - six builds of the tree stage on top-outline-2's placement, the last taken to global route
+     - +6.7 after the tree's repair, +2.9 at global route after threshold swaps
+     - 0 (global route)
+     - not read; 1,947 and 1,900 hold buffers at SS and FF
+     - 986 (band of 36.99 um)
+     - not run
+     - not read
+     - d2d_bridge_clock_rebuild.rst
