@@ -13,18 +13,31 @@ review in [doc/design_review.rst](doc/design_review.rst).
 
 ![routed top d2d_bridge, run top-route-5](runs/d2d_bridge_route.png)
 
-The design is **not signed off**. Both levels reach GDS from a clean
-checkout with `make signoff` (runs port-route-3 and top-route-5, the files
-of commit 16b2fdf; how the run went is in
-[runs/d2d_bridge_route5.rst](runs/d2d_bridge_route5.rst)). The port's full
-`signoff` run is open only on 16 slew misses. The top's sign-off run, without
-the DRC deck, is open on routing (16 router violations, all on the fclk
-trunk's double-width wires), slack (functional setup -10.5 ps on 4
-endpoints, hold -41.1 ps at SS and -44.9 ps at FF), electrical (319 slew
-pins), clocks (fclk port-register skew 66.5 ps), IR drop (2.35% VDD and
-2.60% VSS at one macro) and levels (the port's run is open). Its LVS
-failed only because its pending row had nothing left to excuse; the row is
-gone.
+The design is **not signed off**. The last layout of both levels that
+reached GDS and sign-off is that of runs port-route-3 and top-route-5, built
+by `make signoff` in a clean clone from the files of commit 16b2fdf (how the
+run went is in [runs/d2d_bridge_route5.rst](runs/d2d_bridge_route5.rst)),
+and the figures below are from it. The flow has changed since, and the new
+flow has been run only to global route:
+
+- The port is sized from its routed cell area (90 x 133.65 um, for 58%
+  routed), its north pins alternate transmit and receive, and its input
+  buffers become hold buffers only next to their loads
+  ([runs/d2d_port_resize.rst](runs/d2d_port_resize.rst)). Its global route
+  stage has not yet converged after its repairs at this outline.
+- The top's leg holds two macro rows of twelve and reaches over `u_port1`,
+  which takes the outline from 117,513 to 111,465 um2 against the goal of
+  102,300 um2 ([runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)).
+- The top's clock structure is rebuilt: a buffer at the fclk pin, the
+  divider by aclk's registers fed from the trunk's root, the register and
+  macro trees delayed to the ports' flops, and the trunk's rule at double
+  spacing. At placement in a trial, the top's registers, the ports' flops
+  and aclk all came to about 500 ps at SS
+  ([runs/d2d_bridge_clock_rebuild.rst](runs/d2d_bridge_clock_rebuild.rst)).
+- The top's sign-off includes the DRC deck, `make checks` times each
+  level's Liberty against flat timing, and `make handoff` builds the
+  hand-off views ([scripts/handoff/README.rst](scripts/handoff/README.rst),
+  [doc/integration.rst](doc/integration.rst)).
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -54,8 +67,8 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | tx latency, idle port | 13 cycles | 11 (with the band register) | bench `test=latency`, 3071d77 |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
 | coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 29/30 and 17/20, top 27/30 and 19/20 | signoff `mutants` |
-| port cells (plan) | 24,000 | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
+| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | signoff `mutants` (port after the exact release test of `fdi_lp_linkerror`) |
+| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
 | top's own cells (plan) | 17,000 | 13,574 synthesized with the band register, 707 of them falling-edge capture flops | `make top-synth`, 3071d77 |
 | port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
 | port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
@@ -117,9 +130,14 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Utilization misses at both levels: the port grew from 57.7% placed to
   67.7% routed, and the top's band and channels are wiring. No logic is
   added to reach a size.
-- The port is larger than planned (27,426 cells against 24,000).
-- Four surviving top mutants are argued unobservable and one port mutant is
-  listed as a miss ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
+- Four surviving top mutants are argued unobservable, and three port
+  mutants (22, 96 and 103) are argued in
+  [runs/bench_mutants.rst](runs/bench_mutants.rst); port mutant 97 is now
+  caught.
+- The top's outline misses the die area goal (117,513 um2 routed, 111,465
+  um2 for the new outline, against 102,300 um2), and the views check finds
+  the port's Liberty up to 358 ps optimistic where a slow edge reaches its
+  pins.
 
 ## Building and testing
 
@@ -132,8 +150,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
 | `make signoff` | every level to GDS, then `signoff run` on each and the own scripts (`make checks sims`), all run before it fails on a miss; about four hours at 10 threads, outside CI |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
-| `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run without the DRC deck |
-| `make checks`, `make checks-faults` | the own layout and timing scripts, and each seen to fail on a planted fault |
+| `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run with the DRC deck |
+| `make handoff` | the hand-off views of both levels under build/handoff: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, and the clock schedule with its measured offsets |
+| `make checks`, `make checks-faults` | the own layout and timing scripts, the views check among them, and each seen to fail on a planted fault |
 | `make sims`, `make sim-faults` | scan shift through every chain and the four-state reset simulation, and their planted faults |
 | `make model` | the reference model's self-test and both Murphi models |
 | `make lint` | Verilator lint of the whole RTL |
