@@ -342,6 +342,7 @@ set nets [list [[$clock_buffer findITerm Y] getNet]]
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
+  if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
   set sinks 0
   foreach iterm [$net getITerms] {
