@@ -10,11 +10,9 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 set reports $::env(PORT_REPORTS)
 
 # M6 is left to the top, which routes east-west over the port between the
-# supply straps. After the first repair round the route ended with
-# congestion at an adjustment of 25%, and the router asked for 23%
-# (GRT-0704).
+# supply straps
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.23
+set_global_routing_layer_adjustment M2-M5 0.25
 pin_access
 global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

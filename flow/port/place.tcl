@@ -29,7 +29,10 @@ foreach inst $port_buffers {
 }
 puts "port buffers at their pins: [llength $port_buffers]"
 
-global_placement -timing_driven -density 0.64
+# At a density of 0.64 the route after the global route stage's repairs
+# ended congested at this outline (run port-resize); at 0.58 the first route
+# converged in 14 extra iterations instead of 31.
+global_placement -timing_driven -density 0.58
 foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
