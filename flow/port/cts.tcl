@@ -4,7 +4,7 @@ source scripts/scan_stitch.tcl
 
 read_corners
 read_constraints constraints/d2d_port_func.sdc
-set_wire_estimates
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set reports $::env(PORT_REPORTS)
 

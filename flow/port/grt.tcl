@@ -4,7 +4,7 @@ source flow/port/corners.tcl
 read_corners
 set ::clock_tree_built 1
 read_constraints constraints/d2d_port_func.sdc
-set_wire_estimates
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 set reports $::env(PORT_REPORTS)

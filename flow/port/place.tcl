@@ -2,7 +2,7 @@ source flow/port/stage.tcl
 
 read_stage_input
 read_constraints constraints/d2d_port_func.sdc
-set_wire_estimates
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set reports $::env(PORT_REPORTS)

@@ -146,20 +146,3 @@ proc port_buffers {} {
   }
   return $buffers
 }
-
-# The kit's wire estimate with the top's calibration to extraction (see
-# flow/top/load.tcl): signal wires read 1.17 times the kit's resistance and
-# 1.53 times its capacitance at placement, and each layer 1.17 times its
-# capacitance once globally routed. On the kit's values alone, 46 pins of
-# the routed port at 90 x 133.65 um read slews up to 743 ps after
-# extraction, on nets of 46 to 96 um that the repairs had passed.
-proc set_wire_estimates {} {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -signal -resistance 3.77e-02 -capacitance 2.65e-01
-  foreach {layer resistance capacitance} {
-    M2 4.62311E-02 1.84542E-01 M3 3.63251E-02 1.53955E-01 M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01 M6 1.18619E-02 1.76146E-01 M7 1.25311E-02 1.47030E-01
-  } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.17}]
-  }
-}
