@@ -213,3 +213,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_clock_rebuild.rst
+   * - port-route-4
+     - d2d_port
+     - the port at 90 x 133.65 um with alternating pins, from its tree to GDS, views and sign-off
+     - +10.9 (signoff, SS)
+     - 0
+     - +2.2 (signoff, FF)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 6,706.7
+     - d2d_port_route4.rst
+   * - top-groute-6
+     - d2d_bridge
+     - synthesis to global route on port-route-4's views, the new outline and clocks
+     - -126.7 before, -126.9 after threshold swaps (global route)
+     - -1,891.9 (global route)
+     - not read; 2,638 (cap) and 2,011 hold buffers at SS and FF
+     - 114
+     - not run
+     - not read
+     - d2d_bridge_groute6.rst
