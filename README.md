@@ -17,23 +17,30 @@ The design is **not signed off**. The last layout of both levels that
 reached GDS and sign-off is that of runs port-route-3 and top-route-5, built
 by `make signoff` in a clean clone from the files of commit 16b2fdf (how the
 run went is in [runs/d2d_bridge_route5.rst](runs/d2d_bridge_route5.rst)),
-and the figures below are from it. The flow has changed since, and the new
-flow has been run only to global route:
+and the top's figures below are from it. The flow has changed since, and
+the new flow has taken the port to sign-off and the top to global route:
 
-- The port is sized from its routed cell area (90 x 133.65 um, for 58%
-  routed), its north pins alternate transmit and receive, and its input
-  buffers become hold buffers only next to their loads
-  ([runs/d2d_port_resize.rst](runs/d2d_port_resize.rst)). Its global route
-  stage has not yet converged after its repairs at this outline.
+- The port is sized from its routed cell area (90 x 133.65 um), its north
+  pins alternate transmit and receive, its input buffers become hold buffers
+  only next to their loads, and it is placed at a density of 0.58. Routed
+  (run port-route-4, the files of commit 8836831), it comes to 58.5%, meets
+  setup by 10.9 ps and hold by 2.2 ps, and its sign-off is open only on 46
+  slew pins on long nets inside it
+  ([runs/d2d_port_route4.rst](runs/d2d_port_route4.rst),
+  [runs/d2d_port_resize.rst](runs/d2d_port_resize.rst)).
 - The top's leg holds two macro rows of twelve and reaches over `u_port1`,
   which takes the outline from 117,513 to 111,465 um2 against the goal of
   102,300 um2 ([runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)).
 - The top's clock structure is rebuilt: a buffer at the fclk pin, the
   divider by aclk's registers fed from the trunk's root, the register and
   macro trees delayed to the ports' flops, and the trunk's rule at double
-  spacing. At placement in a trial, the top's registers, the ports' flops
-  and aclk all came to about 500 ps at SS
-  ([runs/d2d_bridge_clock_rebuild.rst](runs/d2d_bridge_clock_rebuild.rst)).
+  spacing. On port-route-4's views the top's registers, the ports' flops
+  and aclk all come to about 500 ps at SS at placement, and the global
+  route overflows by 114 with setup 126.9 ps short at the credit pools, from
+  the far ports' credit outputs (run top-groute-6,
+  [runs/d2d_bridge_groute6.rst](runs/d2d_bridge_groute6.rst),
+  [runs/d2d_bridge_clock_rebuild.rst](runs/d2d_bridge_clock_rebuild.rst)).
+  Its detailed route has not been run.
 - The top's sign-off includes the DRC deck, `make checks` times each
   level's Liberty against flat timing, and `make handoff` builds the
   hand-off views ([scripts/handoff/README.rst](scripts/handoff/README.rst),
@@ -51,10 +58,10 @@ is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from commit 1e151af or earlier where the run column names
-port-route-2, from commit 3071d77 for the bench and reset rows, and for
+The figures come from commit 3071d77 for the bench and reset rows, for
 port-route-3 and top-route-5 from the files of commit 16b2fdf, built by
-`make signoff` in a clean clone; the runs are listed in
+`make signoff` in a clean clone, and for port-route-4 from the files of
+commit 8836831, built stage by stage; the runs are listed in
 [runs/](runs/README.rst). Timing is at the slow corner in
 mode `func` for setup and at the fast corner for hold. Slack that involves
 the SRAM rests on its typical-only view, and the top's sign-off times the
@@ -70,16 +77,16 @@ ports by their Liberty views, so both are estimates. Flat figures come from
 | mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | signoff `mutants` (port after the exact release test of `fdi_lp_linkerror`) |
 | port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
 | top's own cells (plan) | 17,000 | 13,574 synthesized with the band register, 707 of them falling-edge capture flops | `make top-synth`, 3071d77 |
-| port setup WNS, routed | 0 | +22.7 ps (extracted) | port-route-2, signoff |
-| port hold WNS, routed | 0 | +3.1 ps (fast corner, extracted) | port-route-2, signoff |
+| port setup WNS, routed | 0 | +10.9 ps (extracted) | port-route-4, signoff |
+| port hold WNS, routed | 0 | +2.2 ps (fast corner, extracted) | port-route-4, signoff |
 | top setup WNS, routed | 0 | -10.5 ps in func on 4 endpoints, fabric inputs to their capture registers (miss); `scan_out` is timed in shift only | top-route-5, signoff |
 | top hold WNS, routed | 0 | -41.1 ps at SS (fclk error counters into aclk read data) and -44.9 ps at FF (`u_port2` into `u_link_control`) (miss) | top-route-5, signoff |
 | flat setup and hold | 0 | setup -211.4 ps at SS, the band register into `u_port3` (met at FF); hold -41.1 ps at SS and -59.9 ps at FF (miss) | top-route-5, `make checks-flat` |
-| port utilization | 58% | 67.7% (miss) | port-route-2, `make checks-port` |
+| port utilization | 58% | 58.5% routed, 90 x 133.65 um | port-route-4, `make checks-port` |
 | top utilization over the L less the ports | 52% | 25.9% routed (miss) | top-route-5, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | `make checks-top` |
 | routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-3, top-route-5 |
-| port routing and DRC | clean | 0 router violations, 0 judged deck violations in 36 of 108 windows | port-route-3, signoff |
+| port routing and DRC | clean | 0 router violations, 0 deck violations | port-route-4, signoff |
 | top routing | clean | 96 global-route overflow, 16 router violations on the fclk trunk's double-width wires, 0 shorts (miss); DRC deck not run | top-route-5, signoff |
 | SLVT share | at most 32% of cells | 0% port, 6.0% top | `make checks-port checks-top`, top-route-5 |
 | hold buffers | under 8% port, 10% top | 5.8% port, 7.9% top | `make checks-port checks-top`, top-route-5 |
@@ -122,14 +129,17 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   fclk at the top's registers is 298 ps; the macros' clock offset measures
   -74.3 ps for -35 ps; IR drop 2.35% VDD and 2.60% VSS at one receive-line
   macro against the top's 2% share, and 3.06% summed on VSS.
-- The port misses the slew limit on 16 pins, on long input nets driven by
-  HB4xp67 input buffers; the ECO stage cannot yet reroute a repair
-  ([runs/d2d_port_route.rst](runs/d2d_port_route.rst)). A hold repair on
+- The port misses the slew limit on 46 pins (port-route-4, worst 743 ps),
+  on long nets inside it that the repairs pass on the kit's wire estimates;
+  the ECO stage does not repair slew
+  ([runs/d2d_port_route4.rst](runs/d2d_port_route4.rst)). A hold repair on
   the routed top was tried and stopped, since the router then took the
   whole top again ([runs/d2d_bridge_hold_eco.rst](runs/d2d_bridge_hold_eco.rst)).
-- Utilization misses at both levels: the port grew from 57.7% placed to
-  67.7% routed, and the top's band and channels are wiring. No logic is
-  added to reach a size.
+- The top's utilization misses: its band and channels are wiring. No logic
+  is added to reach a size.
+- The new flow has not yet run `make signoff` from a clean checkout to the
+  end: the port reached sign-off stage by stage, and the top's global
+  route on its views misses setup by 126.9 ps at the credit pools.
 - Four surviving top mutants are argued unobservable, and three port
   mutants (22, 96 and 103) are argued in
   [runs/bench_mutants.rst](runs/bench_mutants.rst); port mutant 97 is now
