@@ -7,6 +7,8 @@ threads, from the files of commit 8836831 (comments in ``place.tcl`` and
 receive pins alternating on the north edge
 (runs/d2d_port_resize.rst), and signed off with ``signoff run -j 4``.
 
+.. image:: d2d_port_route4.png
+
 At the placement density of 0.64 the global route stage failed twice after
 its repair round: the incremental route ran over 40 minutes without an end,
 and a full route in its place ended congested. At 0.58 the first route
