@@ -497,21 +497,25 @@ line        8                128 x 512
 Floorplan
 ---------
 
-The top is an L of 400.032 x 293.76 um. The strip along the south edge is
-170.64 um high and holds the four ports side by side at a pitch of 100.224
+The top is an L of 400.032 x 278.64 um. The strip along the south edge is
+190.08 um high and holds the four ports side by side at a pitch of 100.224
 um, so that the channels between them are 10.224 um. Below the ports lie
-4.32 um of fdi buffer rows, and above them a band of 51.57 um carries the
-east-west wiring between the leg and the ports on M2 to M7. The leg rises
-from the west end of the strip, 112.32 um wide and 123.12 um high, and
-holds the 22 macros in three rows of eight places, transmit buffers on the
-west half and receive buffers on the east half, each pair facing a 10 um
-logic column. The notch east of the leg (287.712 x 123.12 um) belongs to
-the neighboring slice and is blocked on every layer.
+4.32 um of fdi buffer rows, and above them a band of 52.11 um carries the
+east-west wiring between the leg and the far ports on M2 to M7. The leg
+rises from the west end of the strip, 200.016 um wide and 88.56 um high,
+and holds the 22 macros in two rows of twelve places, transmit buffers on
+the west half and receive buffers on the east half, each pair facing a
+logic column of about 15.5 um. It reaches east to the channel between
+``u_port1`` and ``u_port2``, so that the nets of the two near ports drop
+from it. The notch east of the leg (200.016 x 88.56 um) belongs to the
+neighboring slice and is blocked on every layer. Up to run top-route-5 the
+leg was 112.32 x 123.12 um with three rows of eight, and the L 400.032 x
+293.76 um.
 
-The port is 90 x 114.75 um, with its fdi pins on the south edge in the
-module's bump order and its top-facing pins on the north edge. It routes
-on M2 to M5 and leaves M6 to the top apart from its supply straps. The top
-routes to M7.
+The port is 90 x 133.65 um, with its fdi pins on the south edge in the
+module's bump order and its top-facing pins on the north edge, the
+transmit and receive bits alternating. It routes on M2 to M5 and leaves M6
+to the top apart from its supply straps. The top routes to M7.
 
 The port is built at ``FIFO_DEPTH`` 3, the smallest depth that the FIFOs
 accept (see Mesochronous FIFOs). Synthesis gives 27,426 cells (``make
@@ -541,11 +545,14 @@ total                                           10,267
 Synthesis removes 16 of them. Each further step of ``FIFO_DEPTH`` adds an
 entry of 258 flops (data, lap and valid) to each FIFO, and its read select.
 With scan flops the area is 5,555.8 um2 (0.0729 um2 more for each flop).
-Adding 3% for the taps and repair buffers that placement inserts and
-dividing by a utilization of 58% over the 87.84 um core width gives 417
-rows of 0.27 um, which with the 1.08 um margins is the port's height of
-114.75 um. The floorplan takes the cell area after the scan swap, so the
-row count from the synthesis report is an estimate of it.
+Taps, scan enable buffers, the clock tree and hold buffers grew the cell
+area by a factor of 1.205 from the scan netlist to routing (5,556.6 to
+6,693 um2, run port-route-3). Growing the area by that factor and dividing
+by a utilization of 58% over the 87.84 um core width gives 487 rows of 0.27
+um, which with the 1.08 um margins is the port's height of 133.65 um. The
+floorplan takes the cell area after the scan swap, so the row count from
+the synthesis report is an estimate of it. Routed, the port came to 58.5%
+(run port-route-4).
 
 The band was first sized at 17.01 um from an early count of about 1,600
 east-west nets. The top's global route showed that the router cannot use
