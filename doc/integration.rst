@@ -11,7 +11,12 @@ The figures below come from the runs port-route-3 and top-route-5, built by
 ``make signoff`` from the files of commit 16b2fdf (``runs/README.rst``).
 Each figure names its run. A figure that rests on the SRAM's typical-only
 view, or on the port's Liberty view in place of its netlist, is marked as
-an estimate.
+an estimate. The flow's outline has changed since those runs: the port is
+90 x 133.65 um (run port-route-4) and the top's leg holds two rows of
+twelve macros, for an L of 400.032 x 278.64 um with a leg of 200.016 x
+88.56 um (run top-groute-6, global route only). The pins keep their sides
+and layers, and the port's north pins alternate transmit and receive. Until
+a top is routed on that outline, the figures here are those of top-route-5.
 
 Outline
 -------
