@@ -37,4 +37,10 @@ With the pins alternating, the port's control outputs no longer stand
 together in the middle of its north edge. The slow corner's hold repair
 again reached its buffer cap (RSZ-0060), now at 8% of the instances.
 
+The port's views now carry the kit's transition limit of 320 ps, so the
+top's repairs see the slew at the ports' pins. Read on the placement
+estimate at SS, the global route database has 2 pins over the limit,
+against 42 on top-route-5's global route database with its views. The
+routed figure (319 pins at top-route-5's sign-off) is not yet known.
+
 Not run: the detailed route, extraction and sign-off of this top.
