@@ -57,6 +57,14 @@ the first route converged but its estimates read setup -121.9 ps and hold
 25%. The hold repair then resized 321 cells (+5.8% of area) and left
 -102.2 ps on a scan input (``u_unpacker.parity_sum[0][51]``).
 
+A last trial kept the port's control pins together in the middle of the
+north edge and alternated only the data bits, since the top's global route
+on port-route-4's views missed setup at the credit pools from the far
+ports' credit outputs (runs/d2d_bridge_groute6.rst). Its first route
+converged after 47 extra iterations (14 with every pin alternating), and
+the route after the second repair round ended congested (GRT-0116), so
+the control pins stay alternating.
+
 Not checked here: the detailed route and sign-off of this outline, which
 follow in the closing run's record, and why the global route's clock
 estimates at 23% read about 50 ps worse hold than at 25%.
