@@ -13,6 +13,14 @@ set clock_schedule {
     pays "The half cycle from these registers to the transmit buffers' input registers and write data, inside the leg."
   }
   {
+    name credit_return_capture
+    offset 150
+    sinks {u_credit_pool_*.return_sum*/CLK}
+    cell BUFx2_ASAP7_75t_L
+    reason "The credit returns of the far ports cross the band and the pools' four-way sum in the half cycle after the ports' output budget. At the global route of run top-groute-6 they missed setup by up to 126.9 ps from u_port3 (22 of the 24 sum registers), with the capture registers clocked 60 ps before the ports' flops."
+    pays "The sum registers into the pool and its flags, which had 426.5 ps of setup slack in the same run, and hold into the sum registers, which had 276.7 ps at the slow corner."
+  }
+  {
     name sram_clock
     offset -35
     sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}

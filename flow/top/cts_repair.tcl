@@ -2,6 +2,7 @@ set top_corners {slow}
 # port budgets follow the tree once it is built
 set ::clock_tree_built 1
 set input build/top/4_1_tree.odb
+set defer_constraints 1
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
@@ -9,6 +10,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASA
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_top_constraints
 
 # clock offsets from the schedule
 source flow/top/schedule.tcl

@@ -1,6 +1,7 @@
 set top_corners {slow}
 set ::clock_tree_built 1
 set input build/top/5_route.odb
+set defer_constraints 1
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
@@ -12,6 +13,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/top/reports/6_eco_before.spef
 read_spef build/top/reports/6_eco_before.spef
+read_top_constraints
 report_worst_slack -max > build/top/reports/6_eco_timing.rpt
 
 # Threshold swaps first: a swap keeps the cell's outline and pins, so the

@@ -1,6 +1,7 @@
 set top_corners {slow}
 set ::clock_tree_built 1
 set input $::env(TOP_FINAL_INPUT)
+set defer_constraints 1
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
@@ -10,7 +11,8 @@ file mkdir $results
 source flow/top/names.tcl
 
 global_connect
-check_stage
+check_macros
+check_supplies
 write_db build/top/6_final.odb
 
 # hand-off netlist and layout exchange, routing obstructions left out
@@ -27,6 +29,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/top/6_final.spef
 read_spef build/top/6_final.spef
+read_top_constraints
+check_constraints
 
 # slack and skew on the extracted layout
 report_worst_slack -max > build/top/reports/6_final_timing.rpt

@@ -1,6 +1,7 @@
 set top_corners {fast}
 set ::clock_tree_built 1
 set input build/top/4_2_setup.odb
+set defer_constraints 1
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
@@ -8,6 +9,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASA
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_top_constraints
 report_worst_slack -min > build/top/reports/4_hold_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> build/top/reports/4_hold_timing.rpt
 

@@ -68,19 +68,29 @@ foreach {layer resistance capacitance} {
   set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.17}]
 }
 
-# constraints, with any warning taken as a constraint that matched nothing
-set sdc_warnings {}
-rename ::sta::sta_warn ::sta::sta_warn_original
-proc ::sta::sta_warn {id message} {
-  lappend ::sdc_warnings "$id $message"
-  ::sta::sta_warn_original $id $message
+# Constraints, with any warning taken as a constraint that matched nothing.
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so a stage with a built tree reads it after its own parasitics
+# (defer_constraints), as sign-off does. Read before them, the reference
+# register changed and fabric-input setup read about 45 ps optimistic
+# against sign-off on run top-route-5.
+proc read_top_constraints {} {
+  set ::sdc_warnings {}
+  rename ::sta::sta_warn ::sta::sta_warn_original
+  proc ::sta::sta_warn {id message} {
+    lappend ::sdc_warnings "$id $message"
+    ::sta::sta_warn_original $id $message
+  }
+  set mode [expr {[info exists ::env(TOP_MODE)] ? $::env(TOP_MODE) : "func"}]
+  read_sdc constraints/d2d_bridge_$mode.sdc
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_original ::sta::sta_warn
+  if {[llength $::sdc_warnings]} {
+    error "constraints: [llength $::sdc_warnings] warnings while reading the sdc"
+  }
 }
-set mode [expr {[info exists ::env(TOP_MODE)] ? $::env(TOP_MODE) : "func"}]
-read_sdc constraints/d2d_bridge_$mode.sdc
-rename ::sta::sta_warn {}
-rename ::sta::sta_warn_original ::sta::sta_warn
-if {[llength $sdc_warnings]} {
-  error "constraints: [llength $sdc_warnings] warnings while reading the sdc"
+if {!([info exists defer_constraints] && $defer_constraints)} {
+  read_top_constraints
 }
 
 proc um {value} {

@@ -1,6 +1,7 @@
 set top_corners {slow}
 set ::clock_tree_built 1
 set input build/top/4_cts.odb
+set defer_constraints 1
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
@@ -11,6 +12,7 @@ source flow/top/route_layers.tcl
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file build/top/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+read_top_constraints
 report_worst_slack -max > build/top/reports/5_1_groute_timing.rpt
 
 # Repair against the global route's parasitics by threshold swaps alone,

@@ -76,7 +76,7 @@ proc apply_schedule {corner} {
     while {1} {
       estimate_parasitics -placement
       set measured [expr {[mean_arrival $pins $corner] - $reference}]
-      if {$measured >= $offset - 5 || $stage >= 8} break
+      if {$measured >= $offset - 5 || $stage >= 12} break
       set nets {}
       foreach pin $pins {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
