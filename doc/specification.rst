@@ -320,7 +320,11 @@ Every signal between the top and a port is registered on both sides. The
 credit pool's loop and the packer's slot loop start and end on the same
 registers, so a clock offset cannot help them. The pool adds the four
 ports' returns, summed in the register stage before it, and keeps
-registered flags for one and for two credits available. The packer keeps
+registered flags for one and for two credits available. The sum registers
+are clocked 150 ps late by the skew schedule, because a return from a far
+port crosses the band and the four-way sum in the half cycle that the
+port's output budget leaves. Their path into the pool, which has no loop,
+pays for it. The packer keeps
 its next free slot in a register and selects among precomputed positions
 for the messages of a cycle.
 

@@ -87,7 +87,26 @@ foreach chain {0 1} {
   }
   odb::dbNet_destroy $net
 }
+# The fclk_rst_n synchronizers stand at the north end of the channel that
+# takes fclk_rst_n up from its pin. The bound of a cycle from the pin counts
+# from the mean fclk arrival (about 550 ps), and placed by the leg's west
+# edge, 330 um away, they missed it by up to 125 ps at placement (run
+# top-groute-7). They are fixed there for the global placement alone.
+set reset_pin [[lindex [[$block findBTerm fclk_rst_n] getBPins] 0] getBBox]
+set reset_x [$reset_pin xMin]
+set reset_y [expr {[[[$block findInst u_port1] getBBox] yMax] + [dbu 1.08]}]
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(fclk_reset|divider)_sync\.} [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  $inst setLocation [expr {$reset_x - [dbu 2.0] * ([llength $reset_flops] % 2)}] \
+    [expr {$reset_y + [dbu 0.27] * ([llength $reset_flops] / 2)}]
+  $inst setPlacementStatus FIRM
+  lappend reset_flops $inst
+}
+if {[llength $reset_flops] != 4} { error "place: expected 4 fclk_rst_n synchronizer flops, found [llength $reset_flops]" }
 global_placement -timing_driven -density $density
+foreach inst $reset_flops { $inst setPlacementStatus PLACED }
 
 # The placer puts the return bus's ORs along the ports' north edges, where
 # the ports' 1,514 pins each and the cells that serve them fill the lowest
