@@ -233,3 +233,33 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_groute6.rst
+   * - top-groute-7
+     - d2d_bridge
+     - tree to global route, credit sum registers 150 ps late
+     - -20.9 after threshold swaps (global route, fclk_rst_n bound)
+     - -41.0 (global route)
+     - not read; 2,640 (cap) and 1,861 hold buffers at SS and FF
+     - 114
+     - not run
+     - not read
+     - d2d_bridge_groute7.rst
+   * - top-groute-8
+     - d2d_bridge
+     - placement to global route, fclk_rst_n synchronizers by the reset pin's channel
+     - -5.1 after threshold swaps (global route, fabric capture)
+     - -20.5 (global route)
+     - not read; 2,631 (cap) and 1,656 hold buffers at SS and FF
+     - 114
+     - not run
+     - not read
+     - d2d_bridge_groute7.rst
+   * - top-groute-9
+     - d2d_bridge
+     - tree to global route, offsets measured at each register's own edge (withdrawn)
+     - -17.2 after threshold swaps (global route, fabric capture)
+     - -1,913.8 (global route)
+     - not read; 2,627 (cap) and 1,663 hold buffers at SS and FF
+     - 114
+     - not run
+     - not read
+     - d2d_bridge_groute7.rst
