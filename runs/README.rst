@@ -263,3 +263,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_groute7.rst
+   * - top-ir-grid
+     - d2d_bridge
+     - static drop of five grid variants on top-groute-9's global route (estimate)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - d2d_bridge_ir_grid.rst
