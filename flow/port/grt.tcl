@@ -20,12 +20,17 @@ report_corners $reports/grt_pre_repair.txt
 
 # Repair on the routed estimates, each round followed by a full global
 # route: after the first round the incremental route, legalization having
-# moved most of the cells, ran over 40 minutes without an end.
+# moved most of the cells, ran over 40 minutes without an end. The routes
+# after the repairs keep what overflow they end with for the detailed
+# router: with the same placement, the legalizer mirrored one cell more in
+# the clean-checkout run of commit 2631f4a than in run port-route-4, and the
+# route after the first repair then stopped on an overflow of 4 (GRT-0116).
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 detailed_placement
-global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -congestion_iterations 60 -allow_congestion -verbose \
+  -congestion_report_file $reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # A second round for the nets that the incremental route detoured: after the
@@ -33,7 +38,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 detailed_placement
-global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion_second.rpt
+global_route -congestion_iterations 60 -allow_congestion -verbose \
+  -congestion_report_file $reports/grt_congestion_second.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners $reports/grt_timing.txt
