@@ -9,11 +9,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# The m8 and m9 mesh stands at 10.8 um. At 21.6 um the macro rows of the
-# leg dropped 2.15% on VDD and 2.25% on VSS (run top-groute-9, 1.2 mW a
-# macro), against the top's 2%, and at 10.8 um 1.24% and 1.37%. Neither
-# layer carries signals.
+# Half the first pitches from m7 up. With m7 at 10.8 um and m8 and m9 at
+# 21.6 um, the macro rows of the leg dropped 3.88%
+# on VDD at 0.63 V (run top-ir-grid, each macro at 6.75 mW and each port
+# at 19.85 mW as in sign-off), against the top's 2%; with m8 and m9 at
+# 10.8 um 2.26%, and with m7 at 5.4 um as well 1.30%. Neither m8 nor m9
+# carries signals, and m7 is 4% used by them.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
