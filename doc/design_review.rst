@@ -45,9 +45,13 @@ top-route-5, on the files of commit 16b2fdf.
        run top-port-views-2). Routed, the port's setup slack is +22.7 ps
        (port-route-3, sign-off) and the top misses setup only at four
        fabric capture registers (top-route-5, sign-off, estimate). The
-       schedule holds two offsets, the transmit capture registers at +70
-       ps and the macros' clock pins at -35 ps. ``make checks-schedule``
-       after routing reads +75.3 ps, met, and -74.3 ps, a miss listed in
+       schedule then held two offsets, the transmit capture registers at
+       +70 ps and the macros' clock pins at -35 ps. A third, the credit
+       pools' sum registers at +150 ps, took the far ports' credit
+       returns from -126.9 ps to +5.4 ps at the global route (run
+       top-groute-7); the sum registers sit outside the pool's loop.
+       ``make checks-schedule`` after routing reads +75.3 ps, met, and
+       -74.3 ps, a miss listed in
        ``signoff/pending`` (top-route-5). Hold-buffer shares 7.9% at the
        top and 5.8% in the port, within 10% and 8% (``make checks-top``
        and ``make checks-port``, top-route-5).

@@ -281,7 +281,7 @@ over 20.9 ps, and aclk spreads over 14.8 ps at the top.
 Schedule
 ~~~~~~~~
 
-``constraints/d2d_bridge_schedule.tcl`` holds two clock offsets, each
+``constraints/d2d_bridge_schedule.tcl`` holds three clock offsets, each
 against the mean fclk arrival at the top's own registers at the slow
 corner. The hand-off SDC carries them. ``make checks-schedule`` measures
 them after routing within 15 ps, against a reference of 515.5 ps in
@@ -301,13 +301,18 @@ top-route-5.
      - +70 ps
      - +75.3 ps, met
      - the half cycle into the transmit buffers
+   * - ``credit_return_capture``
+     - ``u_credit_pool_*.return_sum*/CLK``
+     - +150 ps
+     - not yet routed
+     - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
      - -35 ps
      - -74.3 ps, miss
      - the paths into the macros
 
-The late offset is a chain of BUFx2 on the sinks' leaf nets. The early one
+The late offsets are chains of BUFx2 on the sinks' leaf nets. The early one
 is a separate clock tree for the macros, rooted beside the register tree's
 root.
 

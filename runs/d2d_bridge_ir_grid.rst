@@ -1,41 +1,50 @@
-d2d_bridge: static drop at the macro rows and the m8 and m9 pitch
-=================================================================
+d2d_bridge: static drop at the macro rows and the pitch of m7 to m9
+===================================================================
 
 Sign-off of run top-route-5 read a static drop of 2.35% on VDD and 2.60% on
 VSS at ``u_receive_line.g_slice[4]``'s macro, by the notch's edge, against
 the top's share of 2%. The leg has since changed to two macro rows of
-twelve, so the drop was read again on the global route database of run
-top-groute-9 (whose grid is that of every run since the outline changed),
-with the grid built again on it for each variant (run top-ir-grid), with
-``analyze_power_grid``, the M9 straps as sources as in
-sign-off, the kit's resistances, 1.2 mW on each macro and the tools' default
-activity on the cells. These figures are estimates. They read about 0.2 to
-0.35 points below sign-off's on top-route-5's outline.
+twelve, so the drop was read again (run top-ir-grid) on the global route
+database of run top-groute-9, whose grid is that of every run since the
+outline changed. For each variant the grid was built again on that
+database and ``analyze_power_grid`` was run with the M9 straps as sources
+and the kit's resistances, as sign-off does. These figures are estimates:
+the cells carry the tools' default activity, and the supply is 0.63 V,
+where sign-off takes 0.7 V (its percentages come out about 0.81 times
+these for the same power).
 
-=========================================  ==========  ==========
-grid                                       VDD         VSS
-=========================================  ==========  ==========
-as built (M7 10.8 um, M8 and M9 21.6 um)   2.15%       2.25%
-M7 at 5.4 um                               1.57%       1.73%
-M7 at 5.4 um, M6 twice as wide             1.38%       1.58%
-M8 and M9 at 10.8 um                       1.24%       1.37%
-M7 at 5.4 um, M8 and M9 at 10.8 um         0.71%       0.81%
-=========================================  ==========  ==========
+The first pass gave each macro 1.2 mW, the limit file's adder alone. The
+second gave each macro 6.75 mW and each port 19.85 mW, which is what
+sign-off of top-route-5 used (the typical view's power on the workload
+plus 1.2 mW, and the port's own run).
 
-The worst points are now the macros themselves, every one of the 24 within
-0.2 points of the worst (``u_transmit_line.g_slice[5]``, 2.15% on VDD), not
+==========================================  ===========  ===========
+grid                                        1.2 mW       6.75 mW
+                                            VDD / VSS    VDD
+==========================================  ===========  ===========
+M7 10.8 um, M8 and M9 21.6 um (as before)   2.15 / 2.25  3.88
+M7 5.4 um                                   1.57 / 1.73
+M7 5.4 um, M6 twice as wide                 1.38 / 1.58
+M8 and M9 10.8 um                           1.24 / 1.37  2.26
+M8 and M9 5.4 um                                         1.98 (VSS 1.85)
+M7 5.4 um, M8 and M9 10.8 um                0.71 / 0.81  1.30
+==========================================  ===========  ===========
+
+The worst points are the macros themselves, all 24 within 0.2 points of
+the worst at 1.2 mW (``u_transmit_line.g_slice[5]``, 2.15% on VDD), not
 one macro at the notch. With one layer and its vias at a negligible
-resistance in turn, the worst VDD drop read 1.00% (M5), 0.60% (M6), 1.14%
-(M7) and 1.54% (M8): the drop is shared by the whole stack from the macros'
-M4 pins up, and the 21.6 um mesh left each macro a strap on one side only.
+resistance in turn, the worst VDD drop at 1.2 mW read 1.00% (M5), 0.60%
+(M6), 1.14% (M7) and 1.54% (M8): the drop is shared by the whole stack from
+the macros' M4 pins up, and the 21.6 um mesh left each macro a strap on
+one side only.
 
-M8 and M9 now stand at 10.8 um (``flow/top/pdn.tcl``). Neither layer
-carries signals, since the top routes up to M7, so the change costs no
-routing track. A denser M7 would cost M7 tracks over the ports, where the
-global route's overflow already sits, and was not taken. A first attempt
-with macro grids of their own (M6 at 2.7 um over each macro, the top's M6
-kept off the macros) dropped the M4 to M5 vias under the keep-outs and read
-15.5%; it was discarded.
+M7 now stands at 5.4 um and M8 and M9 at 10.8 um (``flow/top/pdn.tcl``).
+Neither M8 nor M9 carries signals, since the top routes up to M7, and
+signals use 3.9% of M7 at the global route; its overflow of 112 lies in
+four single columns of zero capacity over the ports' middles, which the
+straps do not touch. A first attempt with macro grids of their own (M6 at
+2.7 um over each macro, the top's M6 kept off the macros) lost the M4 to M5
+vias under the keep-outs and read 15.5%; it was discarded.
 
-Not run: sign-off's IR check on a routed top with the new mesh. The
-clean-checkout run of commit 2631f4a still has the 21.6 um mesh.
+Not run: sign-off's IR check on a routed top with the new grid. The
+clean-checkout run of commit 3657cd8 is the first with it.
