@@ -20,17 +20,17 @@ plus 1.2 mW, and the port's own run).
 
 ==========================================  ===========  ===========
 grid                                        1.2 mW       6.75 mW
-                                            VDD / VSS    VDD
+                                            VDD / VSS    VDD / VSS
 ==========================================  ===========  ===========
-M7 10.8 um, M8 and M9 21.6 um (as before)   2.15 / 2.25  3.88
+M7 10.8 um, M8 and M9 21.6 um (as before)   2.15 / 2.25  3.88 / 4.04
 M7 5.4 um                                   1.57 / 1.73
 M7 5.4 um, M6 twice as wide                 1.38 / 1.58
-M8 and M9 10.8 um                           1.24 / 1.37  2.26
-M8 and M9 5.4 um                                         1.98 (VSS 1.85)
-M7 5.4 um, M8 and M9 10.8 um                0.71 / 0.81  1.30
+M8 and M9 10.8 um                           1.24 / 1.37  2.26 / 2.49
+M8 and M9 5.4 um                                         1.98 / 1.85
+M7 5.4 um, M8 and M9 10.8 um                0.71 / 0.81  1.30 / 1.48
 ==========================================  ===========  ===========
 
-The worst points are the macros themselves, all 24 within 0.2 points of
+The worst points are the macros themselves, all 22 within 0.2 points of
 the worst at 1.2 mW (``u_transmit_line.g_slice[5]``, 2.15% on VDD), not
 one macro at the notch. With one layer and its vias at a negligible
 resistance in turn, the worst VDD drop at 1.2 mW read 1.00% (M5), 0.60%
