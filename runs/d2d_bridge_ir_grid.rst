@@ -30,7 +30,7 @@ M8 and M9 5.4 um                                         1.98 / 1.85
 M7 5.4 um, M8 and M9 10.8 um                0.71 / 0.81  1.30 / 1.48
 ==========================================  ===========  ===========
 
-The worst points are the macros themselves, all 22 within 0.2 points of
+The worst points are the macros themselves, 20 of the 22 within 0.45 points of
 the worst at 1.2 mW (``u_transmit_line.g_slice[5]``, 2.15% on VDD), not
 one macro at the notch. With one layer and its vias at a negligible
 resistance in turn, the worst VDD drop at 1.2 mW read 1.00% (M5), 0.60%
