@@ -21,7 +21,9 @@ proc extract {rules spef} {
   read_spef -corner fast $spef
 }
 
-extract $rules $spef
+# the routed parasitics come from a session of their own (flow/port/extract.tcl)
+read_spef -corner slow $::env(PORT_SPEF)
+read_spef -corner fast $::env(PORT_SPEF)
 report_corners $reports/eco_before.txt
 report_to_file $reports/eco_electrical_before.txt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -90,8 +92,6 @@ if {$setup < 0 || $hold < 0} {
 
   write_db $::env(PORT_OUTPUT)
 
-  # Note that the first extraction has dropped the router's patches on the
-  # nets that this round leaves alone.
   extract $rules $spef
   report_corners $reports/eco_after.txt
   puts [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
@@ -101,8 +101,6 @@ if {$setup < 0 || $hold < 0} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
 } else {
-  # extract_parasitics drops the router's patches in memory, so the routed
-  # database is passed on as it was read
   puts "no setup or hold violation, nothing to repair"
   file copy -force $::env(PORT_INPUT) $::env(PORT_OUTPUT)
   file mtime $::env(PORT_OUTPUT) [clock seconds]

@@ -119,10 +119,11 @@ port-route: $(PORT_BUILD)/5_2_route.odb
 
 # last setup and hold repair on extracted parasitics
 $(PORT_STAMPS)/eco: FORCE $(PORT_BUILD)/5_2_route.odb
-	@scripts/update_hash $@ $(PORT_STAMPS)/route $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/eco.tcl
+	@scripts/update_hash $@ $(PORT_STAMPS)/route $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/extract.tcl flow/port/eco.tcl
 
 $(PORT_BUILD)/5_3_eco.odb: $(PORT_STAMPS)/eco
-	$(call port_stage,eco,$(PORT_BUILD)/5_2_route.odb,$@,$(PORT_BUILD)/logs/5_3_eco.log,PORT_FAST_LIBERTY='$(call port_liberty_at,BC)')
+	$(call port_stage,extract,$(PORT_BUILD)/5_2_route.odb,$(PORT_BUILD)/5_2_route.spef,$(PORT_BUILD)/logs/5_3_extract.log)
+	$(call port_stage,eco,$(PORT_BUILD)/5_2_route.odb,$@,$(PORT_BUILD)/logs/5_3_eco.log,PORT_FAST_LIBERTY='$(call port_liberty_at,BC)' PORT_SPEF=$(PORT_BUILD)/5_2_route.spef)
 
 port-eco: $(PORT_BUILD)/5_3_eco.odb
 

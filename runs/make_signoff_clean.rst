@@ -1,0 +1,48 @@
+make signoff from a clean checkout: runs clean-1 to clean-3
+===========================================================
+
+Each run cloned the repository into an empty folder with an empty build
+folder and ran ``make signoff`` with a fresh home and only the tool
+variables set (``env -i PATH HOME FLOW_HOME PDK_ROOT PDK PYTHON_EXE``).
+None reached the top.
+
+=======  ========  ==========================  ===================================================
+run      commit    threads (port, top)         end
+=======  ========  ==========================  ===================================================
+clean-1  2631f4a   6, 9                        port global route: overflow of 4 after the first
+                                               repair round, GRT-0116, 30 minutes in
+clean-2  b33293a   8, 12                       stopped in the port's global route to take the
+                                               top's grid change of commit 3657cd8
+clean-3  3657cd8   8, 12                       port ECO stage: detailed route with 2,533,031
+                                               violations, then a segmentation fault, 62 minutes in
+=======  ========  ==========================  ===================================================
+
+clean-1
+-------
+
+Up to the scan stage the port's databases were identical to those of run
+port-route-4 (same checksum of ``3_scan.odb``, at the same 6 threads). The
+tree stage's last legalization then mirrored 15,285 cells against
+15,284, and the global route after the first repair round ended with an
+overflow of 4 in four gcells at x = 34 um by the north edge, where
+port-route-4 had none. The stage stopped there, since those routes did
+not allow congestion. They now keep their overflow for the detailed
+router (``flow/port/grt.tcl``).
+
+clean-3
+-------
+
+At 8 threads the port's global route ended with no overflow but with setup
+-39.3 ps and hold -38.6 ps on the routed estimate (port-route-4: +22.1
+and -1.1 ps); the detailed route then ended with 0 violations. Its ECO
+stage found hold misses on the extracted layout, and so, for the first
+time, repaired and routed again. The stage had extracted in the same
+session, which drops the router's patches from every wire in memory, and
+the route after the repair read 2,533,031 violations and crashed in its
+connectivity check (``checkConnectivity break, net rx_dat_data[210]``).
+In port-route-4 the ECO stage found nothing to repair and passed the
+routed database on. Extraction now runs in a session of its own
+(``flow/port/extract.tcl``) and the ECO stage reads its SPEF.
+
+Not run in any of the three: the top's stages, either level's sign-off,
+``make checks`` and ``make sims``.
