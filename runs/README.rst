@@ -273,3 +273,33 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_ir_grid.rst
+   * - clean-1
+     - both
+     - make signoff from a clean checkout of 2631f4a: stopped at the port's global route (overflow 4, GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 4
+     - not run
+     - not read
+     - make_signoff_clean.rst
+   * - clean-2
+     - both
+     - make signoff from a clean checkout of b33293a: stopped by hand in the port's global route for the grid change
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - make_signoff_clean.rst
+   * - clean-3
+     - both
+     - make signoff from a clean checkout of 3657cd8: port routed with 0 violations; stopped at the port's ECO route (crash)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - make_signoff_clean.rst
