@@ -44,5 +44,18 @@ In port-route-4 the ECO stage found nothing to repair and passed the
 routed database on. Extraction now runs in a session of its own
 (``flow/port/extract.tcl``) and the ECO stage reads its SPEF.
 
+The ECO stage was run again that way on clean-3's routed port (commit
+c5a7e95, 2 threads, run port-eco-test). It read setup -46.5 ps, hold -9.5
+ps and 106 slew and capacitance pins before, repaired (20 buffers by the
+electrical repair, 44 cells resized, 42 hold buffers) and routed 386 nets
+again: the router's passes read 3,123 violations after the first and 0
+at the end, in 22 minutes. After it, the flow's own report read hold +4.1
+ps and setup -220.6 ps, 116 slew and capacitance pins. The worst setup path
+is ``scan_en`` into the receive FIFO's scan enables, timed in the flow's
+constraints under the one-cycle bound of the fclk to pclk crossing, where a
+BUFx4 of the repair drives a long net for 326.5 ps. Sign-off's func mode
+holds ``scan_en`` at 0, and its shift mode times that path at the shift
+period; sign-off was not run on this port.
+
 Not run in any of the three: the top's stages, either level's sign-off,
 ``make checks`` and ``make sims``.
