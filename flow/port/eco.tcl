@@ -3,7 +3,6 @@ source flow/port/corners.tcl
 
 read_corners
 set ::clock_tree_built 1
-read_constraints constraints/d2d_port_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
@@ -21,7 +20,14 @@ proc extract {rules spef} {
   read_spef -corner fast $spef
 }
 
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so it is read after the extraction, as sign-off does. Read before
+# it, the routed port of run port-slew-1 showed setup -8.4 ps and hold
+# +0.4 ps, where the same database read +5.3 and +3.3 ps with the SDC after
+# its parasitics, and the repair that followed took the whole port into the
+# router again.
 extract $rules $spef
+read_constraints constraints/d2d_port_func.sdc
 report_corners $reports/eco_before.txt
 report_to_file $reports/eco_electrical_before.txt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
