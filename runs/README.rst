@@ -233,3 +233,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_groute6.rst
+   * - port-slew-1
+     - d2d_port
+     - from port-route-4's tree: global route with calibrated capacitance and slew repair after its last full route, detailed route; the ECO stage's repair was stopped
+     - -8.4 (ECO stage, SDC read before the extraction), +5.3 (SDC read after)
+     - -10.3 (ECO stage)
+     - +0.4 (ECO stage), +3.3 (SDC read after)
+     - 0
+     - 0 router violations
+     - 6,723.2
+     - d2d_port_slew.rst
+   * - port-slew-2
+     - d2d_port
+     - as port-slew-1 with setup and hold repair in the last slew passes and the ECO stage's SDC after its extraction, to GDS, views and sign-off
+     - +38.0 (signoff, SS)
+     - 0
+     - +4.3 (signoff, FF)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 6,723.5
+     - d2d_port_slew.rst
