@@ -1,56 +1,131 @@
-set top_corners {slow}
+# One round of repairs on the routed top at one corner (TOP_ECO_CORNER slow
+# or fast), from TOP_ECO_INPUT to TOP_ECO_OUTPUT, on the parasitics in
+# TOP_ECO_SPEF. With TOP_ECO_REPAIR=0 the session extracts the parasitics
+# into TOP_ECO_SPEF and reports. A divided clock takes the slow corner's
+# latency up to its divider at the fast corner too when both are loaded, so
+# each round loads its own.
+set corner $::env(TOP_ECO_CORNER)
+set top_corners $corner
 set ::clock_tree_built 1
-set input build/top/5_route.odb
+set input $::env(TOP_ECO_INPUT)
+set output $::env(TOP_ECO_OUTPUT)
+set spef $::env(TOP_ECO_SPEF)
+set stage $::env(TOP_ECO_STAGE)
+set repair [expr {$::env(TOP_ECO_REPAIR) ne "0"}]
 source flow/top/load.tcl
 
 set block [ord::get_db_block]
 source flow/top/names.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/top/reports/6_eco_before.spef
-read_spef build/top/reports/6_eco_before.spef
-report_worst_slack -max > build/top/reports/6_eco_timing.rpt
-
-# Threshold swaps first: a swap keeps the cell's outline and pins, so the
-# routed wires can stay as they are. Each swap tells the global router that
-# the cell's nets changed: without the router's grid the swap crashed
-# (signal 11 in GlobalRouter::addDirtyNet, run top-route-3), and with it the
-# router took the routed wires off every net of a swapped cell (1,078 nets
-# open at sign-off). So the swaps are chosen here and written to a list,
-# and flow/top/eco_apply.tcl makes them on the routed database in a session
-# where no router listens.
-source flow/top/route_layers.tcl
-global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp
-report_worst_slack -max >> build/top/reports/6_eco_timing.rpt
-report_tns >> build/top/reports/6_eco_timing.rpt
-set swaps [open build/top/reports/6_eco_swaps.txt w]
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne $master} {
-    puts $swaps "[$inst getName] $master"
-    incr swapped
-  }
+# Extraction drops the router's patches from every wire (58,031 on run
+# top-route-5), so a session that extracts never writes the database.
+if {!$repair} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
 }
-close $swaps
-puts "eco: $swapped threshold swaps listed"
+read_spef $spef
 
-# Sizes and buffers follow only with TOP_ECO_REROUTE=1, since each brings
-# an incremental global route and a detailed route of the whole top.
-if {![info exists ::env(TOP_ECO_REROUTE)] || $::env(TOP_ECO_REROUTE) ne "1"} {
+# The port budgets count from a register picked by its clock arrival when
+# the constraints are read, so they are read again on the extracted
+# arrivals. Read on the estimate, as in load.tcl, the fabric inputs of run
+# top-route-5 read 45 ps less input delay than in sign-off (setup +24.1
+# against -10.5 ps).
+read_sdc constraints/d2d_bridge_$mode.sdc
+
+set report build/top/reports/$stage.rpt
+puts "eco: $corner corner, $input"
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+if {$corner eq "slow"} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+}
+if {!$repair} {
+  puts [exec cat $report]
   exit
 }
 
-# Fill gives way to the repairs. Unchanged cells are locked, so that only
-# new and resized cells move in legalisation.
+proc routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
+}
+set routed [routed_nets $block]
+
+# fill gives way to the repairs
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+if {$corner eq "slow"} {
+  # The schedule's capture offsets at the fabric inputs were sized on the
+  # estimate, and the registers behind them miss setup by a few ps once
+  # extracted, with only the input's buffer on the data path. Their offset
+  # buffers take the next slower threshold, which delays the capture
+  # without moving a pin. The change is kept only if it lowers the TNS, and
+  # made before the global router listens, which would take the wires off
+  # their nets.
+  set db [ord::get_db]
+  set offsets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set iterm [sta::sta_to_db_pin [$path pin]]
+    if {$iterm eq "NULL"} continue
+    set clock_pin [[$iterm getInst] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match schedule_* [[$driver getInst] getName]]} {
+      lappend offsets [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+  }
+  set tns [sta::total_negative_slack_cmd max]
+  set swaps {}
+  foreach name [lsort -unique $offsets] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set slower [regsub {_SL$} [regsub {_L$} $master _R] _L]
+    if {$slower eq $master} continue
+    lappend swaps $inst $master
+    $inst swapMaster [$db findMaster $slower]
+  }
+  if {[sta::total_negative_slack_cmd max] <= $tns} {
+    foreach {inst master} $swaps { $inst swapMaster [$db findMaster $master] }
+    set swaps {}
+  }
+  puts "eco: [expr {[llength $swaps] / 2}] schedule offset buffers on a slower threshold"
+}
+
+# The global router keeps its grid from here on: a repair without it
+# crashed (signal 11 in GlobalRouter::addDirtyNet, run top-route-3), and
+# with it every net of a changed cell loses its wires at once. The wires
+# are kept aside during the repairs, so that a repair can be taken back.
+source flow/top/route_layers.tcl
+global_route -start_incremental
+set aside [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  $wire detach
+  dict set aside [$net getName] $wire
+}
+
+# Unchanged cells are locked, so that only new and resized cells move in
+# legalisation.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -58,27 +133,216 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+
+# setup at the slow corner
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+}
+
+# Hold with the delay cells, as in hold.tcl, and the fdi nets left to the
+# ports. Only endpoints within the margin get a cell, so the cap is a guard.
+# A net that gets a cell loses its extracted parasitics, so its other loads
+# read up to 10 ps less hold than they will have once routed, and some of
+# them get a cell too: a margin of 5 ps took 341 cells at FF where 71
+# endpoints missed.
+set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
+set_dont_touch $fdi_nets
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_percent 2} message]} {
+  puts "eco: $message"
+}
+unset_dont_touch $fdi_nets
+puts "eco: after the repairs, on the parasitics as extracted before them"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# a resized cell may overlap its neighbours, so it is legalised too
+set db [ord::get_db]
+foreach inst $locked {
+  set old [$db findMaster [lindex [dict get $before [$inst getName]] 0]]
+  set master [$inst getMaster]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# nets whose pins changed or moved are routed again
-set touched 0
+# Cells added, moved or resized. A threshold swap keeps the outline and
+# pins, so its wires stay.
+set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} { lappend changed $inst; continue }
+  lassign [dict get $before $name] old_master location orient
+  if {[$master getName] eq $old_master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} continue
+  set old [$db findMaster $old_master]
+  if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient
+      && [$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight]} {
+    incr swapped
+    continue
+  }
+  lappend changed $inst
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco: [llength $changed] cells added, moved or resized, $swapped threshold swaps, $removed cells removed"
+
+if {![llength $changed] && !$removed && !$swapped} {
+  puts "eco: nothing to repair, $input passed on"
+  file copy -force $input $output
+  exit
+}
+
+# nets on the changed cells, and nets whose pins changed, keep their old
+# wires aside, and the others get theirs back
+set dirty {}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
   }
 }
-puts "eco: $touched pins on changed cells"
-global_route -end_incremental -congestion_report_file build/top/reports/6_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set dirty $name 1 }
+}
+set old_wires [dict create]
+dict for {name wire} $aside {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $dirty $name]} {
+    $wire attach $net
+  } else {
+    dict set old_wires $name $wire
+  }
+}
+
+# The router cannot move the wires that it keeps, and a new cell under
+# M2 wires on every track over one of its pins is left with a short (one
+# after sixteen passes in the first trial). Such a cell is moved along its
+# row, or to the next rows, until each pin has a track that the kept wires
+# leave open.
+proc pin_reachable {inst obstacles bin tracks} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set reachable 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] ne "M1"} continue
+      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x0 y0 x1 y1
+      foreach y $tracks {
+        if {$y < $y0 || $y > $y1} continue
+        # a via of 18 nm and 18 nm of spacing on either side
+        set blocked {}
+        for {set i [expr {($x0 - 100) / $bin}]} {$i <= ($x1 + 100) / $bin} {incr i} {
+          set key $i,[expr {$y / $bin}]
+          if {![dict exists $obstacles $key]} continue
+          foreach box [dict get $obstacles $key] {
+            lassign $box a0 b0 a1 b1
+            if {$b0 < $y + 27 && $b1 > $y - 27} { lappend blocked [list [expr {$a0 - 27}] [expr {$a1 + 27}]] }
+          }
+        }
+        for {set x $x0} {$x <= $x1} {incr x 9} {
+          set open 1
+          foreach span $blocked {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} { set open 0; break }
+          }
+          if {$open} { set reachable 1; break }
+        }
+        if {$reachable} break
+      }
+      if {$reachable} break
+    }
+    if {!$reachable} { return 0 }
+  }
+  return 1
+}
+
+set bin 2000
+set near [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $bin - 2}]} {$i <= [$box xMax] / $bin + 2} {incr i} {
+    for {set j [expr {[$box yMin] / $bin - 2}]} {$j <= [$box yMax] / $bin + 2} {incr j} { dict set near $i,$j 1 }
+  }
+}
+set obstacles [dict create]
+set wire_paths [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $dirty [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire_paths begin $wire
+  while {[$wire_paths getNextPath $wire_path]} {
+    while {[$wire_paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} continue
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+        for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+          if {[dict exists $near $i,$j]} { dict lappend obstacles $i,$j $box }
+        }
+      }
+    }
+  }
+}
+set tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]]
+
+set blocked_cells [lmap inst $changed { expr {[pin_reachable $inst $obstacles $bin $tracks] ? [continue] : $inst} }]
+puts "eco: [llength $blocked_cells] new or resized cells with a pin under kept M2 wires"
+set moved [llength $blocked_cells]
+if {[llength $blocked_cells]} {
+  set origins [dict create]
+  foreach inst $blocked_cells { dict set origins [$inst getName] [$inst getLocation] }
+  set held_in_place {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $blocked_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend held_in_place $inst
+    }
+  }
+  foreach {dx dy} {540 0 -540 0 1080 0 -1080 0 0 270 0 -270 1620 0 -1620 0 0 540 0 -540 2160 0 -2160 0 540 270 -540 -270 2700 0 -2700 0} {
+    if {![llength $blocked_cells]} break
+    foreach inst $blocked_cells {
+      lassign [dict get $origins [$inst getName]] x y
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+    detailed_placement
+    set blocked_cells [lmap inst $blocked_cells { expr {[pin_reachable $inst $obstacles $bin $tracks] ? [continue] : $inst} }]
+  }
+  foreach inst $held_in_place { $inst setPlacementStatus PLACED }
+  puts "eco: [expr {$moved - [llength $blocked_cells]}] cells moved to open tracks, [llength $blocked_cells] left"
+}
+
+puts "eco: [dict size $dirty] nets to route again"
+
+# The global router would also take up every net that it reroutes for
+# congestion (152 nets for 29 buffers in the first trial), so the others
+# keep their wires out of its reach until it is done.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  lappend kept $net $wire
+}
+global_route -end_incremental -congestion_report_file build/top/reports/${stage}_congestion.rpt
+foreach {net wire} $kept { $wire attach $net }
 
 set fillers {}
 foreach vt {L R SL} {
@@ -86,9 +350,104 @@ foreach vt {L R SL} {
 }
 filler_placement $fillers
 global_connect
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc build/top/reports/6_eco_drc.rpt
+check_placement -verbose
+
+file delete -force build/top/reports/${stage}_drc.rpt
+source flow/top/eco_route.tcl
+
+# A new cell whose nets the router left in violations is taken out again,
+# with the new cells joined to it, and each net that they split gets its
+# old pins and wire back. With every other wire kept, the router could not
+# clear 32 violations on 163 nets around the band at FF, all on changed
+# nets, so those endpoints keep their miss rather than a short.
+set net_before [dict create]
+dict for {name pins} $pins_before {
+  foreach pin $pins { dict set net_before $pin $name }
+}
+set failed [dict create]
+foreach name $blocked { dict set failed $name 1 }
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  if {![llength [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+  lappend new_cells $inst
+}
+set taken_back 0
+while {[llength $new_cells]} {
+  # the new cells joined to the first one through their nets
+  set group [list [lindex $new_cells 0]]
+  set nets {}
+  for {set i 0} {$i < [llength $group]} {incr i} {
+    foreach iterm [[lindex $group $i] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || $net in $nets} continue
+      lappend nets $net
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst in $new_cells && $inst ni $group} { lappend group $inst }
+      }
+    }
+  }
+  set new_cells [lmap inst $new_cells { expr {$inst in $group ? [continue] : $inst} }]
+  if {![llength [lmap net $nets { expr {[dict exists $failed [$net getName]] ? $net : [continue]} }]]} continue
+
+  # each split net must get exactly its old pins back, or the group stays
+  set moves {}
+  set restored [dict create]
+  set whole 1
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst in $group} continue
+      set pin [list [$inst getName] [[$iterm getMTerm] getName]]
+      if {![dict exists $net_before $pin]} { set whole 0; continue }
+      set original [dict get $net_before $pin]
+      dict lappend restored $original $pin
+      if {$original ne [$net getName]} { lappend moves $iterm $original }
+    }
+  }
+  dict for {name pins} $restored {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ni $group && $net ni $nets} { lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
+    if {![dict exists $old_wires $name] || [dict get $pins_before $name] ne [lsort -unique $pins]} {
+      puts "eco: [$net getName] would not return to its old pins, its repair stays"
+      set whole 0
+    }
+  }
+  if {!$whole || ![dict size $restored]} continue
+  foreach {iterm name} $moves {
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+  }
+  foreach inst $group { odb::dbInst_destroy $inst }
+  foreach net $nets {
+    if {![dict exists $restored [$net getName]] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+  }
+  foreach name [dict keys $restored] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    [dict get $old_wires $name] attach $net
+    dict unset old_wires $name
+  }
+  incr taken_back [llength $group]
+}
+puts "eco: $taken_back new cells taken out again for the router's violations"
+
+# the old wires of the nets that stay changed
+set scrap [odb::dbNet_create $block eco_scrap]
+foreach {name wire} $old_wires {
+  $wire attach $scrap
+  odb::dbNet_destroy $scrap
+  set scrap [odb::dbNet_create $block eco_scrap]
+}
+odb::dbNet_destroy $scrap
+if {$taken_back} {
+  filler_placement $fillers
+}
+puts "eco: routed nets [routed_nets $block] at the end"
 
 global_connect
 check_stage
-write_db build/top/5_3_eco.odb
+write_db $output

@@ -86,11 +86,22 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/route
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 	$(top_openroad) flow/top/droute.tcl > $(call top_log,5_route) 2>&1 || { tail -40 $(call top_log,5_route); exit 1; }
 
-# repairs on the routed top against extracted parasitics, for the last misses
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_apply.tcl flow/top/names.tcl flow/top/route_layers.tcl flow/top/load.tcl
-	$(top_openroad) flow/top/eco.tcl > $(call top_log,5_3_eco) 2>&1 || { tail -40 $(call top_log,5_3_eco); exit 1; }
-	if [ "$(TOP_ECO_REROUTE)" != 1 ]; then \
-	  openroad -exit -no_init flow/top/eco_apply.tcl > $(call top_log,5_3_eco_apply) 2>&1 || { tail -40 $(call top_log,5_3_eco_apply); exit 1; }; fi
+# repairs on the routed top against extracted parasitics: a slow round for
+# setup and hold, a fast round for hold, each after a session that extracts
+# and reports, then both corners reported on the result. Each round routes
+# only the nets that it changed, and passes its input on unchanged when
+# there is nothing to repair.
+top_eco = TOP_ECO_CORNER=$(1) TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_SPEF=$(5) \
+  TOP_ECO_REPAIR=$(6) $(top_openroad) flow/top/eco.tcl > $(call top_log,$(2)) 2>&1 || { tail -40 $(call top_log,$(2)); exit 1; }
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/names.tcl \
+  flow/top/route_layers.tcl flow/top/load.tcl $(top_sdc)
+	$(call top_eco,slow,5_3_0_eco_slow,$<,,$(TOP_BUILD)/5_route.spef,0)
+	$(call top_eco,slow,5_3_1_eco,$<,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_route.spef,1)
+	$(call top_eco,fast,5_3_1_eco_fast,$(TOP_BUILD)/5_3_1_eco.odb,,$(TOP_BUILD)/5_3_1_eco.spef,0)
+	$(call top_eco,fast,5_3_2_eco,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_1_eco.spef,1)
+	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
+	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
+	cp $(TOP_BUILD)/5_3_2_eco.odb $@
 
 # the final stage takes the eco stage's database, or the routed one (TOP_FINAL_INPUT=build/top/5_route.odb)
 TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_3_eco.odb
