@@ -358,8 +358,10 @@ source flow/top/eco_route.tcl
 # A new cell whose nets the router left in violations is taken out again,
 # with the new cells joined to it, and each net that they split gets its
 # old pins and wire back. With every other wire kept, the router could not
-# clear 32 violations on 163 nets around the band at FF, all on changed
-# nets, so those endpoints keep their miss rather than a short.
+# clear 31 violations on 164 nets around the band at FF, all on changed
+# nets, so those endpoints keep their miss. The old wires come back beside
+# changed nets that were routed without them, which left two shorts on run
+# top-route-5.
 set net_before [dict create]
 dict for {name pins} $pins_before {
   foreach pin $pins { dict set net_before $pin $name }

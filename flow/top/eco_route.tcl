@@ -8,7 +8,9 @@
 # back after the route. The net itself keeps its pins, so the router's pin
 # access covers every pin, as in the first route: with the held nets made
 # special instead, their pins were left out, the changed nets' pins got
-# other access points, and 74 shorts against kept wires were left at FF.
+# other access points, and 74 violations against kept wires were left at
+# FF. The router does not check corner spacing against special wiring, so
+# sign-off's routing check found 42 such misses that it had not reported.
 set wire_paths [odb::new_dbWirePathItr]
 set wire_path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
