@@ -12,6 +12,7 @@ set output $::env(TOP_ECO_OUTPUT)
 set spef $::env(TOP_ECO_SPEF)
 set stage $::env(TOP_ECO_STAGE)
 set repair [expr {$::env(TOP_ECO_REPAIR) ne "0"}]
+set candidate [regsub {\.odb$} $output _routed.odb]
 set defer_constraints 1
 source flow/top/load.tcl
 
@@ -169,6 +170,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # pins, so its wires stay.
 set changed {}
 set swapped 0
+set swaps [open build/top/reports/${stage}_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -178,20 +180,28 @@ foreach inst [$block getInsts] {
   set old [$db findMaster $old_master]
   if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient
       && [$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight]} {
+    puts $swaps "$name [$master getName]"
     incr swapped
     continue
   }
   lappend changed $inst
 }
+close $swaps
 set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 puts "eco: [llength $changed] cells added, moved or resized, $swapped threshold swaps, $removed cells removed"
 
-if {![llength $changed] && !$removed && !$swapped} {
-  puts "eco: nothing to repair, $input passed on"
-  file copy -force $input $output
+if {![llength $changed] && !$removed} {
+  if {!$swapped} {
+    puts "eco: nothing to repair, $input passed on"
+    file copy -force $input $output
+    exit
+  }
+  dict for {name wire} $aside { $wire attach [$block findNet $name] }
+  puts "eco: threshold swaps only, every wire kept"
+  write_db $output
   exit
 }
 
@@ -211,12 +221,18 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set dirty $name 1 }
 }
 set old_wires [dict create]
+set old_guides [dict create]
 dict for {name wire} $aside {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![dict exists $dirty $name]} {
     $wire attach $net
   } else {
     dict set old_wires $name $wire
+    if {$net ne "NULL"} {
+      dict set old_guides $name [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+      }]
+    }
   }
 }
 
@@ -347,16 +363,16 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-file delete -force build/top/reports/${stage}_drc.rpt
+set violations build/top/reports/${stage}_drc.rpt
 source flow/top/eco_route.tcl
 
 # A new cell whose nets the router left in violations is taken out again,
 # with the new cells joined to it, and each net that they split gets its
 # old pins and wire back. With every other wire kept, the router could not
 # clear 31 violations on 164 nets around the band at FF, all on changed
-# nets, so those endpoints keep their miss. The old wires come back beside
-# changed nets that were routed without them, which left two shorts on run
-# top-route-5.
+# nets, so those endpoints keep their miss. The old wires and guides come
+# back beside changed nets that were routed without them, which left two
+# shorts on run top-route-5 before eco_check.tcl checked the route again.
 set net_before [dict create]
 dict for {name pins} $pins_before {
   foreach pin $pins { dict set net_before $pin $name }
@@ -370,6 +386,7 @@ foreach inst [$block getInsts] {
   lappend new_cells $inst
 }
 set taken_back 0
+set restored_nets {}
 while {[llength $new_cells]} {
   # the new cells joined to the first one through their nets
   set group [list [lindex $new_cells 0]]
@@ -427,6 +444,11 @@ while {[llength $new_cells]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     [dict get $old_wires $name] attach $net
     dict unset old_wires $name
+    if {[dict exists $old_guides $name]} {
+      $net clearGuides
+      foreach guide [dict get $old_guides $name] { odb::dbGuide_create $net {*}$guide }
+    }
+    lappend restored_nets $name
   }
   incr taken_back [llength $group]
 }
@@ -445,6 +467,14 @@ if {$taken_back} {
 }
 puts "eco: routed nets [routed_nets $block] at the end"
 
+# the nets routed here, for the check of the route
+set listed [open build/top/reports/${stage}_nets.txt w]
+foreach name $open {
+  if {$name in $restored_nets || [$block findNet $name] eq "NULL"} continue
+  puts $listed $name
+}
+close $listed
+
 global_connect
 check_stage
-write_db $output
+write_db $candidate

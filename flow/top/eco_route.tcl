@@ -9,8 +9,11 @@
 # access covers every pin, as in the first route: with the held nets made
 # special instead, their pins were left out, the changed nets' pins got
 # other access points, and 74 violations against kept wires were left at
-# FF. The router does not check corner spacing against special wiring, so
-# sign-off's routing check found 42 such misses that it had not reported.
+# FF. The router does not check corner spacing against special wiring (42
+# misses on run top-route-5 that it had not reported), so eco_check.tcl
+# checks the route again with every net in place. Its passes that route only
+# the nets of known violations, and so keep the others, skip a database that
+# has none yet, and cannot stand in for the first pass.
 set wire_paths [odb::new_dbWirePathItr]
 set wire_path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -58,7 +61,7 @@ puts "eco: [expr {[llength $held] / 4}] nets held ($held_shapes shapes), [llengt
 # were still in the database.
 foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
 
-set violations build/top/reports/${stage}_drc.rpt
+file delete -force $violations
 set route_start [clock seconds]
 detailed_route -droute_end_iter 5 -verbose 1 -output_drc $violations
 puts "eco: detailed route of [llength $open] nets in [expr {[clock seconds] - $route_start}] s"
@@ -84,6 +87,7 @@ set blocked {}
 set drc [open $violations]
 while {[gets $drc line] >= 0} {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set name [string map {\\ {}} $name]
     lappend blocked [expr {[dict exists $twins $name] ? [dict get $twins $name] : $name}]
   }
 }

@@ -19,7 +19,7 @@ top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(
   openroad -exit -no_init -threads $(TOP_THREADS)
 top_log = $(TOP_BUILD)/logs/$(1).log
 
-.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-cts top-route top-eco top-final top-gds top-views top-signoff top-image-route top-check top-early top-images
+.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-cts top-route top-eco top-eco-fault top-final top-gds top-views top-signoff top-image-route top-check top-early top-images
 FORCE:
 
 # stamps follow the content of each stage's inputs
@@ -86,22 +86,49 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/route
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 	$(top_openroad) flow/top/droute.tcl > $(call top_log,5_route) 2>&1 || { tail -40 $(call top_log,5_route); exit 1; }
 
-# repairs on the routed top against extracted parasitics: a slow round for
+# Repairs on the routed top against extracted parasitics: a slow round for
 # setup and hold, a fast round for hold, each after a session that extracts
-# and reports, then both corners reported on the result. Each round routes
-# only the nets that it changed, and passes its input on unchanged when
-# there is nothing to repair.
+# and reports, then both corners reported on the result. A round routes
+# only the nets that it changed, then checks that route with every net in
+# place and routes the nets of any violation again, up to
+# TOP_ECO_PASSES checks. A route that stays in violation gives way to the
+# round's threshold swaps alone on the round's input. A round with nothing
+# to repair passes its input on unchanged.
+TOP_ECO_PASSES ?= 3
 top_eco = TOP_ECO_CORNER=$(1) TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_SPEF=$(5) \
   TOP_ECO_REPAIR=$(6) $(top_openroad) flow/top/eco.tcl > $(call top_log,$(2)) 2>&1 || { tail -40 $(call top_log,$(2)); exit 1; }
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/names.tcl \
-  flow/top/route_layers.tcl flow/top/load.tcl $(top_sdc)
+top_eco_step = TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_ROUTED=$(basename $(4))_routed.odb \
+  TOP_ECO_PASS=$$pass $(top_openroad) flow/top/$(1).tcl > $(call top_log,$(2)_$(subst eco_,,$(1))$$pass) 2>&1
+top_eco_round = rm -f $(4) $(basename $(4))_routed.odb; \
+  $(call top_eco,$(1),$(2),$(3),$(4),$(5),1); \
+  pass=1; while [ ! -f $(4) ]; do \
+    $(call top_eco_step,eco_check,$(2),$(3),$(4)) || { tail -40 $(call top_log,$(2)_check$$pass); exit 1; }; \
+    if [ -f $(4) ] || [ $$pass -ge $(TOP_ECO_PASSES) ]; then break; fi; \
+    $(call top_eco_step,eco_fix,$(2),$(3),$(4)) || { tail -20 $(call top_log,$(2)_fix$$pass); break; }; \
+    pass=$$((pass + 1)); done; \
+  if [ ! -f $(4) ]; then $(call top_eco_step,eco_apply,$(2),$(3),$(4)) || { tail -40 $(call top_log,$(2)_apply$$pass); exit 1; }; fi
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl \
+  flow/top/eco_fix.tcl flow/top/eco_apply.tcl flow/top/names.tcl flow/top/route_layers.tcl flow/top/load.tcl $(top_sdc)
 	$(call top_eco,slow,5_3_0_eco_slow,$<,,$(TOP_BUILD)/5_route.spef,0)
-	$(call top_eco,slow,5_3_1_eco,$<,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_route.spef,1)
+	$(call top_eco_round,slow,5_3_1_eco,$<,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_route.spef)
 	$(call top_eco,fast,5_3_1_eco_fast,$(TOP_BUILD)/5_3_1_eco.odb,,$(TOP_BUILD)/5_3_1_eco.spef,0)
-	$(call top_eco,fast,5_3_2_eco,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_1_eco.spef,1)
+	$(call top_eco_round,fast,5_3_2_eco,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_1_eco.spef)
 	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
 	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
 	cp $(TOP_BUILD)/5_3_2_eco.odb $@
+
+# the eco stage's route check seen to fail once, on a net drawn over a
+# neighbour's wire
+top-eco-fault: $(TOP_BUILD)/5_route.odb
+	mkdir -p $(TOP_BUILD)/faults
+	FAULT_INPUT=$< FAULT_OUTPUT=$(TOP_BUILD)/faults/eco_short.odb FAULT_NETS=$(TOP_BUILD)/reports/eco_fault_nets.txt \
+	  $(top_openroad) tests/cases/eco/short_planted.tcl > $(call top_log,eco_fault) 2>&1 || { tail -20 $(call top_log,eco_fault); exit 1; }
+	rm -f $(TOP_BUILD)/faults/eco_short_clean.odb
+	TOP_ECO_STAGE=eco_fault TOP_ECO_ROUTED=$(TOP_BUILD)/faults/eco_short.odb TOP_ECO_OUTPUT=$(TOP_BUILD)/faults/eco_short_clean.odb \
+	  TOP_ECO_PASS=1 $(top_openroad) flow/top/eco_check.tcl > $(call top_log,eco_fault_check) 2>&1 \
+	  || { tail -20 $(call top_log,eco_fault_check); exit 1; }
+	if [ -f $(TOP_BUILD)/faults/eco_short_clean.odb ]; then echo "missed: the eco check passed a planted short"; exit 1; fi
+	grep '^routed Short' $(TOP_BUILD)/reports/eco_fault_check1.rpt
 
 # the final stage takes the eco stage's database, or the routed one (TOP_FINAL_INPUT=build/top/5_route.odb)
 TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_3_eco.odb
