@@ -94,7 +94,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 # TOP_ECO_PASSES checks. A route that stays in violation gives way to the
 # round's threshold swaps alone on the round's input. A round with nothing
 # to repair passes its input on unchanged.
-TOP_ECO_PASSES ?= 3
+TOP_ECO_PASSES ?= 2
 top_eco = TOP_ECO_CORNER=$(1) TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_SPEF=$(5) \
   TOP_ECO_REPAIR=$(6) $(top_openroad) flow/top/eco.tcl > $(call top_log,$(2)) 2>&1 || { tail -40 $(call top_log,$(2)); exit 1; }
 top_eco_step = TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_ROUTED=$(basename $(4))_routed.odb \
