@@ -233,3 +233,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_groute6.rst
+   * - top-route-5-eco2
+     - d2d_bridge
+     - ECO stage on top-route-5's routed database: the SS round kept 15 of its 24 hold cells and 9 threshold swaps, the FF round fell back to its threshold swaps (none)
+     - +0.4 (signoff, SS, func)
+     - 0 (signoff)
+     - -25.7 (signoff, SS), -44.9 (signoff, FF)
+     - not read
+     - 16 in sign-off's routing check, 0 shorts, as top-route-5
+     - 4,233.7 and 6,179.7 of SRAM
+     - d2d_bridge_eco_incremental.rst
