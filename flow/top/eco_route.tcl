@@ -147,10 +147,16 @@ puts "eco: routed nets $routed before, $after after"
 if {[llength $unrouted]} { error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]" }
 if {$after < $routed} { error "eco: [expr {$routed - $after}] nets lost their wires" }
 
-# nets named in the violations left
+# Nets named in the violations left. An end-of-line keep-out of one net
+# against the corner marks alone is left to eco_check.tcl: after the first
+# fix pass at FF of run top-route-5-eco2 the router reported 12 of them,
+# and the check with every net in place found none.
 set blocked {}
+set type ""
 set drc [open $violations]
 while {[gets $drc line] >= 0} {
+  if {[regexp {violation type: (.+)$} $line -> type]} continue
+  if {$type eq "Lef58EolKeepOut" && [llength [regexp -all -inline {net:\S+} $line]] == 1 && [string match *obstruction:* $line]} continue
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set name [string map {\\ {}} $name]
     lappend blocked [expr {[dict exists $twins $name] ? [dict get $twins $name] : $name}]
