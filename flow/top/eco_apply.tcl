@@ -1,11 +1,13 @@
-# Makes the eco stage's threshold swaps on the routed database, in a session
-# with no timing repair and no global router, so that every routed wire
-# stays: a swap keeps the cell's outline and pins. The stage fails if a net
-# loses its wire or a listed cell or master is missing.
-read_db build/top/5_route.odb
+# A round whose route stays in violation gives way to its threshold swaps
+# alone, made on the round's input. A swap keeps the cell's outline and
+# pins, so every routed wire stays. No timing repair and no global router
+# run here: either would take the wires off the swapped cells' nets.
+set stage $::env(TOP_ECO_STAGE)
+set input $::env(TOP_ECO_INPUT)
+set output $::env(TOP_ECO_OUTPUT)
+read_db $input
 set db [ord::get_db]
 set block [ord::get_db_block]
-source flow/top/names.tcl
 
 proc routed_nets {block} {
   set count 0
@@ -16,9 +18,10 @@ proc routed_nets {block} {
 }
 set routed [routed_nets $block]
 
-set swaps [open build/top/reports/6_eco_swaps.txt]
+set swaps [open build/top/reports/${stage}_swaps.txt]
 set swapped 0
 while {[gets $swaps line] >= 0} {
+  if {$line eq ""} continue
   lassign $line name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
@@ -33,6 +36,6 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 
 set after [routed_nets $block]
-puts "eco: $swapped threshold swaps made, routed nets $routed before and $after after"
+puts "eco: route not clean, $swapped threshold swaps made on $input, routed nets $routed before and $after after"
 if {$after != $routed} { error "eco: [expr {$routed - $after}] nets lost their wires" }
-write_db build/top/5_3_eco.odb
+write_db $output
