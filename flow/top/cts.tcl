@@ -58,9 +58,23 @@ puts [format "cts: %d buffers off the divided net, clock buffer beside the divid
   [llength $repair_buffers] [um $x] [um $y]]
 
 # aclk_out is held off aclk's root net and hung on its tree after it is
-# built, so that the axi4-lite master sees the clock of aclk's registers
+# built, so that the axi4-lite master sees the clock of aclk's registers.
+# The output buffer that the placement put on the pin goes with its net:
+# left in place, it stayed on aclk's tree as a sink driving an unloaded net
+# named aclk_out, which the written netlist joined to the port as a second
+# driver (run clean-4, sign-off's structure check).
 set aclk_out [$block findBTerm aclk_out]
+set aclk_out_net [$aclk_out getNet]
 $aclk_out disconnect
+foreach iterm [$aclk_out_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    error "cts: aclk_out's net has [$inst getName]/[[$iterm getMTerm] getName], not only its output buffer"
+  }
+  puts "cts: output buffer [$inst getName] removed from aclk_out"
+  odb::dbInst_destroy $inst
+}
+odb::dbNet_destroy $aclk_out_net
 
 # Tree on M5's estimate of the clock wires. Built on the extraction's
 # values (36.1 ohm/um with the detour), the tree's own balancing took the
