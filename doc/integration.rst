@@ -156,12 +156,12 @@ Power
      - supply pins
      - grid
    * - ``d2d_bridge``
-     - ``VDD`` and ``VSS`` on M9, 19 straps each, 1.6 um wide at a 21.6
+     - ``VDD`` and ``VSS`` on M9, 37 straps each, 1.6 um wide at a 10.8
        um pitch, running north and south over the leg's full height and
        ending below the notch east of the leg
      - M1 and M2 rails on the rows, M5 straps of 0.12 um at 2.16 um where
        there are rows, M6 of 0.288 um at 5.4 um outside the ports, M7 of
-       0.544 um at 10.8 um over the L, M8 and M9 of 1.6 um at 21.6 um
+       0.544 um at 5.4 um over the L, M8 and M9 of 1.6 um at 10.8 um
    * - ``d2d_port``
      - ``VDD`` and ``VSS`` on M6, 21 straps each, 0.288 um wide at a 5.4
        um pitch, running east and west over x 1.08 to 88.88
@@ -170,7 +170,7 @@ Power
 
 The top's M7 straps join the ports' M6 straps through V6, and the macros'
 M4 supply pins join the top's M5 straps. The counts of straps are those of
-top-route-5 and port-route-3, and the port's count grows with its height.
+run clean-4.
 
 The static drop limit is 3% on each rail, of which the top takes 2% and the
 port 1%. Each level is judged by its own sign-off run, at 0.7 V with the
