@@ -7,54 +7,60 @@ an L, and it contains the four placements of the partition ``d2d_port``
 sees only the top's pins, supply straps and views. The partition's figures
 are given where the top's views rest on them.
 
-The figures below come from the runs port-route-3 and top-route-5, built by
-``make signoff`` from the files of commit 16b2fdf (``runs/README.rst``).
-Each figure names its run. A figure that rests on the SRAM's typical-only
-view, or on the port's Liberty view in place of its netlist, is marked as
-an estimate. The flow's outline has changed since those runs: the port is
-90 x 133.65 um (run port-route-4) and the top's leg holds two rows of
-twelve macros, for an L of 400.032 x 278.64 um with a leg of 200.016 x
-88.56 um (run top-groute-6, global route only). The pins keep their sides
-and layers, and the port's north pins alternate transmit and receive. Until
-a top is routed on that outline, the figures here are those of top-route-5.
+The figures below come from run clean-4, built by ``make signoff`` from an
+empty checkout of commit bc72aa2 (``runs/make_signoff_clean4.rst``), and
+from clean-4n, the same layout with the unloaded net of ``aclk_out``'s old
+output buffer renamed. Each figure names its run, and the few that neither
+run measured keep the name of an older one. A figure that rests on the
+SRAM's typical-only view, or on the port's Liberty view in place of its
+netlist, is marked as an estimate.
 
 Outline
 -------
 
 ``flow/port/floorplan.tcl`` and ``flow/top/floorplan.tcl`` derive every
 size, and the top's height follows from the port's cell area. The port is
-90 um wide. Its height is the rows that its cell area after the scan swap needs
-at 58%, with 3% added for taps and repair buffers, and a margin of 1.08 um
-at each edge. At the top, positions in x lie on a 0.432 um grid and
+90 um wide. Its height is the rows that its cell area after the scan swap,
+grown to its routed size, needs at 58%, and a margin of 1.08 um at each
+edge. The routed port's cells cover 58.7% of its core (clean-4, ``make
+checks-port``). At the top, positions in x lie on a 0.432 um grid and
 positions in y on a 2.16 um grid.
 
 ===============  ===========  ========================================  ============
 size             um           derivation                                run
 ===============  ===========  ========================================  ============
-port             90 x 114.75  417 rows of 0.27 um for 5,556.6 um2 of    port-route-3
+port             90 x 133.65  487 rows of 0.27 um for 5,556.6 um2 of    clean-4
                               cells, and the margins
-port pitch       100.224      port width and 10 um, rounded up to the   top-route-5
+port pitch       100.224      port width and 10 um, rounded up to the   clean-4
                               0.432 um grid
-channel          10.224       port pitch less the port width            top-route-5
-fdi buffer rows  4.32         below the ports                           top-route-5
-band             51.57        about 52 um above the ports, to the 2.16  top-route-5
+channel          10.224       port pitch less the port width            clean-4
+fdi buffer rows  4.32         below the ports                           clean-4
+band             52.11        about 52 um above the ports, to the 2.16  clean-4
                               um grid
-strip            400.032 x    fdi rows, port height and band            top-route-5
-                 170.64
-leg              112.32 x     eight macros of 8.36 um, four logic       top-route-5
-                 123.12       columns of 10 um and two edges of 2.7 um
-                              wide, three macro rows of 34.56 um and
-                              zones of 4.32 and 15.12 um high
-bounding box     400.032 x    strip and leg                             top-route-5
-                 293.76
-notch            287.712 x    the bounding box less the L, at the       top-route-5
-                 123.12       north-east corner
+strip            400.032 x    fdi rows, port height and band            clean-4
+                 190.08
+leg              200.016 x    from the west edge to the middle of the   clean-4
+                 88.56        channel between ``u_port1`` and
+                              ``u_port2``, on the 0.432 um grid, with
+                              macros of 8.36 um in facing pairs around
+                              six logic columns, and two macro rows of
+                              34.56 um and zones of 4.32 and 15.12 um
+                              high
+bounding box     400.032 x    strip and leg                             clean-4
+                 278.64
+notch            200.016 x    the bounding box less the L, at the       clean-4
+                 88.56        north-east corner
 ===============  ===========  ========================================  ============
 
 The strip's height, and with it the top's, grows one for one with the
-port's height, to the 2.16 um grid. The top's width, the leg and the notch
-do not depend on the port. The ports stand at x = 4.32 + 100.224 N and
-y = 4.32 um. The L covers 82,090.3 um2 (top-route-5).
+port's height, to the 2.16 um grid. The top's width and the heights of the
+leg and the notch do not depend on the port. The leg's width, and with it
+the notch's, follows the port pitch. The ports stand at x = 4.32 + 100.224 N
+and y = 4.32 um. The leg holds the 22 macros in two rows, twelve in the
+south row and ten in the north row, with those of the transmit buffers in
+its west half and those of the receive buffers in its east half (clean-4).
+Sign-off takes the bounding box, 111,464.9 um2, as the die area (clean-4).
+The L's own area was not measured in clean-4.
 
 Keep-outs
 ~~~~~~~~~
@@ -71,7 +77,7 @@ The top routes signals on M2 to M7 (clocks on M4 to M7) and its supply on
 M1 to M9. Over each port it blocks M1 to M5 and the cuts up to V5, except
 0.5 um pin rows along the port's north and south edges, and it places no
 straps of its own on M5 or M6 there. The port routes its signals on M2 to M5 and holds
-only its supply straps on M6 (port-route-3). The channels and the strip's
+only its supply straps on M6 (clean-4). The channels and the strip's
 margins hold no rows and carry wires only.
 
 Pins
@@ -79,7 +85,7 @@ Pins
 
 ``flow/top/place_pins.tcl`` and the fdi and clock placements of
 ``flow/top/floorplan.tcl`` put the top's 3,624 signal pins on three edges
-(top-route-5).
+(clean-4, the top's LEF).
 
 .. list-table::
    :header-rows: 1
@@ -94,21 +100,21 @@ Pins
      - 710
      - north
      - M5, M7
-     - x 0.72 to 56.16, the leg's west half
+     - x 4.09 to 100.00, the leg's west half
    * - ``fab_rx_*``
      - 710
      - north
      - M5, M7
-     - x 56.88 to 111.82, the leg's east half
+     - x 106.32 to 190.43, the leg's east half
    * - ``fdiN_*`` and ``pclkN``
      - 517 each
      - south
      - M3, M5
-     - below ``u_portN``, x 5.47 to 93.15 for N = 0, plus 100.224 N
+     - below ``u_portN``, x 5.48 to 93.14 for N = 0, plus 100.224 N
    * - ``pclkN_rst_n``
      - 4
      - south
-     - M5
+     - M5, M3 (``pclk1_rst_n``)
      - within ``u_portN``'s width
    * - ``fclk``, ``fclk_rst_n``
      - 2
@@ -120,20 +126,22 @@ Pins
      - 130
      - west
      - M4
-     - y 119.09 to 174.89, between the ports' north edge and the lowest
+     - y 138.01 to 194.36, between the ports' north edge and the lowest
        macro
 
-Each top fdi pin stands below the port's pin of the same name, on the same
-layer. A south pin on M5 within 0.072 um of an M5 strap is then moved
-sideways in steps of an M5 track until it is clear. In top-route-5, 207
-south pins moved, by at most 0.240 um, and at 15 or 16 places under each
-port two neighboring pins changed places. The bump connections must
-therefore take the pin positions from the top's LEF, not a pitch from the
-bump order.
+Each top fdi pin stands straight below the port's pin of the same name, on
+the same layer. A south pin on M5 within 0.072 um of an M5 strap would
+stand too close to the strap's end, so it is put on M3 in the same place,
+where the top has no straps, and the router climbs to the port's pin. In
+clean-4, 207 of the 1,038 south pins on M5 went to M3, and the pins keep
+the bump order. The pins are snapped to the routing tracks, so the bump
+connections must take the pin positions and layers from the top's LEF, not
+a pitch from the bump order.
 
 The port has 2,031 signal pins, 517 on its south edge and 1,514 on its
-north edge (port-route-3). They alternate between M3 and M5 and are spread
-evenly over x 1.08 to 88.92 um, and the south pins stand 0.170 um apart.
+north edge (clean-4). They alternate between M3 and M5 and are spread
+evenly over x 1.08 to 88.92 um, then snapped to the routing tracks, so the
+south pins stand 0.129 to 0.207 um apart, 0.170 um on average (clean-4).
 The south edge holds the FDI in the module's bump order, west to east:
 
 #. ``fdi_lp_data`` lanes 0 to 15, each lane bits 0 to 7 of byte ``L`` and
@@ -142,8 +150,9 @@ The south edge holds the FDI in the module's bump order, west to east:
    ``fdi_lp_linkerror``
 #. ``fdi_pl_data`` lanes 15 down to 0, each lane in the same bit order
 
-The north edge holds the top-facing ports, transmit west and receive east,
-with ``fclk``, the resets, ``scan_*`` and ``test_mode`` near its middle.
+The north edge holds the top-facing ports. Transmit and receive pins
+alternate along it, with ``fclk``, the resets, ``scan_*`` and ``test_mode``
+near its middle, at x 44.76 to 45.19 um (clean-4).
 
 Power
 -----
@@ -163,7 +172,7 @@ Power
        there are rows, M6 of 0.288 um at 5.4 um outside the ports, M7 of
        0.544 um at 5.4 um over the L, M8 and M9 of 1.6 um at 10.8 um
    * - ``d2d_port``
-     - ``VDD`` and ``VSS`` on M6, 21 straps each, 0.288 um wide at a 5.4
+     - ``VDD`` and ``VSS`` on M6, 25 straps each, 0.288 um wide at a 5.4
        um pitch, running east and west over x 1.08 to 88.88
      - M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um,
        both at 5.4 um
@@ -180,23 +189,27 @@ as ideal sources. ``make checks-ir`` adds the two levels' drops.
 ====  =========  ===========  ===========  ===============================
 rail  port (1%)  top (2%)     sum (3%)     worst place in the top
 ====  =========  ===========  ===========  ===============================
-VDD   0.47%      2.35%, miss  2.82%        ``u_receive_line.g_slice[4]``'s
-                                           macro, by the notch's edge
-VSS   0.46%      2.60%, miss  3.06%, miss  the same macro
+VDD   0.46%      1.02%        1.48%        ``delaybuf_3_fclk``, at x 132.57
+                                           and y 193.86 um, in the leg's
+                                           south zone below the macros
+VSS   0.47%      1.10%        1.56%        ``hold22797``, at x 262.20 and
+                                           y 0.27 um, in the fdi rows
+                                           below ``u_port2``
 ====  =========  ===========  ===========  ===============================
 
-The port's figures are from port-route-3, the others from top-route-5. The
-top's figures are estimates. Each macro enters them at 6.71 to 6.80 mW,
-which is its typical view's power on ``test=workload`` (5.51 to 5.60 mW)
-and the 1.2 mW that ``macro_mw`` in ``signoff/d2d_bridge.limits.toml``
-adds. The 22 macros draw 148.4 mW. Each port enters as one instance of
-19.85 mW, its own run's power.
+The port's and the top's figures are from their sign-off runs of clean-4,
+and the sums from ``make checks-ir`` on clean-4n. The top's figures are
+estimates. Each macro enters them at 6.71 to 6.78 mW, which is its typical
+view's power on ``test=workload`` (5.51 to 5.58 mW) and the 1.2 mW that
+``macro_mw`` in ``signoff/d2d_bridge.limits.toml`` adds. The 22 macros draw
+148.3 mW. Each port enters as one instance of 20.98 mW, its own run's power
+(clean-4).
 
 ==============  ========  ==================================================
 level           power     run
 ==============  ========  ==================================================
-``d2d_port``    19.85 mW  port-route-3, typical corner, ``test=workload``
-``d2d_bridge``  268.2 mW  top-route-5, the same, with the four ports and the
+``d2d_port``    20.98 mW  clean-4, typical corner, ``test=workload``
+``d2d_bridge``  270.7 mW  clean-4, the same, with the four ports and the
                           macros (estimate)
 ==============  ========  ==================================================
 
@@ -238,54 +251,55 @@ from the port's pin. The limits are the specification's.
      - run
    * - fclk
      - the top's registers
-     - 482.1 ps mean
-     - 324.0 ps mean
+     - 458.5 ps mean
+     - 293.0 ps mean
      - none
-     - top-route-5, sign-off
+     - clean-4, sign-off
    * - fclk
      - the ports' flops
-     - 560.4 to 606.6 ps, miss at ``u_port0`` and ``u_port1``
-     - 361.0 to 386.9 ps
+     - 565.8 to 578.4 ps
+     - 378.0 to 387.7 ps
      - 600 ps
-     - top-route-5, ``make checks-flat``
+     - clean-4n, ``make checks-flat``
    * - pclkN
      - ``u_portN``'s flops
-     - 212.5 to 212.7 ps
-     - 131.0 to 131.1 ps
+     - 215.4 to 215.5 ps
+     - 124.7 to 124.8 ps
      - 350 ps
-     - top-route-5, ``make checks-flat``
+     - clean-4n, ``make checks-flat``
    * - aclk
      - the register file
-     - 681.5 ps, miss
-     - 408.3 ps
+     - 508.9 ps, miss
+     - 327.8 ps
      - 420 ps
-     - top-route-5, ``make checks-flat``
+     - clean-4n, ``make checks-flat``
    * - fclk at the port's pin
      - the port's flops
-     - 289.2 ps mean
-     - 171.5 ps mean
+     - 295.4 ps mean
+     - 176.6 ps mean
      - none
-     - port-route-3, sign-off
+     - clean-4, sign-off
    * - pclk at the port's pin
      - the port's flops
-     - 186.5 ps mean
-     - 109.4 ps mean
+     - 183.8 ps mean
+     - 107.2 ps mean
      - none
-     - port-route-3, sign-off
+     - clean-4, sign-off
 
-The spread of fclk at the top's registers is 298.4 ps at the slow corner
-against 80 ps, and the same across the levels against 100 ps (top-route-5,
-``make checks-flat``). Within a port fclk spreads over 56.8 ps and pclk
-over 20.9 ps, and aclk spreads over 14.8 ps at the top.
+At the slow corner fclk spreads over 233.9 ps at the top's registers
+against 80 ps, and over 293.5 ps across the levels against 100 ps (clean-4n,
+``make checks-flat``). Within a port fclk spreads over 70.4 ps and pclk
+over 29.7 ps, and aclk spreads over 13.3 ps at the top.
 
 Schedule
 ~~~~~~~~
 
 ``constraints/d2d_bridge_schedule.tcl`` holds three clock offsets, each
-against the mean fclk arrival at the top's own registers at the slow
-corner. The hand-off SDC carries them. ``make checks-schedule`` measures
-them after routing within 15 ps, against a reference of 515.5 ps in
-top-route-5.
+against the mean fclk arrival at the top's own registers and planned at the
+slow corner. The hand-off SDC carries them. ``make checks-schedule``
+measures them after routing at the slow and the fast corner, each within
+15 ps of its plan. The routed offsets below are those of clean-4n, against
+a reference of 490.9 ps at the slow corner and 312.7 ps at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -294,22 +308,22 @@ top-route-5.
    * - offset
      - clock pins
      - planned
-     - routed
+     - routed, slow and fast
      - paid by
    * - ``fabric_transmit_capture``
      - ``u_fabric_capture.tx_*/CLK``
      - +70 ps
-     - +75.3 ps, met
+     - +78.8 ps, met, and +43.7 ps, miss
      - the half cycle into the transmit buffers
    * - ``credit_return_capture``
      - ``u_credit_pool_*.return_sum*/CLK``
      - +150 ps
-     - not yet routed
+     - +151.7 ps, met, and +91.9 ps, miss
      - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
      - -35 ps
-     - -74.3 ps, miss
+     - -21.6 ps and -21.0 ps, met
      - the paths into the macros
 
 The late offsets are chains of BUFx2 on the sinks' leaf nets. The early one
@@ -459,6 +473,7 @@ alone, so it must be asserted after power-up. The plain sequence is to
 assert all resets together with the clocks running, hold them for 10 fclk
 cycles and release them together. ``test=reset_min`` and ``make sim-reset``
 apply the minimum lengths, together and staggered, and pass (top-route-5).
+They were not run on clean-4.
 
 Scan and test
 -------------
@@ -472,10 +487,10 @@ dividing while shifting.
 ======  ==================  =====  =================================
 chain   clock               flops  run
 ======  ==================  =====  =================================
-0       fclk, the top       4,971  top-route-5, ``scan_chains.txt``
-1       aclk, the top       106    top-route-5, ``scan_chains.txt``
-2 + 2N  fclk, ``u_portN``   8,935  port-route-3, ``scan_chains.txt``
-3 + 2N  pclkN, ``u_portN``  1,312  port-route-3, ``scan_chains.txt``
+0       fclk, the top       4,971  clean-4, ``scan_chains.txt``
+1       aclk, the top       106    clean-4, ``scan_chains.txt``
+2 + 2N  fclk, ``u_portN``   8,935  clean-4, ``scan_chains.txt``
+3 + 2N  pclkN, ``u_portN``  1,312  clean-4, ``scan_chains.txt``
 ======  ==================  =====  =================================
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every flop on a chain
@@ -483,7 +498,8 @@ inverts and no buffer does, so chains 0, 2, 4, 6 and 8, of odd length,
 return their input inverted. Chain 0 begins with the fabric capture flops,
 which take ``scan_in[0]`` on the falling edge of fclk. Chain 1 shifts on
 ``aclk_out``. ``make sim-scan-top`` shifts all ten chains of the routed top
-with the routed port in each port and passes (top-route-5).
+with the routed port in each port and passes (top-route-5). It was not run
+on clean-4.
 
 Estimates
 ---------
