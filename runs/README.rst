@@ -333,3 +333,43 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 16 in sign-off's routing check, 0 shorts, as top-route-5
      - 4,233.7 and 6,179.7 of SRAM
      - d2d_bridge_eco_incremental.rst
+   * - clean-4
+     - d2d_port
+     - ``make signoff`` from a clean checkout of bc72aa2, 6 threads; repeated port-slew-2 exactly; SIGNOFF PASS
+     - +38.0 (signoff, SS)
+     - 0
+     - +4.3 (signoff, FF)
+     - 0
+     - 0 router violations, 0 deck violations
+     - 6,723.5
+     - make_signoff_clean4.rst
+   * - clean-4
+     - d2d_bridge
+     - the same run, 12 threads: to GDS without a stop, sign-off with the DRC deck; fails on hold, slew, the die area goal and ``aclk_out``'s two drivers
+     - +0.48 (signoff, SS)
+     - 0
+     - -19.5 (signoff, FF), +3.67 (SS)
+     - 114
+     - 0 router violations, 0 deck violations (230 of 1,148 windows)
+     - 4,444.2 and 54,293.7 of macros
+     - make_signoff_clean4.rst
+   * - clean-4n
+     - d2d_bridge
+     - clean-4's ECO database with ``aclk_out``'s stray net renamed, final stage again; sign-off without the deck, own checks, hand-off views
+     - +0.48 (signoff, SS); flat -50.1
+     - 0; flat -19,478
+     - -19.5 (signoff, FF); flat -19.5
+     - 114
+     - 0 router violations
+     - 4,444.2
+     - make_signoff_clean4.rst
+   * - clean-4-eco3
+     - d2d_bridge
+     - the ECO stage's fast round again on clean-4's slow-round database with three route checks; the third check still left one violation
+     - not run
+     - not run
+     - -19.53 (flow, FF; round fell back)
+     - 114
+     - 1 violation in the round's route, not kept
+     - 4,444.2
+     - make_signoff_clean4.rst

@@ -133,19 +133,150 @@ function,logic,layout,timing,project,lvs``)::
   placement estimate, and nothing repairs slew after the route.
 - goals: the die area is 111,465 um2 against 102,300 um2.
 
-CLEAN4N_SIGNOFF
+The clean run's own top sign-off, with the DRC deck, gave the same verdict
+with drc passed::
+
+   PASS  drc          3 of 3 items passed, 3595 s
+           note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+           note: 289834 markers lie in 20 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL d2d_bridge (not signed off): 20 passed; failed: structure, routing, ir, clocks, levels, record; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Sign-off of clean-4n, by hand without the deck: structure passes (7 of 7),
+every other item as for clean-4::
+
+   SIGNOFF FAIL d2d_bridge (not signed off): 20 passed; failed: routing, ir, clocks, levels, record; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, faults; not run: drc
+
+The pending rows of the four checks that now pass are removed, and the
+record was renewed by ``signoff run --record`` on clean-4n (same items). No
+sign-off run has been made with both, so the verdict that they give (open
+on slack, electrical and the die area goal, with drc as in clean-4) is
+expected, not run.
 
 Own scripts
 -----------
 
-CLEAN4_CHECKS
+``make checks`` in the clean run measured the layout scripts on clean-4;
+its flat, clock and schedule scripts stopped on ``aclk_out``::
+
+   CHECK flat_timing - - FAIL cannot run: 0 loaded drivers without parasitics () and 1 partly without
+
+On clean-4n (sign-off's netlist and parasitics of the by-hand run)::
+
+   CHECK port_utilization 58.7% 58±3% PASS
+   CHECK port_hold_share 5.6% <=8% PASS
+   CHECK top_utilization 23.6% 52±3% FAIL
+   CHECK channel_u_port0_u_port1 10.224um <=12um PASS
+   CHECK top_slvt_share 3.1% <=32% PASS
+   CHECK top_hold_share 10.4% <=10% FAIL
+   CHECK ir_sum_VDD 1.48% <=3% PASS
+   CHECK ir_sum_VSS 1.56% <=3% PASS
+   CHECK flat_setup_wns_func_slow -50.1ps >=0ps FAIL
+   CHECK flat_setup_tns_func_slow -19477.9ps >=0ps FAIL
+   CHECK flat_hold_wns_func_slow 3.7ps >=0ps PASS
+   CHECK flat_setup_wns_func_fast -4.1ps >=0ps FAIL
+   CHECK flat_hold_wns_func_fast -19.5ps >=0ps FAIL
+   CHECK flat_setup_wns_shift_slow 689.5ps >=0ps PASS
+   CHECK flat_hold_wns_shift_fast -19.5ps >=0ps FAIL
+   CHECK skew_fclk_top_slow 233.9ps <=80ps FAIL
+   CHECK skew_fclk_levels_slow 293.5ps <=100ps FAIL
+   CHECK insertion_fclk_u_port0_slow 578.4ps <=600ps PASS
+   CHECK insertion_fclk_u_port2_slow 565.8ps <=600ps PASS
+   CHECK insertion_pclk0_u_port0_slow 215.5ps <=350ps PASS
+   CHECK skew_aclk_top_slow 13.3ps <=80ps PASS
+   CHECK insertion_aclk_top_slow 508.9ps <=420ps FAIL
+   CHECK insertion_aclk_top_fast 327.8ps <=420ps PASS
+   CHECK offset_fabric_transmit_capture_slow 78.8ps +70±15ps PASS
+   CHECK offset_credit_return_capture_slow 151.7ps +150±15ps PASS
+   CHECK offset_sram_clock_slow -21.6ps -35±15ps PASS
+   CHECK offset_fabric_transmit_capture_fast 43.7ps +70±15ps FAIL
+   CHECK offset_credit_return_capture_fast 91.9ps +150±15ps FAIL
+   CHECK offset_sram_clock_fast -21.0ps -35±15ps PASS
+
+Against top-route-5, the last routed top:
+
+==================================  ====================  ====================
+figure                              top-route-5           clean-4 (4n)
+==================================  ====================  ====================
+outline (um2)                       117,513               111,465
+router violations, deck             16, not run           0, 0
+sign-off setup WNS, SS              -10.5 ps              +0.48 ps
+sign-off hold WNS, SS / FF          -41.1 / -44.9 ps      +3.67 / -19.5 ps
+slew pins at SS, worst              319, 551 ps           94, 486 ps
+IR drop, top / summed VSS           2.60% / 3.06%         1.10% / 1.56%
+aclk insertion, SS                  681.5 ps              508.9 ps
+fclk to the ports' flops, SS        560.4 to 606.6 ps     565.8 to 578.4 ps
+top fclk spread, SS                 298.4 ps              233.9 ps
+sram_clock offset, SS               -74.3 ps              -21.6 ps
+flat setup WNS, SS                  -211.4 ps             -50.1 ps
+hold buffers, top                   7.9%                  10.4%
+utilization over the L              25.9%                 23.6%
+==================================  ====================  ====================
+
+The worst flat path is ``fclk_rst_n`` into ``u_port0``'s reset input
+buffer (1,050 ps for the 1 ns bound), which the top's sign-off passes by
+349.5 ps on the port's Liberty view. The flat script counts input delays
+from the mean fclk arrival over both netlists, 530.8 ps on that path, where
+the top's stages count from its own registers (514.3 ps at the tree
+stage). The path ends on the port's own input buffer (``input13``, a
+BUFx2 of 161 ps). The fabric capture registers read about -40 ps flat and
++0.5 ps in sign-off. Neither gap was read further.
+
+``make handoff`` built every view of both levels from clean-4n (GDS, LEF,
+Liberty and SPEF at three corners, netlist, SDC of both modes, and the
+schedule file with the offsets above), and ``make checks-views`` then held
+each level's Liberty against flat timing on its ten worst boundary paths::
+
+   CHECK view_port_u_port0/fclk_rst_n_setup_slow +399.7ps ±10ps FAIL
+   CHECK view_port_u_port3/scan_in[1]_setup_slow +222.3ps ±10ps FAIL
+   CHECK view_port_u_port3/ctl_credit_valid_setup_slow -9.6ps ±10ps PASS
+   CHECK view_port_u_port3/ctl_tx_done_credit_setup_slow -11.2ps ±10ps FAIL
+   CHECK view_top_fclk_rst_n_setup_slow +606.1ps ±10ps FAIL
+   CHECK view_top_fab_tx_dat_data[123]_setup_slow +22.6ps ±10ps FAIL
+   CHECK view_port_u_port0/tx_rsp_data[25]_hold_fast +4.0ps ±10ps PASS
+   CHECK view_top_fab_rx_dat_data[395]_hold_fast +15.9ps ±10ps FAIL
+
+The port's data pins agree within about 11 ps. Its reset and scan inputs,
+and the top's fabric pins and reset, read better in the views than flat;
+the cause in each model was not read. The ``fclk_rst_n`` gap is the same
+path as the flat setup miss above.
 
 Hold at the fast corner
 -----------------------
 
-CLEAN4_ECO3
+Run clean-4-eco3 ran the fast round again, on the slow round's database of
+clean-4, with ``TOP_ECO_PASSES=3`` at 6 threads. It repeated clean-4's
+round up to the second check (75 cells, 149 nets, 8 cells taken out, 9
+nets, then 2), and the third pass routed 7 nets within 0.1 um of the one
+violation left::
+
+   eco check: pass 3, 37 tiles of 15 um in 192 s
+   eco check: 189 violations in the tiles, 1 between a routed net and another shape, 0 within one routed net
+
+so the round fell back again, and a third check does not close the fast
+corner's hold. The violation that stays was not read. A repair that needs
+fewer new cells where the rows are full, or hold repair before the
+detailed route with the fast corner's arrivals, are the next things to try.
 
 End of the run
 --------------
 
-CLEAN4_END
+The make ran to its end without a stop or a hand on it, and ended at 19:12
+after 5 h 45 min (20,693 s) with::
+
+   signoff: a sign-off run, check or simulation missed: see build/signoff and build/checks
+   make: *** [Makefile:36: signoff] Error 1
+
+In that second part the port's sign-off passed, the top's failed as above
+(with drc passed), and ``make checks`` passed 10 checks and failed
+``top_utilization`` (23.6%), ``top_hold_share`` (10.4%), and every flat,
+clock, schedule and views script, which could not map ``aclk_out``. ``make
+sims`` passed: the scan shift through both chains of the routed port and
+all ten chains of the routed top, the four-state reset simulation of the
+RTL, the port's routed netlist and the top's netlist (together and
+staggered), and each planted fault (a cut chain, an unreset register) was
+caught.
+
+Not run on clean-4: ``make checks-faults``; ``signoff run --release``; a
+sign-off of the commits after bc72aa2, which change the tree stage
+(5586faa) and add ``flow/top/eco_aclk_out.tcl``, the pending rows and the
+record.

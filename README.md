@@ -11,40 +11,25 @@ The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst).
 
-![routed top d2d_bridge, run top-route-5](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run clean-4](runs/d2d_bridge_route.png)
 
-The design is **not signed off**. The last layout of both levels that
-reached GDS and sign-off is that of runs port-route-3 and top-route-5, built
-by `make signoff` in a clean clone from the files of commit 16b2fdf (how the
-run went is in [runs/d2d_bridge_route5.rst](runs/d2d_bridge_route5.rst)),
-and the top's figures below are from it. The flow has changed since, and
-the new flow has taken the port to sign-off and the top to global route:
+The design is **not signed off**. `make signoff` ran uninterrupted from a
+clean checkout of commit bc72aa2 (run clean-4,
+[runs/make_signoff_clean4.rst](runs/make_signoff_clean4.rst)), and the
+figures below are from it unless a row says otherwise:
 
-- The port is sized from its routed cell area (90 x 133.65 um), its north
-  pins alternate transmit and receive, its input buffers become hold buffers
-  only next to their loads, and it is placed at a density of 0.58. Routed
-  (run port-route-4, the files of commit 8836831), it comes to 58.5%, meets
-  setup by 10.9 ps and hold by 2.2 ps, and its sign-off is open only on 46
-  slew pins on long nets inside it
-  ([runs/d2d_port_route4.rst](runs/d2d_port_route4.rst),
-  [runs/d2d_port_resize.rst](runs/d2d_port_resize.rst)).
-- The top's leg holds two macro rows of twelve and reaches over `u_port1`,
-  which takes the outline from 117,513 to 111,465 um2 against the goal of
-  102,300 um2 ([runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)).
-- The top's clock structure is rebuilt: a buffer at the fclk pin, the
-  divider by aclk's registers fed from the trunk's root, the register and
-  macro trees delayed to the ports' flops, and the trunk's rule at double
-  spacing. On port-route-4's views the top's registers, the ports' flops
-  and aclk all come to about 500 ps at SS at placement, and the global
-  route overflows by 114 with setup 126.9 ps short at the credit pools, from
-  the far ports' credit outputs (run top-groute-6,
-  [runs/d2d_bridge_groute6.rst](runs/d2d_bridge_groute6.rst),
-  [runs/d2d_bridge_clock_rebuild.rst](runs/d2d_bridge_clock_rebuild.rst)).
-  Its detailed route has not been run.
-- The top's sign-off includes the DRC deck, `make checks` times each
-  level's Liberty against flat timing, and `make handoff` builds the
-  hand-off views ([scripts/handoff/README.rst](scripts/handoff/README.rst),
-  [doc/integration.rst](doc/integration.rst)).
+- The port `d2d_port` gives **SIGNOFF PASS** (90 x 133.65 um, 58.7%
+  utilized, setup +38.0 ps, hold +4.3 ps, no slew miss, clean by the router
+  and the DRC deck), and its own scripts pass.
+- The top `d2d_bridge` routes with no router violation and passes the DRC
+  deck, LVS, IR drop, clocks and the levels check. Setup is met at every
+  corner. Its sign-off fails on hold at TT and FF (-19.5 ps at FF), 94 slew
+  pins, the die area goal, and on `aclk_out`, which had two drivers in the
+  written netlist. The last is fixed in the tree stage since commit 5586faa
+  and not yet routed; the same layout with the stray net renamed (clean-4n)
+  passes the structure check, and the flat scripts were run on it.
+- Release 1.0 is not made: the top is not closed, and no clean-checkout
+  run has been made of the commits after bc72aa2.
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -58,96 +43,91 @@ is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from commit 3071d77 for the bench and reset rows, for
-port-route-3 and top-route-5 from the files of commit 16b2fdf, built by
-`make signoff` in a clean clone, and for port-route-4 from the files of
-commit 8836831, built stage by stage; the runs are listed in
-[runs/](runs/README.rst). Timing is at the slow corner in
-mode `func` for setup and at the fast corner for hold. Slack that involves
-the SRAM rests on its typical-only view, and the top's sign-off times the
-ports by their Liberty views, so both are estimates. Flat figures come from
-`make checks-flat` on both netlists with each port's parasitics.
+The figures come from run clean-4, `make signoff` from a clean checkout of
+commit bc72aa2, and the runs are listed in [runs/](runs/README.rst). The
+flat rows come from `make checks` on clean-4n, the same layout with one
+unloaded net renamed by `flow/top/eco_aclk_out.tcl`, since the flat scripts
+could not map the doubly driven `aclk_out` of clean-4. Timing is at the slow
+corner in mode `func` for setup and at the fast corner for hold. Slack that
+involves the SRAM rests on its typical-only view, and the top's sign-off
+times the ports by their Liberty views, so both are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, four ports | 99.9% | 100% | bench `test=workload` |
-| tx latency, idle port | 13 cycles | 11 (with the band register) | bench `test=latency`, 3071d77 |
+| tx latency, idle port | 13 cycles | 11 (with the band register) | bench `test=latency` |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
-| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | signoff `mutants` (port after the exact release test of `fdi_lp_linkerror`) |
-| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized at FIFO depth 3 | `make port-synth` |
-| top's own cells (plan) | 17,000 | 13,574 synthesized with the band register, 707 of them falling-edge capture flops | `make top-synth`, 3071d77 |
-| port setup WNS, routed | 0 | +10.9 ps (extracted) | port-route-4, signoff |
-| port hold WNS, routed | 0 | +2.2 ps (fast corner, extracted) | port-route-4, signoff |
-| top setup WNS, routed | 0 | -10.5 ps in func on 4 endpoints, fabric inputs to their capture registers (miss); `scan_out` is timed in shift only | top-route-5, signoff |
-| top hold WNS, routed | 0 | -41.1 ps at SS (fclk error counters into aclk read data) and -44.9 ps at FF (`u_port2` into `u_link_control`) (miss) | top-route-5, signoff |
-| flat setup and hold | 0 | setup -211.4 ps at SS, the band register into `u_port3` (met at FF); hold -41.1 ps at SS and -59.9 ps at FF (miss) | top-route-5, `make checks-flat` |
-| port utilization | 58% | 58.5% routed, 90 x 133.65 um | port-route-4, `make checks-port` |
-| top utilization over the L less the ports | 52% | 25.9% routed (miss) | top-route-5, `make checks-top` |
-| channels between ports | at most 12 um | 10.224 um | `make checks-top` |
-| routing layers | M6 port, M7 top | port M2 to M5, top M2 to M7 | port-route-3, top-route-5 |
-| port routing and DRC | clean | 0 router violations, 0 deck violations | port-route-4, signoff |
-| top routing | clean | 96 global-route overflow, 16 router violations on the fclk trunk's double-width wires, 0 shorts (miss); DRC deck not run | top-route-5, signoff |
-| SLVT share | at most 32% of cells | 0% port, 6.0% top | `make checks-port checks-top`, top-route-5 |
-| hold buffers | under 8% port, 10% top | 5.8% port, 7.9% top | `make checks-port checks-top`, top-route-5 |
-| pclk insertion | 350 ps | 212.7 ps (flat) | top-route-5, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 560.4 to 606.6 ps at SS, `u_port0` and `u_port1` over (miss) | top-route-5, `make checks-flat` |
-| aclk insertion | 420 ps | 681.5 ps at SS (miss), 408.3 ps at FF | top-route-5, `make checks-flat` |
-| skew per domain | 80 ps | port 56.8 ps fclk and 20.9 ps pclk; top fclk 298.4 ps (miss), aclk 14.8 ps | top-route-5, `make checks-flat` |
-| skew across the levels | 100 ps | 298.4 ps (miss) | top-route-5, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | transmit capture 75.3 ps for 70; macros -74.3 ps for -35 (miss) | top-route-5, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 2.35% VDD and 2.60% VSS (miss), summed 2.82% and 3.06% (VSS miss) | signoff, `make checks-ir`, top-route-5 |
-| power | none set | port 19.85 mW, top 268.2 mW with the ports (estimate) | signoff `power`, top-route-5 |
-| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | top-route-5, `make sims` |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's netlist and the top's netlist (12 unknown samples before 3071d77) | `make sims`, top-route-5 |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage`, clean-4 |
+| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | signoff `mutants`, clean-4 |
+| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized, 35,505 placed | clean-4 |
+| top's own cells (plan) | 17,000 | 13,574 synthesized, 31,822 placed | clean-4 |
+| port outline | at most 12,100 um2 | 90 x 133.65 um, 12,028.5 um2 | clean-4 |
+| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss) | clean-4 |
+| port setup and hold WNS, routed | 0 | +38.0 ps, +4.3 ps (extracted) | clean-4, signoff |
+| top setup WNS, routed | 0 | +0.48 ps in func, met at every corner; `scan_out` is timed in shift only | clean-4, signoff |
+| top hold WNS, routed | 0 | +3.67 ps at SS; -9.7 ps at TT (17 endpoints) and -19.5 ps at FF (46 endpoints) (miss) | clean-4, signoff |
+| flat setup and hold | 0 | setup -50.1 ps at SS (`fclk_rst_n` into `u_port0`, fabric capture at about -40 ps) and -4.1 ps at FF; hold -19.5 ps at FF (miss) | clean-4n, `make checks-flat` |
+| slew | 320 ps | port: no pin over; top: 94 pins at SS, worst 486 ps (miss) | clean-4, signoff |
+| port utilization | 58% | 58.7% routed | clean-4, `make checks-port` |
+| top utilization over the L less the ports | 52% | 23.6% routed (miss) | clean-4, `make checks-top` |
+| channels between ports | at most 12 um | 10.224 um | clean-4, `make checks-top` |
+| routing and DRC | clean | 0 router violations and 0 deck violations at both levels | clean-4, signoff |
+| LVS | clean | clean at both levels | clean-4, signoff |
+| SLVT share | at most 32% of cells | 0% port, 3.1% top | clean-4, `make checks` |
+| hold buffers | under 8% port, 10% top | 5.6% port, 10.4% top (miss) | clean-4, `make checks` |
+| pclk insertion | 350 ps | 215.5 ps at SS | clean-4n, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 565.8 to 578.4 ps at SS | clean-4n, `make checks-flat` |
+| aclk insertion | 420 ps | 508.9 ps at SS (miss), 327.8 ps at FF | clean-4n, `make checks-flat` |
+| skew per domain | 80 ps | port fclk 70.4 ps, pclk 29.7 ps; top aclk 13.3 ps, top fclk 233.9 ps (miss) | clean-4n, `make checks-flat` |
+| skew across the levels | 100 ps | 293.5 ps at SS (miss) | clean-4n, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | SS: transmit capture 78.8 ps for 70, credit return 151.7 ps for 150, macros -21.6 ps for -35; FF: 43.7 and 91.9 ps (miss), macros -21.0 ps | clean-4n, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%, top 1.10%; summed 1.48% VDD and 1.56% VSS | clean-4, signoff and `make checks-ir` |
+| power, typical corner | none set | port 20.98 mW, top 270.7 mW with the ports and macros (estimate) | clean-4, signoff `power` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | port: data pins within 11.2 ps, but `fclk_rst_n` 376 to 400 ps and `scan_in` 105 to 222 ps optimistic; top: 22.6 ps optimistic at `fab_tx_dat_data` (setup), 16 ps at `fab_rx_dat_data` (hold), 606 ps at `fclk_rst_n` (miss) | clean-4n, `make checks-views` |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-4, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered | clean-4, `make sims` |
 
 ## What is closed and what is open
 
-Closed: the specification and review tables (DR1 to DR13 and the second
-review's R1 to R5), the Murphi models and the reference model (`make model`),
-the RTL of both levels, the testbench (twelve runs with mutants and coverage in
-CI), constraints of both modes at both levels, the port from synthesis to
-GDS with its LEF, Liberty at three corners, netlist and SPEF, and the top's
-layout flow from synthesis to GDS and its sign-off run.
+Closed: the specification and review tables, the Murphi models and the
+reference model (`make model`), the RTL of both levels, the testbench
+(twelve runs with mutants and coverage in CI), constraints of both modes at
+both levels, the port from synthesis to sign-off (SIGNOFF PASS), and the
+top's flow from synthesis to GDS with its incremental ECO stage, its
+sign-off run with the DRC deck, and the hand-off views of both levels
+(`make handoff`).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's detailed route keeps 16 violations after sixteen passes of
-  top-route-5 (163 at top-route-4): 15 rect-only shapes on the fclk trunk's
-  double-width wires and one M5 spacing on it. The DRC deck has not been
-  run on the top.
-- Timing at the top (top-route-5, sign-off): functional setup -10.5 ps on 4
-  fabric capture endpoints; hold -41.1 ps at SS from the link's error
-  counters (fclk) into the register file's read data (aclk), and -44.9 ps
-  at FF from `u_port2` into `u_link_control`. The slow corner's hold repair
-  stops at its buffer cap. Flat timing misses setup by 211.4 ps from the
-  band register into `u_port3`'s packer, which the port's Liberty view
-  does not show.
-- 319 pins over the slew limit at SS (worst 551 ps); fclk port-register
-  skew 66.5 ps; aclk arrives at 681.5 ps against 420 ps; fclk reaches the
-  flops of `u_port0` and `u_port1` at 606 ps against 600 ps; the spread of
-  fclk at the top's registers is 298 ps; the macros' clock offset measures
-  -74.3 ps for -35 ps; IR drop 2.35% VDD and 2.60% VSS at one receive-line
-  macro against the top's 2% share, and 3.06% summed on VSS.
-- The port misses the slew limit on 46 pins (port-route-4, worst 743 ps),
-  on long nets inside it that the repairs pass on the kit's wire estimates;
-  the ECO stage does not repair slew
-  ([runs/d2d_port_route4.rst](runs/d2d_port_route4.rst)). A hold repair on
-  the routed top was tried and stopped, since the router then took the
-  whole top again ([runs/d2d_bridge_hold_eco.rst](runs/d2d_bridge_hold_eco.rst)).
-- The top's utilization misses: its band and channels are wiring. No logic
-  is added to reach a size.
-- The new flow has not yet run `make signoff` from a clean checkout to the
-  end: the port reached sign-off stage by stage, and the top's global
-  route on its views misses setup by 126.9 ps at the credit pools.
+- Hold at the top: -19.5 ps at FF and -9.7 ps at TT. The ECO stage's fast
+  round repaired it on its estimate, but its route kept one violation after
+  two checks (and after three, run clean-4-eco3), so the round kept the
+  routed database as it was. The slow corner's hold repair stops at its
+  buffer cap, and hold buffers are 10.4% of the top's cell area.
+- 94 slew pins at the top, nearly all inputs of placement repair buffers in
+  the band's bottom rows, driven over 100 to 140 um.
+- The top's outline misses the die area goal (111,465 um2 against 102,300
+  um2) after two attempts; a third, the ports' pins on M6 inside their
+  outline, has not been made. Utilization over the L is 23.6% against 52%:
+  the band and channels are wiring, and no logic is added to reach a size.
+- Clocks: aclk arrives at 508.9 ps against 420 ps, the top's fclk registers
+  spread over 233.9 ps against 80 ps, and the levels over 293.5 ps against
+  100 ps. The transmit-capture and credit-return offsets are delay chains
+  built at SS and measure 43.7 and 91.9 ps at FF.
+- Flat timing misses setup by 50.1 ps at SS, from `fclk_rst_n` into
+  `u_port0`'s reset input, and by about 40 ps at the fabric capture
+  registers, which the top's sign-off passes on the port's Liberty view.
+  The flat script counts the input delays from the mean fclk arrival over
+  both netlists (530.8 ps on the worst path), sign-off from the top's
+  registers (514.3 ps at the tree stage). The views check finds the port's
+  Liberty 376 to 400 ps optimistic at `fclk_rst_n` and the top's 22.6 ps
+  optimistic at its fabric inputs; the cause in the models is not read.
+- `aclk_out` had two drivers in clean-4's netlist. The tree stage now
+  removes the stray buffer (commit 5586faa); no routed run has this fix
+  yet.
 - Four surviving top mutants are argued unobservable, and three port
   mutants (22, 96 and 103) are argued in
-  [runs/bench_mutants.rst](runs/bench_mutants.rst); port mutant 97 is now
-  caught.
-- The top's outline misses the die area goal (117,513 um2 routed, 111,465
-  um2 for the new outline, against 102,300 um2), and the views check finds
-  the port's Liberty up to 358 ps optimistic where a slow edge reaches its
-  pins.
+  [runs/bench_mutants.rst](runs/bench_mutants.rst).
 
 ## Building and testing
 
@@ -158,7 +138,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | command | what it does |
 |---|---|
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
-| `make signoff` | every level to GDS, then `signoff run` on each and the own scripts (`make checks sims`), all run before it fails on a miss; about four hours at 10 threads, outside CI |
+| `make signoff` | every level to GDS, then `signoff run` on each and the own scripts (`make checks sims`), all run before it fails on a miss; run clean-4 reached both GDS in 3 h 37 min (port 6 threads, top 12), outside CI |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
 | `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run with the DRC deck |
 | `make handoff` | the hand-off views of both levels under build/handoff: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, and the clock schedule with its measured offsets |
