@@ -333,6 +333,16 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 16 in sign-off's routing check, 0 shorts, as top-route-5
      - 4,233.7 and 6,179.7 of SRAM
      - d2d_bridge_eco_incremental.rst
+   * - top-route-6
+     - d2d_bridge
+     - stage by stage on port-route-4's views, 12 threads, the files of 3657cd8: global route, then its detailed route was cut off when the machine was shut down; not repeated, since clean-4 rebuilt the top on new port views
+     - -3.3 (global route, after swaps; -24.7 before)
+     - -10.9
+     - not read
+     - 113
+     - not routed
+     - not read
+     - none
    * - clean-4
      - d2d_port
      - ``make signoff`` from a clean checkout of bc72aa2, 6 threads; repeated port-slew-2 exactly; SIGNOFF PASS

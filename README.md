@@ -27,7 +27,10 @@ figures below are from it unless a row says otherwise:
   pins, the die area goal, and on `aclk_out`, which had two drivers in the
   written netlist. The last is fixed in the tree stage since commit 5586faa
   and not yet routed; the same layout with the stray net renamed (clean-4n)
-  passes the structure check, and the flat scripts were run on it.
+  passes the structure check, and the flat scripts were run on it. Four
+  pending rows and the record that clean-4 made stale failed too; they
+  are removed and renewed since.
+- `make handoff` built every view of both levels from clean-4n.
 - Release 1.0 is not made: the top is not closed, and no clean-checkout
   run has been made of the commits after bc72aa2.
 
@@ -138,10 +141,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | command | what it does |
 |---|---|
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
-| `make signoff` | every level to GDS, then `signoff run` on each and the own scripts (`make checks sims`), all run before it fails on a miss; run clean-4 reached both GDS in 3 h 37 min (port 6 threads, top 12), outside CI |
+| `make signoff` | every level to GDS, then `signoff run` on each and the own scripts (`make checks sims`), all run before it fails on a miss; run clean-4 took 5 h 45 min, 3 h 37 min of it to both GDS (port 6 threads, top 12), outside CI |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
 | `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run with the DRC deck |
-| `make handoff` | the hand-off views of both levels under build/handoff: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, and the clock schedule with its measured offsets |
+| `make handoff` | after `make signoff`, whose parasitics it takes: the hand-off views of both levels under build/handoff: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, and the clock schedule with its measured offsets |
 | `make checks`, `make checks-faults` | the own layout and timing scripts, the views check among them, and each seen to fail on a planted fault |
 | `make sims`, `make sim-faults` | scan shift through every chain and the four-state reset simulation, and their planted faults |
 | `make model` | the reference model's self-test and both Murphi models |
