@@ -236,9 +236,15 @@ each level's Liberty against flat timing on its ten worst boundary paths::
    CHECK view_top_fab_rx_dat_data[395]_hold_fast +15.9ps ±10ps FAIL
 
 The port's data pins agree within about 11 ps. Its reset and scan inputs,
-and the top's fabric pins and reset, read better in the views than flat;
-the cause in each model was not read. The ``fclk_rst_n`` gap is the same
-path as the flat setup miss above.
+and the top's fabric pins and reset, read better in the views than flat.
+The ``fclk_rst_n`` gap is the same path as the flat setup miss above. A
+likely cause, read from the constraints and not yet tested: both levels
+bound ``fclk_rst_n`` with ``set_max_delay 1000 -ignore_clock_latency``, so
+at the top the bound ends on the port's Liberty setup arc, which is counted
+from the port's clock pin and so credits the port's own clock tree (about
+250 ps at SS; the top's report requires 1,250 ps at ``u_port0/fclk_rst_n``),
+while flat timing ends the same bound on the port's internal pins with no
+such credit. The other gaps were not read.
 
 Hold at the fast corner
 -----------------------
