@@ -259,7 +259,12 @@ violation left::
    eco check: 189 violations in the tiles, 1 between a routed net and another shape, 0 within one routed net
 
 so the round fell back again, and a third check does not close the fast
-corner's hold. The violation that stays was not read. A repair that needs
+corner's hold. The violation that stays is one M5 corner spacing between
+two nets that the round routed, in the band (``build/top/reports/5_3_2_eco_check3.rpt``)::
+
+   routed Corner Spacing M5 (172.7760, 166.0690) - (172.8000, 166.0690) net:_09428__port1_net net:net18579
+
+Its cause was not read further. A repair that needs
 fewer new cells where the rows are full, or hold repair before the
 detailed route with the fast corner's arrivals, are the next things to try.
 
