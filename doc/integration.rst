@@ -472,8 +472,7 @@ edges after it. The registers take their reset values from ``aclk_rst_n``
 alone, so it must be asserted after power-up. The plain sequence is to
 assert all resets together with the clocks running, hold them for 10 fclk
 cycles and release them together. ``test=reset_min`` and ``make sim-reset``
-apply the minimum lengths, together and staggered, and pass (top-route-5).
-They were not run on clean-4.
+apply the minimum lengths, together and staggered, and pass (clean-4).
 
 Scan and test
 -------------
@@ -498,8 +497,7 @@ inverts and no buffer does, so chains 0, 2, 4, 6 and 8, of odd length,
 return their input inverted. Chain 0 begins with the fabric capture flops,
 which take ``scan_in[0]`` on the falling edge of fclk. Chain 1 shifts on
 ``aclk_out``. ``make sim-scan-top`` shifts all ten chains of the routed top
-with the routed port in each port and passes (top-route-5). It was not run
-on clean-4.
+with the routed port in each port and passes (clean-4).
 
 Estimates
 ---------
