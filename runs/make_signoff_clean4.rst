@@ -129,8 +129,13 @@ function,logic,layout,timing,project,lvs``)::
   bottom rows (y 138 to 146 um), each driven by a BUFx3 or BUFx5 over about
   100 to 140 um east-west, with one or two loads; the rest are
   ``test_mode`` (362 um from the west edge, an INVx2 after it) and three
-  band register inputs. The placement's repair spaced these buffers on the
-  placement estimate, and nothing repairs slew after the route.
+  band register inputs. The global route's own estimate on clean-4's
+  ``5_1_groute.odb`` already reads 96 pins over the limit (worst 666 ps at
+  ``place15290/A``), so the cause is that the top repairs nothing but
+  threshold swaps after its global route, as the port did before run
+  port-slew-2. One trial of ``repair_design`` there with an incremental
+  route, on a copy, stopped with GRT-0232 (congestion) in the incremental
+  route, and its log shows no repair; it was not taken further.
 - goals: the die area is 111,465 um2 against 102,300 um2.
 
 The clean run's own top sign-off, with the DRC deck, gave the same verdict
