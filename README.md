@@ -108,7 +108,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   routed database as it was. The slow corner's hold repair stops at its
   buffer cap, and hold buffers are 10.4% of the top's cell area.
 - 94 slew pins at the top, nearly all inputs of placement repair buffers in
-  the band's bottom rows, driven over 100 to 140 um.
+  the band's bottom rows, driven over 100 to 140 um. The global route's
+  estimate already shows them, and the top repairs only threshold swaps
+  after its global route.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
   um2) after two attempts; a third, the ports' pins on M6 inside their
   outline, has not been made. Utilization over the L is 23.6% against 52%:
