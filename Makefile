@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 6
 
-.PHONY: all test lint model bench signoff-ci early ci clean-build signoff FORCE
+.PHONY: all test lint model bench signoff-ci early ci clean-build signoff signoff-sims FORCE
 
 all: port-place top-place
 
@@ -33,8 +33,14 @@ flow-ci: port-ci port-ci-views
 # target fails at the end.
 signoff:
 	$(MAKE) port-views port-final top-gds
-	$(MAKE) -k port-signoff top-signoff checks sims || \
+	{ $(MAKE) -k -j3 port-signoff top-signoff signoff-sims; runs=$$?; \
+	  $(MAKE) -k -j3 checks; checks=$$?; [ $$runs -eq 0 ] && [ $$checks -eq 0 ]; } || \
 	  { echo "signoff: a sign-off run, check or simulation missed: see build/signoff and build/checks"; exit 1; }
+
+# the simulations one after another, beside the two sign-off runs; the
+# checks read the sign-off runs' netlists and parasitics, so they come after
+signoff-sims:
+	$(MAKE) -j1 sims
 
 -include flow/port/rules.mk
 -include flow/top/rules.mk
