@@ -1,12 +1,19 @@
 # Scheduled clock offsets at the top, in ps against the mean fclk arrival at
-# the top's own registers at the slow corner. flow/top/schedule.tcl builds
-# each one after the tree and checks it after routing. Each entry names the
-# clock pins that it moves, the delay cell of its chain, its reason and the
-# path that pays for it.
+# the top's own registers. flow/top/schedule.tcl builds each one after the
+# tree and checks it after routing. Each entry names the clock pins that it
+# moves, the delay cell of its chain, its reason and the path that pays for
+# it.
+# An offset is planned at the slow corner, where the paths that it serves
+# bind. A chain of BUFx2_ASAP7_75t_L scales with the corner: at 20 ps of
+# input slew and 2.88 fF the kit's Liberty gives 27.6 ps rising and 29.2 ps
+# falling at SS, 15.9 and 17.0 ps at FF (0.58 of SS), so a chain's fast
+# offset is 0.58 times its slow one. The tree-built offset has no chain and
+# keeps its value.
 set clock_schedule {
   {
     name fabric_transmit_capture
     offset 70
+    fast_offset 41
     sinks {u_fabric_capture.tx_*/CLK}
     cell BUFx2_ASAP7_75t_L
     reason "The transmit channels' valid and data are taken on the falling edge, 400 ps after the rising edge that the fabric launches them on, so the input buffer and the wire from the leg's north edge had 30 ps. At the tree they missed by 58 ps at the slow corner."
@@ -15,6 +22,7 @@ set clock_schedule {
   {
     name credit_return_capture
     offset 150
+    fast_offset 87
     sinks {u_credit_pool_*.return_sum*/CLK}
     cell BUFx2_ASAP7_75t_L
     reason "The credit returns of the far ports cross the band and the pools' four-way sum in the half cycle after the ports' output budget. At the global route of run top-groute-6 they missed setup by up to 126.9 ps from u_port3 (22 of the 24 sum registers), with the capture registers clocked 60 ps before the ports' flops."
@@ -23,6 +31,7 @@ set clock_schedule {
   {
     name sram_clock
     offset -35
+    fast_offset -35
     sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}
     cell none
     reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root."

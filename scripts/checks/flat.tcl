@@ -214,14 +214,16 @@ proc read_schedule {path} {
   }
   set schedule {}
   foreach entry $entries {
-    foreach key {name offset sinks reason} {
+    foreach key {name offset fast_offset sinks reason} {
       if {[catch {dict get $entry $key} value] || [string trim $value] eq ""} {
         error "$path: an entry has no $key: $entry"
       }
     }
     set name [dict get $entry name]
-    if {![string is double -strict [dict get $entry offset]]} {
-      error "$path: the offset of $name is not a number"
+    foreach key {offset fast_offset} {
+      if {![string is double -strict [dict get $entry $key]]} {
+        error "$path: the $key of $name is not a number"
+      }
     }
     set pins {}
     foreach pattern [dict get $entry sinks] {
@@ -234,7 +236,7 @@ proc read_schedule {path} {
     if {[dict exists $schedule $name]} {
       error "$path: $name is scheduled twice"
     }
-    dict set schedule $name [list [dict get $entry offset] $pins]
+    dict set schedule $name [list [dict get $entry offset] $pins [dict get $entry fast_offset]]
   }
   return $schedule
 }

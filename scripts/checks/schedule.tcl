@@ -21,7 +21,10 @@ run_check schedule {
     check schedule_offsets 0 any 1
   }
   dict for {name entry} $schedule {
-    lassign $entry offset pins
+    lassign $entry offset pins fast_offset
+    if {$corner eq "fast"} {
+      set offset $fast_offset
+    }
     set arrivals {}
     foreach pin $pins {
       if {[level_of $pin] ne "top"} {

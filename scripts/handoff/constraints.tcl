@@ -31,7 +31,8 @@ if {$level eq "d2d_bridge"} {
   source constraints/d2d_bridge_schedule.tcl
   lappend header "# clock schedule, built into the clock tree (constraints/d2d_bridge_schedule.tcl)"
   foreach entry $clock_schedule {
-    lappend header [format "#   %s %+d ps at %s" [dict get $entry name] [dict get $entry offset] [join [dict get $entry sinks]]]
+    lappend header [format "#   %s %+d ps at SS, %+d ps at FF, at %s" [dict get $entry name] [dict get $entry offset] \
+      [dict get $entry fast_offset] [join [dict get $entry sinks]]]
   }
 }
 set file [open $sdc w]

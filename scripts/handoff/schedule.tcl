@@ -40,13 +40,13 @@ foreach corner {slow fast} path [list $slow_log $fast_log] {
 }
 
 set file [open $offsets_csv w]
-puts $file [csv {name planned_ps sinks pins slow_ps slow fast_ps fast reference_slow_ps reference_fast_ps reason pays}]
+puts $file [csv {name planned_slow_ps planned_fast_ps sinks pins slow_ps slow fast_ps fast reference_slow_ps reference_fast_ps reason pays}]
 foreach entry $entries {
   set name [dict get $entry name]
   if {![dict exists $sinks $name]} { error "no sink of $name in the logs" }
   lassign [dict get $measured $name slow] slow slow_verdict
   lassign [dict get $measured $name fast] fast fast_verdict
-  puts $file [csv [list $name [dict get $entry offset] [join [dict get $entry sinks]] [dict size [dict get $sinks $name]] \
+  puts $file [csv [list $name [dict get $entry offset] [dict get $entry fast_offset] [join [dict get $entry sinks]] [dict size [dict get $sinks $name]] \
     $slow $slow_verdict $fast $fast_verdict [dict get $measured reference slow] [dict get $measured reference fast] \
     [dict get $entry reason] [dict get $entry pays]]]
 }
