@@ -15,6 +15,35 @@ estimate_parasitics -global_routing
 read_top_constraints
 report_worst_slack -max > build/top/reports/5_1_groute_timing.rpt
 
+# Slew and capacitance on the global route's estimate. In run clean-4 the
+# estimate here read 96 pins over the limit (worst 666 ps), and sign-off 94
+# (worst 486 ps): inputs of the placement's repair buffers in the band's
+# bottom rows, each driven over 100 to 140 um east-west, which the
+# placement's estimate had passed. Case analysis holds scan_en and test_mode
+# at 0, and repair_design passes over constant nets, while sign-off checks
+# their slew, so the case is lifted for the repair. The margins cover nets
+# that extraction reads above the estimate. Only the nets that the repair
+# changed are routed again. The incremental route must allow congestion from
+# its start: given at its end alone, it stopped on the overflow that the
+# first route keeps (GRT-0232). Full routes after each repair instead left
+# 35, 33 and 22 misses, since each one detoured other nets.
+proc slew_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+puts "slew repair 0: [slew_misses] slew and capacitance violations"
+for {set pass 1} {$pass <= 3 && [slew_misses]} {incr pass} {
+  global_route -start_incremental -allow_congestion
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file build/top/reports/5_1_congestion_slew$pass.rpt
+  estimate_parasitics -global_routing
+  puts "slew repair $pass: [slew_misses] slew and capacitance violations"
+}
+report_worst_slack -max >> build/top/reports/5_1_groute_timing.rpt
+
 # Repair against the global route's parasitics by threshold swaps alone,
 # which keep each cell's outline and pins, so that the global route stays
 # valid and is not run again. Swaps and sizes of the same footprint followed
@@ -29,6 +58,11 @@ report_worst_slack -max >> build/top/reports/5_1_groute_timing.rpt
 report_tns >> build/top/reports/5_1_groute_timing.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
   >> build/top/reports/5_1_groute_timing.rpt
+
+set electrical [open build/top/reports/5_1_groute_electrical.rpt w]
+puts $electrical "[slew_misses] slew and capacitance violations after the repair"
+close $electrical
+report_check_types -max_slew -max_capacitance -violators >> build/top/reports/5_1_groute_electrical.rpt
 
 # fill and decap cells ahead of detailed routing, so that the router sees them
 set fillers {}
