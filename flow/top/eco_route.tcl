@@ -11,9 +11,10 @@
 # other access points, and 74 violations against kept wires were left at
 # FF. The router does not check corner spacing against special wiring (42
 # misses on run top-route-5 that it had not reported), but it does against
-# obstructions. So each convex corner of a held wire on M2 to M4 near the
+# obstructions. So each convex corner of a held wire on M2 to M7 near the
 # routed nets' guides gets an obstruction of 1 x 1 nm inside it, removed
-# after the route. Its passes that route only the nets of known violations,
+# after the route. With M2 to M4 alone, the last violation of the fast
+# round in runs clean-4 and clean-4-eco3 was a corner spacing on M5. Its passes that route only the nets of known violations,
 # and so keep the others, skip a database that has none yet, and cannot
 # stand in for the first pass.
 set open {}
@@ -89,7 +90,7 @@ foreach net [$block getNets] {
       }
       foreach rect $rects {
         lassign $rect layer x0 y0 x1 y1
-        if {[$layer getName] ni {M2 M3 M4}} continue
+        if {[$layer getName] ni {M2 M3 M4 M5 M6 M7}} continue
         dict lappend layer_rects [$layer getName] [lrange $rect 1 end]
         foreach {x y} [list $x0 $y0 $x1 $y0 $x0 $y1 $x1 $y1] {
           if {[dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} { set marked 1 }

@@ -87,14 +87,18 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 	$(top_openroad) flow/top/droute.tcl > $(call top_log,5_route) 2>&1 || { tail -40 $(call top_log,5_route); exit 1; }
 
 # Repairs on the routed top against extracted parasitics: a slow round for
-# setup and hold, a fast round for hold, each after a session that extracts
-# and reports, then both corners reported on the result. A round routes
+# setup and hold, two fast rounds for hold, each after a session that
+# extracts and reports, then both corners reported on the result. The
+# second fast round takes the endpoints of cells that the first one had to
+# take out again (run clean-4-eco4: 6 endpoints left after the first, 2
+# after the second). A round routes
 # only the nets that it changed, then checks that route with every net in
 # place and routes the nets of any violation again, up to
 # TOP_ECO_PASSES checks. A route that stays in violation gives way to the
 # round's threshold swaps alone on the round's input. A round with nothing
-# to repair passes its input on unchanged.
-TOP_ECO_PASSES ?= 2
+# to repair passes its input on unchanged. The fast round of run clean-4
+# needed a third check (run clean-4-eco4).
+TOP_ECO_PASSES ?= 3
 top_eco = TOP_ECO_CORNER=$(1) TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_SPEF=$(5) \
   TOP_ECO_REPAIR=$(6) $(top_openroad) flow/top/eco.tcl > $(call top_log,$(2)) 2>&1 || { tail -40 $(call top_log,$(2)); exit 1; }
 top_eco_step = TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_ROUTED=$(basename $(4))_routed.odb \
@@ -113,9 +117,11 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco
 	$(call top_eco_round,slow,5_3_1_eco,$<,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_route.spef)
 	$(call top_eco,fast,5_3_1_eco_fast,$(TOP_BUILD)/5_3_1_eco.odb,,$(TOP_BUILD)/5_3_1_eco.spef,0)
 	$(call top_eco_round,fast,5_3_2_eco,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_1_eco.spef)
-	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
-	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
-	cp $(TOP_BUILD)/5_3_2_eco.odb $@
+	$(call top_eco,fast,5_3_2_eco_fast,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
+	$(call top_eco_round,fast,5_3_3_eco,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_3_eco.odb,$(TOP_BUILD)/5_3_2_eco.spef)
+	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_3_eco.odb,,$(TOP_BUILD)/5_3_3_eco.spef,0)
+	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_3_eco.odb,,$(TOP_BUILD)/5_3_3_eco.spef,0)
+	cp $(TOP_BUILD)/5_3_3_eco.odb $@
 
 # the eco stage's route check seen to fail once, on a net drawn over a
 # neighbour's wire
