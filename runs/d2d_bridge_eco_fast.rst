@@ -1,5 +1,5 @@
 The ECO stage's fast round on clean-4 (clean-4-eco4)
-===================================================
+====================================================
 
 In run clean-4 the ECO stage's fast round repaired the 46 hold misses at FF
 on its estimate (+2.0 ps), but its route check still found a violation after
