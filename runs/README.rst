@@ -383,3 +383,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 1 violation in the round's route, not kept
      - 4,444.2
      - make_signoff_clean4.rst
+   * - top-groute-slew
+     - d2d_bridge
+     - clean-4's placement, tree, setup and hold stages again (c76e214), then the global route stage with a slew repair and an incremental route; 5 threads
+     - +5.0 (global route, after swaps)
+     - 0
+     - not read
+     - 112
+     - not routed; 0 slew pins on the estimate (96 in clean-4)
+     - not read
+     - d2d_bridge_groute_slew.rst
+   * - clean-4-eco4
+     - d2d_bridge
+     - the ECO stage's fast round again on clean-4's slow-round database, corner marks on M2 to M7, three route checks, then a second fast round; 5 threads
+     - +0.47 (flow, SS)
+     - 0
+     - -17.71 after the first fast round, -14.55 after the second (flow, FF)
+     - 114
+     - 0 in each round's route check
+     - not read
+     - d2d_bridge_eco_fast.rst
