@@ -103,39 +103,52 @@ effect of coincident clock edges.
 AXI4-Lite (aclk_out)
 ~~~~~~~~~~~~~~~~~~~~
 
-=================  ====  =====
-port               dir   width
-=================  ====  =====
-``axi_awvalid``    in    1
-``axi_awready``    out   1
-``axi_awaddr``     in    12
-``axi_wvalid``     in    1
-``axi_wready``     out   1
-``axi_wdata``      in    32
-``axi_wstrb``      in    4
-``axi_bvalid``     out   1
-``axi_bready``     in    1
-``axi_bresp``      out   2
-``axi_arvalid``    in    1
-``axi_arready``    out   1
-``axi_araddr``     in    12
-``axi_rvalid``     out   1
-``axi_rready``     in    1
-``axi_rdata``      out   32
-``axi_rresp``      out   2
-=================  ====  =====
+=================  ====  =====  ============================================
+port               dir   width  description
+=================  ====  =====  ============================================
+``axi_awvalid``    in    1      write address valid
+``axi_awready``    out   1      write address ready
+``axi_awaddr``     in    12     write byte address, bits 1:0 ignored
+``axi_wvalid``     in    1      write data valid
+``axi_wready``     out   1      write data ready
+``axi_wdata``      in    32     write data
+``axi_wstrb``      in    4      byte enables of ``axi_wdata``
+``axi_bvalid``     out   1      write response valid
+``axi_bready``     in    1      write response ready
+``axi_bresp``      out   2      OKAY (0) or SLVERR (2)
+``axi_arvalid``    in    1      read address valid
+``axi_arready``    out   1      read address ready
+``axi_araddr``     in    12     read byte address, bits 1:0 ignored
+``axi_rvalid``     out   1      read data valid
+``axi_rready``     in    1      read data ready
+``axi_rdata``      out   32     read data
+``axi_rresp``      out   2      OKAY (0) or SLVERR (2)
+=================  ====  =====  ============================================
 
 The readies are registered. ``axi_awready`` and ``axi_wready`` are 1
 while no write response is waiting and that half of the write has not
 been taken, so an address or data that arrives alone is held until the
 other half comes. The register is written on the edge that takes the
-second half, and ``axi_bvalid`` is 1 from the next cycle. ``axi_arready``
-is 1 while no read data is waiting, and ``axi_rvalid`` is 1 from the cycle
-after a read is taken. Address bits 1:0 are ignored and ``axi_wstrb`` enables bytes. An unmapped address reads
-0, ignores writes and answers SLVERR (2). Mapped addresses answer OKAY.
-When a read and a write are accepted in the same cycle, the read returns
-the value from before the write. The handshake outputs are 0 while the
-aclk reset is asserted, without a clock edge.
+second half, and ``axi_bvalid`` is 1 from the next cycle until the
+response is taken with ``axi_bready``. ``axi_arready`` is 1 while no read
+data is waiting. The read data are registered on the edge that takes the
+read, and ``axi_rvalid`` is 1 from the next cycle until the data are taken
+with ``axi_rready``. The next write or read is taken at the earliest in
+the cycle after the previous response has been taken. ``axi_wstrb``
+enables bytes. An unmapped address reads 0, ignores writes and answers
+SLVERR (2). Mapped addresses answer OKAY.
+
+When a read and a write are taken in the same cycle, the read returns the
+value from before the write. A restart or clear written to ``COMMAND``
+acts on the second fclk edge after the edge that takes the write, so a
+read of ``STATUS`` or a count taken on that edge or the next aclk edge
+still returns the value from before the command.
+
+The handshake outputs are 0 while the aclk reset is asserted, without a
+clock edge. An aclk reset drops a write of which only the address or only
+the data has been taken, and any response that is waiting. An fclk reset
+stops aclk, so a transfer under way halts and resumes when aclk restarts,
+unless the aclk reset is asserted as well.
 
 Registers
 ~~~~~~~~~
