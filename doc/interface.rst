@@ -172,17 +172,19 @@ offset  name              access  reset       fields
                                               23:16 timeout, 31:24 link down
 ======  ================  ======  ==========  ===================================
 
-Bits not listed read 0 and ignore writes. A new port enable takes effect
-when the next port set is latched in ``WAIT``, except that a disabled port
-asserts its ``fdi_lp_linkerror`` at once, which is a link down error for a
-port of the set. Restart and clear can be written together, and each acts
-once per write. A new initial credit takes effect at the next ``INIT``. The
-error counts saturate at 255.
-A clear and an error in the same fclk cycle leave that count at 1. The
-fclk logic keeps a copy of ``PORT_ENABLE`` and ``INIT_CREDIT`` that follows
-the registers only while the synchronized aclk-ready flag is set. The copy
-is 0 after the fclk reset, so no port starts before the registers are
-valid. ``STATUS`` and the counts are fclk values read over timed paths.
+Bits not listed read 0 and ignore writes. A new port enable changes the
+candidate set at once and takes effect on the link when the next port set
+is latched in ``WAIT``. A disabled port asserts its ``fdi_lp_linkerror``
+at once, which for a port of the set is a link down error that restarts
+the link without it. Restart and clear can be written together, and each
+acts once per write. A new initial credit takes effect at the next
+``INIT``. The error counts saturate at 255. A clear and an error in the
+same fclk cycle leave that count at 1. The fclk logic keeps a copy of
+``PORT_ENABLE`` and ``INIT_CREDIT`` that follows the registers only while
+the synchronized aclk-ready flag is set. The copy is 0 after the fclk
+reset, so no port starts before the registers are valid. ``STATUS`` and
+the counts are fclk values read over timed paths. They take their reset
+values at the fclk reset and keep their values through an aclk reset.
 
 Partition ``d2d_port``
 ----------------------
