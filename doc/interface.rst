@@ -189,7 +189,8 @@ values at the fclk reset and keep their values through an aclk reset.
 Partition ``d2d_port``
 ----------------------
 
-Parameter ``FIFO_DEPTH`` (3 to 6) sets both FIFOs' depth.
+Parameter ``FIFO_DEPTH`` sets both FIFOs' depth, 3 to 6. It defaults to 3,
+the depth at which the top instantiates the port and the flow builds it.
 
 Clocks, FDI and test
 ~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +221,11 @@ port                    dir   width  description
 Top-facing ports (fclk)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every port below is registered inside the partition.
+Every port below is registered inside the partition. ``ctl_tx_done``,
+``ctl_tx_done_credit``, ``ctl_rx_flit``, ``ctl_rx_init``,
+``ctl_credit_valid``, ``ctl_link_up``, the ``ctl_err_*`` outputs and the
+``rx_*_valid`` outputs are also gated by the synchronized fclk reset, so
+they are 0 while fclk is in reset.
 
 ==========================  ====  =====  ======================================
 port                        dir   width  description
@@ -285,9 +290,10 @@ discarded at its close. A flit has started once its beat 0 is in the
 transmit FIFO. ``ctl_flush`` also empties the receive queue, so the top
 clears its count of queued flits, while a push under way completes.
 
-A port pushes a flit over the two cycles after it registers ``ctl_push``:
-the first message of each channel, then the second. The ``rx_`` outputs are
-0 in every other cycle, so the top can combine the four ports with an OR.
+A port queues at most two checked data flits. It pushes a flit over the
+two cycles after it registers ``ctl_push``: the first message of each
+channel, then the second. The ``rx_`` outputs are 0 in every other
+cycle, so the top can combine the four ports with an OR.
 Credit returns of a data flit are reported from its slot 0 unless
 ``ctl_flush`` is set, also for a flit that is later found in error. Those
 of an init flit are reported when the init flit is free of errors.
