@@ -281,24 +281,29 @@ E4          port input register (``u_port0`` and ``u_port1``),
             band register (``u_port2`` and ``u_port3``)
 E5          slot placed in the filling flit buffer, flit closed
 E6          beat 0 written into the transmit FIFO
-E8 to E9    beat 0 on ``fdi_lp_data`` (E7 to E8 at depth 3)
-E10 to E11  beat 2, the last slot of a lone line
+E7 to E8    beat 0 on ``fdi_lp_data`` (E8 to E9 at depths 4
+            to 6)
+E9 to E10   beat 2, the last slot of a lone line (E10 to E11 at
+            depths 4 to 6)
 ==========  ==================================================
 
 At ``u_port2`` and ``u_port3`` every stage from the port input register on
-comes one cycle later: port input register at E5, beat 0 at E9 to E10
-and beat 2 at E11 to E12.
+comes one cycle later: port input register at E5, beat 0 at E8 to E9 and
+beat 2 at E10 to E11 (E9 to E10 and E11 to E12 at depths 4 to 6).
 
 The falling-edge capture takes the inputs that the fabric drives for the
-cycle that ends at E0, so it adds no cycle. The limit is 13 cycles. One of
-the two spare cycles went to the band register to the far ports
-(``u_band``), since the routed top missed setup by 386.5 ps on the
-broadcast from dispatch to ``u_port3``, which spans the band in one cycle
-(run top-route-2). The register stands in the band between ``u_port1`` and
+cycle that ends at E0, so it adds no cycle. The limit is 13 cycles. The
+band register to the far ports (``u_band``) takes one cycle of the margin,
+since the routed top missed setup by 386.5 ps on the broadcast from
+dispatch to ``u_port3``, which spans the band in one cycle (run
+top-route-2). The register stands in the band between ``u_port1`` and
 ``u_port2`` and takes everything that dispatch sends to the far ports:
 data, valids, closes, init, sequence, mask and credits, so that each port
-sees its flits whole and in order, one cycle later at the far ports. One
-cycle is spare.
+sees its flits whole and in order, one cycle later at the far ports. At
+depth 3, as built, the last slot of a lone line leaves by E11, two cycles
+inside the limit, and at depth 6 by E12, one cycle inside. The bench reads
+at most 11 cycles (``test=latency`` and ``test=inbound`` in the sign-off
+of run top-route-5).
 
 Credit return, for a credit that arrives in slot 0 of a beat registered at
 pclk edge P0:
@@ -308,13 +313,19 @@ edge        stage
 ==========  ==================================================
 P0          FDI input register
 P1          receive FIFO write
-F3 to F4    beat 0 read into the fclk beat register
-F5          slot 0 decode register at the port's north edge
-F6          top register beside the pool
-F7          pool updated, grantable in the cycle after F7
+F2 to F3    beat 0 read into the fclk beat register
+F4          slot 0 decode register at the port's north edge
+F5          top register beside the pool
+F6          pool updated, grantable in the cycle after F6
 ==========  ==================================================
 
-The limit is 11 cycles.
+The stages from F4 on are given for the latest read. At depths 4 to 6 the
+read comes at F3 to F4 and every later stage one cycle later. The limit
+is 11 cycles, which the bench measures from P0 to the grant that uses the
+credit. That grant falls at F7 at depth 3 and at F8 at depths 4 to 6. The bench reads at most 8
+cycles (``test=latency`` in the sign-off of run top-route-5), a bound that
+can be one cycle high, since it takes a fixed 5 cycles off for the path
+from the grant to beat 0.
 
 Every signal between the top and a port is registered on both sides. The
 credit pool's loop and the packer's slot loop start and end on the same
