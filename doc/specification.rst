@@ -132,9 +132,10 @@ link before the second has sent its init flits.
 
 After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
 of the command register moves the state to ``ERROR`` without counting an
-error, and is ignored in ``ERROR``. In ``WAIT`` a restart takes precedence
-over the move to ``INIT`` in the same cycle, and a link error in the cycle
-of a restart is still counted. In ``WAIT`` and ``ERROR`` each port's
+error, and is ignored in ``ERROR``. A restart in the same cycle takes
+precedence over the move to ``INIT`` in ``WAIT``, and a restart or a link
+error over the move to ``RUN`` in ``INIT``. A link error in the cycle of a
+restart is still counted. In ``WAIT`` and ``ERROR`` each port's
 flit-buffer credits return to 2 and the count of outstanding credit-only
 flits to 0. In ``WAIT`` the pool and the received init flags are also
 cleared when a port drops out of the candidate set, so that the credits
@@ -149,11 +150,13 @@ the free entries of the receive buffer capped by the initial-credit
 register. The other init flits carry no credits, so that credit returns
 simply add up in every state. The pending credit-return counts are cleared
 in the cycle in which the init flit of the lowest port samples the free
-receive entries. Clearing them when the far die's init credits arrive
-instead lets an entry freed in between be both advertised and returned,
-which the message model shows as a receive buffer written when full. An
-init flit is captured whenever it arrives in ``WAIT`` or ``INIT``, because
-the far die can start its handshake a few cycles before this die does.
+receive entries, and an entry freed in that cycle stays pending. Clearing
+them when the far die's init credits arrive instead lets an entry freed in
+between be both advertised and returned, which the message model shows as
+a receive buffer written when full. An init flit is captured whenever it
+arrives in ``WAIT`` or ``INIT``, because the far die can start its
+handshake a few cycles before this die does. One that arrives in the cycle
+in which a port drops out of the candidate set is not captured.
 
 Data flits are numbered from 1 after the init, modulo 256, and are dealt to
 the ports of the set in rotation from the lowest-numbered one. A port of
@@ -184,7 +187,8 @@ Each of these is a link error. It moves the state to ``ERROR`` and
 increments its 8-bit saturating counter. Errors are counted only in
 ``INIT`` and ``RUN``, and an error that a port reports counts only for a
 port of the set. A counter takes one count per cycle, however many ports
-report its error in that cycle.
+report its error in that cycle, and errors of different kinds in one cycle
+each increment their counter.
 
 ==============  ===========================================================
 counter         event
@@ -351,7 +355,9 @@ flit closes in the cycle when every channel either has two messages in it
 or has no further message that is both written into its buffer and covered
 by a credit. A stalled channel therefore never holds a flit open. The close
 travels with the last messages of the flit and carries the sequence, the
-mask and the pending credit returns.
+mask and the pending credit returns. A flit buffer that a port reports
+free on ``ctl_tx_done`` can be taken in the cycle that follows the edge on
+which the top registers the report.
 
 Drain
 -----
@@ -361,7 +367,9 @@ in and checked. The drain keeps a count of such flits per port and pushes
 them in rotation, starting from the lowest-numbered port of the set. A push
 takes two cycles: the first request, response and line of the flit, then
 the second. The drain issues the next port's push two cycles later, so
-flits from different ports drain back to back.
+flits from different ports drain back to back. A flit of the expected port
+can be pushed in the cycle that follows the edge on which the top registers
+its report.
 
 Resets
 ------
@@ -405,6 +413,11 @@ reset             min length   effect
                                the registers and the link is not
                                disturbed.
 ================  ===========  =========================================
+
+A flit that is on the FDI when ``fclk_rst_n`` or ``pclkN_rst_n`` is
+asserted is cut short. The far die drops it when its PHY takes the link
+down on ``fdi_lp_linkerror``, and counts a link down error in ``INIT`` or
+``RUN``.
 
 After ``pclkN_rst_n`` rises, ``fdi_lp_linkerror`` stays asserted until
 both FIFOs have restarted. With pclk edges numbered from the first one
