@@ -492,16 +492,21 @@ the resets are inactive. The divider register is not a scan flop, so aclk
 keeps dividing in ``shift``.
 
 The fabric's transmit valids and data (707 bits) are captured on the
-falling edge of fclk, ahead of the rising-edge logic that takes them. The fabric drives these
-inputs from 0 to 400 ps after a rising edge, and the top's fclk reaches
-the capture registers about 470 ps late at the slow corner. Taken on the
-rising edge, each input would need about 235 ps of hold delay at the fast
-corner, far beyond the top's hold-buffer budget. On the falling edge the
-inputs meet hold and setup without delay cells, and the logic behind a
-capture register has half a cycle. The three receive readies decide the
-receive buffer's read and its output register in their own cycle, which
-half a cycle cannot hold, so they are taken on the rising edge and their
-hold is repaired with delay cells.
+falling edge of fclk, ahead of the rising-edge logic that takes them. The
+fabric drives these inputs from 0 to 400 ps after a rising edge, and the
+top's fclk is planned to reach the capture registers about 470 ps late at
+the slow corner, the most that the fabric output budget allows. Taken on
+the rising edge, each input would need about 235 ps of hold delay at the
+fast corner by the plan's estimate, far beyond the top's hold-buffer
+budget. On the falling edge the inputs need no hold delay, and the logic
+behind a capture register has half a cycle. For their setup the capture
+registers are clocked 70 ps late (``fabric_transmit_capture`` in
+``constraints/d2d_bridge_schedule.tcl``), which the half cycle into the
+transmit buffers pays for. The three receive readies decide the receive
+buffer's read and its output register in their own cycle, which half a
+cycle cannot hold, so they are taken on the rising edge and their hold is
+repaired with delay cells. The routed results of the scheduled offsets
+are given in the design review (DR2 and R5).
 
 Memories
 --------
@@ -512,7 +517,11 @@ fclk. Read data follow the read clock edge. A buffer reads an entry on the
 edge after its write at the earliest, so a read and a write of one word on
 the same edge never occur and the macro's outcome for them is not used. The
 platform gives the macro a typical timing view only, so its timing carries
-a 10% derate and every figure that rests on it is an estimate.
+a 10% derate and every figure that rests on it is an estimate. The macros'
+clock pins are scheduled 35 ps early (``sram_clock`` in
+``constraints/d2d_bridge_schedule.tcl``), so that their inputs meet the
+macro's 50 ps hold without repair buffers. The paths into the macros pay
+for it.
 
 ==========  ===============  =============
 buffer      macros each way  organization
