@@ -466,8 +466,8 @@ synchronizer is therefore held in reset for four fclk cycles more, and
 samples the flag only after aclk has had an edge under its own reset or has
 kept running. Without that wait the four-state simulation of the top's
 netlist showed ``fdiN_lp_linkerror`` unknown for up to 12 samples after
-reset. The error counters are in the fclk domain and are
-cleared by the fclk reset.
+reset (record of run top-route-3). The error counters are in the fclk
+domain and are cleared by the fclk reset.
 
 Clocks and modes
 ----------------
