@@ -594,5 +594,10 @@ the synthesis report is an estimate of it. Routed, the port came to 58.5%
 The band was first sized at 17.01 um from an early count of about 1,600
 east-west nets. The top's global route showed that the router cannot use
 M6 over the ports to reach the ports' north pins across the ports' M6
-straps, so the band carries those nets alone, and its height was taken from
-the leg's south zone with the die size unchanged.
+straps, so the band was raised to 38.61 um to carry those nets alone,
+taken from the leg's south zone with the die size unchanged (run
+top-groute-3). With that band the routed top kept 5,815 router violations
+in the band after four passes (run top-route-2), so the band grew by a
+third to 51.57 um and the die to 293.76 um high (run top-route-3). The
+leg of two rows keeps a band of 52.11 um (run top-outline-1), since a band
+of 36.99 um overflowed by 1,139 at the global route (run top-outline-2).
