@@ -395,8 +395,8 @@ divider's reset is masked, so aclk keeps dividing in ``shift``.
 reset             min length   effect
 ================  ===========  =========================================
 ``fclk_rst_n``    10 fclk      Clears every buffer, the pool, dispatch,
-                  cycles       drain and both ports' fclk sides, and
-                               stops ``aclk_out``. The divider sees the
+                  cycles       drain and the fclk side of every port,
+                               and stops ``aclk_out``. The divider sees the
                                assertion two cycles late, so the length
                                is the 8 cycles of the other fclk logic
                                and the synchronizer's 2. Every port asserts
@@ -411,7 +411,9 @@ reset             min length   effect
                   cycles       values and clears the AXI4-Lite outputs.
                                The fclk side keeps the last valid copy of
                                the registers and the link is not
-                               disturbed.
+                               disturbed, but in ``WAIT`` no port set is
+                               latched until the registers are valid
+                               again.
 ================  ===========  =========================================
 
 A flit that is on the FDI when ``fclk_rst_n`` or ``pclkN_rst_n`` is
@@ -457,17 +459,17 @@ a change, that crossing takes one cycle more. In RTL simulation with
 coincident edges every crossing from pclk to fclk does, so the receive FIFO
 sets edge 16 and the writer's runs start one edge later.
 
-The aclk synchronous reset acts on the first aclk edges after the
-synchronizer releases it, so an aclk reset that falls inside an fclk reset
-still takes effect. Since aclk stops during the fclk reset, the aclk-ready
-flag keeps its old value until the first aclk edge after the fclk reset,
-which comes with the first fclk edge out of it. The flag's fclk
-synchronizer is therefore held in reset for four fclk cycles more, and
-samples the flag only after aclk has had an edge under its own reset or has
-kept running. Without that wait the four-state simulation of the top's
-netlist showed ``fdiN_lp_linkerror`` unknown for up to 12 samples after
-reset (record of run top-route-3). The error counters are in the fclk
-domain and are cleared by the fclk reset.
+The aclk reset synchronizer holds its output low until the second aclk edge
+after ``aclk_rst_n`` rises, so an aclk reset that falls inside an fclk
+reset still takes effect on the first aclk edges after the fclk reset.
+Since aclk stops during the fclk reset, the aclk-ready flag keeps its old
+value until the first aclk edge after the fclk reset, which comes with the
+first fclk edge out of it. The flag's fclk synchronizer is therefore held
+in reset for four fclk cycles more, and samples the flag only after aclk
+has had an edge under its own reset or has kept running. Without that wait
+the four-state simulation of the top's netlist showed ``fdiN_lp_linkerror``
+unknown for up to 12 samples after reset (record of run top-route-3). The
+error counters are in the fclk domain and are cleared by the fclk reset.
 
 Clocks and modes
 ----------------
