@@ -74,9 +74,10 @@ top-route-5, on the files of commit 16b2fdf.
        write at depth 3, two to three at depths 4 to 6.
      - FIFO start test ``tests/run_fifo_depth.sh`` at depths 3 and 6 with
        the pclk phase swept over a cycle in 50 ps steps passes in all 40
-       cases on the files of commit 4e6737e. Bench run
-       ``test=phase_sweep``, the same sweep at depth 3 with the top,
-       passes.
+       cases on the files of commit 4e6737e. No record of that run is
+       kept in ``runs/``, and the sign-off's bench does not run the test.
+       Bench run ``test=phase_sweep``, the same sweep at depth 3 with the
+       top, passes.
    * - DR5
      - The FIFO start is one-way. Resetting the reading side alone
        restarts its pointer at a random distance from the writer and every
