@@ -145,11 +145,13 @@ top-route-5, on the files of commit 16b2fdf.
      - high
      - Port sized from its flop count, 90 x 105 um first, set from trial
        synthesis.
-     - Trial synthesis count (``make port-synth``, 27,426 cells at depth
-       3). The port floorplan (``flow/port/floorplan.tcl``) sizes the port
-       from its cell area at 58%, 90 x 114.75 um in port-route-3. It
-       placed at 57.7% and routed at 67.7% (``make checks-port``), a miss
-       listed in ``signoff/pending``.
+     - Trial synthesis count (``make port-synth``). The sign-off records
+       of runs port-route-3 and clean-4 read 27,426 synthesized cells at
+       depth 3 (``runs/signoff.csv``). The port floorplan
+       (``flow/port/floorplan.tcl``) sizes the port from its cell area at
+       58%, 90 x 114.75 um in port-route-3. It placed at 57.7% (run
+       port-depth3) and routed at 67.7% (``make checks-port``,
+       port-route-3), a miss listed in ``signoff/pending``.
    * - DR10
      - Three macros stacked need 100.8 um in a 100 um leg, and eight line
        macros side by side need 133.8 um in 110 um.
