@@ -140,15 +140,15 @@ SLVERR (2). Mapped addresses answer OKAY.
 
 When a read and a write are taken in the same cycle, the read returns the
 value from before the write. A restart or clear written to ``COMMAND``
-acts on the second fclk edge after the edge that takes the write, so a
-read of ``STATUS`` or a count taken on that edge or the next aclk edge
-still returns the value from before the command.
+acts on the second fclk edge after the edge that takes the write. A read
+of ``STATUS`` or a count taken on that edge or on the next aclk edge still
+returns the value from before the command.
 
 The handshake outputs are 0 while the aclk reset is asserted, without a
 clock edge. An aclk reset drops a write of which only the address or only
 the data has been taken, and any response that is waiting. An fclk reset
-stops aclk, so a transfer under way halts and resumes when aclk restarts,
-unless the aclk reset is asserted as well.
+stops aclk. A transfer under way then halts and resumes when aclk
+restarts, unless the aclk reset is asserted as well.
 
 Registers
 ~~~~~~~~~
@@ -224,8 +224,8 @@ Top-facing ports (fclk)
 Every port below is registered inside the partition. ``ctl_tx_done``,
 ``ctl_tx_done_credit``, ``ctl_rx_flit``, ``ctl_rx_init``,
 ``ctl_credit_valid``, ``ctl_link_up``, the ``ctl_err_*`` outputs and the
-``rx_*_valid`` outputs are also gated by the synchronized fclk reset, so
-they are 0 while fclk is in reset.
+``rx_*_valid`` outputs are also gated by the synchronized fclk reset and
+are 0 while fclk is in reset.
 
 ==========================  ====  =====  ======================================
 port                        dir   width  description
