@@ -324,12 +324,12 @@ F6          pool updated, grantable in the cycle after F6
 ==========  ==================================================
 
 The stages from F4 on are given for the latest read. At depths 4 to 6 the
-read comes at F3 to F4 and every later stage one cycle later. The limit
-is 11 cycles, which the bench measures from P0 to the grant that uses the
-credit. That grant falls at F7 at depth 3 and at F8 at depths 4 to 6. The bench reads at most 8
-cycles (``test=latency`` in the sign-off of run top-route-5), a bound that
-can be one cycle high, since it takes a fixed 5 cycles off for the path
-from the grant to beat 0.
+read comes at F3 to F4 and every later stage one cycle later. The limit is
+11 cycles, which the bench measures from P0 to the grant that uses the
+credit. That grant falls at F7 at depth 3 and at F8 at depths 4 to 6. The
+bench reads at most 8 cycles (``test=latency`` in the sign-off of run
+top-route-5), a bound that can be one cycle high, since it takes a fixed 5
+cycles off for the path from the grant to beat 0.
 
 Every signal between the top and a port is registered on both sides. The
 credit pool's loop and the packer's slot loop start and end on the same
