@@ -149,9 +149,10 @@ top-route-5, on the files of commit 16b2fdf.
        of runs port-route-3 and clean-4 read 27,426 synthesized cells at
        depth 3 (``runs/signoff.csv``). The port floorplan
        (``flow/port/floorplan.tcl``) sizes the port from its cell area at
-       58%, 90 x 114.75 um in port-route-3. It placed at 57.7% (run
-       port-depth3) and routed at 67.7% (``make checks-port``,
-       port-route-3), a miss listed in ``signoff/pending``.
+       58%. It placed at 57.7% (run port-depth3) and routed at 67.7% at
+       90 x 114.75 um (``make checks-port``, port-route-3). Sized since
+       from its routed cell area, the port is 90 x 133.65 um and routed at
+       58.7% in run clean-4, within the check's 58 +/- 3%.
    * - DR10
      - Three macros stacked need 100.8 um in a 100 um leg, and eight line
        macros side by side need 133.8 um in 110 um.
