@@ -4,11 +4,11 @@
 # moves, the delay cell of its chain, its reason and the path that pays for
 # it.
 # An offset is planned at the slow corner, where the paths that it serves
-# bind. A chain of BUFx2_ASAP7_75t_L scales with the corner: at 20 ps of
-# input slew and 2.88 fF the kit's Liberty gives 27.6 ps rising and 29.2 ps
-# falling at SS, 15.9 and 17.0 ps at FF (0.58 of SS), so a chain's fast
-# offset is 0.58 times its slow one. The tree-built offset has no chain and
-# keeps its value.
+# bind. It is the delay of a buffer chain, or of one tree branch against
+# another, and scales with the corner: at 20 ps of input slew and 2.88 fF
+# the kit's Liberty gives BUFx2_ASAP7_75t_L 27.6 ps rising and 29.2 ps
+# falling at SS, 15.9 and 17.0 ps at FF (0.58 of SS), so each fast offset is
+# 0.58 times the slow one.
 set clock_schedule {
   {
     name fabric_transmit_capture
@@ -31,10 +31,19 @@ set clock_schedule {
   {
     name sram_clock
     offset -35
-    fast_offset -35
+    fast_offset -20
     sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}
     cell none
     reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root."
     pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the falling-edge capture registers, which keep 500 - 70 - 35 ps."
+  }
+  {
+    name divider_clock
+    offset -205
+    fast_offset -119
+    sinks {u_clock_div2.u_divider_reg/CLK}
+    cell none
+    reason "aclk starts at the divider, so the divider takes fclk from a branch of its own at the north end of the fclk channel, ahead of the register tree, and aclk reaches its registers near its insertion target. Hung on the register tree, the divider was clocked about 200 ps later and aclk arrived at 681.5 ps (run top-route-5). The offset is the branch as the tree stage built it in run clean-4."
+    pays "Setup of the divider's reset release from u_divider_sync, whose flops take the register tree's clock."
   }
 }

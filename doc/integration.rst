@@ -286,22 +286,26 @@ from the port's pin. The limits are the specification's.
      - none
      - clean-4, sign-off
 
-At the slow corner fclk spreads over 233.9 ps at the top's registers
-against 80 ps, and over 293.5 ps across the levels against 100 ps (clean-4n,
-``make checks-flat``). Within a port fclk spreads over 70.4 ps and pclk
-over 29.7 ps, and aclk spreads over 13.3 ps at the top.
+At the slow corner fclk spreads over 68.3 ps at the top's registers
+against 80 ps, with the scheduled sinks left out, and over 127.8 ps across
+the levels against 100 ps (59.8 and 108.1 ps at the fast corner). Within a
+port fclk spreads over 70.4 ps and pclk over 29.7 ps, and aclk spreads over
+13.3 ps at the top. These figures are from clean-4n by ``make
+checks-clocks``, with the divider's early clock listed in the schedule.
 
 Schedule
 ~~~~~~~~
 
-``constraints/d2d_bridge_schedule.tcl`` holds three clock offsets, each
+``constraints/d2d_bridge_schedule.tcl`` holds four clock offsets, each
 against the mean fclk arrival at the top's own registers and planned at the
-slow corner. Two are chains of BUFx2_ASAP7_75t_L, whose delay at the fast
-corner is 0.58 of that at the slow one in the kit's Liberty, so their fast
-plan is 0.58 times the slow one. The hand-off SDC carries them. ``make
-checks-schedule`` measures them after routing at the slow and the fast
-corner, each within 15 ps of its plan at that corner. The routed offsets below are those of clean-4n, against
-a reference of 490.9 ps at the slow corner and 312.7 ps at the fast one.
+slow corner. Each is the delay of a buffer chain or of one tree branch
+against another, and scales with the corner. BUFx2_ASAP7_75t_L is 0.58
+times as slow at the fast corner as at the slow one in the kit's Liberty,
+so each fast plan is 0.58 times the slow one. The hand-off SDC carries the
+offsets as comments. ``make checks-schedule`` measures them after routing
+at the slow and the fast corner, each within 15 ps of its plan at that
+corner. The routed offsets below are those of clean-4n, against a reference
+of 490.9 ps at the slow corner and 312.7 ps at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +328,20 @@ a reference of 490.9 ps at the slow corner and 312.7 ps at the fast one.
      - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
-     - -35 ps, -35 ps
+     - -35 ps, -20 ps
      - -21.6 ps and -21.0 ps, met
      - the paths into the macros
+   * - ``divider_clock``
+     - ``u_clock_div2.u_divider_reg/CLK``
+     - -205 ps, -119 ps
+     - -206.0 ps and -118.3 ps, met
+     - the divider's reset release from ``u_divider_sync``
 
-The late offsets are chains of BUFx2 on the sinks' leaf nets. The early one
-is a separate clock tree for the macros, rooted beside the register tree's
-root.
+The late offsets are chains of BUFx2 on the sinks' leaf nets. The macros
+have a separate clock tree, rooted beside the register tree's root. The
+divider takes fclk from a branch of its own at the north end of the fclk
+channel, so that aclk, which starts at the divider, is not delayed by the
+register tree.
 
 Budgets
 -------
