@@ -30,12 +30,12 @@ set clock_schedule {
   }
   {
     name sram_clock
-    offset -35
-    fast_offset -20
+    offset -45
+    fast_offset -26
     sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}
     cell none
-    reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root."
-    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the falling-edge capture registers, which keep 500 - 70 - 35 ps."
+    reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root. At -35 ps, with a delay buffer at the tree's root, the macros were clocked 8 ps before their registers on the active edge (run clean-4). Planned at -45 ps, the tree takes no delay buffer, and the hold repair at SS took 1,788 buffers in place of 2,642 (run top-tree-macro)."
+    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the falling-edge capture registers, which keep 500 - 70 - 45 ps."
   }
   {
     name divider_clock

@@ -328,8 +328,8 @@ of 490.9 ps at the slow corner and 312.7 ps at the fast one.
      - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
-     - -35 ps, -20 ps
-     - -21.6 ps and -21.0 ps, met
+     - -45 ps, -26 ps
+     - -21.6 ps and -21.0 ps, built for the earlier plan of -35 ps
      - the paths into the macros
    * - ``divider_clock``
      - ``u_clock_div2.u_divider_reg/CLK``

@@ -403,3 +403,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 in each round's route check
      - not read
      - d2d_bridge_eco_fast.rst
+   * - top-tree-macro
+     - d2d_bridge
+     - clean-4's placement, tree, setup and hold stages of 978cbf5 with the macro tree's 26 ps allowance removed; 5 threads
+     - +10.12 (tree stage estimate)
+     - 0
+     - +5.02 (SS, after 1,788 hold buffers in place of 2,642)
+     - not routed
+     - not routed
+     - 58,809.3 with the macros
+     - d2d_bridge_tree_macro.rst

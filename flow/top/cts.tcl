@@ -189,9 +189,14 @@ foreach y [lsort -integer [dict keys $rows]] {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The macro tree's offset came out 26 ps earlier routed than placed (-74.3
-# against -48.3 ps, run top-route-5), so delay buffers go at its root until
-# the placed offset stands that much later than the schedule's.
+# Delay buffers go at the macro tree's root while its placed offset stands
+# more than 10 ps earlier than the schedule's. Until run clean-4 the target
+# was 26 ps later than the schedule, since top-route-5 had routed the tree
+# that much earlier than placed, but clean-4 routed it 7 ps earlier only,
+# and the macros were clocked 8 ps before the registers that feed them on
+# the active edge. Without the allowance the tree stage's hold repair at SS
+# took 1,788 buffers in place of 2,642 (stopped at its cap), from clean-4's
+# placement (run top-tree-macro).
 set sram_entry [lsearch -inline -index 1 $clock_schedule sram_clock]
 set sram_pins [schedule_pins [dict get $sram_entry sinks]]
 set sram_offset [dict get $sram_entry offset]
@@ -199,7 +204,7 @@ set stage 0
 while {1} {
   estimate_parasitics -placement
   set offset [expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}]
-  if {$offset >= $sram_offset + 26 - 10 || $stage >= 8} break
+  if {$offset >= $sram_offset - 10 || $stage >= 8} break
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[$block findInst fclk_macros] findITerm A] getNet] getName] \
     -load_pins [get_pins fclk_macros/A] -buffer_name fclk_macros_delay$stage -net_name fclk_macros_delay$stage
   incr stage
