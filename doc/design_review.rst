@@ -50,6 +50,9 @@ top-route-5, on the files of commit 16b2fdf.
        pools' sum registers at +150 ps, took the far ports' credit
        returns from -126.9 ps to +5.4 ps at the global route (run
        top-groute-7); the sum registers sit outside the pool's loop.
+       Since then the macros' offset is planned at -45 ps (run
+       top-tree-macro) and the divider's early clock is listed as a
+       fourth offset, and each offset has a plan at the fast corner too.
        ``make checks-schedule`` after routing reads +75.3 ps, met, and
        -74.3 ps, a miss listed in
        ``signoff/pending`` (top-route-5). Hold-buffer shares 7.9% at the
