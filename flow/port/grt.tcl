@@ -74,8 +74,9 @@ estimate_parasitics -global_routing
 # because extraction read the scan enable tree 20 ps slower than this
 # estimate in run port-slew-1, where the ECO stage's repair then took the
 # whole port into its router again. The incremental route keeps its
-# overflow for the detailed router, as the full routes above do.
-for {set pass 1} {$pass <= 3} {incr pass} {
+# overflow for the detailed router, as the full routes above do. Three
+# passes left 3 misses in run port-tie, which the fourth cleared.
+for {set pass 1} {$pass <= 5} {incr pass} {
   global_route -start_incremental
   repair_slew
   repair_timing -setup -setup_margin 25 -repair_tns 100

@@ -29,6 +29,14 @@ foreach inst $port_buffers {
 }
 puts "port buffers at their pins: [llength $port_buffers]"
 
+# One tie cell a load. Synthesis gave the fclk and pclk reset synchronizers
+# a single TIEHI, whose net ran 95 um between them, and repair_design passes
+# over constant nets: after the global route of run clean-5 three of its
+# pins stood at 395 ps against the 320 ps slew limit.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1.0 $tie
+}
+
 # At a density of 0.64 the route after the global route stage's repairs
 # ended congested at this outline (run port-resize); at 0.58 the first route
 # converged in 14 extra iterations instead of 31.
