@@ -291,7 +291,7 @@ against 80 ps, with the scheduled sinks left out, and over 127.8 ps across
 the levels against 100 ps (59.8 and 108.1 ps at the fast corner). Within a
 port fclk spreads over 70.4 ps and pclk over 29.7 ps, and aclk spreads over
 13.3 ps at the top. These figures are from clean-4n by ``make
-checks-clocks``, with the divider's early clock listed in the schedule.
+checks-flat``, with the divider's early clock listed in the schedule.
 
 Schedule
 ~~~~~~~~

@@ -413,3 +413,43 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not routed
      - 58,809.3 with the macros
      - d2d_bridge_tree_macro.rst
+   * - port-grt-6
+     - d2d_port
+     - clean-5's tree database, global route stage with six slew passes; 6 threads
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed; 3 slew pins left on one TIEHI net after passes 4 to 6
+     - not read
+     - make_signoff_clean5.rst
+   * - port-tie
+     - d2d_port
+     - clean-5's floorplan, placement with one tie cell a load, scan, tree and global route stages; three slew passes, then again with five; 6 threads
+     - +17.9 (global route estimate)
+     - 0
+     - +5.2 (global route estimate)
+     - not read
+     - not routed; 3 slew pins after three passes, 0 after four
+     - not read
+     - make_signoff_clean5.rst
+   * - clean-5
+     - d2d_port
+     - ``make signoff`` from a clean checkout of c76e214, 6 threads; went apart from clean-4 at the tree stage's mirroring; sign-off fails on slew and the record
+     - +34.9 (signoff, SS)
+     - 0
+     - +6.0 (signoff, FF)
+     - 0
+     - 0 router violations, 0 deck violations (36 of 126 windows)
+     - 6,875.7
+     - make_signoff_clean5.rst
+   * - clean-5
+     - d2d_bridge
+     - the same run, 12 threads: to GDS without a stop; sign-off without the deck beside the clean run's own; fails on hold, slew, the die area goal and the power record
+     - +4.2 (signoff, SS)
+     - 0
+     - -15.3 (signoff, FF), +2.5 (flow, SS)
+     - 115
+     - 0 router violations
+     - 4,485.8 and 54,293.7 of macros
+     - make_signoff_clean5.rst

@@ -28,7 +28,7 @@ spread without it             68.3 ps      59.8 ps
 The divider is early by design (flow/top/cts.tcl), because aclk starts at
 it. It is now listed in the schedule as ``divider_clock``, -205 ps at SS
 and -119 ps at FF, so that the skew checks leave it out as they leave out
-every scheduled sink. With it listed, ``make checks-clocks`` on clean-4n
+every scheduled sink. With it listed, ``make checks-flat`` on clean-4n
 gives 68.3 ps at SS and 59.8 ps at FF (pass), and across the levels 127.8
 and 108.1 ps (still a miss against 100 ps, since the ports' flops take fclk
 at 565.8 to 578.4 ps). The remaining 68 ps is an east-west imbalance of the
