@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 6
 
-.PHONY: all test lint model bench signoff-ci early ci clean-build signoff signoff-sims FORCE
+.PHONY: all test lint model bench signoff-ci early ci clean-build signoff signoff-runs signoff-sims FORCE
 
 all: port-place top-place
 
@@ -33,12 +33,17 @@ flow-ci: port-ci port-ci-views
 # target fails at the end.
 signoff:
 	$(MAKE) port-views port-final top-gds
-	{ $(MAKE) -k -j3 port-signoff top-signoff signoff-sims; runs=$$?; \
+	{ $(MAKE) -k -j2 signoff-runs signoff-sims; runs=$$?; \
 	  $(MAKE) -k -j3 checks; checks=$$?; [ $$runs -eq 0 ] && [ $$checks -eq 0 ]; } || \
 	  { echo "signoff: a sign-off run, check or simulation missed: see build/signoff and build/checks"; exit 1; }
 
-# the simulations one after another, beside the two sign-off runs; the
-# checks read the sign-off runs' netlists and parasitics, so they come after
+# The top's levels check needs the port's own run on the same GDS, which
+# run clean-5 started beside it and so failed, so the top follows the port.
+signoff-runs:
+	$(MAKE) port-signoff; port=$$?; $(MAKE) top-signoff && [ $$port -eq 0 ]
+
+# the simulations one after another, beside the sign-off runs; the checks
+# read the sign-off runs' netlists and parasitics, so they come after
 signoff-sims:
 	$(MAKE) -j1 sims
 
