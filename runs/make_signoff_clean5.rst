@@ -94,10 +94,23 @@ signed off without the deck into another folder::
                       fail hold/func/TT: -0.005513 ns; 12 of 15987 endpoints miss
    SIGNOFF FAIL d2d_bridge (not signed off): 23 passed; failed: levels, record; open: slack, electrical, goals; not run: drc
 
-Structure passes with ``aclk_out`` driven once. Levels failed in that run
-only because the port's own run had not ended when it started. The record
-fails on power: 187.1 mW at TT against 270.7 mW recorded on clean-4; the
-cause was not read.
+Structure passes with ``aclk_out`` driven once. The record fails on power:
+187.1 mW at TT against 270.7 mW recorded on clean-4; the cause was not
+read.
+
+The clean run's own top sign-off, with the deck, gave the same verdicts
+with the deck passed::
+
+   PASS  drc          3 of 3 items passed, 3531 s
+           note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+   FAIL  levels       fail d2d_port: no run of its own has judged this GDS
+   SIGNOFF FAIL d2d_bridge (not signed off): 24 passed; failed: levels, record; open: slack, electrical, goals
+
+Levels failed because the new tail started the top's sign-off beside the
+port's, and the top's levels check wants the port's own run on the same
+GDS to have ended (it passed in clean-4, where the runs went one after the
+other). Since this run ``make signoff`` runs the top's sign-off after the
+port's, with the simulations beside them.
 
 ``make checks-port checks-top checks-flat`` at commit 02db681 (the landing
 scripts and schedule) on clean-5's databases::
@@ -137,6 +150,6 @@ top hold buffer share                  10.4%          10.3%
 fclk to the ports' flops, SS           565.8-578.4    622.1-637.7
 =====================================  =============  =============
 
-Not recorded here: the clean run's own top sign-off with the DRC deck, its
-checks and its simulations, which had not ended when this record was
-written.
+Not recorded here: the clean run's own checks (at commit c76e214, with
+its schedule) and its simulations, which had not ended when this record
+was written.

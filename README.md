@@ -31,7 +31,10 @@ below come from it unless a row names another run:
   structure (``aclk_out`` has one driver since commit 5586faa), LVS, IR drop
   and the clock checks, and meets setup at every corner (+4.2 ps at SS).
   Its sign-off fails on hold at FF (-15.3 ps, 151 endpoints) and TT (-5.5
-  ps), 82 slew pins at SS (worst 527 ps) and the die area goal.
+  ps), 82 slew pins at SS (worst 527 ps), the die area goal and the power
+  record, and on levels, because the run's new tail signed off the top
+  beside the port; `make signoff` runs them one after the other again since
+  commit 6bca26a. The DRC deck passes on 230 of 1,148 windows.
 - Changes made since clean-5 and judged at global route or on clean-4's
   databases, not yet in a full run: slew repair after the top's global
   route (run top-groute-slew: 90 pins to 0 on the estimate), the ECO stage's
@@ -56,11 +59,9 @@ is unchanged since 712862d.
 
 The figures come from run clean-5, `make signoff` from a clean checkout of
 commit c76e214, and the runs are listed in [runs/](runs/README.rst). The
-top's sign-off figures are from a run of the sign-off command without the
-DRC deck on clean-5's top, made beside the clean run's own, and the own
-scripts' figures from `make checks` at commit 02db681 on clean-5's
-databases; the clean run's own top sign-off with the deck and its checks
-had not ended when these figures were taken. Timing is at the slow corner
+sign-off figures are the clean run's own, and the own scripts' figures
+come from `make checks` at commit 02db681 on clean-5's databases, since
+the schedule changed after c76e214. Timing is at the slow corner
 in mode `func` for setup and at the fast corner for hold. Slack that
 involves the SRAM rests on its typical-only view, and the top's sign-off
 times the ports by their Liberty views, so both are estimates.
@@ -84,7 +85,7 @@ times the ports by their Liberty views, so both are estimates.
 | port utilization | 58% | 60.0% routed | clean-5, `make checks-port` |
 | top utilization over the L less the ports | 52% | 23.7% routed (miss) | clean-5, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | clean-5, `make checks-top` |
-| routing and DRC | clean | 0 router violations at both levels; deck: 0 at the port on 36 of 126 windows (clean-5), 0 at the top on 230 of 1,148 windows (clean-4) | signoff |
+| routing and DRC | clean | 0 router violations at both levels; deck: 0 at the port on 36 of 126 windows (clean-5), 0 at the top on 230 of 1,148 windows (clean-5) | signoff |
 | LVS | clean | clean at both levels | clean-5, signoff |
 | SLVT share | at most 32% of cells | 0% port, 5.5% top | clean-5, `make checks` |
 | hold buffers | under 8% port, 10% top | 7.4% port, 10.3% top (miss) | clean-5, `make checks` |
