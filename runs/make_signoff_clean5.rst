@@ -15,7 +15,7 @@ PDK PYTHON_EXE``)::
 
    make signoff TOP_THREADS=12 PORT_THREADS=6
 
-started at 19:48. The machine ran other sessions beside it (the runs
+started at 19:48 and ended at 01:42. The machine ran other jobs beside it (the runs
 top-groute-slew, clean-4-eco4, top-tree-macro and the port trials below),
 so its stage times are longer than clean-4's.
 
@@ -150,6 +150,16 @@ top hold buffer share                  10.4%          10.3%
 fclk to the ports' flops, SS           565.8-578.4    622.1-637.7
 =====================================  =============  =============
 
-Not recorded here: the clean run's own checks (at commit c76e214, with
-its schedule) and its simulations, which had not ended when this record
-was written.
+The simulations passed: scan shift through both chains of the routed port
+and all ten chains of the routed top, the four-state reset simulations of
+the RTL, the routed port and the top (no control output unknown, together
+and staggered), and their planted faults were caught::
+
+   SCAN PASS
+   RESET together: 3799 samples of 20 control outputs from 14.80 ns, 0 with an unknown value
+   RESET staggered: 3802 samples of 20 control outputs from 30.15 ns, 0 with an unknown value
+
+The make ended with rc=2 after 21,259 s (5 h 54 min), longer than clean-4
+although the tail ran two jobs at once, since trial runs shared the
+machine. The clean run's own checks used the files of c76e214 and its
+schedule; the figures above come from those of 02db681.

@@ -98,8 +98,8 @@ times the ports by their Liberty views, so both are estimates.
 | IR drop | 3% per rail: 2% top, 1% port | port 0.42%, top 1.04%; summed 1.21% VDD and 1.46% VSS | clean-5, signoff and `make checks-ir` |
 | power, typical corner | none set | port 21.55 mW, top 187.1 mW with the ports and macros (estimate; 270.7 mW in clean-4, cause not read) | clean-5, signoff `power` |
 | Liberty against flat timing | within 10 ps on the ten worst boundary paths | not measured on clean-5; on clean-4n the port's view 376 to 400 ps optimistic at `fclk_rst_n` and 105 to 222 ps at `scan_in`, the top's 22.6 ps at its fabric inputs (miss) | clean-4n, `make checks-views` |
-| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-4, `make sims` |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered | clean-4, `make sims` |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-5, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered | clean-5, `make sims` |
 
 ## What is closed and what is open
 
