@@ -453,3 +453,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations
      - 4,485.8 and 54,293.7 of macros
      - make_signoff_clean5.rst
+   * - port-root-cts
+     - d2d_port
+     - clean-5's scan database, tree stage with the root buffers moved to their pins; 2 threads
+     - +44.3 (tree stage estimate)
+     - 0
+     - +2.7 (tree stage estimate)
+     - not routed
+     - not routed
+     - 6,692.9
+     - d2d_port_clock_root.rst
+   * - port-root-route
+     - d2d_port
+     - clean-5's routed port with only the two root buffers moved and their four nets rerouted, extracted; 3 threads
+     - +35.0 (flow extraction, SS)
+     - 0
+     - -0.6 (flow extraction, FF)
+     - not read
+     - 0 router violations
+     - not read
+     - d2d_port_clock_root.rst
