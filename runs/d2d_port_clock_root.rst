@@ -21,19 +21,19 @@ databases, 2 and 3 threads:
   by an incremental global and detailed route (0 violations), extracted, and
   timed with the port's constraints.
 
-========================================  ============  ==============
-figure, SS unless named                   clean-5       moved roots
-========================================  ============  ==============
-tree stage, fclk insertion min/mean/max   251.8 / 277.6 / 306.3   239.9 / 262.7 / 291.4
-tree stage, pclk insertion mean           190.8         177.8
-tree stage, setup WNS                     +24.2 ps      +44.3 ps
-tree stage, hold buffer share             4.36%         3.74%
-tree stage, cells                         35,173        34,742
-routed, fclk insertion min/mean/max       312.8 / 358.4 / 393.1   265.9 / 294.4 / 325.1
-routed, fclk spread                       80.3          59.2
-routed, pclk insertion mean               182.9         177.0
-routed, setup / hold WNS                  +34.1 / +6.0  +35.0 / -0.6
-========================================  ============  ==============
+=======================================  =====================  =====================
+figure, SS unless named                  clean-5                moved roots
+=======================================  =====================  =====================
+tree stage, fclk insertion min/mean/max  251.8 / 277.6 / 306.3  239.9 / 262.7 / 291.4
+tree stage, pclk insertion mean          190.8                  177.8
+tree stage, setup WNS                    +24.2 ps               +44.3 ps
+tree stage, hold buffer share            4.36%                  3.74%
+tree stage, cells                        35,173                 34,742
+routed, fclk insertion min/mean/max      312.8 / 358.4 / 393.1  265.9 / 294.4 / 325.1
+routed, fclk spread                      80.3                   59.2
+routed, pclk insertion mean              182.9                  177.0
+routed, setup / hold WNS                 +34.1 / +6.0 ps        +35.0 / -0.6 ps
+=======================================  =====================  =====================
 
 The routed hold miss of -0.6 ps comes from moving the roots after the hold
 repair; in the flow the move comes before it. Flat, the ports' flops should
