@@ -1,5 +1,5 @@
 The port's clock roots at their pins (port-root-cts, port-root-route)
-====================================================================
+=====================================================================
 
 The tree builder places each root buffer at the centre of its sinks. In the
 port that put ``clkbuf_0_fclk`` at (43.2, 61.3) um, 72 um south of the fclk
