@@ -1,5 +1,49 @@
 source scripts/checks/flat.tcl
 
+# Worst and total slack over the violating endpoints, less those where a
+# path delay bound ends on a gate input that case analysis leaves dead (the
+# scan reset bypass in func): OpenSTA reports such a pin as an internal
+# path endpoint, though no signal passes it in that mode.
+proc violations {path_delay} {
+  set limit 200000
+  set ends [find_timing_paths -path_delay $path_delay -group_path_count $limit -endpoint_path_count 1 -slack_max -1e-12]
+  if {[llength $ends] >= $limit} {
+    error "$limit or more violating $path_delay endpoints, more than the check reads"
+  }
+  set worst 0.0
+  set total 0.0
+  set dead {}
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set pin [get_property $end endpoint]
+    if {[$end is_path_delay] && ![$end is_check] && ![$end is_output_delay] && [dead_input $pin]} {
+      lappend dead [get_full_name $pin]
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  # with no violation left, the worst slack of the rest
+  if {$worst == 0.0} {
+    set ends [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1 -slack_min 0]
+    if {[llength $ends]} {
+      set worst [get_property [lindex $ends 0] slack]
+    }
+  }
+  list $worst $total $dead
+}
+
+# an input pin of a cell whose every output is a constant
+proc dead_input {pin} {
+  if {[get_property $pin direction] ne "input"} { return 0 }
+  set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  if {![llength $outputs]} { return 0 }
+  foreach output $outputs {
+    if {[sta::pin_sim_logic_value $output] ni {0 1}} { return 0 }
+  }
+  return 1
+}
+
 run_check flat_timing {
   set corner [setting CHECK_CORNER]
   set mode [setting CHECK_MODE]
@@ -46,8 +90,10 @@ run_check flat_timing {
   check flat_unclocked_${mode}_$corner $unclocked 0 [expr {$unclocked == 0}]
 
   foreach {side path_delay} {setup max hold min} {
-    set worst [worst_slack -$path_delay]
-    set total [total_negative_slack -$path_delay]
+    lassign [violations $path_delay] worst total dead
+    foreach pin $dead {
+      puts "dead $side endpoint, its cell's outputs held by case analysis: $pin"
+    }
     check flat_${side}_wns_${mode}_$corner [ps $worst] >=0ps [expr {$worst >= 0}]
     check flat_${side}_tns_${mode}_$corner [ps $total] >=0ps [expr {$total >= 0}]
     if {$worst < 0} {
