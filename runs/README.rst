@@ -453,3 +453,33 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations
      - 4,485.8 and 54,293.7 of macros
      - make_signoff_clean5.rst
+   * - top-tree-clean5
+     - d2d_bridge
+     - clean-5's placed database, tree, setup and hold stages of d1a8347 (macro tree of f65cddd); 2 threads
+     - +2.9 (flow estimate, SS)
+     - 0
+     - -0.8 (flow estimate, FF, 1 endpoint); hold cells 8.3% of the cell area, 4.8% on the fdi inputs
+     - not routed
+     - not routed
+     - 4,337.8 (58,797.4 with the macros)
+     - d2d_bridge_hold_buffers.rst
+   * - port-tree-clean5
+     - d2d_port
+     - clean-5's scan database, tree stage of d1a8347; 2 threads; gave clean-5's own tree stage
+     - +24.2 (flow estimate)
+     - 0
+     - +2.0 (flow estimate); hold cells 5.4% of the cell area
+     - not routed
+     - not routed
+     - 6,687.1
+     - d2d_bridge_hold_buffers.rst
+   * - port-fdi-pin
+     - d2d_port
+     - the same with the fdi inputs counted from the pclk pin, on a copy of the constraints; 2 threads
+     - +24.1 (flow estimate)
+     - 0
+     - +2.0 (flow estimate); hold cells 6.5% of the cell area
+     - not routed
+     - not routed
+     - 6,762.6
+     - d2d_bridge_hold_buffers.rst
