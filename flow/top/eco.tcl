@@ -135,8 +135,8 @@ if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
 
-# Hold with the delay cells, as in hold.tcl, and the fdi nets left to the
-# ports. Only endpoints within the margin get a cell, so the cap is a guard.
+# Hold with the delay cells, and the fdi nets at the ports' pins kept, as in
+# hold.tcl. Only endpoints within the margin get a cell, so the cap is a guard.
 # A net that gets a cell loses its extracted parasitics, so its other loads
 # read up to 10 ps less hold than they will have once routed, and some of
 # them get a cell too: a margin of 5 ps took 341 cells at FF where 71
