@@ -415,6 +415,14 @@ is undefined. ``fclk_rst_n``, ``aclk_rst_n``, ``pclkN_rst_n`` and
 own domain, is bounded to 1.0 ns into its synchronizer and has no hold
 check.
 
+pclkN reaches no register of the top, so the top counts the FDI budgets
+from the pclkN edge at the die's pin, and the port counts its own from the
+mean arrival at its flops. The port's pclk tree lies between the two
+references. The port's Liberty view carries it in the hold values at the
+fdi pins, so the top's hold repair puts two HB4xp67 on each
+``fdiN_pl_data`` input, 4.8% of the top's cell area in run
+top-tree-clean5 (an estimate on the port's view).
+
 The port's budgets are set in ``constraints/d2d_port_*.sdc``.
 
 .. list-table::
