@@ -20,9 +20,11 @@ The port's fdi paths
 Read on clean-5's routed port with its extracted parasitics and its own
 ``func`` constraints, one corner a session, without the driving cell as
 the views are written. Each port has 257 fdi inputs (``fdi_pl_data`` and
-``fdi_pl_valid``). Each goes through one HB4xp67 of the port's own hold
-repair, 72 of them also through a BUFx2, to its first flop
-(``pl_data[*]``, ``pl_valid``), 1.6 to 34.9 um from the pin.
+``fdi_pl_valid``). Each reaches its first flop (``pl_data[*]``,
+``pl_valid``), 1.6 to 34.9 um from the pin, through one HB4xp67. On 185
+inputs that is the input buffer made a hold buffer by the port's tree
+stage, and on 72 a cell of the port's hold repair ahead of a BUFx2 input
+buffer.
 
 =====================================  ==============  =============
 figure, port alone                     SS              FF
