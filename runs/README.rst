@@ -503,3 +503,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not routed
      - 6,762.6
      - d2d_bridge_hold_buffers.rst
+   * - port-eco-slew
+     - d2d_port
+     - clean-6's routed port through the ECO stage that repairs slew; 2 threads
+     - +22.7 (flow extraction, SS)
+     - 0
+     - +5.1 (flow extraction, FF)
+     - not read
+     - 0 router violations; 0 slew misses (6 before)
+     - not read
+     - d2d_port_eco_slew.rst

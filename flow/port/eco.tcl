@@ -40,10 +40,11 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "before: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   [expr {1e12 * $setup}] [expr {1e12 * $hold}] $electrical]
 
-# Slew and capacitance misses are counted, not repaired here. On this
-# database the repair's router run left up to 7,702 pins of untouched nets
-# unvisited, even with the unchanged cells locked.
-if {$setup < 0 || $hold < 0} {
+# Slew and capacitance misses are repaired here too since run clean-6,
+# whose routed port read 6 pins of one BUFx6f net of 20 loads up to 339 ps
+# where the global route's estimate had none. The router takes only the nets
+# of new, moved or resized cells.
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
   # cells as they stand, to find the nets that the repair touches
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -52,9 +53,13 @@ if {$setup < 0 || $hold < 0} {
 
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -verbose
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+  if {$setup < 0 || $hold < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -verbose
+  }
 
   # Cells that stay as they were are locked while the new ones are legalized.
   # Without that, legalizing moved enough cells to leave 7,381 pins of
