@@ -26,7 +26,7 @@ slew misses found with margin     9
 buffers inserted                               6
 nets rerouted                                  12
 router violations                              0
-stage time                                     27 min
+stage time                                     32 min
 ================================  ===========  ===========
 
 Not run: fill, the GDS, the views and sign-off of this database, so the
