@@ -345,12 +345,115 @@ $divider_iterm connect $divider_net
 repeat_clock_wire $divider_net [list $divider_iterm]
 
 # The divider and its clock buffer, kit cells of the RTL in RVT, take SLVT
-# for their clock-to-output.
+# for their clock-to-output, and the clock buffer the drive for aclk's gates
+# and leaf buffers, which hang on it directly (below).
 set iterm [[$block findInst fclk_divider] findITerm A]
 $iterm disconnect
 $iterm connect $channel_net
-$divider swapMaster [$db findMaster DFFHQNx1_ASAP7_75t_SL]
-$clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
+$divider swapMaster [$db findMaster DFFHQNx2_ASAP7_75t_SL]
+$clock_buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+detailed_placement
+
+# aclk's tree in one level below u_clock_buffer. The tree builder put two
+# buffers ahead of each clock gate and two behind it, and its latency
+# balancing put three delay buffers (delaybuf_*_aclk) ahead of the ungated
+# registers to match them. The registers lie within 20 um of each other, so
+# the levels bought no skew, and took aclk to 496.1 ps at SS against its
+# 420 ps limit (run clean-5). The gates and the ungated leaf buffers now
+# hang on the clock buffer, and each gate drives its registers itself, as
+# ICGx5 in SLVT: ICGx1 took 35 ps to drive one buffer.
+proc clock_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+    lappend cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend cells {*}[clock_cells [$output getNet]] }
+    }
+  }
+  return $cells
+}
+
+proc clock_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+proc register_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+set aclk_net [[$clock_buffer findITerm Y] getNet]
+set aclk_cells [clock_cells $aclk_net]
+set removed 0
+# dummy loads, which balanced the builder's levels
+foreach inst $aclk_cells {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+set aclk_cells [clock_cells $aclk_net]
+set gates [lmap inst $aclk_cells {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+foreach gate $gates {
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect $aclk_net
+  set gated [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set inst [lindex [clock_cells $gated] 0]
+    if {$inst eq ""} break
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "cts: [$inst getName] below the clock gate [$gate getName] is no buffer"
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+}
+set leaves 0
+foreach inst [clock_cells $aclk_net] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![register_clock_net [[$inst findITerm Y] getNet]]} continue
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $aclk_net
+  incr leaves
+}
+# buffers left above the leaves, which drive nothing now
+while {1} {
+  set idle [lmap inst [clock_cells $aclk_net] {
+    set output [$inst findITerm Y]
+    expr {$output ne "NULL" && [$output getNet] ne "NULL" && ![clock_loads [$output getNet]] ? $inst : [continue]}
+  }]
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts [format "cts: aclk on %s: %d clock gates, %d leaf buffers, %d tree cells removed" \
+  [$aclk_net getName] [llength $gates] $leaves $removed]
 detailed_placement
 
 # aclk_out on the aclk leaf buffer nearest its pin, so that the axi4-lite
@@ -385,30 +488,19 @@ if {$nearest eq ""} { error "cts: no aclk leaf buffer for aclk_out" }
 $aclk_out connect $nearest
 puts [format "cts: aclk_out on %s, %.1f um from its pin" [$nearest getName] [um $nearest_distance]]
 
-# aclk's registers take data from fclk registers and give it back, so aclk
-# is brought by delay buffers at its root toward the fclk registers' mean,
-# within 10 ps of its 420 ps limit at SS
+# aclk takes no delay buffers toward the fclk registers. Across the
+# crossing with fclk, about 100 ps ahead of them at SS, hold was met at both
+# corners at the stage (run aclk-tree-1), and the hold repairs take what the
+# routed tree leaves on those 65 data paths.
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set aclk_pins [all_registers -clock_pins -clock [get_clocks aclk]]
-set aclk_target [expr {min(410.0, [mean_arrival [fclk_register_pins] slow])}]
-set stage 0
-while {1} {
-  set aclk_mean [mean_arrival $aclk_pins slow]
-  if {$aclk_mean >= $aclk_target - 10 || $stage >= 8} break
-  set loads [lmap iterm [[[$clock_buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$clock_buffer findITerm Y] getNet] getName] -load_pins $loads \
-    -buffer_name aclk_delay$stage -net_name aclk_delay$stage
-  estimate_parasitics -placement
-  incr stage
-}
-puts [format "cts: divider clock %.1f ps, aclk mean %.1f ps for %.1f ps, %d delay buffers, fclk registers' mean %.1f ps" \
-  [pin_arrival [get_pins u_clock_div2.u_divider_reg/CLK] slow] $aclk_mean $aclk_target $stage \
-  [mean_arrival [fclk_register_pins] slow]]
+set aclk_mean [mean_arrival $aclk_pins slow]
+set aclk_arrivals [lmap pin $aclk_pins {pin_arrival $pin slow}]
+puts [format "cts: divider clock %.1f ps, aclk %.1f to %.1f ps, mean %.1f ps, fclk registers' mean %.1f ps" \
+  [pin_arrival [get_pins u_clock_div2.u_divider_reg/CLK] slow] [tcl::mathfunc::min {*}$aclk_arrivals] \
+  [tcl::mathfunc::max {*}$aclk_arrivals] $aclk_mean [mean_arrival [fclk_register_pins] slow]]
 
 detailed_placement
 check_placement -verbose
