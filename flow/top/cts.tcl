@@ -360,8 +360,11 @@ detailed_placement
 # registers to match them. The registers lie within 20 um of each other, so
 # the levels bought no skew, and took aclk to 496.1 ps at SS against its
 # 420 ps limit (run clean-5). The gates and the ungated leaf buffers now
-# hang on the clock buffer, and each gate drives its registers itself, as
-# ICGx5 in SLVT: ICGx1 took 35 ps to drive one buffer.
+# hang on the clock buffer, and each gate drives its registers itself, in
+# SLVT and sized by its fanout: ICGx1 took 35 ps to drive one buffer. With
+# ICGx5 on every gate, the gates of 27 and 32 registers came out 10 ps after
+# the rest, and hold repair at FF took 31 buffers more, 23 of them on the
+# axi inputs into those registers (run aclk-tree-1).
 proc clock_cells {net} {
   set cells {}
   foreach iterm [$net getITerms] {
@@ -427,7 +430,8 @@ foreach gate $gates {
     odb::dbNet_destroy $output
     incr removed
   }
-  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+  set fanout [clock_loads $gated]
+  $gate swapMaster [$db findMaster [expr {$fanout > 16 ? "ICGx8DC_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]]
 }
 set leaves 0
 foreach inst [clock_cells $aclk_net] {
@@ -488,10 +492,10 @@ if {$nearest eq ""} { error "cts: no aclk leaf buffer for aclk_out" }
 $aclk_out connect $nearest
 puts [format "cts: aclk_out on %s, %.1f um from its pin" [$nearest getName] [um $nearest_distance]]
 
-# aclk takes no delay buffers toward the fclk registers. Across the
-# crossing with fclk, about 100 ps ahead of them at SS, hold was met at both
-# corners at the stage (run aclk-tree-1), and the hold repairs take what the
-# routed tree leaves on those 65 data paths.
+# aclk takes no delay buffers toward the fclk registers. With aclk's
+# registers about 100 ps ahead of them at SS, hold across the crossing with
+# fclk was met at both corners ahead of the hold repairs, by 11.1 ps at FF at
+# the least (into u_regfile.clear_last, run aclk-tree-2).
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
