@@ -453,3 +453,33 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations
      - 4,485.8 and 54,293.7 of macros
      - make_signoff_clean5.rst
+   * - aclk-base
+     - d2d_bridge
+     - clean-5's placement, tree, setup and hold stages of d1a8347, aclk at 496.1 ps (SS); 2 threads
+     - +2.9 (tree stage estimate)
+     - 0
+     - -0.8 (FF), +13.2 (SS)
+     - not routed
+     - not routed
+     - 58,797.4 with the macros
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-tree-1
+     - d2d_bridge
+     - the same with aclk's gates and leaves on its source and ICGx5 SLVT on every gate (1a908d3), aclk at 414.4 ps (SS); 3 threads
+     - +2.9 (tree stage estimate)
+     - 0
+     - -0.8 (FF), +17.4 (SS)
+     - not routed
+     - not routed
+     - 58,795.1 with the macros
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-tree-2
+     - d2d_bridge
+     - the same with the gates sized by fanout (a440c9f), aclk at 404.5 ps (SS); 3 threads
+     - +2.9 (tree stage estimate)
+     - 0
+     - -0.8 (FF), +17.4 (SS)
+     - not routed
+     - not routed
+     - 58,792.9 with the macros
+     - d2d_bridge_aclk_insertion.rst
