@@ -483,3 +483,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not routed
      - 58,792.9 with the macros
      - d2d_bridge_aclk_insertion.rst
+   * - aclk-base-groute
+     - d2d_bridge
+     - aclk-base's tree database, global route stage, aclk at 535.2 ps (SS, a global route of its own); 2 threads
+     - +6.6 (global route estimate)
+     - 0
+     - not read
+     - 114
+     - not routed
+     - not read
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-tree-2-groute
+     - d2d_bridge
+     - setup, hold and global route stages after aclk-tree-2's tree stage, aclk at 455.9 ps (SS, a global route of its own); 3 threads
+     - +5.4 (global route estimate)
+     - 0
+     - not read
+     - 113
+     - not routed
+     - not read
+     - d2d_bridge_aclk_insertion.rst

@@ -224,15 +224,50 @@ the crossing, hold into aclk gained 44 ps at FF and hold out of it lost
 Earlier still, those launches would need hold buffers, so aclk-tree-2 is
 about as early as the crossing allows without them.
 
+At the global route
+--------------------
+
+The global route stage of ``make`` (``5_1_groute.odb``) then ran on
+aclk-base's and aclk-tree-2's databases (runs aclk-base-groute, 2 threads,
+and aclk-tree-2-groute, 3 threads, 10 min each). The latter rebuilt the
+setup and hold stages first from commit a440c9f's tree stage, and got the
+same 1,638 and 1,909 hold buffers. Both stages met setup after their
+threshold swaps (+6.6 and +5.4 ps), left no slew or capacitance violation
+(from 103 and 78) and overflowed by 114 and 113.
+
+``flow/top/tree_figures.tcl`` with ``TOP_FIGURES_GLOBAL_ROUTE`` routes
+each database again in its own session and reads the global route's
+estimate. clean-5's own ``5_1_groute.odb`` was read the same way, since its
+routed figure is known. At SS:
+
+=========================================  ========  =========  ===========
+figure                                     clean-5   aclk-base  aclk-tree-2
+=========================================  ========  =========  ===========
+divider clock pin                          310.2     306.2      323.7
+aclk insertion                             539.0     535.2      455.9
+below the divider                          228.8     229.0      132.2
+the same at placement (``4_cts.odb``)      221.2     221.2      129.6
+aclk insertion, routed (checks-flat)       494.8     not run    not run
+=========================================  ========  =========  ===========
+
+Below the divider the change holds at this estimate too, 96.8 ps against
+aclk-base. The divider's branch reads 31 to 49 ps later here than at
+placement and differs by 17.5 ps between two sessions of the same branch,
+so the estimate's detours on its 340 um decide the figure. In clean-5 the
+routed top read 44.2 ps under this estimate and 1.3 ps under the placement
+estimate. Taken the same way, aclk-tree-2 would route at 403 to 412 ps.
+The global route's hold at FF moved by the same noise: aclk-tree-2's
+session read 291 endpoints below zero and aclk-base's 11, all of them
+fclk paths into the ports' transmit inputs, which this change does not
+touch.
+
 Not checked
 -----------
 
-The databases were not routed, extracted or signed off, and
+The databases were not routed in detail, extracted or signed off, and
 ``make checks-flat`` needs a routed top, so the routed aclk insertion is
-not known. In clean-5 routing took 1.3 ps off the placed figure, but the
-gates now drive their registers over wires of up to 20 um, which the
-extraction may read slower than the estimate. aclk-tree-2's 404.5 ps leaves
-15.5 ps to the limit. The port's flops, the spread across the levels, the
+not known. aclk-tree-2's 404.5 ps leaves 15.5 ps to the limit at
+placement, and the global route's 455.9 ps would miss it. The port's flops, the spread across the levels, the
 slew check of sign-off and the ECO stage's hold rounds were not read.
 ``make checks-top-utilization`` and ``checks-top-channels`` were not run,
 and ``doc/integration.rst`` keeps clean-4's figures.

@@ -1,17 +1,25 @@
 # Clock and slack figures of a top database from the tree stage on, at one
-# corner and on the stage's own placement estimate. The clock figures are
-# those of scripts/checks/clock_tree.tcl and scripts/checks/schedule.tcl,
-# which read only the routed netlists: late arrival at the edge that each
-# sink takes, the scheduled sinks left out of the spread. The ports are
-# their Liberty view here, so their flops are not among the sinks.
+# corner, on the stage's own placement estimate or, with
+# TOP_FIGURES_GLOBAL_ROUTE set, on a global route of the session's own. The
+# clock figures are those of scripts/checks/clock_tree.tcl and
+# scripts/checks/schedule.tcl, which read only the routed netlists: late
+# arrival at the edge that each sink takes, the scheduled sinks left out of
+# the spread. The ports are their Liberty view here, so their flops are not
+# among the sinks.
 set corner $::env(TOP_FIGURES_CORNER)
 set input $::env(TOP_FIGURES_INPUT)
 set ::clock_tree_built 1
 set defer_constraints 1
 if {$corner eq "fast"} { set top_corners {fast} }
 source flow/top/load.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(TOP_FIGURES_GLOBAL_ROUTE)]} {
+  source flow/top/route_layers.tcl
+  global_route -congestion_iterations 5 -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 read_top_constraints
 source scripts/checks/flat.tcl
 
