@@ -196,7 +196,9 @@ aclk clock pin slew, SS, latest                not read  17.3       not read    
 All figures in ps unless marked. The spreads leave out the scheduled
 sinks, the divider among them. The hold WNS at FF is the same fclk endpoint
 in every run (``u_receive_line.push_data[266]``, scan input). The crossing
-figures before the repairs are from ``4_1_tree.odb``.
+figures before the repairs are from ``4_1_tree.odb``. In mode ``shift``
+the stage's slack reads the same in aclk-base and aclk-tree-2, setup
++1,029.2 ps at SS and hold +17.4 ps at SS and -0.8 ps at FF.
 
 The schedule's offsets read the same in aclk-base and both runs of this
 change, since the change touches neither the divider's branch nor fclk's
