@@ -345,8 +345,9 @@ $divider_iterm connect $divider_net
 repeat_clock_wire $divider_net [list $divider_iterm]
 
 # The divider and its clock buffer, kit cells of the RTL in RVT, take SLVT
-# for their clock-to-output, and the clock buffer the drive for aclk's gates
-# and leaf buffers, which hang on it directly (below).
+# for their clock-to-output. aclk's gates and leaf buffers hang on the clock
+# buffer directly (below), so it takes BUFx16f, and the divider x2 to drive
+# it.
 set iterm [[$block findInst fclk_divider] findITerm A]
 $iterm disconnect
 $iterm connect $channel_net
