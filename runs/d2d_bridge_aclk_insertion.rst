@@ -255,7 +255,10 @@ aclk insertion, routed (checks-flat)       494.8     not run    not run
 Below the divider the change holds at this estimate too, 96.8 ps against
 aclk-base. The divider's branch reads 31 to 49 ps later here than at
 placement and differs by 17.5 ps between two sessions of the same branch,
-so the estimate's detours on its 340 um decide the figure. In clean-5 the
+so the estimate's detours on its 340 um decide the figure. In aclk-tree-2's
+session the five repeaters' nets loaded 9.7 to 21.0 fF against 10.6 to
+11.9 fF placed, and took 22.7 to 50.9 ps each against 21.7 to 30.4 ps. The
+branch has no routing rule of its own, unlike fclk's trunk. In clean-5 the
 routed top read 44.2 ps under this estimate and 1.3 ps under the placement
 estimate. Taken the same way, aclk-tree-2 would route at 403 to 412 ps.
 The global route's hold at FF moved by the same noise: aclk-tree-2's
