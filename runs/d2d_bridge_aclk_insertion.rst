@@ -261,10 +261,10 @@ session the five repeaters' nets loaded 9.7 to 21.0 fF against 10.6 to
 branch has no routing rule of its own, unlike fclk's trunk. In clean-5 the
 routed top read 44.2 ps under this estimate and 1.3 ps under the placement
 estimate. Taken the same way, aclk-tree-2 would route at 403 to 412 ps.
-The global route's hold at FF moved by the same noise: aclk-tree-2's
-session read 291 endpoints below zero and aclk-base's 11, all of them
-fclk paths into the ports' transmit inputs, which this change does not
-touch.
+The global route's hold at FF moved by the same noise. aclk-tree-2's
+session read 291 endpoints below zero, all of them fclk paths into the
+ports' transmit inputs, which this change does not touch, and aclk-base's
+read 11.
 
 Not checked
 -----------
@@ -272,7 +272,8 @@ Not checked
 The databases were not routed in detail, extracted or signed off, and
 ``make checks-flat`` needs a routed top, so the routed aclk insertion is
 not known. aclk-tree-2's 404.5 ps leaves 15.5 ps to the limit at
-placement, and the global route's 455.9 ps would miss it. The port's flops, the spread across the levels, the
-slew check of sign-off and the ECO stage's hold rounds were not read.
+placement, and the global route's 455.9 ps would miss it. The port's
+flops, the spread across the levels, the slew check of sign-off and the
+ECO stage's hold rounds were not read.
 ``make checks-top-utilization`` and ``checks-top-channels`` were not run,
 and ``doc/integration.rst`` keeps clean-4's figures.
