@@ -513,3 +513,53 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations; 0 slew misses (6 before)
      - not read
      - d2d_port_eco_slew.rst
+   * - aclk-base
+     - d2d_bridge
+     - clean-5's placement, tree, setup and hold stages of d1a8347, aclk at 496.1 ps (SS); 2 threads
+     - +2.9 (tree stage estimate)
+     - 0
+     - -0.8 (FF), +13.2 (SS)
+     - not routed
+     - not routed
+     - 58,797.4 with the macros
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-tree-1
+     - d2d_bridge
+     - the same with aclk's gates and leaves on its source and ICGx5 SLVT on every gate (1a908d3), aclk at 414.4 ps (SS); 3 threads
+     - +2.9 (tree stage estimate)
+     - 0
+     - -0.8 (FF), +17.4 (SS)
+     - not routed
+     - not routed
+     - 58,795.1 with the macros
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-tree-2
+     - d2d_bridge
+     - the same with the gates sized by fanout (a440c9f), aclk at 404.5 ps (SS); 3 threads
+     - +2.9 (tree stage estimate)
+     - 0
+     - -0.8 (FF), +17.4 (SS)
+     - not routed
+     - not routed
+     - 58,792.9 with the macros
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-base-groute
+     - d2d_bridge
+     - aclk-base's tree database, global route stage, aclk at 535.2 ps (SS, a global route of its own); 2 threads
+     - +6.6 (global route estimate)
+     - 0
+     - not read
+     - 114
+     - not routed
+     - not read
+     - d2d_bridge_aclk_insertion.rst
+   * - aclk-tree-2-groute
+     - d2d_bridge
+     - setup, hold and global route stages after aclk-tree-2's tree stage, aclk at 455.9 ps (SS, a global route of its own); 3 threads
+     - +5.4 (global route estimate)
+     - 0
+     - not read
+     - 113
+     - not routed
+     - not read
+     - d2d_bridge_aclk_insertion.rst
