@@ -154,8 +154,92 @@ proc place_edge {names y} {
   }
 }
 
+# Top-facing pins inside the outline on M6 (PORT_TOP_PINS=m6): the top's
+# nets that cross the ports on M6 between the straps then end on their pins
+# without a climb on M7 to the north edge. Each pin keeps its x from the edge
+# order and takes the next of the pin tracks, every second M6 track between
+# the straps from the north edge down, so that same-track pins stand far
+# apart and a free track runs beside each. A pin over an M5 strap moves clear
+# of it, so that the port reaches it on M5.
+proc place_inside {names height} {
+  set block [ord::get_db_block]
+  set left 1.08
+  set right [expr {90.0 - 1.08}]
+  set pitch [expr {($right - $left) / [llength $names]}]
+  set per_track 8
+  set length 0.2
+  set clearance 0.064
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set straps(M5) {}
+  set straps(M6) {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        set layer [[$wire getTechLayer] getName]
+        if {$layer eq "M5"} { lappend straps(M5) [list [expr {[$wire xMin] / $dbu}] [expr {[$wire xMax] / $dbu}]] }
+        if {$layer eq "M6"} { lappend straps(M6) [list [expr {[$wire yMin] / $dbu}] [expr {[$wire yMax] / $dbu}]] }
+      }
+    }
+  }
+  if {![llength $straps(M5)] || ![llength $straps(M6)]} { error "pins: no M5 or M6 straps" }
+  # pairs of M5 straps as one
+  set merged {}
+  foreach strap [lsort -real -index 0 $straps(M5)] {
+    if {[llength $merged] && [lindex $strap 0] < [lindex $merged end 1] + $length + 0.048} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $strap 1])}]
+    } else {
+      lappend merged $strap
+    }
+  }
+  set straps(M5) $merged
+  set rows [expr {int(ceil([llength $names] / double($per_track)))}]
+  set tracks {}
+  set free 1
+  for {set n [expr {int(floor(($height - 0.048) / 0.064))}]} {[llength $tracks] < $rows} {incr n -1} {
+    if {$n < 0} { error "pins: fewer than $rows pin tracks between the M6 straps" }
+    set y [expr {0.016 + 0.064 * $n}]
+    set clear 1
+    foreach strap $straps(M6) {
+      if {$y + 0.016 + $clearance > [lindex $strap 0] && $y - 0.016 - $clearance < [lindex $strap 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      set free 1
+      continue
+    }
+    if {$free} { lappend tracks $y }
+    set free [expr {!$free}]
+  }
+  set index 0
+  foreach name $names {
+    set x [expr {round(($left + ($index + 0.5) * $pitch) / 0.004) * 0.004}]
+    foreach strap $straps(M5) {
+      lassign $strap x0 x1
+      if {$x + $length / 2 + 0.024 > $x0 && $x - $length / 2 - 0.024 < $x1} {
+        set x [expr {$x < ($x0 + $x1) / 2 ? $x0 - $length / 2 - 0.024 : $x1 + $length / 2 + 0.024}]
+        set x [expr {round($x / 0.004) * 0.004}]
+      }
+    }
+    set y [lindex $tracks [expr {$index % $rows}]]
+    place_pin -pin_name $name -layer M6 -location [list $x $y] -pin_size [list $length 0.032]
+    incr index
+  }
+  puts [format "pins: %d on M6 in %d tracks from %.3f to %.3f um" [llength $names] $rows \
+    [lindex $tracks end] [lindex $tracks 0]]
+}
+
 place_edge $south 0
-place_edge $north $height
+set top_pins [expr {[info exists ::env(PORT_TOP_PINS)] ? $::env(PORT_TOP_PINS) : "edge"}]
+if {$top_pins eq "m6"} {
+  place_inside $north $height
+} elseif {$top_pins eq "edge"} {
+  place_edge $north $height
+} else {
+  error "PORT_TOP_PINS is $top_pins, not edge or m6"
+}
 
 # checks
 check_constraints

@@ -34,9 +34,16 @@ proc repair_slew {} {
 }
 
 # M6 is left to the top, which routes east-west over the port between the
-# supply straps
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+# supply straps. With the top-facing pins on M6 the port climbs to them from
+# M5 and keeps no wire of its own on M6.
+if {[info exists ::env(PORT_TOP_PINS)] && $::env(PORT_TOP_PINS) eq "m6"} {
+  set_routing_layers -signal M2-M6 -clock M4-M5
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6 1.0
+} else {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set_global_routing_layer_adjustment M2-M5 0.25
+}
 pin_access
 global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

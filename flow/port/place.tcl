@@ -23,7 +23,8 @@ foreach inst $port_buffers {
   set width [[$inst getMaster] getWidth]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
   set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
-  set y [expr {[$pin yMin] <= [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
+  set y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - $row_height))}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }

@@ -1,6 +1,12 @@
 PORT_THREADS ?= 6
 PORT_FIFO_DEPTH ?= 3
 
+# top-facing pins on the north edge (edge) or on M6 inside the outline (m6);
+# a setting other than edge enters the floorplan and route stamps
+PORT_TOP_PINS ?= edge
+export PORT_TOP_PINS
+port_pins_setting = $(if $(filter-out edge,$(PORT_TOP_PINS)),$(PORT_STAMPS)/top_pins)
+
 PORT_BUILD := build/port
 PORT_STAMPS := $(PORT_BUILD)/stamps
 PORT_REPORTS := $(PORT_BUILD)/reports
@@ -55,9 +61,14 @@ port-synth: $(PORT_REPORTS)/synth_depth$(PORT_FIFO_DEPTH).txt
 	@cat $<
 
 # floorplan, scan swap
-$(PORT_STAMPS)/floorplan: FORCE $(PORT_SYNTH)/1_synth.odb
+$(PORT_STAMPS)/top_pins: FORCE
+	@mkdir -p $(PORT_STAMPS)
+	@echo '$(PORT_TOP_PINS)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(PORT_STAMPS)/floorplan: FORCE $(PORT_SYNTH)/1_synth.odb $(port_pins_setting)
 	@scripts/update_hash $@ $(PORT_SYNTH)/1_2_yosys.v $(PORT_CONSTRAINTS) flow/port/floorplan.tcl \
-	  scripts/scan_swap.tcl
+	  scripts/scan_swap.tcl $(port_pins_setting)
 
 $(PORT_BUILD)/2_floorplan.odb: $(PORT_STAMPS)/floorplan
 	$(call port_stage,floorplan,$(PORT_SYNTH)/1_synth.odb,$@,$(PORT_BUILD)/logs/2_floorplan.log)
@@ -100,8 +111,9 @@ $(PORT_BUILD)/cts/d2d_port.lef: $(PORT_BUILD)/4_cts.odb flow/port/abstract.tcl c
 port-cts-views: $(PORT_BUILD)/cts/d2d_port.lef
 
 # global route with repair, signal layers M2 to M5
-$(PORT_STAMPS)/grt: FORCE $(PORT_BUILD)/4_cts.odb
-	@scripts/update_hash $@ $(PORT_STAMPS)/cts $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/grt.tcl
+$(PORT_STAMPS)/grt: FORCE $(PORT_BUILD)/4_cts.odb $(port_pins_setting)
+	@scripts/update_hash $@ $(PORT_STAMPS)/cts $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/grt.tcl \
+	  $(port_pins_setting)
 
 $(PORT_BUILD)/5_1_grt.odb: $(PORT_STAMPS)/grt
 	$(call port_stage,grt,$(PORT_BUILD)/4_cts.odb,$@,$(PORT_BUILD)/logs/5_1_grt.log,PORT_FAST_LIBERTY='$(call port_liberty_at,BC)')

@@ -12,11 +12,15 @@ set_global_routing_layer_adjustment M7 0.05
 # The router sees no M7 capacity where its wires would cross the ports' M6
 # straps, so a net on M6 over a port cannot climb back to the pins on the
 # port's north edge. M6 over the ports is kept to the strip above the first
-# strap row, and the band carries the rest.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "d2d_port"} continue
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [expr {[um [$box yMax]] - 6.0}]] \
-    -layer M6 -adjustment 1.0
+# strap row, and the band carries the rest. Ports with their top-facing pins
+# on M6 (PORT_TOP_PINS=m6) are reached on M6 itself, so M6 over them stays
+# open between their straps.
+if {!([info exists ::env(PORT_TOP_PINS)] && $::env(PORT_TOP_PINS) eq "m6")} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "d2d_port"} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [expr {[um [$box yMax]] - 6.0}]] \
+      -layer M6 -adjustment 1.0
+  }
 }

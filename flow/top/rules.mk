@@ -15,6 +15,19 @@ top_views := $(TOP_PORT_LEF) $(TOP_PORT_LIB)
 top_scan_swap := $(wildcard scripts/scan_swap.tcl)
 top_scan_stitch := $(wildcard scripts/scan_stitch.tcl)
 
+# the band's height (TOP_BAND_UM) and the port's pin setting enter the
+# stamps when set
+top_band_setting = $(if $(TOP_BAND_UM),$(TOP_BUILD)/stamps/band)
+top_pins_setting = $(if $(filter-out edge,$(PORT_TOP_PINS)),$(TOP_BUILD)/stamps/top_pins)
+$(TOP_BUILD)/stamps/band: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(TOP_BAND_UM)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(TOP_BUILD)/stamps/top_pins: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(PORT_TOP_PINS)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
   openroad -exit -no_init -threads $(TOP_THREADS)
 top_log = $(TOP_BUILD)/logs/$(1).log
@@ -25,8 +38,8 @@ FORCE:
 # stamps follow the content of each stage's inputs
 $(TOP_BUILD)/stamps/synth: FORCE
 	@scripts/update_hash $@ $(top_verilog) flow/top/config.mk flow/top/synth.tcl $(top_sdc) $(top_views)
-$(TOP_BUILD)/stamps/floorplan: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/floorplan.tcl flow/top/place_macros.tcl flow/top/place_pins.tcl flow/top/pdn.tcl $(top_sdc) $(top_views)
+$(TOP_BUILD)/stamps/floorplan: FORCE $(top_band_setting)
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/floorplan.tcl flow/top/place_macros.tcl flow/top/place_pins.tcl flow/top/pdn.tcl $(top_sdc) $(top_views) $(top_band_setting)
 $(TOP_BUILD)/stamps/scan: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/scan.tcl $(top_scan_swap)
 $(TOP_BUILD)/stamps/place: FORCE
@@ -37,12 +50,12 @@ $(TOP_BUILD)/stamps/setup: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/cts_repair.tcl flow/top/clock_rc.tcl flow/top/schedule.tcl constraints/d2d_bridge_schedule.tcl $(top_sdc)
 $(TOP_BUILD)/stamps/cts: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/hold.tcl flow/top/clock_rc.tcl
-$(TOP_BUILD)/stamps/route: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/route.tcl flow/top/route_layers.tcl
+$(TOP_BUILD)/stamps/route: FORCE $(top_pins_setting)
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/route.tcl flow/top/route_layers.tcl $(top_pins_setting)
 $(TOP_BUILD)/stamps/final: FORCE
 	@scripts/update_hash $@ flow/top/load.tcl flow/top/final.tcl flow/top/names.tcl
-$(TOP_BUILD)/stamps/groute: FORCE
-	@scripts/update_hash $@ flow/top/load.tcl flow/top/groute.tcl flow/top/route_layers.tcl flow/top/dump_shapes.tcl
+$(TOP_BUILD)/stamps/groute: FORCE $(top_pins_setting)
+	@scripts/update_hash $@ flow/top/load.tcl flow/top/groute.tcl flow/top/route_layers.tcl flow/top/dump_shapes.tcl $(top_pins_setting)
 
 # synthesis in orfs, at the slow corner
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
