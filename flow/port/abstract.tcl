@@ -26,6 +26,43 @@ set model $::env(PORT_OUTPUT)_$view.lib
 if {$view eq "slow"} {
   write_abstract_lef $::env(PORT_OUTPUT).lef
 }
+
+# With the top-facing pins on M6 the abstract leaves out its M6 obstructions,
+# which only repeat the supply straps, and keeps the straps as the VDD and
+# VSS pins. The global router takes a macro's M6 obstruction as blocking M7
+# above it as well: a test block with nets across the port on M7 lost every
+# gcell row over a strap to zero capacity with the obstructions, and none
+# with the pins alone, which still block M6.
+if {$view eq "slow" && [info exists ::env(PORT_TOP_PINS)] && $::env(PORT_TOP_PINS) eq "m6"} {
+  set file [open $::env(PORT_OUTPUT).lef]
+  set text [read $file]
+  close $file
+  set supply {}
+  foreach name {VDD VSS} {
+    if {![regexp "\n  PIN $name\n(.*?)\n  END $name\n" $text -> pin]} { error "abstract: no $name pin" }
+    foreach {-> y0 y1} [regexp -all -inline {RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)\s*;} $pin] { lappend supply [list $y0 $y1] }
+  }
+  set supply [lsort -real -index 0 $supply]
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs]} { error "abstract: no obstructions" }
+  set section [string range $text {*}$obs]
+  if {![regexp {\n    LAYER M6 ;\n(?:     RECT[^\n]*\n)+} $section layer]} { error "abstract: no M6 obstructions" }
+  # every obstruction must lie on the straps, with gaps of at most 0.1 um
+  foreach {-> y0 y1} [regexp -all -inline {RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)\s*;} $layer] {
+    set reach $y0
+    foreach strap $supply {
+      lassign $strap s0 s1
+      if {$s1 <= $reach || $s0 >= $y1} continue
+      if {$s0 > $reach + 0.1} break
+      set reach [expr {max($reach, $s1)}]
+    }
+    if {$reach < $y1 - 1e-6} { error "abstract: M6 obstruction $y0 to $y1 is not on a supply strap" }
+  }
+  set section [string map [list $layer "\n"] $section]
+  set text [string replace $text {*}$obs $section]
+  set file [open $::env(PORT_OUTPUT).lef w]
+  puts -nonewline $file $text
+  close $file
+}
 write_timing_model -library_name d2d_port_$view $model
 
 # The model carries no transition limit, so the top never repaired the

@@ -37,7 +37,7 @@ proc repair_slew {} {
 # supply straps. With the top-facing pins on M6 the port climbs to them from
 # M5 and keeps no wire of its own on M6.
 if {[info exists ::env(PORT_TOP_PINS)] && $::env(PORT_TOP_PINS) eq "m6"} {
-  set_routing_layers -signal M2-M6 -clock M4-M5
+  set_routing_layers -signal M2-M6 -clock M4-M6
   set_global_routing_layer_adjustment M2-M5 0.25
   set_global_routing_layer_adjustment M6 1.0
 } else {

@@ -63,8 +63,7 @@ port-synth: $(PORT_REPORTS)/synth_depth$(PORT_FIFO_DEPTH).txt
 # floorplan, scan swap
 $(PORT_STAMPS)/top_pins: FORCE
 	@mkdir -p $(PORT_STAMPS)
-	@echo '$(PORT_TOP_PINS)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@echo '$(PORT_TOP_PINS)' | cmp -s - $@ || echo '$(PORT_TOP_PINS)' > $@
 
 $(PORT_STAMPS)/floorplan: FORCE $(PORT_SYNTH)/1_synth.odb $(port_pins_setting)
 	@scripts/update_hash $@ $(PORT_SYNTH)/1_2_yosys.v $(PORT_CONSTRAINTS) flow/port/floorplan.tcl \

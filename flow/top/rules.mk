@@ -21,12 +21,10 @@ top_band_setting = $(if $(TOP_BAND_UM),$(TOP_BUILD)/stamps/band)
 top_pins_setting = $(if $(filter-out edge,$(PORT_TOP_PINS)),$(TOP_BUILD)/stamps/top_pins)
 $(TOP_BUILD)/stamps/band: FORCE
 	@mkdir -p $(dir $@)
-	@echo '$(TOP_BAND_UM)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@echo '$(TOP_BAND_UM)' | cmp -s - $@ || echo '$(TOP_BAND_UM)' > $@
 $(TOP_BUILD)/stamps/top_pins: FORCE
 	@mkdir -p $(dir $@)
-	@echo '$(PORT_TOP_PINS)' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@echo '$(PORT_TOP_PINS)' | cmp -s - $@ || echo '$(PORT_TOP_PINS)' > $@
 
 top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(TOP_PORT_LIB)) \
   openroad -exit -no_init -threads $(TOP_THREADS)
