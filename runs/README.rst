@@ -203,6 +203,46 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_outline.rst
+   * - port-pins-m6
+     - d2d_port
+     - top-facing pins on M6 inside the outline (``PORT_TOP_PINS=m6``), floorplan to global route; 4 threads to the tree, 2 for the route
+     - +26.5 (global route estimate)
+     - 0
+     - +5.0 (global route estimate)
+     - 0 on M2 to M6
+     - not routed
+     - not read
+     - d2d_bridge_outline.rst
+   * - top-outline-3a
+     - d2d_bridge
+     - port-pins-m6's tree views with the port's M6 obstructions, band 36.99 um, to the global route after placement
+     - not read
+     - not read
+     - not read
+     - 15,203 (12,438 on M7)
+     - not run
+     - not read
+     - d2d_bridge_outline.rst
+   * - top-outline-3b
+     - d2d_bridge
+     - the same views without the port's M6 obstructions, band 28.35 um, to the global route after placement
+     - not read
+     - not read
+     - not read
+     - 9,041
+     - not run
+     - not read
+     - d2d_bridge_outline.rst
+   * - top-outline-3c
+     - d2d_bridge
+     - the same views, band 36.99 um, to the route stage's first global route; stopped in its slew passes
+     - +5.7 (global route estimate, before the slew passes)
+     - not read
+     - not read
+     - 2,876
+     - not run
+     - not read
+     - d2d_bridge_outline.rst
    * - top-tree-trials
      - d2d_bridge
      - six builds of the tree stage on top-outline-2's placement, the last taken to global route
