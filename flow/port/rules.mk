@@ -109,7 +109,7 @@ $(PORT_BUILD)/cts/d2d_port.lef: $(PORT_BUILD)/4_cts.odb flow/port/abstract.tcl c
 
 port-cts-views: $(PORT_BUILD)/cts/d2d_port.lef
 
-# global route with repair, signal layers M2 to M5
+# global route with repair, signal layers M2 to M5 (to M6 for pins on M6)
 $(PORT_STAMPS)/grt: FORCE $(PORT_BUILD)/4_cts.odb $(port_pins_setting)
 	@scripts/update_hash $@ $(PORT_STAMPS)/cts $(PORT_CONSTRAINTS) flow/port/corners.tcl flow/port/grt.tcl \
 	  $(port_pins_setting)

@@ -12,8 +12,9 @@ set_global_routing_layer_adjustment M7 0.05
 # The router sees no M7 capacity where its wires would cross the ports' M6
 # straps, so a net on M6 over a port cannot climb back to the pins on the
 # port's north edge. M6 over the ports is kept to the strip above the first
-# strap row, and the band carries the rest. Ports with their top-facing pins
-# on M6 (PORT_TOP_PINS=m6) are reached on M6 itself, so M6 over them stays
+# strap row, and the band carries the rest. The router takes the M6
+# obstructions of the port's abstract as blocking M7 too. With its pins on
+# M6 (PORT_TOP_PINS=m6) the abstract has none, and M6 over the ports stays
 # open between their straps.
 if {!([info exists ::env(PORT_TOP_PINS)] && $::env(PORT_TOP_PINS) eq "m6")} {
   set block [ord::get_db_block]
