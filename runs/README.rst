@@ -243,6 +243,16 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not run
      - not read
      - d2d_bridge_outline.rst
+   * - top-edge-open-1
+     - d2d_bridge
+     - pins on the north edge (clean-6's port tree database) with an abstract without M6 obstructions, M6 open over the ports, band 28.35 um, to the global route after placement
+     - not read
+     - not read
+     - not read
+     - 1,566 (1,304 on M6)
+     - not run
+     - not read
+     - d2d_bridge_outline.rst
    * - top-tree-trials
      - d2d_bridge
      - six builds of the tree stage on top-outline-2's placement, the last taken to global route

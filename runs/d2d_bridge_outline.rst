@@ -144,8 +144,40 @@ that about 5,940 tracks cross the edges for 6,056 nets. In run
 top-outline-3c the overflow lay over the ports' pin rows (2,322 vertical,
 and 502 horizontal where the nets leave M7 for their pins), and 25 in the
 band. A taller band only takes more of the nets east before they descend,
-so attempt 3 misses the goal at every band height. ``d2d_bridge:goals:die_area_um2`` and the top's
-utilization stay listed with attempt 1's figures.
+so attempt 3 misses the goal at every band height.
+
+An abstract without the M6 obstructions also serves the pins on the north
+edge, since M7 then climbs over the straps. Run top-edge-open-1 kept the pins on the north edge (the tree
+database of run clean-6, from main's flow) with an abstract written without
+the M6 obstructions (``flow/port/abstract.tcl`` with ``PORT_TOP_PINS=m6``
+for that step alone) and M6 open over the ports, at the goal's band of
+28.35 um. Its global route after placement overflowed by 1,566 against
+9,041 for attempt 3 (run top-outline-3b), and used 1,074,221 um of wire
+against 1,207,413 um.
+
+=======================  ================  ================
+figure                   top-outline-3b    top-edge-open-1
+=======================  ================  ================
+port's top-facing pins   M6, inside        north edge
+band (um)                28.35             28.35
+overflow on M2           289               58
+overflow on M3           241               39
+overflow on M4           545               121
+overflow on M5           3,760             11
+overflow on M6           1,445             1,304
+overflow on M7           2,761             33
+total overflow           9,041             1,566
+M6 usage                 24.9%             22.9%
+M7 usage                 18.1%             10.2%
+=======================  ================  ================
+
+In run top-edge-open-1, 1,151 of the overflow lay on M6 over ``u_port2``,
+which carries the nets of ``u_port3`` (404 guides on M6 over the ports at
+the channel between them, against 1,055 on M2, M4 and M6 in the band), and
+201 in the band. It was judged after placement only.
+
+``d2d_bridge:goals:die_area_um2`` and the top's utilization stay listed
+with attempt 1's figures.
 
 Not checked here: the detailed route of either level, the top's route
 stage after its first global route, the top's timing (before the slew
