@@ -61,16 +61,16 @@ as follows::
    make top-groute build/top/5_1_groute.odb PORT_TOP_PINS=m6 TOP_BAND_UM=37.0 \
      TOP_PORT_LEF=build/port/cts/d2d_port.lef TOP_PORT_LIB=build/port/cts/d2d_port_slow.lib
 
-=======================  ================  ================  ================  ================
-figure                   top-route-5       attempt 1         attempt 2         attempt 3
-=======================  ================  ================  ================  ================
-die (um)                 400.032 x 293.76  400.032 x 278.64  400.032 x 263.52  400.032 x 263.52
-bounding box (um2)       117,513           111,465           105,416           105,416
-leg (um)                 112.32 x 123.12   200.016 x 88.56   200.016 x 88.56   200.016 x 88.56
-band (um)                51.57             52.11             36.99             36.99
-global route overflow    96                153 (M7 only)     1,139             2,876
-M6 usage at global route 24.7%             20.5%             29.5%             20.7%
-=======================  ================  ================  ================  ================
+========================  ================  ================  ================  ================
+figure                    top-route-5       attempt 1         attempt 2         attempt 3
+========================  ================  ================  ================  ================
+die (um)                  400.032 x 293.76  400.032 x 278.64  400.032 x 263.52  400.032 x 263.52
+bounding box (um2)        117,513           111,465           105,416           105,416
+leg (um)                  112.32 x 123.12   200.016 x 88.56   200.016 x 88.56   200.016 x 88.56
+band (um)                 51.57             52.11             36.99             36.99
+global route overflow     96                153 (M7 only)     1,139             2,876
+M6 usage at global route  24.7%             20.5%             29.5%             20.7%
+========================  ================  ================  ================  ================
 
 Attempt 2 overflowed on M2, M4, M6 and M7 along the band (10 horizontal
 and 5 vertical at worst), so it was left. Attempt 1 is the outline from this
@@ -82,23 +82,23 @@ run top-outline-3c, which was stopped in the slew passes that follow. Runs
 top-outline-3a and top-outline-3b stop at the global route after placement
 (``make top-groute``, 10 iterations).
 
-=======================  ================  ================  ================
-figure                   top-outline-3a    top-outline-3b    top-outline-3c
-=======================  ================  ================  ================
-port's M6 in abstract    obstructions      supply pins       supply pins
-band (um)                36.99             28.35             36.99
-die (um)                 400.032 x 263.52  400.032 x 254.88  400.032 x 263.52
-bounding box (um2)       105,416           101,960           105,416
-global route             after placement   after placement   route stage
-overflow on M2           10                289               5
-overflow on M3           29                241               19
-overflow on M4           12                545               25
-overflow on M5           1,815             3,760             1,214
-overflow on M6           899               1,445             510
-overflow on M7           12,438            2,761             1,103
-total overflow           15,203            9,041             2,876
-M6 usage                 21.9%             24.9%             20.7%
-=======================  ================  ================  ================
+========================  ================  ================  ================
+figure                    top-outline-3a    top-outline-3b    top-outline-3c
+========================  ================  ================  ================
+port's M6 in abstract     obstructions      supply pins       supply pins
+band (um)                 36.99             28.35             36.99
+die (um)                  400.032 x 263.52  400.032 x 254.88  400.032 x 263.52
+bounding box (um2)        105,416           101,960           105,416
+global route              after placement   after placement   route stage
+overflow on M2            10                289               5
+overflow on M3            29                241               19
+overflow on M4            12                545               25
+overflow on M5            1,815             3,760             1,214
+overflow on M6            899               1,445             510
+overflow on M7            12,438            2,761             1,103
+total overflow            15,203            9,041             2,876
+M6 usage                  21.9%             24.9%             20.7%
+========================  ================  ================  ================
 
 At 28.35 um the box is 101,960 um2, within the goal. That is the tallest
 band that meets it, since the next step of 2.16 um gives 102,824 um2.
@@ -108,9 +108,9 @@ in run port-pins-m6 ended each of its three full routes with no overflow
 on any layer, and its slew passes left no miss after the third.
 
 ==================================  ===============  ===============
-figure                              port-pins-m6     clean-5
+figure                               port-pins-m6     clean-5
 ==================================  ===============  ===============
-top-facing pins on M6               1,514            0
+top-facing pins on M6                1,514            0
 setup slack at placement (ps)       +78.8            +84.3
 signal layers at global route       M2 to M6         M2 to M5
 overflow of the three full routes   0, 0, 0          0, 0, 53
@@ -155,21 +155,21 @@ for that step alone) and M6 open over the ports, at the goal's band of
 9,041 for attempt 3 (run top-outline-3b), and used 1,074,221 um of wire
 against 1,207,413 um.
 
-=======================  ================  ================
-figure                   top-outline-3b    top-edge-open-1
-=======================  ================  ================
-port's top-facing pins   M6, inside        north edge
-band (um)                28.35             28.35
-overflow on M2           289               58
-overflow on M3           241               39
-overflow on M4           545               121
-overflow on M5           3,760             11
-overflow on M6           1,445             1,304
-overflow on M7           2,761             33
-total overflow           9,041             1,566
-M6 usage                 24.9%             22.9%
-M7 usage                 18.1%             10.2%
-=======================  ================  ================
+========================  ================  ================
+figure                    top-outline-3b    top-edge-open-1
+========================  ================  ================
+port's top-facing pins    M6, inside        north edge
+band (um)                 28.35             28.35
+overflow on M2            289               58
+overflow on M3            241               39
+overflow on M4            545               121
+overflow on M5            3,760             11
+overflow on M6            1,445             1,304
+overflow on M7            2,761             33
+total overflow            9,041             1,566
+M6 usage                  24.9%             22.9%
+M7 usage                  18.1%             10.2%
+========================  ================  ================
 
 In run top-edge-open-1, 1,151 of the overflow lay on M6 over ``u_port2``,
 which carries the nets of ``u_port3`` (404 guides on M6 over the ports at
