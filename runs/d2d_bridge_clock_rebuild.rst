@@ -13,18 +13,18 @@ estimate at SS, at 3 threads.
 Trials
 ------
 
-=======================================  ========  =========  ======  ========
-tree stage                               top regs  port flops aclk    divider
-=======================================  ========  =========  ======  ========
-top-route-5's stage (placed, old leg)    488.5     485 to 509 641.6   159.6
-clock wires as extracted (36.1 ohm/um)   581.6     575 to 606 1679.8  56.2
-  with repeaters on fclk's source wires  644.4     636 to 649 (not    56.3
-                                                              reached)
-M5's estimate, divider by the fclk pin   547.9     544 to 558 650.8   56.0
-divider on the register tree's root net  573.0     574 to 588 729.7   348.7
-divider fed from the trunk's root        427.8     484 to 509 504.6   283.9
-  with the roots delayed to the ports    499.3     484 to 509 504.6   283.9
-=======================================  ========  =========  ======  ========
+=======================================  ========  ==========  ========  ========
+tree stage                               top regs  port flops  aclk      divider
+=======================================  ========  ==========  ========  ========
+top-route-5's stage (placed, old leg)    488.5     485 to 509  641.6     159.6
+clock wires as extracted (36.1 ohm/um)   581.6     575 to 606  1679.8    56.2
+  with repeaters on fclk's source wires  644.4     636 to 649  (not      56.3
+                                                               reached)  
+M5's estimate, divider by the fclk pin   547.9     544 to 558  650.8     56.0
+divider on the register tree's root net  573.0     574 to 588  729.7     348.7
+divider fed from the trunk's root        427.8     484 to 509  504.6     283.9
+  with the roots delayed to the ports    499.3     484 to 509  504.6     283.9
+=======================================  ========  ==========  ========  ========
 
 All figures in ps. The 1679.8 ps of the second row is no clock of one
 period: the tree builder took the divider's clock buffer to aclk's root in

@@ -44,19 +44,19 @@ placement estimate was too short for the repair to see such nets, which is
 what the calibration mends. The attempt was stopped at the global route and
 the run restarted from the floorplan with all five changes.
 
-=========================================  ===========  ===========  ===========
-figure                                     top-route-3  top-route-4a top-route-4
-=========================================  ===========  ===========  ===========
-setup at placement (ps, own estimate)      -8.7         -10.1        -12.5
-setup after the tree, before repair (ps)   not read     -114.8       -238.1
-setup after the tree's repair (ps)         +1.3         +6.9         -66.5
-hold buffers, slow corner stage            none         none         1,505
-hold buffers, fast corner stage            3,250        3,091        1,234
-global route overflow                      844          96           96
-global route wirelength (um)               1,270,533    1,173,524    1,176,667
-setup at global route, after swaps (ps)    -106.6       -208.0       -172.5
-setup TNS at global route (ps)             -2,166       -6,434       -286
-=========================================  ===========  ===========  ===========
+=========================================  ===========  ============  ===========
+figure                                     top-route-3  top-route-4a  top-route-4
+=========================================  ===========  ============  ===========
+setup at placement (ps, own estimate)      -8.7         -10.1         -12.5
+setup after the tree, before repair (ps)   not read     -114.8        -238.1
+setup after the tree's repair (ps)         +1.3         +6.9          -66.5
+hold buffers, slow corner stage            none         none          1,505
+hold buffers, fast corner stage            3,250        3,091         1,234
+global route overflow                      844          96            96
+global route wirelength (um)               1,270,533    1,173,524     1,176,667
+setup at global route, after swaps (ps)    -106.6       -208.0        -172.5
+setup TNS at global route (ps)             -2,166       -6,434        -286
+=========================================  ===========  ============  ===========
 
 After the swaps the global route of top-route-4 misses on 81 endpoints:
 the scan outputs of ``u_port3`` (-172.5 ps) and ``u_port2`` (-71.5 ps),

@@ -71,17 +71,17 @@ their paths. Each data input needs about 60 ps at the fast corner, because
 its ``-min`` of 0 counts from the mean arrival and its register sits late
 in the tree, so the input buffers were made HB4xp67.
 
-========================  ==========  ==========  ==========
-run                       by location leaf order  HB4 inputs
-========================  ==========  ==========  ==========
-hold endpoints            9,330       2,565       2,341
-hold buffers              9,724       3,468       2,628
-hold buffer area          +14.7%      5.26%       4.02%
-setup WNS, slow (ps)      n/a         +59.6       +59.6
-hold WNS, fast (ps)       n/a         +7.5        +7.5
-utilization               n/a         68.1%       67.5%
-global-route overflow     not run     4,594       0
-========================  ==========  ==========  ==========
+========================  ===========  ==========  ==========
+run                       by location  leaf order  HB4 inputs
+========================  ===========  ==========  ==========
+hold endpoints            9,330        2,565       2,341
+hold buffers              9,724        3,468       2,628
+hold buffer area          +14.7%       5.26%       4.02%
+setup WNS, slow (ps)      n/a          +59.6       +59.6
+hold WNS, fast (ps)       n/a          +7.5        +7.5
+utilization               n/a          68.1%       67.5%
+global-route overflow     not run      4,594       0
+========================  ===========  ==========  ==========
 
 The first column's run was stopped by its report step before it wrote a
 database. The swapped input buffers add 30 um2 on top of the 4.02%.
