@@ -613,3 +613,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not routed
      - not read
      - d2d_bridge_aclk_insertion.rst
+   * - views-derate
+     - both
+     - clean-5's routed port and top, views written with the derate correction (port SS and FF, top SS); 1 and 2 threads
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - views_derate.rst

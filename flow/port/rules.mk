@@ -103,7 +103,7 @@ $(PORT_BUILD)/4_cts.odb: $(PORT_STAMPS)/cts
 port-cts: $(PORT_BUILD)/4_cts.odb
 
 # early views of the placed tree, for the top's clock tree
-$(PORT_BUILD)/cts/d2d_port.lef: $(PORT_BUILD)/4_cts.odb flow/port/abstract.tcl constraints/d2d_port_common.sdc
+$(PORT_BUILD)/cts/d2d_port.lef: $(PORT_BUILD)/4_cts.odb flow/port/abstract.tcl scripts/derate_model.tcl constraints/d2d_port_common.sdc
 	@mkdir -p $(PORT_BUILD)/cts
 	$(call port_views,$<,$(PORT_BUILD)/cts/d2d_port,$(PORT_BUILD)/logs/cts_abstract,placed)
 
@@ -154,7 +154,7 @@ $(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb
 port-final: $(PORT_BUILD)/6_final.gds
 
 # hand-off views of the routed port, with extracted parasitics
-$(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/6_final.odb flow/port/abstract.tcl constraints/d2d_port_common.sdc
+$(PORT_BUILD)/d2d_port.lef: $(PORT_BUILD)/6_final.odb flow/port/abstract.tcl scripts/derate_model.tcl constraints/d2d_port_common.sdc
 	$(call port_views,$<,$(PORT_BUILD)/d2d_port,$(PORT_BUILD)/logs/abstract,routed,$(PORT_BUILD)/d2d_port_slow.spef)
 
 $(PORT_BUILD)/d2d_port_slow.lib $(PORT_BUILD)/d2d_port_typical.lib $(PORT_BUILD)/d2d_port_fast.lib: $(PORT_BUILD)/d2d_port.lef
@@ -219,7 +219,7 @@ port_views = \
   $(call port_stage,abstract,$(1),$(2),$(3)_fast.log,PORT_VIEW=fast PORT_TREE=$(4) PORT_SPEF=$(5) PORT_LIBERTY='$(call port_liberty_at,BC)')
 
 # views from the ci placement, for the top's synthesis in ci
-$(PORT_BUILD)/ci/d2d_port.lef: $(PORT_BUILD)/ci/3_place.odb flow/port/abstract.tcl
+$(PORT_BUILD)/ci/d2d_port.lef: $(PORT_BUILD)/ci/3_place.odb flow/port/abstract.tcl scripts/derate_model.tcl
 	$(call port_views,$<,$(PORT_BUILD)/ci/d2d_port,$(PORT_BUILD)/ci/abstract,none)
 
 port-ci-views: $(PORT_BUILD)/ci/d2d_port.lef

@@ -62,7 +62,7 @@ $(handoff_top)/d2d_bridge.lef: build/top/6_final.odb scripts/handoff/top_abstrac
 $(foreach corner,$(handoff_corners),$(eval $(handoff_top)/d2d_bridge_$(corner).lib: \
   build/port/d2d_port_$(corner).lib $(HANDOFF_TOP_PARASITICS)/$(call handoff_kit,$(corner)).spef))
 
-$(handoff_top)/d2d_bridge_%.lib: build/top/6_final.odb scripts/handoff/top_view.tcl scripts/checks/common.tcl constraints/d2d_bridge_func.sdc \
+$(handoff_top)/d2d_bridge_%.lib: build/top/6_final.odb scripts/handoff/top_view.tcl scripts/derate_model.tcl scripts/checks/common.tcl constraints/d2d_bridge_func.sdc \
   constraints/d2d_bridge_common.sdc
 	$(call handoff_run,scripts/handoff/top_view.tcl,HANDOFF_CORNER=$* HANDOFF_ODB=$< HANDOFF_PORT_LIB=build/port/d2d_port_$*.lib \
 	  HANDOFF_SPEF=$(HANDOFF_TOP_PARASITICS)/$(call handoff_kit,$*).spef HANDOFF_OUTPUT=$@,d2d_bridge_$*_lib)

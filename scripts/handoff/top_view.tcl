@@ -19,6 +19,15 @@ read_sdc constraints/d2d_bridge_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_sdc set_driving_cell
 
+# Once the divided clocks are deleted, OpenSTA stops on any timing update
+# (signal 11 at a reference pin's input delay on them), so the derates are
+# taken in a second session of this script, ahead of the deletion.
+source scripts/derate_model.tcl
+if {[info exists ::env(HANDOFF_DERATE)]} {
+  derate_model $::env(HANDOFF_OUTPUT)
+  exit
+}
+
 # The model keeps only clocks defined on ports. With aclk_out as a generated
 # clock it writes aclk_out as an arc from itself with negative delays, so
 # both divided clocks go, and aclk_out becomes an output timed from fclk.
@@ -27,3 +36,4 @@ delete_generated_clock [get_clocks aclk_out]
 delete_generated_clock [get_clocks aclk]
 
 write_timing_model -library_name d2d_bridge_$corner $::env(HANDOFF_OUTPUT)
+exec env HANDOFF_DERATE=1 openroad -no_init -exit -threads 2 scripts/handoff/top_view.tcl >@ stdout 2>@ stderr

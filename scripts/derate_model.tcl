@@ -1,0 +1,110 @@
+# write_timing_model leaves out the constraints' derates: it wrote the same
+# port model with and without them, so the top read hold at the port's fdi
+# pins about 13 ps optimistic at SS. Each input's setup and hold values
+# take the difference that the derates make on its worst path, timed from
+# the clock's edge at its own pin; the clock uncertainty cancels out.
+
+# walks the model's lines: calls back with the line index at each setup or
+# hold value of an input pin
+proc model_values {lines callback} {
+  set pin ""
+  set input 0
+  set clock ""
+  set type ""
+  set edge ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^    pin\("([^"]+)"\) \{} $line -> name]} {
+      set pin $name
+      set input 0
+      set type ""
+    } elseif {[regexp {^      direction : (\w+);} $line -> direction]} {
+      set input [expr {$direction eq "input"}]
+    } elseif {[regexp {^        related_pin : "([^"]+)";} $line -> name]} {
+      set clock $name
+      set type ""
+    } elseif {[regexp {^        timing_type : (\w+);} $line -> name]} {
+      set type [expr {$name in {setup_rising hold_rising} ? $name : ""}]
+    } elseif {[regexp {^        (rise|fall)_constraint\(} $line -> name]} {
+      set edge $name
+    } elseif {$input && $type ne "" && [regexp {^          values\("([-0-9.eE+]+)"\);} $line -> value]} {
+      {*}$callback $index $pin $clock $type $edge $value
+    } elseif {$input && $type ne "" && [string match "*values(*" $line]} {
+      error "a $type table of $pin is not a scalar: $line"
+    }
+    incr index
+  }
+}
+
+proc collect_check {index pin clock type edge value} {
+  dict set ::model_checks $pin $type $clock
+}
+
+proc check_slacks {checks} {
+  set slacks {}
+  dict for {pin types} $checks {
+    set port [get_ports $pin]
+    dict for {type clock} $types {
+      set delay [expr {$type eq "hold_rising" ? "min" : "max"}]
+      foreach edge {rise fall} {
+        # an edge that reaches no check here (a reset's asserting edge)
+        # keeps the model's value
+        set slack [get_property $port slack_${delay}_$edge]
+        if {$slack in {INF -INF} || ([string is double -strict $slack] && abs($slack) > 1e6)} {
+          set slack none
+        } elseif {![string is double -strict $slack]} {
+          error "unread $delay slack at $pin ($edge): $slack"
+        }
+        dict set slacks $pin,$type,$edge $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+proc shift_check {index pin clock type edge value} {
+  set plain [dict get $::plain_slacks $pin,$type,$edge]
+  set derated [dict get $::derated_slacks $pin,$type,$edge]
+  if {$plain eq "none" && $derated eq "none"} {
+    incr ::unshifted
+    return
+  }
+  if {$plain eq "none" || $derated eq "none"} {
+    error "$pin ($edge) reaches its $type check with the derates or without them only"
+  }
+  set shift [expr {$plain - $derated}]
+  set ::largest_shift [expr {max($::largest_shift, $shift)}]
+  lset ::model_lines $index [format {          values("%.5f");} [expr {$value + $shift}]]
+  incr ::shifted
+}
+
+proc derate_model {model} {
+  set file [open $model]
+  set ::model_lines [split [read $file] \n]
+  close $file
+  set ::model_checks {}
+  model_values $::model_lines collect_check
+  if {![dict size $::model_checks]} {
+    error "no setup or hold check of an input in $model"
+  }
+  # The constraints' port delays go first: a reference pin's delay on a
+  # clock that the view has deleted stopped OpenSTA (ORD-2018), and output
+  # delays would bound paths that no check of the model holds.
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  dict for {pin types} $::model_checks {
+    set_input_delay 0 -clock [get_clocks [lindex [dict values $types] 0]] [get_ports $pin]
+  }
+  set ::derated_slacks [check_slacks $::model_checks]
+  unset_timing_derate
+  set ::plain_slacks [check_slacks $::model_checks]
+  set ::largest_shift 0.0
+  set ::shifted 0
+  set ::unshifted 0
+  model_values $::model_lines shift_check
+  set file [open $model w]
+  puts -nonewline $file [join $::model_lines \n]
+  close $file
+  puts [format "derates: %d setup and hold values of %d inputs moved, by up to %.1f ps; %d without a timed path kept" \
+    $::shifted [dict size $::model_checks] $::largest_shift $::unshifted]
+}
