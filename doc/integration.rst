@@ -545,3 +545,11 @@ the GDS, the LEF, the Liberty at the slow, typical and fast corners, the
 netlist, the SPEF of each corner, and the SDC of both modes, ``func`` and
 ``shift``, with the schedule applied. The views are generated and are not
 committed. They are built from the commit that is integrated.
+
+The Liberty views are written one corner a session, without a driving
+cell. ``write_timing_model`` leaves out the derates of 0.95 and 1.05, so
+each input's setup and hold values are then moved by the difference that
+the derates make on its worst path (``scripts/derate_model.tcl``). On
+clean-5's port that raised the hold values by 22.3 ps at SS and 13.2 ps at
+FF (medians, run views-derate). Views built before commit 4a17fac do not
+carry it and read hold at the port's inputs optimistic.
