@@ -623,3 +623,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not routed
      - not read
      - views_derate.rst
+   * - clean-6
+     - d2d_port
+     - ``make signoff`` from a clean checkout of d1a8347, 6 threads; sign-off fails on 6 slew pins on one net, and on the stale record row
+     - +32.4 (signoff, SS)
+     - 0
+     - +5.1 (signoff, FF)
+     - 0
+     - 0 router violations, deck clean
+     - 6,772.2
+     - make_signoff_clean6.rst
+   * - clean-6
+     - d2d_bridge
+     - the same run, 12 threads: to GDS without a stop; ECO rounds left 2 endpoints at FF
+     - +3.8 (signoff, SS)
+     - 0
+     - -3.6 (signoff, FF), +17.3 (flow, SS)
+     - 113
+     - 0 router violations
+     - not read
+     - make_signoff_clean6.rst
