@@ -76,12 +76,24 @@ violations (``_05263_``, ``net14499``, ``tx_rsp_data[59]``), so two
 endpoints stay at -3.6 ps. Setup after the stage +3.8 ps at SS, on the
 flow's extraction.
 
-The clean run's sign-off of the top (checks that had ended at the time of
-this record)::
+The clean run's sign-off of the top, after the port's::
 
    OPEN  electrical   fail slew/func/SS: 5 pins over; worst place15859/A 0.3742 ns (at most 0.32)
    OPEN  slack        fail hold/func/FF: -0.003606 ns; u_dispatch.tx_rsp_data[48] to u_port0/tx_rsp_data[48]; 2 of 15987 endpoints miss
-   PASS  structure, crossings, lvs, equiv, power, ir, routing, corners, clocks, sdc, bench, gatesim
+   PASS  drc          3 of 3 items passed, 3965 s
+           note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+   FAIL  levels       fail d2d_port: build/signoff/d2d_port/report.json says FAIL
+   OPEN  goals        fail die_area_um2: 1.1146e+05 (at most 1.023e+05)
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL d2d_bridge (not signed off): 25 passed; failed: levels; open: slack, electrical, goals
+
+Structure, crossings, LVS, equivalence, IR drop (0.74% VDD, 1.01% VSS),
+power (271.5 mW at TT with the four ports and the macros), bench,
+coverage, mutants (27 of 30, 19 of 20 in control) and gate simulation
+pass. The record passes on power again: clean-5's 187.1 mW had left out
+the ports' 84 mW, since their own runs had not ended when the top's read
+them. Levels fails because the port's run says FAIL, on its stale record
+row; with that row removed it would have said OPEN.
 
 Hold at TT passes (-5.5 ps on clean-5), FF hold is -3.6 ps on 2 endpoints
 (-15.3 ps on 151), and slew misses fell from 82 pins to 5.

@@ -27,10 +27,11 @@ figures below come from it unless a row names another run:
   this run's port: 6 pins to 0, no router violation), not yet in a full
   run.
 - The top `d2d_bridge` routes with no violation and passes structure,
-  LVS, IR drop, power and the clock checks; setup is met at every corner
-  (+3.8 ps at SS) and hold at TT. It misses hold at FF by 3.6 ps on 2
-  endpoints (-15.3 ps on 151 in clean-5), 5 slew pins at SS (82 in
-  clean-5) and the die area goal.
+  LVS, the DRC deck, IR drop, power, its record and the clock checks;
+  setup is met at every corner (+3.8 ps at SS) and hold at SS and TT. It
+  misses hold at FF by 3.6 ps on 2 endpoints (-15.3 ps on 151 in clean-5),
+  5 slew pins at SS (82 in clean-5) and the die area goal, and its levels
+  check fails while the port's run fails.
 - Changes since clean-6, judged on its databases or at the tree stage and
   not yet in a full run: the ports' clock root buffers at their pins (run
   port-root-route: mean routed fclk insertion 358.4 to 294.4 ps), aclk's
@@ -69,9 +70,10 @@ sign-off times the ports by their Liberty views, so both are estimates.
 | sustained rate, four ports | 99.9% | 100% | bench `test=workload` |
 | tx latency, idle port | 13 cycles | 11 (with the band register) | bench `test=latency` |
 | credit latency | 11 cycles | 8 (upper bound) | bench `test=latency` |
-| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | signoff `coverage`, clean-4 |
-| mutants caught | 85% and 70% in control | port 29/30 and 18/20 (clean-6), top 27/30 and 19/20 (clean-4) | signoff `mutants` |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.6% and 98.5% (top) | clean-6, signoff `coverage` |
+| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | clean-6, signoff `mutants` |
 | port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized, 36,003 placed | clean-6 |
+| cells of both levels | about 113,000 placed | 115,052 logic cells (the top's 31,098 placed and four ports) | clean-6, signoff |
 | port outline | at most 12,100 um2 | 90 x 133.65 um, 12,028.5 um2 | clean-6 |
 | top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | clean-6 |
 | port setup and hold WNS, routed | 0 | +32.4 ps, +5.1 ps | clean-6, signoff |
@@ -82,7 +84,7 @@ sign-off times the ports by their Liberty views, so both are estimates.
 | port utilization | 58% | 59.1% routed | clean-6, `make checks-port` |
 | top utilization over the L less the ports | 52% | 23.5% routed (miss) | clean-6, `make checks-top` |
 | channels between ports | at most 12 um | 10.224 um | clean-6, `make checks-top` |
-| routing and DRC | clean | 0 router violations at both levels; the port's deck clean (clean-6), the top's clean on 230 of 1,148 windows (clean-5) | signoff |
+| routing and DRC | clean | 0 router violations at both levels; deck clean at the port (36 of 126 windows) and the top (230 of 1,148 windows) | clean-6, signoff |
 | LVS | clean | clean at both levels | clean-6, signoff |
 | SLVT share | at most 32% of cells | 0% port, 3.2% top | clean-6, `make checks` |
 | hold buffers | under 8% port, 10% top | 6.3% port, 8.6% top | clean-6, `make checks` |
@@ -92,8 +94,8 @@ sign-off times the ports by their Liberty views, so both are estimates.
 | skew per domain | 80 ps | port fclk 102.7 ps at SS (miss), pclk 23.3 ps; top fclk 63.0 ps, aclk 11.7 ps | clean-6, `make checks-flat` |
 | skew across the levels | 100 ps | 206.2 ps at SS, 154.0 ps at FF (miss) | clean-6, `make checks-flat` |
 | schedule offsets after routing | within 15 ps | every offset at both corners: SS transmit capture 84.8 for +70, credit return 155.2 for +150, macros -45.3 for -45, divider -204.4 for -205 ps | clean-6, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.42% VDD, 0.44% VSS; top passes its 2% | clean-6, signoff |
-| power, typical corner | none set | port 21.23 mW; top with the ports and macros, see the run record (estimate) | clean-6, signoff `power` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.42% VDD, 0.44% VSS; top 0.74% VDD, 1.01% VSS | clean-6, signoff |
+| power, typical corner | none set | port 21.23 mW; top 271.5 mW with the four ports and the macros (estimate, typical-only SRAM view) | clean-6, signoff `power` |
 | Liberty against flat timing | within 10 ps on the ten worst boundary paths | not yet read on clean-6; the views have carried the derates since 4a17fac ([runs/views_derate.rst](runs/views_derate.rst)) | `make checks-views` |
 | scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-6, `make sims` |
 | four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered | clean-6, `make sims` |
