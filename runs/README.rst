@@ -643,3 +643,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations
      - not read
      - make_signoff_clean6.rst
+   * - top-eco-slew
+     - d2d_bridge
+     - clean-6's routed top through an ECO slow round with slew repair; 4 threads; three route checks left 2 nets in violation, so the round gave way to the unchanged database
+     - not read
+     - 0
+     - not read
+     - not read
+     - 2 nets in violation after three checks
+     - not read
+     - d2d_bridge_eco_slew.rst

@@ -114,8 +114,9 @@ built from clean-4n).
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - Slew: 6 pins in the port on one net, 5 at the top. The port's ECO stage
-  repairs slew since 6fd76be; the top's has a trial of the same
-  (run top-eco-slew).
+  repairs slew since 6fd76be. The same repair in the top's ECO stage left
+  2 nets in router violation after three checks and fell back (run
+  top-eco-slew), so the top's flow is unchanged.
 - Hold at the top: -3.6 ps at FF on 2 endpoints, where both fast ECO
   rounds took their new cells out again for router violations.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
