@@ -23,7 +23,7 @@ rounds have done before::
 
    eco: route not clean, 0 threshold swaps made on build/top/5_route.odb
 
-The round took 1 h 32 min. The new buffers stand in the band's bottom
+The round took 1 h 42 min. The new buffers stand in the band's bottom
 rows, where the router's kept wires leave few open tracks; a repair that
 resizes the drivers in place, or one made before the detailed route, is
 the next thing to try. The flow is unchanged.
