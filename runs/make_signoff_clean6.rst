@@ -101,16 +101,16 @@ Hold at TT passes (-5.5 ps on clean-5), FF hold is -3.6 ps on 2 endpoints
 Own checks
 ----------
 
-``make checks-port checks-top checks-flat`` by hand on this run's
-databases and sign-off outputs, with the scripts of commit 1aa310b (the
-flat check's dead endpoints set aside; the clean run's own checks use
-d1a8347's scripts)::
+The run ended at 07:52 (5 h 44 min, rc=2). Its own ``make -k -j3
+checks`` with d1a8347's scripts::
 
    CHECK port_utilization 59.1% 58±3% PASS
    CHECK port_hold_share 6.3% <=8% PASS
    CHECK top_utilization 23.5% 52±3% FAIL
    CHECK top_hold_share 8.6% <=10% PASS
    CHECK top_slvt_share 3.2% <=32% PASS
+   CHECK ir_sum_VDD 1.17% <=3% PASS
+   CHECK ir_sum_VSS 1.45% <=3% PASS
    CHECK skew_fclk_top_slow 63.0ps <=80ps PASS
    CHECK insertion_aclk_top_slow 479.8ps <=420ps FAIL
    CHECK skew_fclk_u_port0_slow 102.7ps <=80ps FAIL
@@ -123,13 +123,29 @@ d1a8347's scripts)::
    CHECK flat_setup_wns_func_slow -97.5ps >=0ps FAIL
    CHECK flat_hold_wns_func_fast -49.1ps >=0ps FAIL
    CHECK flat_hold_wns_shift_fast -10.5ps >=0ps FAIL
+   CHECK view_port_u_port0/tx_rsp_data[48]_hold_fast +6.8ps ±10ps PASS
+   CHECK view_top_fab_rx_dat_data[412]_hold_fast +15.8ps ±10ps FAIL
+   CHECK view_port_u_port0/fclk_rst_n_setup_slow +457.2ps ±10ps FAIL
+   CHECK view_port_u_port3/scan_in[0]_setup_slow +163.9ps ±10ps FAIL
+   CHECK view_port_u_port3/rx_dat_data[32]_setup_slow -12.5ps ±10ps FAIL
+   CHECK view_top_fab_tx_dat_data[38]_setup_slow +21.4ps ±10ps FAIL
 
 Every offset of the schedule passes at both corners. The flat misses are
 on the fabric capture registers (``u_fabric_capture``, setup -97.5 ps)
 and the receive data outputs (hold -49.1 ps at FF): flat timing counts the
 port budgets from the mean fclk arrival over both netlists, which the
-ports' flops (628 to 636 ps) raise above the top's registers. Two dead
-bypass inputs were set aside in func at SS.
+ports' flops (628 to 636 ps) raise above the top's registers. The same
+checks by hand with the scripts of 1aa310b gave the same figures, with two
+bypass inputs that case analysis holds dead set aside in func at SS.
+
+The views check: the port's view agrees with flat timing within 10 ps on
+hold at FF (+4.9 to +6.9 ps, the view optimistic) and misses on setup at
+``fclk_rst_n`` (the bypass gate above), ``scan_in`` and a few receive
+outputs (-10.1 to -12.5 ps); the top's view is 15.8 ps optimistic on hold
+at its receive data outputs and 21 ps on setup at its fabric inputs. These
+views were written without the derates, which they carry since 4a17fac
+(``runs/views_derate.rst``, up to 35.5 ps on the top's input setup
+values); the outputs' hold is not covered by that change.
 
 =====================================  =============  =============
 figure                                 clean-5        clean-6

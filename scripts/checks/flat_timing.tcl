@@ -23,11 +23,15 @@ proc violations {path_delay} {
     set worst [expr {min($worst, $slack)}]
     set total [expr {$total + $slack}]
   }
-  # with no violation left, the worst slack of the rest
+  # with no violation left, the worst slack of the rest, over every path
+  # group
   if {$worst == 0.0} {
-    set ends [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1 -slack_min 0]
-    if {[llength $ends]} {
-      set worst [get_property [lindex $ends 0] slack]
+    set rest {}
+    foreach end [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1 -slack_min 0] {
+      lappend rest [get_property $end slack]
+    }
+    if {[llength $rest]} {
+      set worst [tcl::mathfunc::min {*}$rest]
     }
   }
   list $worst $total $dead

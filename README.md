@@ -41,7 +41,8 @@ figures below come from it unless a row names another run:
   aside gate inputs that case analysis holds dead.
 - Release 1.0 waits for a full run with these changes: clean-6's views
   were written without the derates, so their hold values at the inputs
-  are optimistic by 13 ps (median, port at FF).
+  are optimistic by 13 ps (median, port at FF), and the views check
+  misses at both levels.
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -57,10 +58,8 @@ is unchanged since 712862d.
 
 The figures come from run clean-6, `make signoff` from a clean checkout of
 commit d1a8347, and the runs are listed in [runs/](runs/README.rst). The
-sign-off figures are the clean run's own. The own scripts' figures come
-from `make checks-port checks-top checks-flat` run by hand on clean-6's
-databases with the scripts of commit 1aa310b, whose flat check sets aside
-gate inputs that case analysis holds dead (two in func at SS). Timing is at
+sign-off figures are the clean run's own. The own scripts' figures are
+the clean run's own `make checks`, with d1a8347's scripts. Timing is at
 the slow corner in mode `func` for setup and at the fast corner for hold.
 Slack that involves the SRAM rests on its typical-only view, and the top's
 sign-off times the ports by their Liberty views, so both are estimates.
@@ -94,9 +93,9 @@ sign-off times the ports by their Liberty views, so both are estimates.
 | skew per domain | 80 ps | port fclk 102.7 ps at SS (miss), pclk 23.3 ps; top fclk 63.0 ps, aclk 11.7 ps | clean-6, `make checks-flat` |
 | skew across the levels | 100 ps | 206.2 ps at SS, 154.0 ps at FF (miss) | clean-6, `make checks-flat` |
 | schedule offsets after routing | within 15 ps | every offset at both corners: SS transmit capture 84.8 for +70, credit return 155.2 for +150, macros -45.3 for -45, divider -204.4 for -205 ps | clean-6, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.42% VDD, 0.44% VSS; top 0.74% VDD, 1.01% VSS | clean-6, signoff |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.42% VDD, 0.44% VSS; top 0.74% VDD, 1.01% VSS; summed 1.17% and 1.45% | clean-6, signoff and `make checks-ir` |
 | power, typical corner | none set | port 21.23 mW; top 271.5 mW with the four ports and the macros (estimate, typical-only SRAM view) | clean-6, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | not yet read on clean-6; the views have carried the derates since 4a17fac ([runs/views_derate.rst](runs/views_derate.rst)) | `make checks-views` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | port: hold at FF within 4.9 to 6.9 ps, setup misses at `fclk_rst_n` (+457 ps, the bypass gate), `scan_in` (+164 ps) and receive outputs (-12.5 ps); top: +15.8 ps on hold at its receive outputs and +21.4 ps on setup at its fabric inputs (miss). The views carry the derates since 4a17fac ([runs/views_derate.rst](runs/views_derate.rst)) | clean-6, `make checks-views` |
 | scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-6, `make sims` |
 | four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered | clean-6, `make sims` |
 
@@ -134,7 +133,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Flat timing misses on the fabric ports, since its port budgets count
   from the mean fclk arrival over both netlists, which the ports' late
   flops raise, while the top's sign-off counts from its own registers.
-- The views' agreement with flat timing is not read on clean-6.
+- The views miss flat timing by up to 21.4 ps at the top and on a few
+  port pins; clean-6's views were written without the derates, which they
+  carry since 4a17fac. The outputs' hold at the top is not covered by it.
 - Four surviving top mutants are argued unobservable, and three port
   mutants (22, 96 and 103) are argued in
   [runs/bench_mutants.rst](runs/bench_mutants.rst).
