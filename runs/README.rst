@@ -640,8 +640,8 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0
      - -3.6 (signoff, FF), +17.3 (flow, SS)
      - 113
-     - 0 router violations
-     - not read
+     - 0 router violations, deck clean (230 of 1,148 windows)
+     - 4,396.1 and the macros
      - make_signoff_clean6.rst
    * - top-eco-slew
      - d2d_bridge

@@ -149,7 +149,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | command | what it does |
 |---|---|
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
-| `make signoff` | every level to GDS, then `signoff run` on the port and then the top with the simulations beside them, then the own scripts (`make checks`), all run before it fails on a miss; run clean-6 reached both GDS in 3 h 52 min (port 6 threads, top 12), outside CI |
+| `make signoff` | every level to GDS, then `signoff run` on the port and then the top with the simulations beside them, then the own scripts (`make checks`), all run before it fails on a miss; run clean-6 reached both GDS in 3 h 52 min and ended in 5 h 44 min (port 6 threads, top 12), outside CI |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
 | `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run with the DRC deck |
 | `make handoff` | after `make signoff`, whose parasitics it takes: the hand-off views of both levels under build/handoff: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, and the clock schedule with its measured offsets |
