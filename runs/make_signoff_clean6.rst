@@ -136,7 +136,17 @@ and the receive data outputs (hold -49.1 ps at FF): flat timing counts the
 port budgets from the mean fclk arrival over both netlists, which the
 ports' flops (628 to 636 ps) raise above the top's registers. The same
 checks by hand with the scripts of 1aa310b gave the same figures, with two
-bypass inputs that case analysis holds dead set aside in func at SS.
+bypass inputs that case analysis holds dead set aside in func at SS, but
+for hold in shift at SS, which they read as +32.5 ps against +19.5 ps:
+their reading of the worst slack where none is negative took the first
+path group's, not the least of them (fixed in 5d68687 and seen to give
++19.5 ps).
+
+``make handoff`` after the run built every view of both levels from the
+same checkout in 3 min (GDS, LEF, Liberty and SPEF at three corners,
+netlist, SDC of both modes, the schedule with its measured offsets, all
+four met at both corners). Its timing views are those of d1a8347, without
+the derates.
 
 The views check: the port's view agrees with flat timing within 10 ps on
 hold at FF (+4.9 to +6.9 ps, the view optimistic) and misses on setup at

@@ -107,8 +107,8 @@ reference model (`make model`), the RTL of both levels, the testbench
 both levels, both levels from synthesis to GDS with no router violation,
 the top's incremental ECO stage, the sign-off runs with the DRC deck, the
 clock schedule (every offset within 15 ps at both corners), the hold
-buffer shares, and the hand-off views of both levels (`make handoff`, last
-built from clean-4n).
+buffer shares, and the hand-off views of both levels (`make handoff`, built
+from clean-6's checkout in 3 min; its timing views lack the derates).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
