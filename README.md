@@ -32,7 +32,7 @@ figures below come from it unless a row names another run:
   misses hold at FF by 3.6 ps on 2 endpoints (-15.3 ps on 151 in clean-5),
   5 slew pins at SS (82 in clean-5) and the die area goal, and its levels
   check fails while the port's run fails.
-- Changes since clean-6, judged on its databases or at the tree stage and
+- Changes since clean-6, judged on clean-5's or clean-6's databases and
   not yet in a full run: the ports' clock root buffers at their pins (run
   port-root-route: mean routed fclk insertion 358.4 to 294.4 ps), aclk's
   tree straight from its clock buffer (run aclk-tree-2: 496.1 to 404.5 ps
