@@ -189,27 +189,27 @@ as ideal sources. ``make checks-ir`` adds the two levels' drops.
 ====  =========  ===========  ===========  ===============================
 rail  port (1%)  top (2%)     sum (3%)     worst place in the top
 ====  =========  ===========  ===========  ===============================
-VDD   0.46%      1.02%        1.48%        ``delaybuf_3_fclk``, at x 132.57
+VDD   0.42%      0.74%        1.17%        ``delaybuf_4_fclk``, at x 132.25
                                            and y 193.86 um, in the leg's
                                            south zone below the macros
-VSS   0.47%      1.10%        1.56%        ``hold22797``, at x 262.20 and
+VSS   0.44%      1.01%        1.45%        ``hold21783``, at x 362.26 and
                                            y 0.27 um, in the fdi rows
-                                           below ``u_port2``
+                                           below ``u_port3``
 ====  =========  ===========  ===========  ===============================
 
-The port's and the top's figures are from their sign-off runs of clean-4,
-and the sums from ``make checks-ir`` on clean-4n. The top's figures are
+The port's and the top's figures are from their sign-off runs of clean-6,
+and the sums from its ``make checks-ir``. The top's figures are
 estimates. Each macro enters them at 6.71 to 6.78 mW, which is its typical
 view's power on ``test=workload`` (5.51 to 5.58 mW) and the 1.2 mW that
 ``macro_mw`` in ``signoff/d2d_bridge.limits.toml`` adds. The 22 macros draw
-148.3 mW. Each port enters as one instance of 20.98 mW, its own run's power
-(clean-4).
+148.3 mW. Each port enters as one instance of 21.23 mW, its own run's power
+(clean-6).
 
 ==============  ========  ==================================================
 level           power     run
 ==============  ========  ==================================================
-``d2d_port``    20.98 mW  clean-4, typical corner, ``test=workload``
-``d2d_bridge``  270.7 mW  clean-4, the same, with the four ports and the
+``d2d_port``    21.23 mW  clean-6, typical corner, ``test=workload``
+``d2d_bridge``  271.5 mW  clean-6, the same, with the four ports and the
                           macros (estimate)
 ==============  ========  ==================================================
 
@@ -251,47 +251,50 @@ from the port's pin. The limits are the specification's.
      - run
    * - fclk
      - the top's registers
-     - 458.5 ps mean
-     - 293.0 ps mean
+     - 438.6 ps mean
+     - 277.4 ps mean
      - none
-     - clean-4, sign-off
+     - clean-6, sign-off
    * - fclk
      - the ports' flops
-     - 565.8 to 578.4 ps
-     - 378.0 to 387.7 ps
+     - 628.0 to 636.2 ps, miss
+     - 410.2 to 417.5 ps
      - 600 ps
-     - clean-4n, ``make checks-flat``
+     - clean-6, ``make checks-flat``
    * - pclkN
      - ``u_portN``'s flops
-     - 215.4 to 215.5 ps
-     - 124.7 to 124.8 ps
+     - 210.7 to 210.8 ps
+     - 125.3 ps
      - 350 ps
-     - clean-4n, ``make checks-flat``
+     - clean-6, ``make checks-flat``
    * - aclk
      - the register file
-     - 508.9 ps, miss
-     - 327.8 ps
+     - 479.8 ps, miss
+     - 300.7 ps
      - 420 ps
-     - clean-4n, ``make checks-flat``
+     - clean-6, ``make checks-flat``
    * - fclk at the port's pin
      - the port's flops
-     - 295.4 ps mean
-     - 176.6 ps mean
+     - 346.9 ps mean
+     - 213.1 ps mean
      - none
-     - clean-4, sign-off
+     - clean-6, sign-off
    * - pclk at the port's pin
      - the port's flops
-     - 183.8 ps mean
-     - 107.2 ps mean
+     - 181.3 ps mean
+     - 106.5 ps mean
      - none
-     - clean-4, sign-off
+     - clean-6, sign-off
 
-At the slow corner fclk spreads over 68.3 ps at the top's registers
-against 80 ps, with the scheduled sinks left out, and over 127.8 ps across
-the levels against 100 ps (59.8 and 108.1 ps at the fast corner). Within a
-port fclk spreads over 70.4 ps and pclk over 29.7 ps, and aclk spreads over
-13.3 ps at the top. These figures are from clean-4n by ``make
-checks-flat``, with the divider's early clock listed in the schedule.
+At the slow corner fclk spreads over 63.0 ps at the top's registers
+against 80 ps, with the scheduled sinks left out, and over 206.2 ps across
+the levels against 100 ps (53.7 and 154.0 ps at the fast corner). Within a
+port fclk spreads over 102.7 ps (71.9 ps at the fast corner) and pclk over
+23.3 ps, and aclk spreads over 11.7 ps at the top. These figures are from
+clean-6 by ``make checks-flat``, with the divider's early clock listed in
+the schedule. The ports' root buffers stand at their clock pins since
+commit 186938f, which cut a port's routed fclk insertion by 64 ps on
+clean-5 (run port-root-route); the figures above are from before it.
 
 Schedule
 ~~~~~~~~
