@@ -7,11 +7,12 @@ an L, and it contains the four placements of the partition ``d2d_port``
 sees only the top's pins, supply straps and views. The partition's figures
 are given where the top's views rest on them.
 
-The figures below come from run clean-4, built by ``make signoff`` from an
-empty checkout of commit bc72aa2 (``runs/make_signoff_clean4.rst``), and
-from clean-4n, the same layout with the unloaded net of ``aclk_out``'s old
-output buffer renamed. Each figure names its run, and the few that neither
-run measured keep the name of an older one. A figure that rests on the
+The figures below come from runs clean-6 (``make signoff`` from an empty
+checkout of commit d1a8347, ``runs/make_signoff_clean6.rst``) and clean-4
+(commit bc72aa2, ``runs/make_signoff_clean4.rst``), whose outline is the
+same, and from clean-4n, clean-4's layout with the unloaded net of
+``aclk_out``'s old output buffer renamed. Each figure names its run, and
+the few that none of them measured keep the name of an older one. A figure that rests on the
 SRAM's typical-only view, or on the port's Liberty view in place of its
 netlist, is marked as an estimate.
 
