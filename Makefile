@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 6
 
-.PHONY: all test lint model bench signoff-ci early ci clean-build signoff signoff-runs signoff-sims FORCE
+.PHONY: all test lint model bench signoff-ci early ci clean-build signoff signoff-runs signoff-sims signoff-top FORCE
 
 all: port-place top-place
 
@@ -30,10 +30,15 @@ flow-ci: port-ci port-ci-views
 # every level to GDS, the sign-off command on each, then the project's own
 # scripts; hours, outside ci. A stage of the flow that fails stops it. A
 # sign-off run or a check that misses lets the others run (make -k), and the
-# target fails at the end.
+# target fails at the end. The port's sign-off run goes beside the top's flow
+# (niced, since the top's stages hold the cores), and its exit status waits
+# in build/signoff/port.rc for the top's run.
 signoff:
-	$(MAKE) port-views port-final top-gds
-	{ $(MAKE) -k -j2 signoff-runs signoff-sims; runs=$$?; \
+	$(MAKE) port-views port-final
+	@mkdir -p build/signoff; rm -f build/signoff/port.rc
+	{ nice -n 5 $(MAKE) port-signoff; echo $$? > build/signoff/port.rc; } & \
+	  $(MAKE) top-gds; gds=$$?; wait; [ $$gds -eq 0 ]
+	{ $(MAKE) -k -j2 signoff-top signoff-sims; runs=$$?; \
 	  $(MAKE) -k -j3 checks; checks=$$?; [ $$runs -eq 0 ] && [ $$checks -eq 0 ]; } || \
 	  { echo "signoff: a sign-off run, check or simulation missed: see build/signoff and build/checks"; exit 1; }
 
@@ -41,6 +46,11 @@ signoff:
 # run clean-5 started beside it and so failed, so the top follows the port.
 signoff-runs:
 	$(MAKE) port-signoff; port=$$?; $(MAKE) top-signoff && [ $$port -eq 0 ]
+
+# the top's run once the port's has ended in make signoff; a missing status
+# counts as a miss
+signoff-top:
+	$(MAKE) top-signoff; top=$$?; [ $$top -eq 0 ] && [ "$$(cat build/signoff/port.rc 2>/dev/null)" = 0 ]
 
 # the simulations one after another, beside the sign-off runs; the checks
 # read the sign-off runs' netlists and parasitics, so they come after
