@@ -3,7 +3,12 @@ Interface
 
 All ports are active high unless the name ends in ``_n``. A transfer on a
 valid/ready pair happens on a rising edge of its clock when both are 1.
-Vectors are little-endian.
+Vectors are little-endian. In the tables below, N is 0 to 3. The domain
+column names the clock that a port is timed to: async marks an input that
+enters through a synchronizer, static one that is held in each mode, and
+chain the clock of each scan chain. The reset column gives an output's
+value while the reset of its domain is asserted, and none marks an output
+that is not reset. Inputs have no entry there.
 
 Top level ``d2d_bridge``
 ------------------------
@@ -11,22 +16,31 @@ Top level ``d2d_bridge``
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=======================  ====  =====  =========================================
-port                     dir   width  description
-=======================  ====  =====  =========================================
-``fclk``                 in    1      core clock, 1.0 GHz
-``fclk_rst_n``           in    1      fclk domain reset, asynchronous assert
-``pclk0`` .. ``pclk3``   in    1      FDI clock of module N, 1.0 GHz
-``pclk0_rst_n`` ..       in    1      pclk domain reset of module N
-``pclk3_rst_n``
-``aclk_rst_n``           in    1      register file reset
-``aclk_out``             out   1      aclk forwarded to the AXI4-Lite master
-``scan_en``              in    1      scan shift enable
-``test_mode``            in    1      bypasses reset synchronizers and
-                                      masks the divider's reset
-``scan_in``              in    10     scan chain inputs
-``scan_out``             out   10     scan chain outputs, undefined in ``func``
-=======================  ====  =====  =========================================
+===============  ===  =====  ======  =====  ==================================
+port             dir  width  domain  reset  description
+===============  ===  =====  ======  =====  ==================================
+``fclk``         in   1      \-      \-     core clock, 1.0 GHz
+``fclk_rst_n``   in   1      async   \-     fclk domain reset
+``pclkN``        in   1      \-      \-     FDI clock of module N, 1.0 GHz,
+                                            mesochronous with fclk
+``pclkN_rst_n``  in   1      async   \-     pclk domain reset of module N
+``aclk_rst_n``   in   1      async   \-     register file reset
+``aclk_out``     out  1      fclk    0      aclk (fclk divided by 2) for the
+                                            AXI4-Lite master, stopped low
+                                            while fclk is in reset
+``scan_en``      in   1      fclk    \-     scan shift enable, 0 in ``func``
+``test_mode``    in   1      static  \-     bypasses the reset synchronizers
+                                            and masks the divider's reset, 0
+                                            in ``func``
+``scan_in``      in   10     chain   \-     scan chain inputs
+``scan_out``     out  10     chain   none   scan chain outputs, undefined in
+                                            ``func``
+===============  ===  =====  ======  =====  ==================================
+
+Each reset is asserted asynchronously and released through a
+synchronizer. ``aclk_out`` stops low on the third fclk edge after
+``fclk_rst_n`` falls and restarts on the third fclk edge after it rises.
+In ``test_mode`` it keeps dividing.
 
 ============  ======================
 scan chain    domain
@@ -40,90 +54,96 @@ scan chain    domain
 Fabric streaming port (fclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================  ====  =====  ======================================
-port                        dir   width  description
-==========================  ====  =====  ======================================
-``fab_tx_req_valid``        in    1      request to the far die
-``fab_tx_req_ready``        out   1
-``fab_tx_req_data``         in    128
-``fab_tx_rsp_valid``        in    1      response to the far die
-``fab_tx_rsp_ready``        out   1
-``fab_tx_rsp_data``         in    64
-``fab_tx_dat_valid``        in    1      64-byte line to the far die
-``fab_tx_dat_ready``        out   1
-``fab_tx_dat_data``         in    512
-``fab_rx_req_valid``        out   1      request from the far die
-``fab_rx_req_ready``        in    1
-``fab_rx_req_data``         out   128
-``fab_rx_rsp_valid``        out   1      response from the far die
-``fab_rx_rsp_ready``        in    1
-``fab_rx_rsp_data``         out   64
-``fab_rx_dat_valid``        out   1      line from the far die
-``fab_rx_dat_ready``        in    1
-``fab_rx_dat_data``         out   512
-==========================  ====  =====  ======================================
+====================  ===  =====  =========  =====  ==================================
+port                  dir  width  domain     reset  description
+====================  ===  =====  =========  =====  ==================================
+``fab_tx_req_valid``  in   1      fclk fall  \-     request to the far die
+``fab_tx_req_ready``  out  1      fclk       0      transmit buffer can take a message
+``fab_tx_req_data``   in   128    fclk fall  \-
+``fab_tx_rsp_valid``  in   1      fclk fall  \-     response to the far die
+``fab_tx_rsp_ready``  out  1      fclk       0      transmit buffer can take a message
+``fab_tx_rsp_data``   in   64     fclk fall  \-
+``fab_tx_dat_valid``  in   1      fclk fall  \-     64-byte line to the far die
+``fab_tx_dat_ready``  out  1      fclk       0      transmit buffer can take a message
+``fab_tx_dat_data``   in   512    fclk fall  \-
+``fab_rx_req_valid``  out  1      fclk       0      request from the far die
+``fab_rx_req_ready``  in   1      fclk       \-
+``fab_rx_req_data``   out  128    fclk       none
+``fab_rx_rsp_valid``  out  1      fclk       0      response from the far die
+``fab_rx_rsp_ready``  in   1      fclk       \-
+``fab_rx_rsp_data``   out  64     fclk       none
+``fab_rx_dat_valid``  out  1      fclk       0      line from the far die
+``fab_rx_dat_ready``  in   1      fclk       \-
+``fab_rx_dat_data``   out  512    fclk       none
+====================  ===  =====  =========  =====  ==================================
 
 Each ready is registered and is 1 while the channel's transmit buffer has
 room for two more messages. Each receive valid and data are registered.
 The three channels of a direction are independent, and each keeps its own
-order. Readies and valids are 0 while fclk is in reset.
+order. Readies and valids are 0 while fclk is in reset, without a clock
+edge. The receive data hold their last value.
 
 The inputs ``fab_tx_*_valid`` and ``fab_tx_*_data`` are sampled on the
-falling edge of fclk, and ``fab_rx_*_ready`` on the rising edge. Each input
-must change only within 400 ps after a rising edge and then hold until the
-next rising edge. A transfer takes place on the rising edge that ends
-the cycle, as on every valid/ready pair, so a testbench must change these
-inputs just after a rising edge. An input that changes later than 400 ps
-can be taken in the wrong cycle.
+falling edge of fclk (``fclk fall``), and ``fab_rx_*_ready`` on the rising
+edge. Each input must change only within 400 ps after a rising edge and
+then hold until the next rising edge. A transfer takes place on the rising
+edge that ends the cycle, as on every valid/ready pair, so a testbench must
+change these inputs just after a rising edge. An input that changes later
+than 400 ps can be taken in the wrong cycle.
 
 FDI of module N (pclkN)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-========================  ====  =====  ========================================
-port                      dir   width  description
-========================  ====  =====  ========================================
-``fdiN_lp_valid``         out   1      beat valid toward the PHY
-``fdiN_lp_data``          out   256    beat
-``fdiN_lp_linkerror``     out   1      link error toward the PHY
-``fdiN_pl_valid``         in    1      beat valid from the PHY
-``fdiN_pl_data``          in    256    beat
-``fdiN_pl_link_up``       in    1      link up, asynchronous
-========================  ====  =====  ========================================
+=====================  ===  =====  ======  =====  ==================================
+port                   dir  width  domain  reset  description
+=====================  ===  =====  ======  =====  ==================================
+``fdiN_lp_valid``      out  1      pclkN   0      beat valid toward the PHY
+``fdiN_lp_data``       out  256    pclkN   none   beat
+``fdiN_lp_linkerror``  out  1      pclkN   1      link error toward the PHY
+``fdiN_pl_valid``      in   1      pclkN   \-     beat valid from the PHY
+``fdiN_pl_data``       in   256    pclkN   \-     beat
+``fdiN_pl_link_up``    in   1      async   \-     link up
+=====================  ===  =====  ======  =====  ==================================
 
 The FDI has no per-beat backpressure. Outputs and inputs are registered on
 pclkN. The eight beats of a flit are sent on eight consecutive cycles.
 ``fdiN_lp_valid`` is 0 and ``fdiN_lp_linkerror`` is 1 while pclkN is in
-reset. Counting pclkN edges from the first one after ``pclkN_rst_n``
-rises, ``fdiN_lp_linkerror`` falls on edge 15, or on the third edge after
-the transmit FIFO's writer starts its first run from edge 3 on when that
-is later, so on edge 15 to 21, unless the link state still holds it. The
+reset, without a clock edge. An fclk reset also raises
+``fdiN_lp_linkerror``, on the third pclk edge after the first fclk edge of
+the reset, or on the fourth when a synchronizer misses the change.
+Counting pclkN edges from the first one after ``pclkN_rst_n`` rises,
+``fdiN_lp_linkerror`` falls on edge 15, or on the third edge after the
+transmit FIFO's writer starts its first run from edge 3 on when that is
+later, so on edge 15 to 21, unless the link state still holds it. The
 resets section of the specification gives the writer's phase and the
 effect of coincident clock edges.
 
 AXI4-Lite (aclk_out)
 ~~~~~~~~~~~~~~~~~~~~
 
-=================  ====  =====  ============================================
-port               dir   width  description
-=================  ====  =====  ============================================
-``axi_awvalid``    in    1      write address valid
-``axi_awready``    out   1      write address ready
-``axi_awaddr``     in    12     write byte address, bits 1:0 ignored
-``axi_wvalid``     in    1      write data valid
-``axi_wready``     out   1      write data ready
-``axi_wdata``      in    32     write data
-``axi_wstrb``      in    4      byte enables of ``axi_wdata``
-``axi_bvalid``     out   1      write response valid
-``axi_bready``     in    1      write response ready
-``axi_bresp``      out   2      OKAY (0) or SLVERR (2)
-``axi_arvalid``    in    1      read address valid
-``axi_arready``    out   1      read address ready
-``axi_araddr``     in    12     read byte address, bits 1:0 ignored
-``axi_rvalid``     out   1      read data valid
-``axi_rready``     in    1      read data ready
-``axi_rdata``      out   32     read data
-``axi_rresp``      out   2      OKAY (0) or SLVERR (2)
-=================  ====  =====  ============================================
+===============  ===  =====  ======  =====  ==================================
+port             dir  width  domain  reset  description
+===============  ===  =====  ======  =====  ==================================
+``axi_awvalid``  in   1      aclk    \-     write address valid
+``axi_awready``  out  1      aclk    0      write address ready
+``axi_awaddr``   in   12     aclk    \-     write byte address, bits 1:0
+                                            ignored
+``axi_wvalid``   in   1      aclk    \-     write data valid
+``axi_wready``   out  1      aclk    0      write data ready
+``axi_wdata``    in   32     aclk    \-     write data
+``axi_wstrb``    in   4      aclk    \-     byte enables of ``axi_wdata``
+``axi_bvalid``   out  1      aclk    0      write response valid
+``axi_bready``   in   1      aclk    \-     write response ready
+``axi_bresp``    out  2      aclk    0      OKAY (0) or SLVERR (2)
+``axi_arvalid``  in   1      aclk    \-     read address valid
+``axi_arready``  out  1      aclk    0      read address ready
+``axi_araddr``   in   12     aclk    \-     read byte address, bits 1:0
+                                            ignored
+``axi_rvalid``   out  1      aclk    0      read data valid
+``axi_rready``   in   1      aclk    \-     read data ready
+``axi_rdata``    out  32     aclk    none   read data
+``axi_rresp``    out  2      aclk    0      OKAY (0) or SLVERR (2)
+===============  ===  =====  ======  =====  ==================================
 
 The readies are registered. ``axi_awready`` and ``axi_wready`` are 1
 while no write response is waiting and that half of the write has not
@@ -134,57 +154,139 @@ response is taken with ``axi_bready``. ``axi_arready`` is 1 while no read
 data is waiting. The read data are registered on the edge that takes the
 read, and ``axi_rvalid`` is 1 from the next cycle until the data are taken
 with ``axi_rready``. The next write or read is taken at the earliest in
-the cycle after the previous response has been taken. ``axi_wstrb``
-enables bytes. An unmapped address reads 0, ignores writes and answers
-SLVERR (2). Mapped addresses answer OKAY.
-
-When a read and a write are taken in the same cycle, the read returns the
-value from before the write. A restart or clear written to ``COMMAND``
-acts on the second fclk edge after the edge that takes the write. A read
-of ``STATUS`` or a count taken on that edge or on the next aclk edge still
-returns the value from before the command.
+the cycle after the previous response has been taken. Writes and reads
+are independent of each other. An unmapped address (0x018 to 0xFFC) reads
+0, ignores writes and answers SLVERR (2). Mapped addresses answer OKAY,
+also for a write to a read-only register, which is ignored.
 
 The handshake outputs are 0 while the aclk reset is asserted, without a
-clock edge. An aclk reset drops a write of which only the address or only
-the data has been taken, and any response that is waiting. An fclk reset
-stops aclk. A transfer under way then halts and resumes when aclk
-restarts, unless the aclk reset is asserted as well.
+clock edge. ``axi_bresp`` and ``axi_rresp`` take 0 on the first aclk edge
+of the reset, and ``axi_rdata`` is not reset. An aclk reset drops a write
+of which only the address or only the data has been taken, and any
+response that is waiting. An fclk reset stops aclk. A transfer under way
+then halts and resumes when aclk restarts, unless the aclk reset is
+asserted as well.
 
 Registers
 ~~~~~~~~~
 
-======  ================  ======  ==========  ===================================
-offset  name              access  reset       fields
-======  ================  ======  ==========  ===================================
-0x000   ``PORT_ENABLE``   RW      0x0000000F  3:0 enable of port N
-0x004   ``INIT_CREDIT``   RW      0x00808080  7:0 request, 15:8 response,
-                                              23:16 line; cap on credits
-                                              advertised at init
-0x008   ``COMMAND``       W       0           0 restart, 1 clear error counts;
-                                              reads 0
-0x00C   ``STATUS``        R       0           1:0 state (0 ``WAIT``, 1 ``INIT``,
-                                              2 ``RUN``, 3 ``ERROR``), 7:4 port
-                                              set, 11:8 link up and FIFOs
-                                              running on port N
-0x010   ``ERROR_COUNT0``  R       0           7:0 sequence, 15:8 port mask,
-                                              23:16 format, 31:24 parity
-0x014   ``ERROR_COUNT1``  R       0           7:0 lap, 15:8 overflow,
-                                              23:16 timeout, 31:24 link down
-======  ================  ======  ==========  ===================================
+======  ================  ======  ==========  ============
+offset  name              access  reset       domain
+======  ================  ======  ==========  ============
+0x000   ``PORT_ENABLE``   RW      0x0000000F  aclk
+0x004   ``INIT_CREDIT``   RW      0x00808080  aclk
+0x008   ``COMMAND``       W       0x00000000  aclk to fclk
+0x00C   ``STATUS``        R       0x00000000  fclk
+0x010   ``ERROR_COUNT0``  R       0x00000000  fclk
+0x014   ``ERROR_COUNT1``  R       0x00000000  fclk
+======  ================  ======  ==========  ============
 
-Bits not listed read 0 and ignore writes. A new port enable changes the
-candidate set at once and takes effect on the link when the next port set
-is latched in ``WAIT``. A disabled port asserts its ``fdi_lp_linkerror``
-at once, which for a port of the set is a link down error that restarts
-the link without it. Restart and clear can be written together, and each
-acts once per write. A new initial credit takes effect at the next
-``INIT``. The error counts saturate at 255. A clear and an error in the
-same fclk cycle leave that count at 1. The fclk logic keeps a copy of
-``PORT_ENABLE`` and ``INIT_CREDIT`` that follows the registers only while
-the synchronized aclk-ready flag is set. The copy is 0 after the fclk
-reset, so no port starts before the registers are valid. ``STATUS`` and
-the counts are fclk values read over timed paths. They take their reset
-values at the fclk reset and keep their values through an aclk reset.
+================  =====  =====  ======  =====  ==============  ==============================
+register          bits   width  access  reset  reset by        meaning
+================  =====  =====  ======  =====  ==============  ==============================
+``PORT_ENABLE``   3:0    4      RW      0xF    ``aclk_rst_n``  bit N enables port N
+``INIT_CREDIT``   7:0    8      RW      0x80   ``aclk_rst_n``  request credits advertised at
+                                                               init, at most
+``INIT_CREDIT``   15:8   8      RW      0x80   ``aclk_rst_n``  response credits advertised at
+                                                               init, at most
+``INIT_CREDIT``   23:16  8      RW      0x80   ``aclk_rst_n``  line credits advertised at
+                                                               init, at most
+``COMMAND``       0      1      W       0      \-              restart: writing 1 moves the
+                                                               link to ``ERROR``
+``COMMAND``       1      1      W       0      \-              clear: writing 1 clears the
+                                                               eight error counts
+``STATUS``        1:0    2      R       0      ``fclk_rst_n``  link state: 0 ``WAIT``, 1
+                                                               ``INIT``, 2 ``RUN``, 3
+                                                               ``ERROR``
+``STATUS``        7:4    4      R       0      ``fclk_rst_n``  port set, bit N for port N
+``STATUS``        11:8   4      R       0      ``fclk_rst_n``  bit N: port N's link is up and
+                                                               both its FIFOs run
+``ERROR_COUNT0``  7:0    8      R       0      ``fclk_rst_n``  sequence errors
+``ERROR_COUNT0``  15:8   8      R       0      ``fclk_rst_n``  port mask errors
+``ERROR_COUNT0``  23:16  8      R       0      ``fclk_rst_n``  format errors
+``ERROR_COUNT0``  31:24  8      R       0      ``fclk_rst_n``  parity errors
+``ERROR_COUNT1``  7:0    8      R       0      ``fclk_rst_n``  lap errors
+``ERROR_COUNT1``  15:8   8      R       0      ``fclk_rst_n``  overflow errors
+``ERROR_COUNT1``  23:16  8      R       0      ``fclk_rst_n``  timeouts
+``ERROR_COUNT1``  31:24  8      R       0      ``fclk_rst_n``  link down errors
+================  =====  =====  ======  =====  ==============  ==============================
+
+Bits not listed read 0 and ignore writes. ``axi_wstrb`` enables bytes: a
+field is written only where the strobe of its byte is 1, so
+``PORT_ENABLE`` and ``COMMAND`` need bit 0 of the strobe and each credit
+of ``INIT_CREDIT`` its own byte. ``COMMAND`` reads 0, and each bit acts
+once for each write of 1. ``PORT_ENABLE`` and ``INIT_CREDIT`` are aclk
+registers, and the fclk logic works on a copy of them that follows the
+registers on every fclk edge while the synchronized aclk-ready flag is set.
+The copy is 0 after the fclk reset, so no port starts before the registers
+are valid. ``STATUS`` and the counts are fclk registers read over timed
+paths. They take their reset values at the fclk reset and keep their
+values through an aclk reset.
+
+A port enable written to 0 asserts that port's ``fdi_lp_linkerror`` on the
+next fclk edges, which for a port of the set is a link down error that
+restarts the link without it. A port enable written to 1 adds the port to
+the candidate set once its link is up, and takes effect on the link when
+the next port set is latched in ``WAIT``. An ``INIT_CREDIT`` field caps
+the credits that the init flit of the lowest port advertises for its
+channel. It is sampled when that init flit is dispatched, so a new value
+takes effect at the next ``INIT``. Free entries above the cap are not
+advertised, and later returns cover only entries that the far die's
+messages took, so the far die holds at most the cap until the next
+restart. Values above 128
+act as 128, the depth of each receive buffer, and a value of 0 stops the
+channel until a restart with a larger value. The error counts saturate at
+255.
+
+Where accesses meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - A read and a write of one register taken on the same aclk edge
+     - The read returns the value from before the write.
+   * - Write address and write data taken in different cycles
+     - The write takes place on the edge that takes the second half.
+   * - Restart and clear in one write
+     - Both act, once each.
+   * - A read of ``STATUS`` or a count near a restart or clear
+     - The command acts on the second fclk edge after the aclk edge that
+       takes the write. A read taken on that aclk edge or on the next one
+       returns the value from before the command.
+   * - Restart in the cycle in which the state would move from ``WAIT``
+       to ``INIT`` or from ``INIT`` to ``RUN``
+     - The state moves to ``ERROR``. A restart in ``ERROR`` is ignored. A
+       restart counts no error, and an error in its cycle is still
+       counted.
+   * - Clear in the cycle of an error
+     - The count of that error is 1.
+   * - An error at a count of 255
+     - The count stays at 255.
+   * - One error reported by several ports in one cycle
+     - The count rises by one.
+   * - Errors of different kinds in one cycle
+     - Each of their counts rises by one.
+   * - ``COMMAND`` written before the fclk side has seen the aclk-ready
+       flag
+     - The write answers OKAY and has no effect. This applies to a write
+       taken on the first aclk edge after an aclk reset, and to one taken
+       on one of the first three aclk edges after an fclk reset.
+   * - ``PORT_ENABLE`` or ``INIT_CREDIT`` written in the same cases
+     - The register is written, and the fclk copy takes the value once
+       the flag is set.
+   * - A port enable that changes in the cycle in which the port set is
+       latched
+     - The set latched is the candidate set of that cycle, with the new
+       enable.
+
+An aclk reset returns ``PORT_ENABLE`` and ``INIT_CREDIT`` to their reset
+values. The fclk copy keeps its last values while the flag is clear, and
+takes the reset values once the flag is set again after the reset, so a
+port that was disabled before an aclk reset is enabled after it.
 
 Partition ``d2d_port``
 ----------------------
@@ -198,85 +300,90 @@ Clocks, FDI and test
 These ports behave as the top's ports of the same names, with ``pclk``
 for ``pclkN``.
 
-======================  ====  =====  ========================================
-port                    dir   width  description
-======================  ====  =====  ========================================
-``fclk``                in    1      core clock
-``fclk_rst_n``          in    1      fclk domain reset, the top's
-                                     ``fclk_rst_n``
-``pclk``                in    1      FDI clock of the module
-``pclk_rst_n``          in    1      pclk domain reset
-``fdi_lp_valid``        out   1      beat valid toward the PHY
-``fdi_lp_data``         out   256    beat
-``fdi_lp_linkerror``    out   1      link error toward the PHY
-``fdi_pl_valid``        in    1      beat valid from the PHY
-``fdi_pl_data``         in    256    beat
-``fdi_pl_link_up``      in    1      link up, asynchronous
-``scan_en``             in    1      scan shift enable
-``test_mode``           in    1      bypasses the reset synchronizers
-``scan_in``             in    2      chain 0 fclk, chain 1 pclk
-``scan_out``            out   2      chain 0 fclk, chain 1 pclk
-======================  ====  =====  ========================================
+====================  ===  =====  ==========  =====  ==================================
+port                  dir  width  domain      reset  description
+====================  ===  =====  ==========  =====  ==================================
+``fclk``              in   1      \-          \-     core clock
+``fclk_rst_n``        in   1      async       \-     fclk domain reset, the top's
+                                                     ``fclk_rst_n``
+``pclk``              in   1      \-          \-     FDI clock of the module
+``pclk_rst_n``        in   1      async       \-     pclk domain reset
+``fdi_lp_valid``      out  1      pclk        0      beat valid toward the PHY
+``fdi_lp_data``       out  256    pclk        none   beat
+``fdi_lp_linkerror``  out  1      pclk        1      link error toward the PHY
+``fdi_pl_valid``      in   1      pclk        \-     beat valid from the PHY
+``fdi_pl_data``       in   256    pclk        \-     beat
+``fdi_pl_link_up``    in   1      async       \-     link up
+``scan_en``           in   1      fclk, pclk  \-     scan shift enable of both chains
+``test_mode``         in   1      static      \-     bypasses the reset synchronizers
+``scan_in``           in   2      chain       \-     chain 0 fclk, chain 1 pclk
+``scan_out``          out  2      chain       none   chain 0 fclk, chain 1 pclk
+====================  ===  =====  ==========  =====  ==================================
 
 Top-facing ports (fclk)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every port below is registered inside the partition. ``ctl_tx_done``,
+======================  ===  =====  ======  =====  ==================================
+port                    dir  width  domain  reset  description
+======================  ===  =====  ======  =====  ==================================
+``tx_req_valid``        in   1      fclk    \-     a request for the filling flit
+``tx_req_data``         in   128    fclk    \-
+``tx_rsp_valid``        in   1      fclk    \-     a response for the filling flit
+``tx_rsp_data``         in   64     fclk    \-
+``tx_dat_valid``        in   1      fclk    \-     a line for the filling flit
+``tx_dat_data``         in   512    fclk    \-
+``tx_close``            in   1      fclk    \-     close the filling flit after this
+                                                   cycle's messages
+``tx_init``             in   1      fclk    \-     with ``tx_close``: an init flit
+``tx_seq``              in   8      fclk    \-     with ``tx_close``: sequence
+``tx_mask``             in   4      fclk    \-     with ``tx_close``: port mask
+``tx_credit_req``       in   8      fclk    \-     with ``tx_close``: credit returns
+``tx_credit_rsp``       in   8      fclk    \-
+``tx_credit_dat``       in   8      fclk    \-
+``ctl_flush``           in   1      fclk    \-     discard flits not yet started and
+                                                   received data flits
+``ctl_linkerror``       in   1      fclk    \-     assert ``fdi_lp_linkerror``
+``ctl_mask``            in   4      fclk    \-     port set
+``ctl_rank``            in   2      fclk    \-     rank of this port in the set
+``ctl_size``            in   3      fclk    \-     ports in the set, 1 to 4
+``ctl_push``            in   1      fclk    \-     push the oldest received flit
+``ctl_tx_done``         out  1      fclk    0      a flit buffer was freed
+``ctl_tx_done_credit``  out  1      fclk    0      with ``ctl_tx_done``: it held no
+                                                   message
+``ctl_tx_idle``         out  1      fclk    1      no flit filling, waiting or
+                                                   sending
+``ctl_rx_flit``         out  1      fclk    0      a checked data flit was queued
+``ctl_rx_init``         out  1      fclk    0      an init flit with sequence 0 and
+                                                   no format error arrived
+``ctl_rx_init_mask``    out  4      fclk    0      with ``ctl_rx_init``: its mask
+``ctl_credit_valid``    out  1      fclk    0      credit returns of a received flit
+``ctl_credit_req``      out  8      fclk    0
+``ctl_credit_rsp``      out  8      fclk    0
+``ctl_credit_dat``      out  8      fclk    0
+``ctl_link_up``         out  1      fclk    0      link up and both FIFOs running
+``ctl_err_seq``         out  1      fclk    0      one cycle for each error found
+``ctl_err_mask``        out  1      fclk    0
+``ctl_err_format``      out  1      fclk    0
+``ctl_err_parity``      out  1      fclk    0
+``ctl_err_lap``         out  1      fclk    0
+``ctl_err_overflow``    out  1      fclk    0
+``rx_req_valid``        out  1      fclk    0      pushed request
+``rx_req_data``         out  128    fclk    0
+``rx_rsp_valid``        out  1      fclk    0      pushed response
+``rx_rsp_data``         out  64     fclk    0
+``rx_dat_valid``        out  1      fclk    0      pushed line
+``rx_dat_data``         out  512    fclk    0
+======================  ===  =====  ======  =====  ==================================
+
+Every port above is registered inside the partition. ``ctl_tx_done``,
 ``ctl_tx_done_credit``, ``ctl_rx_flit``, ``ctl_rx_init``,
 ``ctl_credit_valid``, ``ctl_link_up``, the ``ctl_err_*`` outputs and the
 ``rx_*_valid`` outputs are also gated by the synchronized fclk reset and
-are 0 while fclk is in reset.
-
-==========================  ====  =====  ======================================
-port                        dir   width  description
-==========================  ====  =====  ======================================
-``tx_req_valid``            in    1      a request for the filling flit
-``tx_req_data``             in    128
-``tx_rsp_valid``            in    1      a response for the filling flit
-``tx_rsp_data``             in    64
-``tx_dat_valid``            in    1      a line for the filling flit
-``tx_dat_data``             in    512
-``tx_close``                in    1      close the filling flit after this
-                                         cycle's messages
-``tx_init``                 in    1      with ``tx_close``: an init flit
-``tx_seq``                  in    8      with ``tx_close``: sequence
-``tx_mask``                 in    4      with ``tx_close``: port mask
-``tx_credit_req``           in    8      with ``tx_close``: credit returns
-``tx_credit_rsp``           in    8
-``tx_credit_dat``           in    8
-``ctl_flush``               in    1      discard flits not yet started and
-                                         received data flits
-``ctl_linkerror``           in    1      assert ``fdi_lp_linkerror``
-``ctl_mask``                in    4      port set
-``ctl_rank``                in    2      rank of this port in the set
-``ctl_size``                in    3      ports in the set, 1 to 4
-``ctl_push``                in    1      push the oldest received flit
-``ctl_tx_done``             out   1      a flit buffer was freed
-``ctl_tx_done_credit``      out   1      with ``ctl_tx_done``: it held no
-                                         message
-``ctl_tx_idle``             out   1      no flit filling, waiting or sending
-``ctl_rx_flit``             out   1      a checked data flit was queued
-``ctl_rx_init``             out   1      an init flit with sequence 0 and
-                                         no format error arrived
-``ctl_rx_init_mask``        out   4      with ``ctl_rx_init``: its mask
-``ctl_credit_valid``        out   1      credit returns of a received flit
-``ctl_credit_req``          out   8
-``ctl_credit_rsp``          out   8
-``ctl_credit_dat``          out   8
-``ctl_link_up``             out   1      link up and both FIFOs running
-``ctl_err_seq``             out   1      one cycle for each error found
-``ctl_err_mask``            out   1
-``ctl_err_format``          out   1
-``ctl_err_parity``          out   1
-``ctl_err_lap``             out   1
-``ctl_err_overflow``        out   1
-``rx_req_valid``            out   1      pushed request
-``rx_req_data``             out   128
-``rx_rsp_valid``            out   1      pushed response
-``rx_rsp_data``             out   64
-``rx_dat_valid``            out   1      pushed line
-``rx_dat_data``             out   512
-==========================  ====  =====  ======================================
+are 0 while fclk is in reset, without a clock edge. ``ctl_tx_idle`` is 1
+from the first fclk edge of the reset. ``ctl_rx_init_mask``,
+``ctl_credit_req``, ``ctl_credit_rsp``, ``ctl_credit_dat`` and the
+``rx_*_data`` outputs have no reset of their own and are 0 from the second
+fclk edge of the reset, since they are 0 outside their valid cycle.
 
 The top sends at most one message of each channel per cycle and at most two
 of each channel per flit, and never opens a flit at a port without a free
@@ -287,8 +394,13 @@ pulses once for each flit that is sent or discarded.
 ``ctl_flush`` acts on both directions, so the top releases it before it
 dispatches init flits. A flit still filling when ``ctl_flush`` rises is
 discarded at its close. A flit has started once its beat 0 is in the
-transmit FIFO. ``ctl_flush`` also empties the receive queue, so the top
-clears its count of queued flits, while a push under way completes.
+transmit FIFO, and a flush does not stop a started flit. ``ctl_flush`` also
+empties the receive queue, so the top clears its count of queued flits,
+while a push under way completes. A push that the port registers in the
+same edge as ``ctl_flush`` still completes, and a push registered later
+finds the queue empty and does nothing. A data flit that is being received
+when ``ctl_flush`` rises is dropped. Its credit returns, reported from its
+first beat, have already gone to the top.
 
 A port queues at most two checked data flits. It pushes a flit over the
 two cycles after it registers ``ctl_push``: the first message of each
@@ -296,12 +408,13 @@ channel, then the second. The ``rx_`` outputs are 0 in every other
 cycle, so the top can combine the four ports with an OR.
 Credit returns of a data flit are reported from its slot 0 unless
 ``ctl_flush`` is set, also for a flit that is later found in error. Those
-of an init flit are reported when the init flit is free of errors.
-``ctl_credit_*`` and ``ctl_rx_init_mask`` are 0 outside their valid
-cycle. An init flit is checked for sequence 0 and format at the port and
-for its mask at the top. Errors
-other than lap are not reported while ``ctl_flush`` is set, and a flit with
-an error is not queued. The expected sequence restarts at ``ctl_rank + 1``
-while ``ctl_flush`` is set and steps by ``ctl_size`` for each data flit.
-``ctl_mask``, ``ctl_rank`` and ``ctl_size`` change only while ``ctl_flush``
-is set, and the top holds them for two cycles before ``ctl_flush`` falls.
+of an init flit are reported when the init flit is free of errors, also
+while ``ctl_flush`` is set. ``ctl_credit_*`` and ``ctl_rx_init_mask`` are
+0 outside their valid cycle. An init flit is checked for sequence 0 and
+format at the port and for its mask at the top. Errors other than lap are
+not reported while ``ctl_flush`` is set, and a flit with an error is not
+queued. The expected sequence restarts at ``ctl_rank + 1`` while
+``ctl_flush`` is set and steps by ``ctl_size`` for each data flit.
+``ctl_mask``, ``ctl_rank`` and ``ctl_size`` change only while
+``ctl_flush`` is set, and the top holds them for two cycles before
+``ctl_flush`` falls.
