@@ -167,8 +167,10 @@ discarded together with their credit returns. Data flits that arrive in
 ``INIT`` after that port's init flit are kept, because the far die may
 already be in ``RUN``. A data flit can also reach a port in ``INIT`` before that
 port's init flit, when the init flit arrived before the port's receive FIFO
-ran and was lost. The port set then never completes its init flags, and
-the init timeout restarts the link.
+ran and was lost. The port set then never completes its init flags. The
+port queues such flits while their sequence and mask are right, so the
+third of them at one port is an overflow error, and the init timeout
+restarts the link when fewer arrive.
 
 A flit is sent only when it holds a message or a credit return. Credit
 returns normally ride on message flits. A flit that carries only credits is
@@ -209,7 +211,8 @@ timeout         no init flit on a port of the set within 8,192 cycles of
                 entering ``INIT``, or the expected port's flit missing for
                 64 cycles while another port of the set holds one
 link down       a port of the set whose link or FIFOs stop in ``INIT`` or
-                ``RUN``, including a reset of its pclk
+                ``RUN``, including a reset of its pclk, or that is
+                disabled
 ==============  ===========================================================
 
 In ``ERROR`` each port drives ``fdi_lp_linkerror`` from its pclk side. The
@@ -221,9 +224,12 @@ brings the far die into ``ERROR`` within a few cycles.
 
 Messages in the transmit and receive buffers are kept through an error.
 Messages that dispatch has read out of a transmit buffer are lost unless
-the far die drained their flit before the error. A flit whose first beat
-has been sent is completed, and flits that have not started are discarded.
-A received flit is written into the receive buffers whole or not at all.
+the far die drained their flit before the error. A flit whose beat 0 is
+in the transmit FIFO is completed, and flits that have not started are
+discarded. A received flit is written into the receive buffers whole or
+not at all. A data flit that a port is still receiving when its flush
+rises is dropped, and the credit returns that it reported from its first
+beat reach a pool that is held at 0.
 Since both dies deal and drain in sequence order, the messages lost in one
 error form one contiguous run in each channel.
 
@@ -307,7 +313,7 @@ sees its flits whole and in order, one cycle later at the far ports. At
 depth 3, as built, the last slot of a lone line leaves by E11, two cycles
 inside the limit, and at depth 6 by E12, one cycle inside. The bench reads
 at most 11 cycles (``test=latency`` and ``test=inbound`` in the sign-off
-of run top-route-5).
+of run clean-6).
 
 Credit return, for a credit that arrives in slot 0 of a beat registered at
 pclk edge P0:
@@ -328,7 +334,7 @@ read comes at F3 to F4 and every later stage one cycle later. The limit is
 11 cycles, which the bench measures from P0 to the grant that uses the
 credit. That grant falls at F7 at depth 3 and at F8 at depths 4 to 6. The
 bench reads at most 8 cycles (``test=latency`` in the sign-off of run
-top-route-5), a bound that can be one cycle high, since it takes a fixed 5
+clean-6), a bound that can be one cycle high, since it takes a fixed 5
 cycles off for the path from the grant to beat 0.
 
 Every signal between the top and a port is registered on both sides. The
@@ -474,17 +480,16 @@ error counters are in the fclk domain and are cleared by the fclk reset.
 Clocks and modes
 ----------------
 
-=====================  ==============================  =======  ==========
-clock                  source                          period   domain
-=====================  ==============================  =======  ==========
-``fclk``               port ``fclk``                   1.0 ns   top and
-                                                                port core
-``pclk0`` to           ports ``pclk0`` to ``pclk3``,   1.0 ns   FDI side
-``pclk3``              ``pclk`` in the port                     of a port
-``aclk``               fclk divided by 2, on the cell  2.0 ns   registers
-                       after the divider register
-``aclk_out``           output port of that name        2.0 ns   AXI master
-=====================  ==============================  =======  ==========
+============  ===================================  =======  ======================
+clock         source                               period   domain
+============  ===================================  =======  ======================
+``fclk``      port ``fclk``                        1.0 ns   top and port core
+``pclkN``     ports ``pclk0`` to ``pclk3``,        1.0 ns   FDI side of a port
+              ``pclk`` in the port
+``aclk``      fclk divided by 2, on the cell       2.0 ns   registers
+              after the divider register
+``aclk_out``  output port of that name             2.0 ns   AXI4-Lite master
+============  ===================================  =======  ======================
 
 pclk is mesochronous with fclk and is treated as asynchronous for timing.
 Paths between fclk and aclk are timed. Setup uncertainty is 30 ps (60 ps on
@@ -560,28 +565,35 @@ to the top apart from its supply straps. The top routes to M7.
 
 The port is built at ``FIFO_DEPTH`` 3, the smallest depth that the FIFOs
 accept (see Mesochronous FIFOs). Synthesis gives 27,426 cells (``make
-port-synth``): 10,251 flops, 77 clock gates, 1,991 buffers and 15,107 other
+port-synth``, the same in runs port-route-3, clean-4 and clean-6): 10,251
+flops, 77 clock gates, 1,991 buffers and 15,107 other
 logic cells, for 4,808.5 um2. This is an estimate of the port's size, not a
 target. Storage sets it. The flops, counted from the RTL, are these.
 
-==============================================  =======
-store                                           flops
-==============================================  =======
-two transmit flit buffers, each holding two     3,072
-requests, two responses and two lines with
-their parity (1,536 bits)
-two receive queue entries of the same messages  2,816
-without parity (1,408 bits)
-FIFO entries, two FIFOs of three 257-bit        1,542
-entries
-beat registers: FDI input, FDI output and the   768
-fclk beat register
-message registers at the top-facing ports,      1,408
-704 bits each way
-slot formats and positions, header fields,      661
-credits, parity sums and control
-total                                           10,267
-==============================================  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - store
+     - flops
+   * - two transmit flit buffers, each holding two requests, two responses
+       and two lines with their parity (1,536 bits)
+     - 3,072
+   * - two receive queue entries of the same messages without parity
+       (1,408 bits)
+     - 2,816
+   * - FIFO entries, two FIFOs of three entries of 258 bits (data, valid
+       and lap)
+     - 1,548
+   * - beat registers: FDI input, FDI output and the fclk beat register
+     - 768
+   * - message registers at the top-facing ports, 704 bits each way
+     - 1,408
+   * - slot formats and positions, header fields, credits, parity sums
+       and control
+     - 655
+   * - total
+     - 10,267
 
 Synthesis removes 16 of them. Each further step of ``FIFO_DEPTH`` adds an
 entry of 258 flops (data, lap and valid) to each FIFO, and its read select.
@@ -593,7 +605,7 @@ by a utilization of 58% over the 87.84 um core width gives 487 rows of 0.27
 um, which with the 1.08 um margins is the port's height of 133.65 um. The
 floorplan takes the cell area after the scan swap, so the row count from
 the synthesis report is an estimate of it. Routed, the port came to 58.5%
-(run port-route-4).
+in run port-route-4 and 59.1% in run clean-6 (``make checks-port``).
 
 The band was first sized at 17.01 um from an early count of about 1,600
 east-west nets. The top's global route showed that the router cannot use
