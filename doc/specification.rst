@@ -377,6 +377,120 @@ flits from different ports drain back to back. A flit of the expected port
 can be pushed in the cycle that follows the edge on which the top registers
 its report.
 
+Sizes and margins
+-----------------
+
+Each channel's transmit buffer holds 128 messages, one macro word each.
+Its ready flag is registered from a count that includes the message in
+the fabric input register but not the transfer on the edge that registers
+the flag. The flag is therefore 1 while at most 125 messages are counted,
+and one more message can still arrive after it falls, so a transmit buffer
+holds at most 127 messages and one entry stays unused.
+
+Each channel's receive buffer also holds 128 messages. The far die sends
+only against credits, so the buffer fills only if the far die breaks the
+rules, which is an overflow error. The credits must cover the loop from a
+grant at the sender to the grant that uses the same credit again. Counted
+from the RTL for one message, with both dies built as this one, the
+receiving fabric taking the message at once and messages flowing both
+ways, so that the return rides on the next message flit, the loop is as
+follows at depth 3 and near ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - segment
+     - cycles
+   * - grant to beat 7 on the sender's FDI
+     - 12 to 13
+   * - FDI to the receiver's FDI input register
+     - 1 + L
+   * - beat 7 into the receiver's fclk beat register
+     - 2 to 3
+   * - report, drain push, receive buffer write and read, fabric output
+       register, fabric take, entry freed
+     - 10
+   * - freed entry to the close of the next flit, which carries it in
+       slot 0
+     - 2
+   * - close to beat 0 on the receiver's FDI
+     - 5 to 6
+   * - FDI to the sender's FDI input register
+     - 1 + L
+   * - credit return pipeline to the grant
+     - 7
+   * - total
+     - 40 to 43 + 2L
+
+L is the number of cycles that the PHY and the lanes add to one register
+between the two FDIs. A far port at either end adds one cycle each way,
+and depths 4 to 6 add one cycle at each of the four FIFO crossings, so the
+loop is at most 49 + 2L cycles. At one message per cycle a channel holds
+one credit for each cycle of the loop, so the 128 entries sustain the full
+rate up to L = 39. When no messages flow back, the returns ride on
+credit-only flits, which adds the wait for a count of 8 and for the
+previous credit-only flit to leave its port. The bench's PHY model has
+L = 3 and its far die is a behavioral model, so the sustained rate of
+100% (``test=workload``, run clean-6) does not measure this margin, and no
+bench run measures the rate with traffic one way only.
+
+Each port has two flit buffers. At the full rate dispatch closes a flit
+every two cycles, so each of four ports gets one every eight cycles, the
+time that it takes to send one. One buffer fills while the other sends, so
+two keep the FDI busy.
+
+Each port queues two received data flits. At the full rate each port
+receives a flit every eight cycles and the drain pushes one flit every two
+cycles in rotation, exactly as fast as the flits arrive, so it never gains
+on a late port. A flit can be pushed at the earliest in the cycle after
+the top registers its report, and its entry counts as free in the second
+cycle of the port's push, three cycles after the drain issues it. The
+port's flit after next needs that entry at its first beat, seven cycles
+after the report is registered, so the drain may push each flit at most
+four cycles after its earliest cycle. The flits of the four modules must
+therefore reach their ports within four fclk cycles of the rotation's
+timing, or a queue overflows. The band register takes one of these cycles,
+since the far ports' flits leave the sending die one cycle later, and each
+FIFO crossing adds up to one cycle that depends on its module's pclk
+phase. This is counted from the RTL. The bench's modules have equal PHY
+latency and pclk phases within one cycle, so a wider spread is not
+simulated.
+
+A credit-only flit goes out when a channel's pending count reaches 8 or a
+return has waited 32 cycles, and only one is queued or sending at a time.
+It takes eight cycles of one FDI, so with inbound traffic alone at most
+one of the four FDIs carries credit-only flits. The rotation moves on
+after every flit, so an outbound message goes to a port that no credit-
+only flit holds (DR3). The count of 8 keeps the returns on message flits
+whenever messages flow, and the timer bounds the delay of a lone return.
+
+===============================  =====  ===================================
+counter                          bits   range it must hold
+===============================  =====  ===================================
+transmit and receive pointers    7      128 entries
+buffer counts                    8      0 to 128
+pending returns, per channel     8      at most 128, the receive buffer
+credit pool, per channel         8      at most 128, the far receive buffer
+credit fields and return sums    8      at most 128
+age of pending returns           5      saturates at 31, the 32-cycle timer
+flit sequence                    8      modulo 256, the field in slot 0
+stable count in ``WAIT``         13     64 and 4,096 cycles, bits 6 and 12
+init timer                       13     8,191 cycles, saturating
+``ERROR`` timer                  5      32 cycles
+drain wait count                 6      64 cycles
+free flit buffers, per port      2      0 to 2
+queued flits, per port           2      0 to 2
+outstanding credit-only flits    3      0 and 1 in use
+error counts                     8      saturate at 255
+FIFO writer's stop count         3      8 cycles
+===============================  =====  ===================================
+
+The pool and the pending counts have no saturation. A pool above 128 or a
+return sum that wraps needs a far die that returns more credits than it
+was given, which the far die's receive buffers then report as an
+overflow.
+
 Resets
 ------
 
