@@ -618,7 +618,7 @@ fabric drives these inputs from 0 to 400 ps after a rising edge, and the
 top's fclk is planned to reach the capture registers about 470 ps late at
 the slow corner, the most that the fabric output budget allows. Taken on
 the rising edge, each input would need about 235 ps of hold delay at the
-fast corner by the plan's estimate, far beyond the top's hold-buffer
+fast corner (an estimate), far beyond the top's hold-buffer
 budget. On the falling edge the inputs need no hold delay, and the logic
 behind a capture register has half a cycle. For their setup the capture
 registers are clocked 70 ps late (``fabric_transmit_capture`` in
@@ -628,6 +628,72 @@ buffer's read and its output register in their own cycle, which half a
 cycle cannot hold, so they are taken on the rising edge and their hold is
 repaired with delay cells. The routed results of the scheduled offsets
 are given in the design review (DR2 and R5).
+
+The budgets at the ports give the part of the cycle that lies outside the
+level. The constraints count each one from the mean clock arrival at the
+level's own registers, so the insertion delay is not part of it and is
+bounded by the insertion targets below.
+
+=========================  ==========  ========  ========  ================
+ports                      clock       outside   inside    set by
+=========================  ==========  ========  ========  ================
+fabric streaming port      fclk        400 ps    600 ps    the fabric
+FDI                        pclkN       350 ps    650 ps    the PHY
+AXI4-Lite                  aclk_out    1,100 ps  900 ps    master across
+                                                           the die
+port's top-facing ports    fclk        500 ps    500 ps    registered on
+                                                           both sides
+scan and ``scan_en``       chain       20%       80%       shift
+=========================  ==========  ========  ========  ================
+
+Every signal between the top and a port is registered on both sides, so
+each such path crosses the boundary once in a cycle, and the cycle is
+split in halves: 500 ps from the port's pin to its register or from its
+register to its pin, and 500 ps in the top. The far ports' transmit bus
+meets the band register within the top's half. The far ports' credit
+returns cross the band and the pool's four-way sum in the top's half, and
+their sum registers are clocked 150 ps late to give them that time
+(``credit_return_capture``). Resets and link up are asynchronous and are
+bounded to one cycle into their synchronizers.
+
+The insertion targets follow from the same budgets, for a neighbor that
+is clocked from the clock's source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 42 22
+
+   * - clock and sinks
+     - target
+     - derivation
+     - run clean-6, slow corner
+   * - fclk at the top's fabric registers
+     - about 470 ps
+     - The fabric gives the outputs 1,000 - 400 - 30 = 570 ps from the
+       fclk edge at the source to the pin. About 100 ps of that goes to
+       the output register and the wire from the leg's north edge (an
+       estimate), which leaves about 470 ps.
+     - 504.3 ps, the mean of the top's registers at the tree stage
+   * - fclk at the ports' flops
+     - 600 ps, planned 450 to 550 ps
+     - The skew across the levels is limited to 100 ps, so the ports'
+       flops must lie within 100 ps of the top's registers near 470 ps,
+       which the window of 450 to 550 ps keeps inside the 600 ps limit.
+     - 628.0 to 636.2 ps (miss), skew across the levels 206.2 ps
+   * - pclk at a port's flops
+     - 350 ps
+     - The PHY gives 1,000 - 350 - 30 = 620 ps from the pclk edge at the
+       source to the port's FDI pin, of which 350 ps of insertion leaves
+       270 ps for the FDI registers and the wires to the south edge.
+     - 210.8 ps
+   * - aclk at the register file
+     - 420 ps
+     - Set by the chip and not derived here. The tree stage builds aclk
+       for 410 ps.
+     - 479.8 ps (miss)
+
+The figures of run clean-6 are those of ``make checks-flat`` after
+routing, apart from the top's mean, which the tree stage reports.
 
 Memories
 --------
