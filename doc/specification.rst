@@ -515,14 +515,12 @@ divider's reset is masked, so aclk keeps dividing in ``shift``.
 reset             min length   effect
 ================  ===========  =========================================
 ``fclk_rst_n``    10 fclk      Clears every buffer, the pool, dispatch,
-                  cycles       drain and the fclk side of every port,
-                               and stops ``aclk_out``. The divider sees the
-                               assertion two cycles late, so the length
-                               is the 8 cycles of the other fclk logic
-                               and the synchronizer's 2. Every port asserts
-                               ``fdi_lp_linkerror``. The state restarts
-                               in ``WAIT``, with the register values
-                               invalid until the aclk-ready flag is seen.
+                  cycles       drain, the error counts and the fclk side
+                               of every port, and stops ``aclk_out``.
+                               Every port asserts ``fdi_lp_linkerror``.
+                               The state restarts in ``WAIT``, with the
+                               register values invalid until the
+                               aclk-ready flag is seen.
 ``pclkN_rst_n``   8 pclk       Clears the pclk side of port N and asserts
                   cycles       its ``fdi_lp_linkerror``. Both of its FIFOs
                                restart their handshake, which is a link
@@ -530,11 +528,31 @@ reset             min length   effect
 ``aclk_rst_n``    4 aclk       Returns the registers to their reset
                   cycles       values and clears the AXI4-Lite outputs.
                                The fclk side keeps the last valid copy of
-                               the registers and the link is not
+                               the registers until the aclk-ready flag is
+                               seen again and then takes the reset
+                               values, so every port is enabled and the
+                               credit caps are 128. The link is not
                                disturbed, but in ``WAIT`` no port set is
                                latched until the registers are valid
                                again.
 ================  ===========  =========================================
+
+The logic behind a reset synchronizer has synchronous resets, and the
+synchronizer holds its output low from the assertion until the second
+clock edge after the release, so any assertion gives that logic two edges
+of reset. The register file needs both of them: the aclk-ready flag
+clears on the first and the registers on the second. The FIFO handshakes
+do not depend on the length, since a writer out of reset holds itself
+stopped for 8 cycles and a reader out of reset waits until it has seen its
+writer stop. Only the divider samples ``fclk_rst_n`` without an
+asynchronous path, so ``aclk_out`` stops only for a reset that lasts
+across an fclk edge. The lengths in the table
+keep margin over these needs. They are the lengths at which the bench
+(``test=reset_min``) and the four-state simulations apply the resets, so
+shorter resets are not verified, although the four-state runs of the RTL
+and of the port also pass with an fclk reset of one cycle
+(``scripts/sims/README.rst``). A restart or clear written before the fclk
+side has seen the aclk-ready flag has no effect (see :doc:`interface`).
 
 A flit that is on the FDI when ``fclk_rst_n`` or ``pclkN_rst_n`` is
 asserted is cut short. The far die drops it when its PHY takes the link
@@ -689,7 +707,7 @@ is clocked from the clock's source.
    * - aclk at the register file
      - 420 ps
      - Set by the chip and not derived here. The tree stage builds aclk
-       for 410 ps.
+       for 410 ps (run clean-6).
      - 479.8 ps (miss)
 
 The figures of run clean-6 are those of ``make checks-flat`` after
