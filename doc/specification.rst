@@ -130,19 +130,18 @@ set after 64 cycles and the other after 4,096. The init timeout is 8,192
 cycles, longer than that wait, so that the first die does not restart the
 link before the second has sent its init flits.
 
-After the fclk reset the state is ``WAIT``. A write of 1 to the restart bit
-of the command register moves the state to ``ERROR`` without counting an
-error, and is ignored in ``ERROR``. A restart in the same cycle takes
+After the fclk reset the state is ``WAIT``. A write of 1 to the restart
+bit of the command register moves the state to ``ERROR`` without counting
+an error, and is ignored in ``ERROR``. A restart in the same cycle takes
 precedence over the move to ``INIT`` in ``WAIT``, and a restart or a link
 error over the move to ``RUN`` in ``INIT``. A link error in the cycle of a
-restart is still counted. In ``WAIT`` and ``ERROR`` each port's
-flit-buffer credits return to 2 and the count of outstanding credit-only
-flits to 0. In ``WAIT`` the pool and the received init flags are also
-cleared when a port drops out of the candidate set, so that the credits
-of an init flit are never counted twice when the far die restarts first.
-A port of the set that is disabled is a link down error at once. Before
-``ctl_flush`` rises, every push issued in the last four cycles has left its
-port, so received flits reach the receive buffers whole.
+restart is still counted. In ``WAIT`` and ``ERROR`` each port's flit-
+buffer credits return to 2 and the count of outstanding credit-only flits
+to 0. In ``WAIT`` the pool and the received init flags are also cleared
+when a port drops out of the candidate set, so that the credits of an init
+flit are never counted twice when the far die restarts first. Before
+``ctl_flush`` rises, every push issued in the last four cycles has left
+its port, so received flits reach the receive buffers whole.
 
 An init flit has type 1, sequence 0 and the sender's port set as its mask.
 The init flit on the lowest-numbered port of the set carries, per channel,
@@ -158,19 +157,19 @@ arrives in ``WAIT`` or ``INIT``, because the far die can start its
 handshake a few cycles before this die does. One that arrives in the cycle
 in which a port drops out of the candidate set is not captured.
 
-Data flits are numbered from 1 after the init, modulo 256, and are dealt to
-the ports of the set in rotation from the lowest-numbered one. A port of
-rank ``r`` in a set of ``n`` ports therefore expects sequence ``r+1`` first
-and then steps by ``n``. Each receiving port checks the sequence and the
-mask of every data flit. Data flits that arrive in ``WAIT`` or ``ERROR`` are
-discarded together with their credit returns. Data flits that arrive in
-``INIT`` after that port's init flit are kept, because the far die may
-already be in ``RUN``. A data flit can also reach a port in ``INIT`` before that
-port's init flit, when the init flit arrived before the port's receive FIFO
-ran and was lost. The port set then never completes its init flags. The
-port queues such flits while their sequence and mask are right, so the
-third of them at one port is an overflow error, and the init timeout
-restarts the link when fewer arrive.
+Data flits are numbered from 1 after the init, modulo 256, and are dealt
+to the ports of the set in rotation from the lowest-numbered one. A port
+of rank ``r`` in a set of ``n`` ports therefore expects sequence ``r+1``
+first and then steps by ``n``. Each receiving port checks the sequence and
+the mask of every data flit. Data flits that arrive in ``WAIT`` or
+``ERROR`` are discarded together with their credit returns. Data flits
+that arrive in ``INIT`` after that port's init flit are kept, because the
+far die may already be in ``RUN``. A data flit can also reach a port in
+``INIT`` before that port's init flit, when the init flit arrived before
+the port's receive FIFO ran and was lost. The port set then never
+completes its init flags. The port queues such flits while their sequence
+and mask are right, so the third of them at one port is an overflow error,
+and the init timeout restarts the link when fewer arrive.
 
 A flit is sent only when it holds a message or a credit return. Credit
 returns normally ride on message flits. A flit that carries only credits is
@@ -457,13 +456,12 @@ phase. This is counted from the RTL. The bench's modules have equal PHY
 latency and pclk phases within one cycle, so a wider spread is not
 simulated.
 
-A credit-only flit goes out when a channel's pending count reaches 8 or a
-return has waited 32 cycles, and only one is queued or sending at a time.
-It takes eight cycles of one FDI, so with inbound traffic alone at most
-one of the four FDIs carries credit-only flits. The rotation moves on
-after every flit, so an outbound message goes to a port that no credit-
-only flit holds (DR3). The count of 8 keeps the returns on message flits
-whenever messages flow, and the timer bounds the delay of a lone return.
+A credit-only flit takes eight cycles of one FDI, and only one is queued
+or sending at a time, so with inbound traffic alone at most one of the
+four FDIs carries credit-only flits. The rotation moves on after every
+flit, so an outbound message goes to a port that no credit-only flit holds
+(DR3). The count of 8 keeps the returns on message flits whenever
+messages flow, and the 32-cycle timer bounds the delay of a lone return.
 
 ===============================  =====  ===================================
 counter                          bits   range it must hold
