@@ -135,13 +135,13 @@ bit of the command register moves the state to ``ERROR`` without counting
 an error, and is ignored in ``ERROR``. A restart in the same cycle takes
 precedence over the move to ``INIT`` in ``WAIT``, and a restart or a link
 error over the move to ``RUN`` in ``INIT``. A link error in the cycle of a
-restart is still counted. In ``WAIT`` and ``ERROR`` each port's flit-
-buffer credits return to 2 and the count of outstanding credit-only flits
-to 0. In ``WAIT`` the pool and the received init flags are also cleared
-when a port drops out of the candidate set, so that the credits of an init
-flit are never counted twice when the far die restarts first. Before
-``ctl_flush`` rises, every push issued in the last four cycles has left
-its port, so received flits reach the receive buffers whole.
+restart is still counted. In ``WAIT`` and ``ERROR`` each port's
+flit-buffer credits return to 2 and the count of outstanding credit-only
+flits to 0. In ``WAIT`` the pool and the received init flags are also
+cleared when a port drops out of the candidate set, so that the credits of
+an init flit are never counted twice when the far die restarts first.
+Before ``ctl_flush`` rises, every push issued in the last four cycles has
+left its port, so received flits reach the receive buffers whole.
 
 An init flit has type 1, sequence 0 and the sender's port set as its mask.
 The init flit on the lowest-numbered port of the set carries, per channel,
