@@ -6,8 +6,15 @@ it and who were given only the requirements and the plan. Each finding
 below was shown with a failing case. The fixes are part of the
 specification. The last column names the model, test or run that covers
 the finding, and whether it has been run. Runs named there are listed in
-``runs/README.rst``. Bench runs are those of the sign-off of run
-top-route-5, on the files of commit 16b2fdf.
+``runs/README.rst``. Bench runs are those of the sign-off of run clean-6
+(commit d1a8347), in which all twelve runs of the bench passed on the RTL
+and on the top's synthesized and final netlists. The RTL and the bench
+are unchanged since. Model runs (``make model``) are those recorded in
+``formal/link_message.rst`` and ``formal/dispatch_pipeline.rst``, made
+with the model files of commit 45daf32, which are unchanged since. The
+models are not part of ``make signoff``, and no later run is recorded.
+Figures that rest on the SRAM's typical-only view or on the port's
+Liberty view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +34,11 @@ top-route-5, on the files of commit 16b2fdf.
      - A flit closes as soon as every channel either has two messages in
        it or has no message both written into its buffer and covered by a
        credit.
-     - Pipeline model of dispatch (``make model``). Its run ``pipe_dr1``
-       passes and ``pipe_seed_close`` catches a flit held open by a
-       channel without credit (``formal/dispatch_pipeline.rst``). Bench run
-       ``test=credit_stall``, requests out of credit while the other
-       channels flow, passes.
+     - Pipeline model of dispatch: ``pipe_dr1`` passes and
+       ``pipe_seed_close`` catches a flit held open by a channel without
+       credit. Bench run ``test=credit_stall``, requests out of credit
+       while the other five channel directions flow at 100%, passes in
+       clean-6.
    * - DR2
      - The pool and slot loops start and end on the same registers, so an
        offset cannot help them. An offset inside the port repeats in all
@@ -41,23 +48,20 @@ top-route-5, on the files of commit 16b2fdf.
        registered credit flags, precomputed slot positions). Offsets only
        on top-level registers and macro clock pins, each with the path
        that pays for it.
-     - Placed timing of both loops with no offset (pool loop +318.7 ps,
-       run top-port-views-2). Routed, the port's setup slack is +22.7 ps
-       (port-route-3, sign-off) and the top misses setup only at four
-       fabric capture registers (top-route-5, sign-off, estimate). The
-       schedule then held two offsets, the transmit capture registers at
-       +70 ps and the macros' clock pins at -35 ps. A third, the credit
-       pools' sum registers at +150 ps, took the far ports' credit
-       returns from -126.9 ps to +5.4 ps at the global route (run
-       top-groute-7); the sum registers sit outside the pool's loop.
-       Since then the macros' offset is planned at -45 ps (run
-       top-tree-macro) and the divider's early clock is listed as a
-       fourth offset, and each offset has a plan at the fast corner too.
-       ``make checks-schedule`` after routing reads +75.3 ps, met, and
-       -74.3 ps, a miss listed in
-       ``signoff/pending`` (top-route-5). Hold-buffer shares 7.9% at the
-       top and 5.8% in the port, within 10% and 8% (``make checks-top``
-       and ``make checks-port``, top-route-5).
+     - Placed timing of both loops with no offset: pool loop +318.7 ps
+       (run top-port-views-2, estimate). The credit pools' sum
+       registers, outside the loop, took a +150 ps offset, which moved
+       the global route's worst setup from -126.9 ps at those registers
+       to -20.9 ps on another path (run top-groute-7, estimate). Routed
+       in clean-6, the port meets setup by +32.4 ps and the top by +3.8
+       ps at SS in their sign-off runs, the top's figure an estimate.
+       The schedule holds four offsets, all on top-level registers and
+       macro clock pins, and ``make checks-schedule`` finds each within
+       15 ps of its plan at both corners in clean-6 (SS: transmit
+       capture 84.8 ps for +70, credit sums 155.2 for +150, macros -45.3
+       for -45, divider -204.4 for -205). Hold-buffer shares 6.3% in the
+       port and 8.6% at the top, within 8% and 10% (``make checks-port``
+       and ``make checks-top``, clean-6).
    * - DR3
      - With inbound traffic only, a credit flit goes out every 2 cycles,
        all four FDIs are busy, and a lone outbound line leaves at E19 to
@@ -67,7 +71,7 @@ top-route-5, on the files of commit 16b2fdf.
        count reaches 8 or on a 32-cycle timer.
      - Bench run ``test=inbound``: inbound traffic only, with 30 single
        outbound messages between, at most 11 cycles of transmit latency
-       against 13. Passes.
+       against 13, with 155 of 185 flits credit-only. Passes in clean-6.
    * - DR4
      - At FIFO depth 3 with a fixed two-entry offset, the read of an entry
        falls on its rewrite at phases near one cycle, corrupting beats at
@@ -76,11 +80,12 @@ top-route-5, on the files of commit 16b2fdf.
      - Read offset derived from the depth: one to two cycles after the
        write at depth 3, two to three at depths 4 to 6.
      - FIFO start test ``tests/run_fifo_depth.sh`` at depths 3 and 6 with
-       the pclk phase swept over a cycle in 50 ps steps passes in all 40
-       cases on the files of commit 4e6737e. No record of that run is
-       kept in ``runs/``, and the sign-off's bench does not run the test.
-       Bench run ``test=phase_sweep``, the same sweep at depth 3 with the
-       top, passes.
+       the pclk phase swept over a cycle in 50 ps steps passed in all 40
+       cases on the files of commit 4e6737e. The port RTL and the test are
+       unchanged since, but no record of that run is kept in ``runs/``,
+       neither ``make signoff`` nor CI runs the test, and no later run is
+       recorded. Bench run ``test=phase_sweep``, the same sweep at depth 3
+       with the top, passes in clean-6. Depth 6 is not built.
    * - DR5
      - The FIFO start is one-way. Resetting the reading side alone
        restarts its pointer at a random distance from the writer and every
@@ -90,11 +95,12 @@ top-route-5, on the files of commit 16b2fdf.
        lap bit in each entry whose mismatch is a link error.
      - Bench runs ``test=reset_each``, each reset alone in mid-traffic,
        and ``test=reset_min``, a pclk reset in each of 24 cycles of the
-       start after an fclk reset. Both pass. No test makes a lap bit
-       mismatch, which cannot be made from outside the die, and the
-       branch that records a transmit lap error
-       (``rtl/port/port_link_ctrl.sv``, lines 62 and 63) is left
-       uncovered by the bench.
+       FIFO start after an fclk reset and an fclk reset in each of 16
+       cycles after a pclk reset. Both pass in clean-6. No test makes a
+       lap bit mismatch, which cannot be made from outside the die, and
+       the branch that records a transmit lap error
+       (``rtl/port/port_link_ctrl.sv``, lines 62 and 63) is the only code
+       of the port that the bench leaves uncovered in clean-6.
    * - DR6
      - Each die decides its port set alone. One die drops a port, the
        other's drain waits for a flit that never comes, its queues
@@ -103,11 +109,13 @@ top-route-5, on the files of commit 16b2fdf.
      - Port set latched only at an init handshake, sender's port mask in
        slot 0 checked, drain timeout and queue overflow are link errors,
        a disabled port holds its link error asserted.
-     - Message model with a port-set change (``msg_portset``, ``make
-       model``, passes). Bench run ``test=ports``: port sets of three,
-       one, two and four ports, a port disabled, and a link drop on one
-       module in mid-traffic. Bench run ``test=errors``: a missing flit
-       (drain timeout) and a receive overflow. Both pass.
+     - Message model with a port-set change (``msg_portset``, passes).
+       Bench run ``test=ports``: port sets of three, one, two and four
+       ports, a port disabled, and a link drop on one module in
+       mid-traffic. Bench run ``test=errors``: a missing flit (drain
+       timeout) and a receive overflow. Both pass in clean-6. The model
+       leaves out the second receive queue entry, so it has no queue
+       overflow.
    * - DR7
      - A link error stops one die only, and a restart reloads credits from
        a register whatever the far buffers hold, overflowing them or
@@ -119,13 +127,17 @@ top-route-5, on the files of commit 16b2fdf.
        entries. The specification states which messages are lost.
      - Message model of restart (``msg_link`` and ``msg_channels`` pass,
        ``msg_spec_capture`` and ``msg_spec_pending`` show the
-       counterexamples of the other readings, ``make model``). Bench run
+       counterexamples of the other readings). Bench run
        ``test=credit_stall``: a restart with 100 of 128 lines unread on
        either die. Bench run ``test=reset_each``: each reset alone in
        mid-traffic, with ``fdiN_lp_linkerror`` checked during the fclk
-       reset. Both pass. No bench run resets a die while the far die's
-       buffers are full, and the message model leaves fclk resets out, so
-       that case is not covered.
+       reset. Both pass in clean-6. No bench run resets a die while the
+       far die's buffers are full, and the message model leaves fclk
+       resets out, so that case is not covered. The model's passing runs
+       take a data flit that reaches a port in ``INIT`` before its init
+       flit as an immediate link error, where the RTL queues it and ends
+       the handshake by a receive queue overflow or the init timeout
+       (specification, Link rules). No run covers the RTL's outcome.
    * - DR8
      - The fclk reset stops aclk, so the register file keeps random values
        through reset and fclk logic reads them. A divider on a scan chain
@@ -135,41 +147,46 @@ top-route-5, on the files of commit 16b2fdf.
        aclk-ready flag. AXI handshake outputs gated by the aclk reset.
        Divider register kept off the chains.
      - Four-state reset simulation (``make sim-reset``) on the RTL, the
-       port's netlist and the top's synthesized netlist, and scan shift of
-       all ten chains of the routed top, the aclk chain among them
-       (``make sim-scan-top``). Both pass (top-route-5). The scan swap keeps
-       the divider's register as it is (top-route-5, 5,077 flops swapped,
-       the divider's kept, the four reset synchronizer flops skipped).
-       Bench run ``test=reset_min``, all resets together from a
-       random start, passes.
+       port's routed netlist and the top's synthesized netlist with the
+       routed ports, and scan shift of all ten chains of the routed top,
+       the aclk chain among them (``make sim-scan-top``). Both pass in
+       clean-6. The scan swap keeps the divider's register as it is
+       (clean-6: 5,077 flops swapped, the divider's kept, the four reset
+       synchronizer flops skipped). Bench run ``test=reset_min``, all
+       resets together from a random start, passes in clean-6.
    * - DR9
      - A 90 x 90 um port holds about 10,400 scan flops at 47% alone and
        lands at 60 to 68%.
      - high
      - Port sized from its flop count, 90 x 105 um first, set from trial
        synthesis.
-     - Trial synthesis count (``make port-synth``). The sign-off records
-       of runs port-route-3 and clean-4 read 27,426 synthesized cells at
-       depth 3 (``runs/signoff.csv``). The port floorplan
+     - Trial synthesis count (``make port-synth``): 27,426 cells at depth
+       3 in runs port-route-3, clean-4 and clean-6. The port floorplan
        (``flow/port/floorplan.tcl``) sizes the port from its cell area at
        58%. It placed at 57.7% (run port-depth3) and routed at 67.7% at
        90 x 114.75 um (``make checks-port``, port-route-3). Sized since
        from its routed cell area, the port is 90 x 133.65 um and routed at
-       58.7% in run clean-4, within the check's 58 +/- 3%.
+       59.1% in clean-6 (``make checks-port``), within the check's
+       58 +/- 3%.
    * - DR10
      - Three macros stacked need 100.8 um in a 100 um leg, and eight line
        macros side by side need 133.8 um in 110 um.
      - high
      - Three rows of eight macro places, transmit west and receive east,
        mirrored pairs around 10 um logic columns, about 112 x 145 um.
-     - Top floorplan check (``make top-check``). On the placed database
-       of top-route-5 it finds the macros in mirrored pairs without
-       overlap and the channels at 10.224 um, and fails on 206 fdi pins
-       that the floorplan has moved clear of the M5 straps since commit
-       865a69d. The leg is 112.32 x 123.12 um, its south zone given to the
-       band. Read-path timing after placement +675.1 ps (run
-       top-port-views-2), and met in the routed top's sign-off
-       (top-route-5, estimate).
+     - Top floorplan check (``make top-check``), last run on the placed
+       database of top-route-5, whose leg of three rows of eight was
+       112.32 x 123.12 um: the macros in mirrored pairs without overlap,
+       the channels at 10.224 um, and a failure on 206 fdi pins that the
+       floorplan had moved clear of the M5 straps since commit 865a69d.
+       The leg has two rows of twelve places since run top-outline-1
+       (200.016 x 88.56 um). No run of ``make top-check`` on it is
+       recorded, and ``make signoff`` does not run it. On clean-6 the sign-off's
+       ``macros`` check finds no overlap and no macro off the grid or
+       outside the die, and ``make checks-top`` the channels at 10.224 um.
+       Read-path timing after placement +675.1 ps (run top-port-views-2,
+       estimate), and setup met at every corner in clean-6's sign-off
+       (estimate).
    * - DR11
      - The L less the ports leaves about 22,600 um2 for about 9,700 um2 of
        cells and macros, under 40% against 52%.
@@ -177,11 +194,12 @@ top-route-5, on the files of commit 16b2fdf.
      - Leg packed and band kept thin. The figure is measured over the L
        less the port outlines, and a miss is listed with its cause. No
        logic is added to reach it.
-     - Top utilization over the L less the ports, 24.0% placed (``make
-       top-check``) and 25.9% routed (``make checks-top``) in top-route-5,
-       against 52%, a miss listed in ``signoff/pending``. The band grew to
-       51.57 um to carry the east-west nets alone
-       (``runs/d2d_bridge_band.rst``, ``runs/d2d_bridge_route3.rst``).
+     - Top utilization over the L less the ports, 23.5% routed (``make
+       checks-top``, clean-6) against 52%, a miss listed in
+       ``signoff/pending``. The band grew to 51.57 um to carry the
+       east-west nets alone (``runs/d2d_bridge_band.rst``,
+       ``runs/d2d_bridge_route3.rst``), and is 52.11 um with the two-row
+       leg.
    * - DR12
      - A 20 um band of M2, M4 and M6 gives about 1,250 tracks for about
        1,600 east-west signals.
@@ -190,12 +208,12 @@ top-route-5, on the files of commit 16b2fdf.
        band height and the split are decided from global-route
        congestion.
      - Global routes of the placed top (runs top-first, top-port-views-2
-       and top-groute-3, ``runs/d2d_bridge_congestion.rst`` and
-       ``runs/d2d_bridge_band.rst``). The router could not use M6 over the
-       ports, so the band carries the nets alone. The port routes on M2 to
-       M5 (port-route-3). The routed top overflows by 96 at the global
-       route and keeps 16 router violations on the fclk trunk
-       (top-route-5), a miss listed in ``signoff/pending``.
+       and top-groute-3, ``runs/d2d_bridge_congestion.rst`` with its
+       congestion map, and ``runs/d2d_bridge_band.rst``). The router
+       could not use M6 over the ports, so the band carries the nets
+       alone. In clean-6 the port routes below M6, the top's global
+       route overflows by 113, and the detailed route of both levels
+       ends with no router violation (sign-off ``routing``).
    * - DR13
      - The fabric output budget caps the top's fclk insertion at its
        fabric registers near 470 ps, so partition flops at 600 ps break
@@ -203,11 +221,14 @@ top-route-5, on the files of commit 16b2fdf.
      - low
      - Partition flops planned at 450 to 550 ps.
      - Insertion and cross-level skew script (``make checks-flat``) on
-       the routed top (top-route-5). The partition flops read 560.4 to
-       606.6 ps from the fclk port at the slow corner, over 600 ps at
-       ``u_port0`` and ``u_port1``, and fclk spreads over 298.4 ps across
-       the levels against 100 ps. Both are misses listed in
-       ``signoff/pending``.
+       the routed top of clean-6. The partition flops read 628.0 to
+       636.2 ps from the fclk port at the slow corner, over 600 ps at
+       every port, and fclk spreads over 206.2 ps across the levels at SS
+       and 154.0 ps at FF against 100 ps. Both are misses listed in
+       ``signoff/pending``. The ports' clock root buffers stand at their
+       pins since commit 186938f (run port-root-route on clean-5's port:
+       mean routed fclk insertion in the port from 358.4 to 294.4 ps),
+       not yet in a full run.
 
 Second review
 -------------
@@ -236,10 +257,12 @@ already, or whether the case does not hold.
        returns are cleared in the cycle that samples them. The pool has no
        path from the register file, is held at 0 in ``ERROR`` and is
        cleared when a port leaves the candidate set in ``WAIT``.
-     - Message model of restart (``msg_link``, ``make model``). Bench run
-       ``test=credit_stall``, with 100 of 128 lines unread on either die
-       at a restart (28 credits on the lowest port, none on the others),
-       passes.
+     - Message model of restart (``msg_link``, passes). The model holds
+       an init flit's credits with its port's flag until ``RUN``, where the
+       RTL adds them to the pool at once and clears the pool in ``WAIT``
+       when a port drops out. Bench run ``test=credit_stall``, with 100 of
+       128 lines unread on either die at a restart (28 credits on the
+       lowest port, none on the others), passes in clean-6.
    * - R2
      - Modules that finish training more than 64 cycles apart are latched
        as a partial set. The late module stays out until the next restart,
@@ -252,9 +275,9 @@ already, or whether the case does not hold.
        that a die with fewer ports enabled waits in ``INIT`` for the other
        die's partial set instead of restarting it.
      - Bench run ``test=ports``: links up 200 to 500 cycles apart, one
-       link held down, and dies with different ports enabled, passes.
-       Message model (``msg_portset``), which leaves ``WAIT`` with any set
-       that is not empty.
+       link held down, and dies with different ports enabled, passes in
+       clean-6. Message model (``msg_portset``, passes), which leaves
+       ``WAIT`` with any set that is not empty and has no timers.
    * - R3
      - A die that is not yet enabled, or whose fclk is in reset, lets its
        links come up. The far die latches its set and sends init flits
@@ -265,9 +288,9 @@ already, or whether the case does not hold.
        of its FIFOs does not run. The fclk copy of ``PORT_ENABLE`` is 0
        from the fclk reset until the register values are valid, so no
        link comes up before both dies are enabled.
-     - Message model with a disabled port (``msg_portset``). Bench run
-       ``test=ports``, with either die enabled 1,500 cycles after the
-       other, passes.
+     - Message model with a disabled port (``msg_portset``, passes).
+       Bench run ``test=ports``, with either die enabled 1,500 cycles
+       after the other, passes in clean-6.
    * - R4
      - An fclk reset asserted between edges reaches the divider's D input
        asynchronously through the reset synchronizer, which can break
@@ -279,11 +302,12 @@ already, or whether the case does not hold.
        ``test_mode`` masks it. The minimum fclk reset grows to 10 cycles.
      - Bench run ``test=reset_each``, which asserts ``fclk_rst_n`` 50 ps
        after an fclk edge, and a check in every run that ``aclk_out``
-       changes only on rising fclk edges. Both pass. RTL simulation cannot
-       show a metastable divider, so the check is on the divider's
-       structure, and the sign-off's ``crossings`` check passes on the
-       entry for ``u_divider_sync`` (top-route-5). The 10-cycle reset is applied
-       by ``test=reset_min`` and ``make sim-reset``, which pass.
+       changes only on rising fclk edges. Both pass in clean-6. RTL
+       simulation cannot show a metastable divider, so the check is on the
+       divider's structure, and the sign-off's ``crossings`` check passes
+       on the entry for ``u_divider_sync`` in clean-6. The 10-cycle reset
+       is applied by ``test=reset_min`` and ``make sim-reset``, which pass
+       in clean-6.
    * - R5
      - The 710 fabric inputs have a minimum input delay of 0 into
        registers whose fclk arrives about 470 ps late. Each would need
@@ -294,9 +318,13 @@ already, or whether the case does not hold.
        falling edge of fclk ahead of the existing logic, with no added
        cycle. The three receive readies decide a read in their own cycle,
        so they stay on the rising edge and get hold repair.
-     - Setup and hold of the routed top (top-route-5, sign-off). Setup
-       misses by 10.5 ps at four transmit capture registers
-       (``fab_tx_rsp_valid``), and the worst hold misses lie on other
-       paths. Both are listed in ``signoff/pending`` and are estimates.
-       Bench run ``test=latency``, 11 cycles since the band register
-       (commit 3071d77), passes.
+     - Setup and hold of the routed top in clean-6's sign-off: setup met
+       at every corner (+3.8 ps at SS), and hold missed by 3.6 ps at FF
+       on 2 endpoints on other paths (``u_dispatch.tx_rsp_data[48]`` into
+       ``u_port0``), listed in ``signoff/pending``. Both are estimates.
+       Flat timing of both netlists (``make checks-flat``, clean-6) misses
+       setup by 97.5 ps at SS on the capture registers, since it counts
+       the fabric budget from the mean fclk arrival over both levels,
+       which the ports' late flops raise (DR13). Bench run
+       ``test=latency``, 11 cycles since the band register (commit
+       3071d77), passes in clean-6.
