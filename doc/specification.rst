@@ -223,26 +223,26 @@ brings the far die into ``ERROR`` within a few cycles.
 
 Messages in the transmit and receive buffers are kept through an error.
 Messages that dispatch has read out of a transmit buffer are lost unless
-the far die drained their flit before the error. A flit whose beat 0 is
-in the transmit FIFO is completed, and flits that have not started are
+the far die drained their flit before the error. A flit whose beat 0 is in
+the transmit FIFO is completed, and flits that have not started are
 discarded. A received flit is written into the receive buffers whole or
 not at all. A data flit that a port is still receiving when its flush
 rises is dropped, and the credit returns that it reported from its first
-beat reach a pool that is held at 0.
-Since both dies deal and drain in sequence order, the messages lost in one
-error form one contiguous run in each channel.
+beat reach a pool that is held at 0. Since both dies deal and drain in
+sequence order, the messages lost in one error form one contiguous run in
+each channel.
 
 Mesochronous FIFOs
 ------------------
 
 Each port has a transmit FIFO (fclk to pclk) and a receive FIFO (pclk to
 fclk), ``FIFO_DEPTH`` entries of 256 data bits, a valid bit and a lap bit.
-``FIFO_DEPTH`` is 3 to 6. The writer writes one entry in every cycle of its
-clock and the reader reads one entry in every cycle of its clock. The lap
-bit is the parity of the number of times the writer's pointer has wrapped,
-and the reader compares it with its own on every entry whose valid bit
-is set. There is no full or empty flag in
-steady state, so throughput does not depend on the depth.
+``FIFO_DEPTH`` is 3 to 6. The writer writes one entry in every cycle of
+its clock and the reader reads one entry in every cycle of its clock. The
+lap bit is the parity of the number of times the writer's pointer has
+wrapped, and the reader compares it with its own on every entry whose
+valid bit is set. There is no full or empty flag in steady state, so
+throughput does not depend on the depth.
 
 The start is a two-way handshake.
 
@@ -344,9 +344,8 @@ registered flags for one and for two credits available. The sum registers
 are clocked 150 ps late by the skew schedule, because a return from a far
 port crosses the band and the four-way sum in the half cycle that the
 port's output budget leaves. Their path into the pool, which has no loop,
-pays for it. The packer keeps
-its next free slot in a register and selects among precomputed positions
-for the messages of a cycle.
+pays for it. The packer keeps its next free slot in a register and selects
+among precomputed positions for the messages of a cycle.
 
 Dispatch
 --------
@@ -662,15 +661,13 @@ port's top-facing ports    fclk        500 ps    500 ps    registered on
 scan and ``scan_en``       chain       20%       80%       shift
 =========================  ==========  ========  ========  ================
 
-Every signal between the top and a port is registered on both sides, so
-each such path crosses the boundary once in a cycle, and the cycle is
+A path between the top and a port crosses the boundary once in a cycle,
+since both ends are registers (see Pipeline and latency), so the cycle is
 split in halves: 500 ps from the port's pin to its register or from its
 register to its pin, and 500 ps in the top. The far ports' transmit bus
-meets the band register within the top's half. The far ports' credit
-returns cross the band and the pool's four-way sum in the top's half, and
-their sum registers are clocked 150 ps late to give them that time
-(``credit_return_capture``). Resets and link up are asynchronous and are
-bounded to one cycle into their synchronizers.
+meets the band register within the top's half, and their credit returns
+reach the pools' late sum registers. Resets and link up are asynchronous
+and are bounded to one cycle into their synchronizers.
 
 The insertion targets follow from the same budgets, for a neighbor that
 is clocked from the clock's source.
