@@ -378,11 +378,11 @@ its report.
 Sizes and margins
 -----------------
 
-Each channel's transmit buffer holds 128 messages, one macro word each.
-Its ready flag is registered from a count that includes the message in
-the fabric input register but not the transfer on the edge that registers
-the flag. The flag is therefore 1 while at most 125 messages are counted,
-and one more message can still arrive after it falls, so a transmit buffer
+Each channel's transmit buffer holds 128 messages, one word of its
+macros each. Its ready flag is registered from a count that includes the
+message in the fabric input register but not the transfer on the edge
+that registers the flag. The flag therefore falls once 126 messages are
+counted, on an edge that can still take a 127th, so a transmit buffer
 holds at most 127 messages and one entry stays unused.
 
 Each channel's receive buffer also holds 128 messages. The far die sends
