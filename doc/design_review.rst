@@ -11,8 +11,10 @@ the finding, and whether it has been run. Runs named there are listed in
 and on the top's synthesized and final netlists. The RTL and the bench
 are unchanged since. Model runs (``make model``) are those recorded in
 ``formal/link_message.rst`` and ``formal/dispatch_pipeline.rst``, made
-with the model files of commit 45daf32, which are unchanged since. The
-models are not part of ``make signoff``, and no later run is recorded.
+with the model files of commit 45daf32, which are unchanged since, and
+were run again by ``make model`` on commit ddd5885 (Rumur 2025.02.02, two
+threads, 446 s), with the same state counts on every passing run. The
+models are not part of ``make signoff`` or CI.
 Figures that rest on the SRAM's typical-only view or on the port's
 Liberty view are estimates.
 
