@@ -83,10 +83,9 @@ Liberty view are estimates.
        write at depth 3, two to three at depths 4 to 6.
      - FIFO start test ``tests/run_fifo_depth.sh`` at depths 3 and 6 with
        the pclk phase swept over a cycle in 50 ps steps passed in all 40
-       cases on the files of commit 4e6737e. The port RTL and the test are
-       unchanged since, but no record of that run is kept in ``runs/``,
-       neither ``make signoff`` nor CI runs the test, and no later run is
-       recorded. Bench run ``test=phase_sweep``, the same sweep at depth 3
+       cases on the files of commit 4e6737e, and again in all 40 on
+       commit 139366e (Verilator, 9 s). Neither ``make signoff`` nor CI
+       runs the test. Bench run ``test=phase_sweep``, the same sweep at depth 3
        with the top, passes in clean-6. Depth 6 is not built.
    * - DR5
      - The FIFO start is one-way. Resetting the reading side alone
