@@ -1912,6 +1912,64 @@ module d2d_bridge_tb;
     wait_cycles(200);
   endtask
 
+  // a restart answered OKAY must act: read STATUS at once, then wait for the
+  // link to come back
+  task automatic expect_restart(input string what, input logic [1:0] response, input bit far_drops);
+    logic [31:0] status;
+    longint start;
+    if (response != 2'b00) report_failure($sformatf("%s: answered %0d", what, response));
+    read_register(REG_STATUS, status);
+    if (status[1:0] != STATE_ERROR)
+      report_failure($sformatf("%s: status %h just after it, expected ERROR", what, status));
+    if (far_drops) begin
+      start = cycle_count;
+      while (u_far.state == STATE_RUN && cycle_count - start < 200) @(posedge fclk);
+      if (u_far.state == STATE_RUN) report_failure($sformatf("%s: the link stayed up", what));
+    end
+    wait_run(4'hf, 3000);
+  endtask
+
+  // a COMMAND write offered on the first aclk edge after an aclk reset, and on
+  // the first edges after an fclk reset, acts or waits
+  task automatic test_reset_access();
+    logic [1:0] response;
+    power_on();
+    set_sinks(90, 90);
+    set_sources(3'b111, 3'b111, 20);
+    wait_cycles(300);
+    quiesce(2000);
+
+    // aclk reset: the write meets the first aclk edge after the release
+    @(posedge aclk_out);
+    #(period_ns / 2.0);
+    assert_aclk_reset();
+    repeat (5) @(posedge aclk_out);
+    #(period_ns / 2.0);
+    aclk_rst_n = 1'b1;
+    u_axi.write(REG_COMMAND, 32'h1, 4'hf, response);
+    expect_restart("restart on the first aclk edge after an aclk reset", response, 1'b1);
+    wait_cycles(300);
+
+    // fclk reset: aclk_out is stopped, so the write meets the first aclk edges
+    // after it runs again
+    between_edges();
+    assert_fclk_reset();
+    wait_cycles(16);
+    fork
+      u_axi.write(REG_COMMAND, 32'h1, 4'hf, response);
+      begin
+        wait_cycles(2);
+        between_edges();
+        fclk_rst_n = 1'b1;
+      end
+    join
+    expect_restart("restart on the first aclk edges after an fclk reset", response, 1'b0);
+    u_far.strict = 1'b1;
+
+    set_sources(3'b111, 3'b111, 20);
+    wait_cycles(200);
+  endtask
+
   task automatic test_errors();
     int counts[8];
     power_on();
@@ -2024,6 +2082,7 @@ module d2d_bridge_tb;
       "phase_sweep": test_phase_sweep();
       "reset_each": test_reset_each();
       "reset_min": test_reset_min();
+      "reset_access": test_reset_access();
       "ports": test_ports();
       "errors": test_errors();
       "random": test_random();
