@@ -154,7 +154,14 @@ Liberty view are estimates.
        clean-6. The scan swap keeps the divider's register as it is
        (clean-6: 5,077 flops swapped, the divider's kept, the four reset
        synchronizer flops skipped). Bench run ``test=reset_min``, all
-       resets together from a random start, passes in clean-6.
+       resets together from a random start, passes in clean-6. A restart
+       written on the first aclk edge after an aclk reset, or on the
+       first edges after an fclk reset, was answered OKAY and dropped
+       while the flag was not yet seen (``tests/run_reset_access.sh``, 3
+       failures on the RTL of clean-6 and clean-7). The command now waits
+       for the flag, and bench run ``test=reset_each`` ends with those
+       writes; it passes in the sign-off bench on the fixed RTL, which has
+       had no full run.
    * - DR9
      - A 90 x 90 um port holds about 10,400 scan flops at 47% alone and
        lands at 60 to 68%.

@@ -272,9 +272,11 @@ Where accesses meet
      - Each of their counts rises by one.
    * - ``COMMAND`` written before the fclk side has seen the aclk-ready
        flag
-     - The write answers OKAY and has no effect. This applies to a write
-       taken on the first aclk edge after an aclk reset, and to one taken
-       on one of the first three aclk edges after an fclk reset.
+     - The write answers OKAY, and the command waits in the fclk logic
+       and acts on the fclk edge after the flag is seen. This applies to
+       a write taken on the first aclk edge after an aclk reset, and to
+       one taken on one of the first three aclk edges after an fclk
+       reset.
    * - ``PORT_ENABLE`` or ``INIT_CREDIT`` written in the same cases
      - The register is written, and the fclk copy takes the value once
        the flag is set.

@@ -549,7 +549,8 @@ keep margin over these needs. They are the lengths at which the bench
 shorter resets are not verified, although the four-state runs of the RTL
 and of the port also pass with an fclk reset of one cycle
 (``scripts/sims/README.rst``). A restart or clear written before the fclk
-side has seen the aclk-ready flag has no effect (see :doc:`interface`).
+side has seen the aclk-ready flag waits for it and then acts (see
+:doc:`interface`).
 
 A flit that is on the FDI when ``fclk_rst_n`` or ``pclkN_rst_n`` is
 asserted is cut short. The far die drops it when its PHY takes the link

@@ -1317,6 +1317,8 @@ module d2d_bridge_tb;
                                  u_far.init_credit_seen[channel]));
     set_sources(3'b111, 3'b111, 20);
     wait_cycles(200);
+
+    reset_access();
   endtask
 
   // Long pclk resets, each released one cycle later than the one before. The
@@ -1912,15 +1914,19 @@ module d2d_bridge_tb;
     wait_cycles(200);
   endtask
 
-  // a restart answered OKAY must act: read STATUS at once, then wait for the
-  // link to come back
+  // a restart answered OKAY must act: STATUS shows ERROR, then the link comes
+  // back
   task automatic expect_restart(input string what, input logic [1:0] response, input bit far_drops);
     logic [31:0] status;
     longint start;
     if (response != 2'b00) report_failure($sformatf("%s: answered %0d", what, response));
-    read_register(REG_STATUS, status);
+    // ERROR lasts 32 cycles; eight reads span 32 to 40
+    for (int reads = 0; reads < 8; reads++) begin
+      read_register(REG_STATUS, status);
+      if (status[1:0] == STATE_ERROR) break;
+    end
     if (status[1:0] != STATE_ERROR)
-      report_failure($sformatf("%s: status %h just after it, expected ERROR", what, status));
+      report_failure($sformatf("%s: status %h after eight reads, never ERROR", what, status));
     if (far_drops) begin
       start = cycle_count;
       while (u_far.state == STATE_RUN && cycle_count - start < 200) @(posedge fclk);
@@ -1932,11 +1938,15 @@ module d2d_bridge_tb;
   // a COMMAND write offered on the first aclk edge after an aclk reset, and on
   // the first edges after an fclk reset, acts or waits
   task automatic test_reset_access();
-    logic [1:0] response;
     power_on();
     set_sinks(90, 90);
     set_sources(3'b111, 3'b111, 20);
     wait_cycles(300);
+    reset_access();
+  endtask
+
+  task automatic reset_access();
+    logic [1:0] response;
     quiesce(2000);
 
     // aclk reset: the write meets the first aclk edge after the release

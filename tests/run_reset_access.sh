@@ -1,8 +1,7 @@
 #!/bin/sh
-# Runs the top's bench test reset_access on the RTL: a COMMAND write offered on
-# the first aclk edges after an aclk reset and after an fclk reset must act.
-# It stays out of the sign-off bench while it fails, since a failing bench run
-# there stops the coverage and mutant checks.
+# Runs the top's bench test reset_access alone on the RTL: a COMMAND write
+# offered on the first aclk edges after an aclk reset and after an fclk reset
+# must act. The sign-off bench runs the same steps at the end of reset_each.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/bench/reset_access"

@@ -62,6 +62,10 @@ module regfile (
   logic        ready_sampling;
   logic        restart_last;
   logic        clear_last;
+  logic        restart_edge;
+  logic        clear_edge;
+  logic        restart_wait;
+  logic        clear_wait;
 
   // write channel
   // the readies are registered and high while no response waits, because
@@ -203,12 +207,22 @@ module regfile (
 
   assign registers_valid = aclk_ready_seen;
 
+  // aclk is fclk divided by two, so each command pulse spans two fclk
+  // cycles and its rising edge gives one
+  assign restart_edge = restart_pulse & ~restart_last;
+  assign clear_edge = clear_pulse & ~clear_last;
+
+  // A command taken before the fclk side has seen aclk_ready (the first aclk
+  // edge after an aclk reset, the first edges after an fclk reset) waits for
+  // it, since its write has already been answered.
   always_ff @(posedge fclk) begin
     if (!fclk_reset_n) begin
       port_enable <= 4'd0;
       init_credit <= '0;
       restart_last <= 1'b0;
       clear_last <= 1'b0;
+      restart_wait <= 1'b0;
+      clear_wait <= 1'b0;
       restart <= 1'b0;
       clear <= 1'b0;
     end else begin
@@ -216,12 +230,12 @@ module regfile (
         port_enable <= enable_register;
         init_credit <= credit_register;
       end
-      // aclk is fclk divided by two, so each command pulse spans two fclk
-      // cycles and its rising edge gives one
       restart_last <= restart_pulse;
       clear_last <= clear_pulse;
-      restart <= restart_pulse & ~restart_last & aclk_ready_seen;
-      clear <= clear_pulse & ~clear_last & aclk_ready_seen;
+      restart_wait <= (restart_wait | restart_edge) & ~aclk_ready_seen;
+      clear_wait <= (clear_wait | clear_edge) & ~aclk_ready_seen;
+      restart <= (restart_wait | restart_edge) & aclk_ready_seen;
+      clear <= (clear_wait | clear_edge) & aclk_ready_seen;
     end
   end
 
