@@ -53,9 +53,18 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
 
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports test_mode]
+  # Only a port with a miss gets the slew repair, and its repeaters come from
+  # the buffers alone. In run clean-7 the routed port had none, yet the repair
+  # on its wire-load estimate put 11 repeaters into 13 nets, HB1xp67 delay
+  # cells among them (freed above for hold), which drove up to 100 um and
+  # left 6 pins at up to 560 ps after routing.
+  if {$electrical > 0} {
+    set_dont_use {HB*xp67_ASAP7_75t_*}
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+    unset_dont_use {HB*xp67_ASAP7_75t_*}
+  }
   if {$setup < 0 || $hold < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -verbose
