@@ -40,6 +40,27 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 if {$corner eq "slow"} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 }
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+# Setup slack of each cell at SS that has a slower threshold, which bounds
+# the fast rounds' swaps for hold. Every slow session writes it, so the
+# fast rounds read that of the slow round.
+if {$corner eq "slow"} {
+  set db [ord::get_db]
+  set room [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set cell [$pin instance]
+    if {![regexp {_(SL|L)$} [[[sta::sta_to_db_inst $cell] getMaster] getName]]} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} { set slack 1e6 }
+    set name [get_full_name $cell]
+    if {![dict exists $room $name] || $slack < [dict get $room $name]} { dict set room $name $slack }
+  }
+  set stream [open build/top/reports/eco_setup_room.txt w]
+  dict for {name slack} $room { puts $stream "$name $slack" }
+  close $stream
+}
+
 if {!$repair} {
   puts [exec cat $report]
   exit
@@ -106,6 +127,117 @@ if {$corner eq "slow"} {
   puts "eco: [expr {[llength $swaps] / 2}] schedule offset buffers on a slower threshold"
 }
 
+# Hold misses that a slower threshold on their own path mends get no new
+# cell. A swap keeps the outline and pins, so it needs no route and stays
+# when the round's route fails. In run clean-6 both fast rounds put hold
+# cells on the launch of u_dispatch.tx_rsp_data[48] (-3.6 ps at FF), in rows
+# whose tracks the kept wires fill, and took them out again for the
+# router's shorts both times; the launching register on the regular
+# threshold meets hold by 4.8 ps. A cell is swapped one step a round, and
+# only with at least 60 ps of setup slack at SS (the register's swap took
+# 27 ps of it), read from the slow round.
+proc hold_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack
+}
+if {$corner eq "fast"} {
+  set db [ord::get_db]
+  set room [dict create]
+  set stream [open build/top/reports/eco_setup_room.txt]
+  while {[gets $stream line] >= 0} {
+    set split [string last " " $line]
+    dict set room [string range $line 0 [expr {$split - 1}]] [string range $line [expr {$split + 1}] end]
+  }
+  close $stream
+  if {![dict size $room]} { error "eco: no setup slack in build/top/reports/eco_setup_room.txt" }
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      lappend cells [$pin instance]
+    }
+    lappend ends [get_property $path_end endpoint] $cells
+  }
+  set hold_swaps 0
+  foreach {end cells} $ends {
+    set slack [hold_slack $end]
+    foreach cell $cells {
+      if {$slack >= 2} break
+      set name [get_full_name $cell]
+      if {![dict exists $room $name] || [dict get $room $name] < 60} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set slower [expr {[string match *_SL $master] ? [regsub {_SL$} $master _L] : [regsub {_L$} $master _R]}]
+      if {$slower eq $master || [$db findMaster $slower] eq "NULL"} continue
+      set tns [sta::total_negative_slack_cmd min]
+      $inst swapMaster [$db findMaster $slower]
+      set after [hold_slack $end]
+      if {$after > $slack && [sta::total_negative_slack_cmd min] >= $tns} {
+        set slack $after
+        dict unset room $name
+        incr hold_swaps
+      } else {
+        $inst swapMaster [$db findMaster $master]
+      }
+    }
+  }
+  puts "eco: [expr {[llength $ends] / 2}] hold endpoints within 2 ps, $hold_swaps cells on their paths on a slower threshold"
+}
+
+# Slew at SS on the extracted wires, with the case on scan_en and test_mode
+# lifted as at the global route. A driver on a faster threshold keeps its
+# outline and pins, so where that clears the pin no wire changes. In run
+# clean-6 four of the five pins over the limit (322 to 327 ps) came under
+# it so. The rest go to repair_design after the timing repairs.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit]} {
+      dict set pins $name $limit
+    }
+  }
+  close $stream
+  return $pins
+}
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+set slew_left {}
+if {$corner eq "slow"} {
+  set db [ord::get_db]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set faster_swaps 0
+  set violators [slew_violators build/top/reports/${stage}_slew.rpt]
+  dict for {name limit} $violators {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} { lappend slew_left $pin; continue }
+    set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+    set master [[$inst getMaster] getName]
+    set current $master
+    while {[pin_slew $pin] > $limit} {
+      if {[string match *_R $current]} {
+        set current [regsub {_R$} $current _L]
+      } elseif {[string match *_L $current]} {
+        set current [regsub {_L$} $current _SL]
+      } else break
+      if {[$db findMaster $current] eq "NULL"} break
+      $inst swapMaster [$db findMaster $current]
+    }
+    if {[pin_slew $pin] > $limit} {
+      $inst swapMaster [$db findMaster $master]
+      lappend slew_left $pin
+    } elseif {$current ne $master} {
+      incr faster_swaps
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "eco: [dict size $violators] pins over the slew limit, $faster_swaps drivers on a faster threshold, [llength $slew_left] pins left"
+}
+
 # The global router keeps its grid from here on: a repair without it
 # crashed (signal 11 in GlobalRouter::addDirtyNet, run top-route-3), and
 # with it every net of a changed cell loses its wires at once. The wires
@@ -148,6 +280,24 @@ if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_perce
   puts "eco: $message"
 }
 unset_dont_touch $fdi_nets
+
+# Slew that the swaps left, repaired on those nets alone. The new nets are
+# judged on the placement estimate, which read 1.3 to 1.6 times under
+# extraction on clean-6's five pins and up to 2 times on the band's other
+# pins over 250 ps, so the margin is 50%.
+if {[llength $slew_left]} {
+  set slew_nets [lsort -unique [lmap pin $slew_left { sta::sta_to_db_net [get_nets -of_objects $pin] }]]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $slew_nets} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 50 -cap_margin 50
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  foreach net $held { $net setDoNotTouch 0 }
+}
 puts "eco: after the repairs, on the parasitics as extracted before them"
 report_worst_slack -max
 report_tns
