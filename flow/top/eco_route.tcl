@@ -160,7 +160,14 @@ while {[gets $drc line] >= 0} {
   if {$type eq "Lef58EolKeepOut" && [llength [regexp -all -inline {net:\S+} $line]] == 1 && [string match *obstruction:* $line]} continue
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set name [string map {\\ {}} $name]
-    lappend blocked [expr {[dict exists $twins $name] ? [dict get $twins $name] : $name}]
+    if {[dict exists $twins $name]} {
+      lappend blocked [dict get $twins $name]
+      continue
+    }
+    # a bus net is stored with its brackets escaped
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+    lappend blocked [expr {$net eq "NULL" ? $name : [$net getName]}]
   }
 }
 close $drc
