@@ -516,49 +516,6 @@ check_placement -verbose
 set violations build/top/reports/${stage}_drc.rpt
 source flow/top/eco_route.tcl
 
-# The router cannot move the wires that it holds. In run clean-6 both fast
-# rounds left shorts where kept wires ran over a new cell's pins (net14499
-# and tx_rsp_data[59] beside u_dispatch.tx_rsp_data[48]), and the cells
-# were taken out. So every net in the router's violations, held ones too,
-# is routed once more on its guides before any cell is taken out. A held
-# net that this route leaves in violation gets its own wire back.
-set first_open $open
-set failing [lmap name $blocked { expr {$name in $open ? $name : [continue]} }]
-if {[llength $failing]} {
-  set again {}
-  set held_wires [dict create]
-  foreach name $blocked {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || ![llength [$net getGuides]]} continue
-    if {$name ni $open} {
-      set wire [$net getWire]
-      $wire detach
-      dict set held_wires $name $wire
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend again $name
-  }
-  puts "eco: [llength $again] nets in the router's violations routed again, [dict size $held_wires] of them held"
-  set violations build/top/reports/${stage}_drc2.rpt
-  source flow/top/eco_route.tcl
-  set returned 0
-  dict for {name wire} $held_wires {
-    set net [$block findNet $name]
-    set scrap [odb::dbNet_create $block eco_scrap]
-    if {$name in $blocked} {
-      [$net getWire] attach $scrap
-      $wire attach $net
-      incr returned
-    } else {
-      $wire attach $scrap
-    }
-    odb::dbNet_destroy $scrap
-  }
-  puts "eco: [expr {[dict size $held_wires] - $returned}] held nets rerouted, $returned back on their own wires"
-  set open [lsort -unique [concat $first_open $open]]
-}
-
 # A new cell whose nets the router left in violations is taken out again,
 # with the new cells joined to it, and each net that they split gets its
 # old pins and wire back. With every other wire kept, the router could not
