@@ -22,7 +22,10 @@ set swaps [open build/top/reports/${stage}_swaps.txt]
 set swapped 0
 while {[gets $swaps line] >= 0} {
   if {$line eq ""} continue
-  lassign $line name master_name
+  # the name keeps the escapes of its brackets, which a list would drop
+  set split [string last " " $line]
+  set name [string range $line 0 [expr {$split - 1}]]
+  set master_name [string range $line [expr {$split + 1}] end]
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} { error "eco: no $name or no $master_name" }
