@@ -653,3 +653,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 2 nets in violation after three checks
      - not read
      - d2d_bridge_eco_slew.rst
+   * - clean-6-eco
+     - d2d_bridge
+     - clean-6's routed top through the ECO stage with threshold swaps ahead of new cells (hold at FF, slew at SS) and repair_design on the slew left; 4 threads; both fast rounds gave way to their swaps, the second with its fix passes not run
+     - +2.37 (flow, SS)
+     - 0
+     - -2.34 (flow, FF), 5 endpoints
+     - not read
+     - 0 router violations on the kept rounds
+     - not read
+     - d2d_bridge_eco_inplace.rst

@@ -22,11 +22,18 @@ writes its input with the swaps. Otherwise a round runs these sessions:
 1. ``flow/top/eco.tcl`` reads the parasitics that the report session before
    it extracted, then the constraints on the extracted arrivals. At SS it
    moves the fabric inputs' capture offsets later by a slower threshold on
-   their schedule buffers (kept only if the TNS improves) and runs
-   ``repair_timing -setup``. At both corners it runs ``repair_timing -hold
-   -hold_margin 2`` with the HB delay cells, every other cell locked. New
-   cells are legalised and moved clear of kept M2 wires over their pins,
-   and their nets are routed globally with every other wire detached.
+   their schedule buffers (kept only if the TNS improves), puts the driver
+   of each pin over the slew limit on a faster threshold where that clears
+   the pin, and runs ``repair_timing -setup``. At FF it first puts cells of
+   each hold path within 2 ps on a slower threshold, one step a round,
+   where the slow round read 60 ps of setup slack or more on the cell. At
+   both corners it runs ``repair_timing -hold -hold_margin 2`` with the HB
+   delay cells, every other cell locked. At SS, pins still over the slew
+   limit then get ``repair_design`` on their own nets, with every other net
+   held and a margin of 50%. New cells are legalised and moved clear of
+   kept M2 wires over their pins, and their nets are routed globally with
+   every other wire detached. Run clean-6-eco (``d2d_bridge_eco_inplace.rst``)
+   describes the swaps and the slew repair.
 2. ``flow/top/eco_route.tcl`` routes the changed nets in detail in the same
    session. Every other net lends its wire for the route, as special
    wiring, to a twin net without pins. Each convex corner of those wires

@@ -106,7 +106,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 # only the nets that it changed, then checks that route with every net in
 # place and routes the nets of any violation again, up to
 # TOP_ECO_PASSES checks. A route that stays in violation gives way to the
-# round's threshold swaps alone on the round's input. A round with nothing
+# round's threshold swaps alone on the round's input. Swaps come first in
+# a round (slower cells on hold paths at FF, faster drivers of slew misses
+# at SS), so that fewer endpoints need a new cell. A round with nothing
 # to repair passes its input on unchanged. The fast round of run clean-4
 # needed a third check (run clean-4-eco4).
 TOP_ECO_PASSES ?= 3

@@ -37,8 +37,12 @@ figures below come from it unless a row names another run:
   port-root-route: mean routed fclk insertion 358.4 to 294.4 ps), aclk's
   tree straight from its clock buffer (run aclk-tree-2: 496.1 to 404.5 ps
   at the tree stage), the derates carried into the timing views (run
-  views-derate), the port's ECO slew repair, and the flat check setting
-  aside gate inputs that case analysis holds dead.
+  views-derate), the port's ECO slew repair, the flat check setting
+  aside gate inputs that case analysis holds dead, and the top's ECO
+  stage trying threshold swaps before new cells (run clean-6-eco on this
+  run's routed top: slew pins at SS 5 to 0, and the 2 hold endpoints met,
+  but 5 others left at FF, worst -2.34 ps, on the flow's extraction, since
+  both fast rounds gave way to their swaps).
 - Release 1.0 waits for a full run with these changes: clean-6's views
   were written without the derates, so their hold values at the inputs
   are optimistic by 13 ps (median, port at FF), and the views check
