@@ -16,24 +16,6 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
-
-# The tree builder puts each root buffer at the centre of its sinks, 72 um
-# from the fclk pin, so the driver outside the pin drove that wire. Moved
-# to the pins on the routed port of run clean-5, the roots took the mean
-# routed fclk insertion from 358.4 to 294.4 ps (run port-root-route).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach clock {fclk pclk} {
-  set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set inward [expr {$y > [[$block getDieArea] dy] / 2 ? -4 * $dbu : 4 * $dbu}]
-  set root [$block findInst clkbuf_0_$clock]
-  if {$root eq "NULL"} {
-    error "no root buffer clkbuf_0_$clock"
-  }
-  $root setLocation [expr {$x - [[$root getMaster] getWidth] / 2}] [expr {$y + $inward}]
-}
 estimate_parasitics -placement
 detailed_placement
 
@@ -57,6 +39,8 @@ report_corners $reports/cts_pre_repair.txt
 # data delay at the fast corner. An input buffer whose loads stand within
 # 10 um becomes the kit's slowest hold buffer, to save a cell where the pins
 # crowd. On longer nets HB4xp67 missed the slew limit (run port-route-3).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set swapped 0
 set kept 0
