@@ -24,7 +24,7 @@ proc model_values {lines callback} {
       set clock $name
       set type ""
     } elseif {[regexp {^        timing_type : (\w+);} $line -> name]} {
-      set type [expr {$name in {setup_rising hold_rising} ? $name : ""}]
+      set type [expr {$name in {setup_rising hold_rising setup_falling hold_falling} ? $name : ""}]
     } elseif {[regexp {^        (rise|fall)_constraint\(} $line -> name]} {
       set edge $name
     } elseif {$input && $type ne "" && [regexp {^          values\("([-0-9.eE+]+)"\);} $line -> value]} {
@@ -45,7 +45,7 @@ proc check_slacks {checks} {
   dict for {pin types} $checks {
     set port [get_ports $pin]
     dict for {type clock} $types {
-      set delay [expr {$type eq "hold_rising" ? "min" : "max"}]
+      set delay [expr {[string match hold_* $type] ? "min" : "max"}]
       foreach edge {rise fall} {
         # an edge that reaches no check here (a reset's asserting edge)
         # keeps the model's value
