@@ -65,7 +65,7 @@ if {$view eq "slow" && [info exists ::env(PORT_TOP_PINS)] && $::env(PORT_TOP_PIN
 }
 write_timing_model -library_name d2d_port_$view $model
 source scripts/derate_model.tcl
-derate_model $model
+derate_model $model [expr {$view eq "fast" ? "early" : "late"}]
 
 # The model carries no transition limit, so the top never repaired the
 # slew at the port's pins: in run top-route-5 a BUFx3 of the top drove

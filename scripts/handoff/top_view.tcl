@@ -24,7 +24,7 @@ rename set_driving_cell_sdc set_driving_cell
 # taken in a second session of this script, ahead of the deletion.
 source scripts/derate_model.tcl
 if {[info exists ::env(HANDOFF_DERATE)]} {
-  derate_model $::env(HANDOFF_OUTPUT)
+  derate_model $::env(HANDOFF_OUTPUT) [expr {$corner eq "fast" ? "early" : "late"}]
   exit
 }
 
