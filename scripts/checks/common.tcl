@@ -50,6 +50,17 @@ proc pct {value} {
   format %.1f%% $value
 }
 
+# an input pin of a cell whose every output is a constant
+proc dead_input {pin} {
+  if {[get_property $pin direction] ne "input"} { return 0 }
+  set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  if {![llength $outputs]} { return 0 }
+  foreach output $outputs {
+    if {[sta::pin_sim_logic_value $output] ni {0 1}} { return 0 }
+  }
+  return 1
+}
+
 # kit liberty of one corner, the files that the flow's CORNERS lists name
 proc kit_liberty {corner} {
   set code [dict get {slow SS fast FF typical TT} $corner]

@@ -37,17 +37,6 @@ proc violations {path_delay} {
   list $worst $total $dead
 }
 
-# an input pin of a cell whose every output is a constant
-proc dead_input {pin} {
-  if {[get_property $pin direction] ne "input"} { return 0 }
-  set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-  if {![llength $outputs]} { return 0 }
-  foreach output $outputs {
-    if {[sta::pin_sim_logic_value $output] ni {0 1}} { return 0 }
-  }
-  return 1
-}
-
 run_check flat_timing {
   set corner [setting CHECK_CORNER]
   set mode [setting CHECK_MODE]

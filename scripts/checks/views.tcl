@@ -85,6 +85,35 @@ proc compare {level rows view_slack} {
   }
 }
 
+proc path_through {level name direction} {
+  if {$level eq "port"} { return [list -through [get_pins $name]] }
+  if {$direction eq "input"} { return [list -from [get_ports $name]] }
+  return [list -to [get_ports $name]]
+}
+
+# Worst flat path through a pin, less the path delay bounds that end on a
+# gate input that case analysis leaves dead. OpenSTA takes such a pin for an
+# internal path endpoint (the reset synchronizers' test-mode bypass in
+# func), though no signal passes it in that mode.
+proc live_path {level name direction} {
+  set limit 50
+  set ends [find_timing_paths -path_delay $::path_delay {*}[path_through $level $name $direction] \
+    -group_path_count $limit -endpoint_path_count 1]
+  set worst ""
+  set dead 0
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    if {[$end is_path_delay] && ![$end is_check] && ![$end is_output_delay] && [dead_input $pin]} {
+      puts "dead endpoint of $name set aside, its cell's outputs held by case analysis: [get_full_name $pin]"
+      incr dead
+      continue
+    }
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+  }
+  if {$worst eq "" && $dead >= $limit} { error "$limit or more dead endpoints through $name, more than the check reads" }
+  return $worst
+}
+
 # flat timing picks the worst boundary pins of both levels and writes them
 # with their slack for the two view sessions
 proc flat_step {} {
@@ -130,43 +159,50 @@ proc flat_step {} {
     if {$slack ne "" || $name in $named} { dict lappend candidates top [list $name [get_property $port direction] $slack] }
   }
 
+  # The ranking takes each pin's slack from the loads, then its worst path
+  # confirms it. A pin whose slack came from a dead end goes back into the
+  # ranking at its worst live path, or out where it has none.
   set rows {}
   foreach level {port top} {
     set ranked [lsort -real -index 2 [lsearch -all -inline -not -index 2 [dict get $candidates $level] {}]]
-    set chosen [lrange $ranked 0 [expr {$count - 1}]]
     foreach entry [dict get $candidates $level] {
-      if {[lindex $entry 0] in $named && $entry ni $chosen} { lappend chosen $entry }
+      if {[lindex $entry 0] in $named && [lindex $entry 2] eq ""} { error "named pin [lindex $entry 0] has no timed path" }
     }
-    foreach entry $chosen {
+    set chosen {}
+    while {[llength $ranked]} {
+      set ranked [lassign $ranked entry]
       lassign $entry name direction slack
-      if {$slack eq ""} { error "named pin $name has no timed path" }
+      if {[llength $chosen] >= $count && $name ni $named} continue
+      set end [live_path $level $name $direction]
+      if {$end eq ""} {
+        puts "boundary $level $name set aside: its every flat path ends on a dead gate input"
+        if {$name in $named} { error "named pin $name has no live path" }
+        continue
+      }
+      set path_slack [get_property $end slack]
+      if {abs($path_slack - $slack) > 0.05} {
+        set ranked [lsort -real -index 2 [linsert $ranked 0 [list $name $direction $path_slack]]]
+        continue
+      }
       set row [dict create level $level pin $name direction $direction flat $slack]
-      if {$level eq "top"} { dict set row tags [port_tags [get_ports $name]] }
-      lappend rows $row
+      dict set row start [get_full_name [get_property $end startpoint]]
+      dict set row end [get_full_name [get_property $end endpoint]]
+      if {$level eq "top"} {
+        dict set row tags [port_tags [get_ports $name]]
+      } else {
+        # top ports at either end keep their flat budgets for the view session
+        foreach {key point want} {launch start input capture end output} {
+          set port [get_ports -quiet [dict get $row $point]]
+          if {[llength $port] && [get_property $port direction] eq $want} { dict set row $key [port_tags $port] }
+        }
+      }
+      lappend chosen $row
+      puts "flat path through $name"
+      set to [expr {$level eq "top" && $direction eq "output" ? {} : [list -to [get_property $end endpoint]]}]
+      report_checks -path_delay $::path_delay {*}[path_through $level $name $direction] {*}$to \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
     }
-  }
-
-  # worst flat path through each chosen pin
-  foreach index [lsearch -all $rows *] {
-    set row [lindex $rows $index]
-    set name [dict get $row pin]
-    if {[dict get $row level] eq "port"} {
-      set through [list -through [get_pins $name]]
-    } elseif {[dict get $row direction] eq "input"} {
-      set through [list -from [get_ports $name]]
-    } else {
-      set through [list -to [get_ports $name]]
-    }
-    set end ""
-    foreach candidate [find_timing_paths -path_delay $::path_delay {*}$through -group_path_count 1] {
-      if {$end eq "" || [get_property $candidate slack] < [get_property $end slack]} { set end $candidate }
-    }
-    if {$end eq ""} { error "no flat path through $name" }
-    dict set row start [get_full_name [get_property $end startpoint]]
-    dict set row end [get_full_name [get_property $end endpoint]]
-    lset rows $index $row
-    puts "flat path through $name"
-    report_checks -path_delay $::path_delay {*}$through -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    lappend rows {*}$chosen
   }
 
   # constraints on ports and port clocks, and the derate, which the top's
@@ -197,6 +233,35 @@ proc flat_step {} {
   close $file
 }
 
+# With the ports as views, the top's port budgets count from the mean clock
+# arrival over the top's own registers, about 100 ps before the flat one at
+# SS. A row whose flat path starts or ends at a top port is read at that
+# port's flat time, so the difference at the port goes back into the view's
+# slack.
+proc budget_offset {row} {
+  set offset 0.0
+  foreach {key sign} {launch 1 capture -1} {
+    if {![dict exists $row $key]} continue
+    set port [get_ports [dict get $row [expr {$key eq "launch" ? "start" : "end"}]]]
+    set offsets {}
+    foreach tag [port_tags $port] {
+      lassign $tag clock edge rf arrival required
+      foreach flat [dict get $row $key] {
+        if {[lrange $flat 0 2] ne [list $clock $edge $rf]} continue
+        lappend offsets [expr {$key eq "launch" ? $arrival - [lindex $flat 3] : $required - [lindex $flat 4]}]
+      }
+    }
+    if {![llength $offsets]} { error "[get_full_name $port] has no budget of the flat session's clocks" }
+    if {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets] > 1.0} {
+      error "the budgets at [get_full_name $port] move apart from flat: $offsets"
+    }
+    set moved [tcl::mathfunc::max {*}$offsets]
+    puts [format "boundary %s at %s: view %+.1f ps from flat" [dict get $row pin] [get_full_name $port] $moved]
+    set offset [expr {$offset + $sign * $moved}]
+  }
+  expr {$::side eq "setup" ? $offset : -$offset}
+}
+
 # the top timed with the port's view, as the top's own sign-off times it
 proc port_step {} {
   foreach path [kit_liberty $::corner] { read_liberty $path }
@@ -214,10 +279,26 @@ proc port_step {} {
     if {[dict get $row level] ne "port"} continue
     set pin [get_pins [dict get $row pin]]
     set through [expr {[dict get $row direction] eq "input" ? "-to" : "-through"}]
+    set from [expr {[dict exists $row launch] ? [list -from [get_ports [dict get $row start]]] : {}}]
     puts "view path through [dict get $row pin]"
-    report_checks -path_delay $::path_delay $through $pin -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report_checks -path_delay $::path_delay {*}$from $through $pin -format full_clock_expanded -fields {slew cap fanout} -digits 1
   }
-  compare port $rows {apply {{row} {pin_slack [get_pins [dict get $row pin]]}}}
+  compare port $rows {apply {{row} {
+    set pin [get_pins [dict get $row pin]]
+    if {![dict exists $row launch] && ![dict exists $row capture]} { return [pin_slack $pin] }
+    # the path from or to the flat path's top port
+    set through [expr {[dict get $row direction] eq "input" ? "-to" : "-through"}]
+    set ends {}
+    if {[dict exists $row launch]} { lappend ends -from [get_ports [dict get $row start]] }
+    if {[dict exists $row capture]} { lappend ends -to [get_ports [dict get $row end]] }
+    set slacks {}
+    foreach end [find_timing_paths -path_delay $::path_delay {*}$ends $through $pin -group_path_count 1] {
+      lappend slacks [get_property $end slack]
+    }
+    set slack [worst $slacks]
+    if {$slack eq ""} { return "" }
+    expr {$slack + [budget_offset $row]}
+  }}}
 }
 
 # the top's view in a netlist of its own, each input arriving as it does
