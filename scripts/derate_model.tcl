@@ -4,12 +4,22 @@
 # take the difference that the derates make on its worst path, timed from
 # the clock's edge at its own pin; the clock uncertainty cancels out.
 #
+# The values are written as tables over the input's transition, since a
+# scalar holds the ideal edge of a session without a driving cell: the
+# top's slow edges into the hold buffers behind the scan and reset pins
+# added up to 45 ps flat. An input bounded by set_max_delay
+# -ignore_clock_latency (a reset, link up) takes its delay to the
+# synchronizer and the check's margin, without the clock's latency: a
+# reader's own bound drops only the latency up to the model's clock pin.
+#
 # The output arcs stay underated: OpenSTA derates a model's arcs with the
 # reader's own set_timing_derate as it does a cell's, so a derate written
 # into them would count twice. Each arc has one table, which
 # write_timing_model fills with the late delay and a reader takes for early
 # paths too. The fast view is read for hold, so its tables move to the
 # early delay (derate_model MODEL early).
+
+source scripts/checks/common.tcl
 
 # walks the model's lines: calls back with the line index at each setup or
 # hold value of an input pin
@@ -115,15 +125,18 @@ proc early_arc {index pin clock type rf values} {
   lset ::model_lines $index [format {          values("%s");} [join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]]
 }
 
+# input transitions of the check tables, in ps, up to the view's limit
+set check_slews {5 20 50 100 200 320}
+
 proc collect_check {index pin clock type edge value} {
-  dict set ::model_checks $pin $type $clock
+  dict set ::model_checks $pin $type $clock 1
 }
 
 proc check_slacks {checks} {
   set slacks {}
   dict for {pin types} $checks {
     set port [get_ports $pin]
-    dict for {type clock} $types {
+    dict for {type clocks} $types {
       set delay [expr {[string match hold_* $type] ? "min" : "max"}]
       foreach edge {rise fall} {
         # an edge that reaches no check here (a reset's asserting edge)
@@ -141,19 +154,87 @@ proc check_slacks {checks} {
   return $slacks
 }
 
-proc shift_check {index pin clock type edge value} {
-  set plain [dict get $::plain_slacks $pin,$type,$edge]
-  set derated [dict get $::derated_slacks $pin,$type,$edge]
-  if {$plain eq "none" && $derated eq "none"} {
+# inputs that the constraints bound with set_max_delay -ignore_clock_latency
+proc bounded_inputs {} {
+  close [file tempfile path .sdc]
+  write_sdc -no_timestamp $path
+  set file [open $path]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  file delete $path
+  set names {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_max_delay .*-ignore_clock_latency .*-from (.*)$} $line -> from]} continue
+    regsub { -(to|through) .*$} $from {} from
+    foreach {-> list} [regexp -all -inline {get_ports \{?([^\]\}]*)} $from] { lappend names {*}$list }
+  }
+  return $names
+}
+
+# delay to the check and its margin, in ps, on the worst live path of a
+# bounded input to each clock; a path delay that ends on a gate input held
+# dead by case analysis is no check
+proc bounded_values {pin types} {
+  set values {}
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -path_delay max -${edge}_from [get_ports $pin] -group_path_count 50 -endpoint_path_count 1]
+    foreach end $ends {
+      if {![$end is_check] && [dead_input [get_property $end endpoint]]} continue
+      set clock [$end target_clk]
+      if {$clock eq "NULL"} continue
+      set key $pin,setup_rising,[sta::get_name $clock],$edge
+      set value [expr {1e12 * ([$end data_arrival_time] + [$end margin])}]
+      if {![dict exists $values $key] || $value > [dict get $values $key]} { dict set values $key $value }
+    }
+  }
+  return $values
+}
+
+proc measure_checks {slew} {
+  set_input_transition $slew [get_ports [dict keys $::model_checks]]
+  set slacks [check_slacks $::model_checks]
+  dict for {pin types} $::model_checks {
+    if {$pin ni $::bounded} continue
+    if {[llength [lsearch -all -inline -not [dict keys $types] setup_rising]]} {
+      error "bounded input $pin has a check other than setup_rising: [dict keys $types]"
+    }
+    set slacks [dict merge $slacks [bounded_values $pin $types]]
+  }
+  return $slacks
+}
+
+proc table_check {index pin clock type edge value} {
+  set row {}
+  if {$pin in $::bounded} {
+    foreach slew $::check_slews {
+      set key $pin,$type,$clock,$edge
+      if {![dict exists $::derated_slacks $slew $key]} { break }
+      lappend row [dict get $::derated_slacks $slew $key]
+    }
+  } else {
+    set plain [dict get $::plain_slacks $pin,$type,$edge]
+    foreach slew $::check_slews {
+      set derated [dict get $::derated_slacks $slew $pin,$type,$edge]
+      if {$plain eq "none" && $derated eq "none"} { break }
+      if {$plain eq "none" || $derated eq "none"} {
+        error "$pin ($edge) reaches its $type check with the derates or without them only"
+      }
+      lappend row [expr {$value + $plain - $derated}]
+    }
+  }
+  if {![llength $row]} {
     incr ::unshifted
     return
   }
-  if {$plain eq "none" || $derated eq "none"} {
-    error "$pin ($edge) reaches its $type check with the derates or without them only"
+  if {[llength $row] != [llength $::check_slews]} {
+    error "$pin ($edge) reaches its $type check at some input transitions only"
   }
-  set shift [expr {$plain - $derated}]
-  set ::largest_shift [expr {max($::largest_shift, $shift)}]
-  lset ::model_lines $index [format {          values("%.5f");} [expr {$value + $shift}]]
+  if {$pin ni $::bounded} {
+    set ::largest_shift [expr {max($::largest_shift, [lindex $row 0] - $value)}]
+  }
+  lset ::model_lines [expr {$index - 1}] [regsub {\(scalar\)} [lindex $::model_lines [expr {$index - 1}]] (check_slew)]
+  lset ::model_lines $index [format {          index_1("%s");%s          values("%s");} [join $::check_slews ", "] \n \
+    [join [lmap entry $row {format %.5f $entry}] ", "]]
   incr ::shifted
 }
 
@@ -169,18 +250,28 @@ proc derate_model {model {delays late}} {
   # The constraints' port delays go first: a reference pin's delay on a
   # clock that the view has deleted stopped OpenSTA (ORD-2018), and output
   # delays would bound paths that no check of the model holds.
+  set ::bounded [lmap name [bounded_inputs] {expr {[dict exists $::model_checks $name] ? $name : [continue]}}]
   unset_input_delay [all_inputs]
   unset_output_delay [all_outputs]
   dict for {pin types} $::model_checks {
-    set_input_delay 0 -clock [get_clocks [lindex [dict values $types] 0]] [get_ports $pin]
+    set_input_delay 0 -clock [get_clocks [lindex [dict keys [lindex [dict values $types] 0]] end]] [get_ports $pin]
   }
-  set ::derated_slacks [check_slacks $::model_checks]
+  set ::derated_slacks {}
+  foreach slew $::check_slews {
+    dict set ::derated_slacks $slew [measure_checks $slew]
+  }
   unset_timing_derate
+  set_input_transition 0 [get_ports [dict keys $::model_checks]]
   set ::plain_slacks [check_slacks $::model_checks]
   set ::largest_shift 0.0
   set ::shifted 0
   set ::unshifted 0
-  model_values $::model_lines shift_check
+  model_values $::model_lines table_check
+  set template [lsearch -regexp $::model_lines {^  lu_table_template\(}]
+  if {$template < 0} { error "no table template in $model" }
+  lset ::model_lines $template [join [list "  lu_table_template(check_slew) \{" \
+    "    variable_1 : constrained_pin_transition;" "    index_1(\"[join $::check_slews ", "]\");" "  \}" \
+    [lindex $::model_lines $template]] \n]
 
   # early output delays, from the register paths alone
   if {$delays eq "early"} {
@@ -205,6 +296,7 @@ proc derate_model {model {delays late}} {
   set file [open $model w]
   puts -nonewline $file [join $::model_lines \n]
   close $file
-  puts [format "derates: %d setup and hold values of %d inputs moved, by up to %.1f ps; %d without a timed path kept" \
-    $::shifted [dict size $::model_checks] $::largest_shift $::unshifted]
+  puts [format "derates: %d setup and hold values of %d inputs written over %d input transitions, moved by up to %.1f ps at %s ps; %d without a timed path kept; bounded inputs %s" \
+    $::shifted [dict size $::model_checks] [llength $::check_slews] $::largest_shift [lindex $::check_slews 0] $::unshifted \
+    [expr {[llength $::bounded] ? $::bounded : "none"}]]
 }
