@@ -329,6 +329,10 @@ proc top_step {} {
 
   set rows [read_table $::table]
   foreach line [dict get [lindex $rows 0] sdc] { eval $line }
+  # Flat, every net has parasitics, and OpenSTA then leaves an input port's
+  # set_load out of its driving cell's load. The wrapper's nets have none,
+  # where the same 5 fF would slow each fabric input's edge.
+  set_load 0 [all_inputs]
   set rows [lrange $rows 1 end]
   foreach row $rows {
     if {[dict get $row level] ne "top" || [dict get $row direction] ne "input"} continue
