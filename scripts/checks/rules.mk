@@ -174,9 +174,13 @@ checks-faults:
 	@mkdir -p $(CHECKS_FAULTS)/views
 	@tclsh tests/cases/checks/liberty_shift.tcl $(CHECKS_PORT_VIEWS)/d2d_port_slow.lib $(CHECKS_FAULTS)/views/d2d_port_slow.lib \
 	  rx_req_valid rising_edge 20
+	@tclsh tests/cases/checks/liberty_shift.tcl $(CHECKS_FAULTS)/views/d2d_port_slow.lib $(CHECKS_FAULTS)/views/d2d_port_slow.lib \
+	  fclk_rst_n setup_rising 20
 	@tclsh tests/cases/checks/liberty_shift.tcl $(CHECKS_TOP_VIEWS)/d2d_bridge_slow.lib $(CHECKS_FAULTS)/views/d2d_bridge_slow.lib \
 	  fab_rx_req_valid rising_edge 20
 	@$(call checks_expect,checks-views-slow,view_port_u_port0/rx_req_valid_setup_slow,CHECKS_PORT_VIEWS=$(CHECKS_FAULTS)/views \
-	  CHECKS_TOP_VIEWS=$(CHECKS_FAULTS)/views CHECKS_VIEW_PINS='u_port0/rx_req_valid fab_rx_req_valid')
+	  CHECKS_TOP_VIEWS=$(CHECKS_FAULTS)/views CHECKS_VIEW_PINS='u_port0/rx_req_valid u_port0/fclk_rst_n fab_rx_req_valid')
 	@grep -E '^CHECK view_top_fab_rx_req_valid_setup_slow .* FAIL$$' $(CHECKS_FAULTS)/checks-views-slow.out \
 	  || { echo "missed: checks-views-slow passed the top's shifted arc"; exit 1; }
+	@grep -E '^CHECK view_port_u_port0/fclk_rst_n_setup_slow .* FAIL$$' $(CHECKS_FAULTS)/checks-views-slow.out \
+	  || { echo "missed: checks-views-slow passed the shifted reset bound at a top port's flat budget"; exit 1; }
