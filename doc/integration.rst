@@ -551,9 +551,48 @@ netlist, the SPEF of each corner, and the SDC of both modes, ``func`` and
 committed. They are built from the commit that is integrated.
 
 The Liberty views are written one corner a session, without a driving
-cell. ``write_timing_model`` leaves out the derates of 0.95 and 1.05, so
-each input's setup and hold values are then moved by the difference that
-the derates make on its worst path (``scripts/derate_model.tcl``). On
-clean-5's port that raised the hold values by 22.3 ps at SS and 13.2 ps at
-FF (medians, run views-derate). Views built before commit 4a17fac do not
-carry it and read hold at the port's inputs optimistic.
+cell. The slow view is read for setup and the fast view for hold, both by
+the top's own sign-off and at chip integration. Each view holds one table
+for each arc, so the two differ in what their output arcs carry:
+
+======================  =================================  ==================
+value                   slow and typical views             fast view
+======================  =================================  ==================
+setup and hold values   derated, tables over the input's   the same
+                        transition
+output arcs             late delay, underated              early delay,
+                                                           underated
+======================  =================================  ==================
+
+``write_timing_model`` leaves out the derates of 0.95 and 1.05. Setup and
+hold values are checks, which a reader's ``set_timing_derate -cell_delay``
+leaves alone, so each is moved by the difference that the derates make on
+its worst path (``scripts/derate_model.tcl``). Output arcs are delays,
+which OpenSTA derates like any cell's: under the constraints' derates the
+port's arc from fclk to ``rx_dat_data[239]`` went from 621.2 to 652.2 ps
+late and from 612.0 to 581.4 ps early at SS. The arcs are left underated,
+so a reader must derate the view's cells as it derates its own, and must
+not derate the view's checks (``-cell_check``).
+
+``write_timing_model`` fills each output table with the late delay, which
+a reader also takes for early paths. The fast view's tables are moved to
+the early delay: by 10.7 ps (median) and up to 88.4 ps at the port, and
+0.3 ps (median) at the top (run views-clean6). The forwarded clock
+``aclk_out`` keeps its late arc. Hold through the slow view's outputs and
+setup through the fast view's are optimistic by the same spread, which
+the flat checks cover.
+
+Setup and hold values are written as tables over the input's transition,
+from 5 to 320 ps, the views' transition limit. A scalar would hold the
+ideal edge of a session without a driving cell: behind its input buffer,
+the port's ``fclk_rst_n`` needs 45 ps more at the 211 ps edge that the top
+gives it (run views-clean6). The inputs bounded by ``set_max_delay
+-ignore_clock_latency`` (``fclk_rst_n``, ``pclk_rst_n`` and
+``fdi_pl_link_up`` at the port, their counterparts at the top) hold their
+delay to the synchronizer and its margin without the clock's latency,
+since a reader's own bound removes only the latency up to the view's clock
+pin. Their values are right only under such a bound, which the hand-off
+constraints set.
+
+Views built before commit 4a17fac carry no derates and read hold at the
+port's inputs optimistic.

@@ -653,3 +653,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 2 nets in violation after three checks
      - not read
      - d2d_bridge_eco_slew.rst
+   * - views-clean6
+     - both
+     - clean-6's routed port and top, views rebuilt and ``make checks-views`` run after each change to the views and the check; 2 threads; 6 lines of 40 missing, all on the port's outputs at SS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - views_clean6.rst

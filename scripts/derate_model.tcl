@@ -5,9 +5,9 @@
 # the clock's edge at its own pin; the clock uncertainty cancels out.
 #
 # The values are written as tables over the input's transition, since a
-# scalar holds the ideal edge of a session without a driving cell: the
-# top's slow edges into the hold buffers behind the scan and reset pins
-# added up to 45 ps flat. An input bounded by set_max_delay
+# scalar holds the ideal edge of a session without a driving cell: behind
+# the port's reset and scan pins, the top's slow edges cost up to 45 ps
+# more. An input bounded by set_max_delay
 # -ignore_clock_latency (a reset, link up) takes its delay to the
 # synchronizer and the check's margin, without the clock's latency: a
 # reader's own bound drops only the latency up to the model's clock pin.
@@ -177,7 +177,8 @@ proc bounded_inputs {} {
 proc bounded_values {pin types} {
   set values {}
   foreach edge {rise fall} {
-    set ends [find_timing_paths -path_delay max -${edge}_from [get_ports $pin] -group_path_count 50 -endpoint_path_count 1]
+    # a view's pin can hold checks of two clocks, the top's link up pins
+    set ends [find_timing_paths -path_delay max -${edge}_from [get_ports $pin] -group_path_count 50 -endpoint_path_count 4]
     foreach end $ends {
       if {![$end is_check] && [dead_input [get_property $end endpoint]]} continue
       set clock [$end target_clk]

@@ -37,12 +37,16 @@ figures below come from it unless a row names another run:
   port-root-route: mean routed fclk insertion 358.4 to 294.4 ps), aclk's
   tree straight from its clock buffer (run aclk-tree-2: 496.1 to 404.5 ps
   at the tree stage), the derates carried into the timing views (run
-  views-derate), the port's ECO slew repair, and the flat check setting
-  aside gate inputs that case analysis holds dead.
-- Release 1.0 waits for a full run with these changes: clean-6's views
-  were written without the derates, so their hold values at the inputs
-  are optimistic by 13 ps (median, port at FF), and the views check
-  misses at both levels.
+  views-derate), the views' setup and hold values as tables over the
+  input's transition with the reset bounds free of clock latency and the
+  fast views' outputs at their early delay (run views-clean6), the
+  port's ECO slew repair, and the flat and views checks setting aside gate
+  inputs that case analysis holds dead.
+- Release 1.0 waits for a full run with these changes. clean-6's own
+  views miss flat timing on 30 lines at both levels; rebuilt with the
+  current scripts they miss on 6, all on the port's outputs at SS (up to
+  -13.6 ps), where the port's fclk pin carried the wire to its root buffer
+  (run views-clean6).
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -95,7 +99,7 @@ sign-off times the ports by their Liberty views, so both are estimates.
 | schedule offsets after routing | within 15 ps | every offset at both corners: SS transmit capture 84.8 for +70, credit return 155.2 for +150, macros -45.3 for -45, divider -204.4 for -205 ps | clean-6, `make checks-schedule` |
 | IR drop | 3% per rail: 2% top, 1% port | port 0.42% VDD, 0.44% VSS; top 0.74% VDD, 1.01% VSS; summed 1.17% and 1.45% | clean-6, signoff and `make checks-ir` |
 | power, typical corner | none set | port 21.23 mW; top 271.5 mW with the four ports and the macros (estimate, typical-only SRAM view) | clean-6, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | port: hold at FF within 4.9 to 6.9 ps, setup misses at `fclk_rst_n` (+457 ps, the bypass gate), `scan_in` (+164 ps) and receive outputs (-12.5 ps); top: +15.8 ps on hold at its receive outputs and +21.4 ps on setup at its fabric inputs (miss). The views carry the derates since 4a17fac ([runs/views_derate.rst](runs/views_derate.rst)) | clean-6, `make checks-views` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | port: hold at FF within 4.9 to 6.9 ps, setup misses at `fclk_rst_n` (+457 ps, the bypass gate), `scan_in` (+164 ps) and receive outputs (-12.5 ps); top: +15.8 ps on hold at its receive outputs and +21.4 ps on setup at its fabric inputs (miss). Rebuilt with the current scripts on the same databases, 34 of 40 lines pass, and the port's outputs at SS miss by -10.1 to -13.6 ps ([runs/views_clean6.rst](runs/views_clean6.rst)) | clean-6, `make checks-views`; views-clean6 |
 | scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-6, `make sims` |
 | four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered | clean-6, `make sims` |
 
@@ -108,7 +112,8 @@ both levels, both levels from synthesis to GDS with no router violation,
 the top's incremental ECO stage, the sign-off runs with the DRC deck, the
 clock schedule (every offset within 15 ps at both corners), the hold
 buffer shares, and the hand-off views of both levels (`make handoff`, built
-from clean-6's checkout in 3 min; its timing views lack the derates).
+from clean-6's checkout in 3 min; its timing views lack the derates, which
+the views of run views-clean6 carry).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -133,9 +138,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Flat timing misses on the fabric ports, since its port budgets count
   from the mean fclk arrival over both netlists, which the ports' late
   flops raise, while the top's sign-off counts from its own registers.
-- The views miss flat timing by up to 21.4 ps at the top and on a few
-  port pins; clean-6's views were written without the derates, which they
-  carry since 4a17fac. The outputs' hold at the top is not covered by it.
+- The views miss flat timing on the port's receive and credit outputs at
+  SS, by up to -13.6 ps on clean-6's databases with the current scripts
+  (run views-clean6): the view lumps the 30.9 fF of wire between the
+  port's fclk pin and its root buffer, which stand together since
+  186938f.
 - Four surviving top mutants are argued unobservable, and three port
   mutants (22, 96 and 103) are argued in
   [runs/bench_mutants.rst](runs/bench_mutants.rst).
