@@ -111,7 +111,9 @@ c7eaf41 had kept the model's scalar.
 
 The planted faults of ``checks-faults`` for the views (a clock-to-output
 arc of each level and the port's ``fclk_rst_n`` setup, each moved by
-20 ps) fail at -33.7, -17.6 and -20.0 ps.
+20 ps) fail at -33.7, -17.6 and -20.0 ps. The flat check, whose dead input
+test moved to ``common.tcl``, fails on its own fault (the port's
+resistance times 100) at -18,526.0 ps and lists the same dead endpoints.
 
 Not run: the views check in mode ``shift``, a top built on these views,
-and the remaining checks of ``checks-faults``.
+and the other checks of ``checks-faults``.
