@@ -42,8 +42,59 @@ puts [format "before: setup %.1f ps, hold %.1f ps, %d slew and capacitance viola
 
 # Slew and capacitance misses are repaired here too since run clean-6,
 # whose routed port read 6 pins of one BUFx6f net of 20 loads up to 339 ps
-# where the global route's estimate had none. The router takes only the nets
-# of new, moved or resized cells.
+# where the global route's estimate had none. A driver first moves to a
+# faster threshold, which keeps its outline and pins, so that no wire
+# changes. repair_design on the wire-load estimate, as the ECO has no global
+# route of its own, made things worse on every net it touched: 0 misses to 6
+# at up to 560 ps with delay cells as repeaters (run clean-7), 1 to 9 at up
+# to 443 ps with buffers alone (run port-revert-eco), so it only takes the
+# nets that the swaps leave, with the other nets held.
+proc slew_violators {file} {
+  report_to_file $file { report_check_types -max_slew -violators }
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set pins [dict create]
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit]} {
+      dict set pins $name $limit
+    }
+  }
+  return $pins
+}
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+set slew_left {}
+set faster_swaps 0
+if {$electrical > 0} {
+  set db [ord::get_db]
+  dict for {name limit} [slew_violators $reports/eco_slew_violators.txt] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} { lappend slew_left $pin; continue }
+    set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+    set master [[$inst getMaster] getName]
+    set current $master
+    # the port is built on the regular and low thresholds alone
+    if {[pin_slew $pin] > $limit && [string match *_R $current]} {
+      set current [regsub {_R$} $current _L]
+      if {[$db findMaster $current] ne "NULL"} {
+        $inst swapMaster [$db findMaster $current]
+      }
+    }
+    if {[pin_slew $pin] > $limit} {
+      $inst swapMaster [$db findMaster $master]
+      lappend slew_left $pin
+    } elseif {$current ne $master} {
+      incr faster_swaps
+    }
+  }
+  set electrical [expr {[llength $slew_left] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $faster_swaps drivers on a faster threshold, [llength $slew_left] slew pins left, $electrical slew and capacitance violations left"
+}
+
+# The router takes only the nets of new, moved or resized cells.
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
   # cells as they stand, to find the nets that the repair touches
   set before [dict create]
@@ -53,17 +104,24 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
 
   set_routing_layers -signal M2-M5 -clock M4-M5
   global_route -start_incremental
-  # Only a port with a miss gets the slew repair, and its repeaters come from
-  # the buffers alone. In run clean-7 the routed port had none, yet the repair
-  # on its wire-load estimate put 11 repeaters into 13 nets, HB1xp67 delay
-  # cells among them (freed above for hold), which drove up to 100 um and
-  # left 6 pins at up to 560 ps after routing.
+  # repeaters from the buffers alone, the delay cells freed above for hold
+  # barred, on the nets left with every other net held
   if {$electrical > 0} {
+    set slew_nets [lsort -unique [lmap pin $slew_left { sta::sta_to_db_net [get_nets -of_objects $pin] }]]
+    set held {}
+    if {[llength $slew_nets]} {
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || $net in $slew_nets} continue
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
     set_dont_use {HB*xp67_ASAP7_75t_*}
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 50 -cap_margin 50
     set_case_analysis 0 [get_ports test_mode]
     unset_dont_use {HB*xp67_ASAP7_75t_*}
+    foreach net $held { $net setDoNotTouch 0 }
   }
   if {$setup < 0 || $hold < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
@@ -112,6 +170,17 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
 
   write_db $::env(PORT_OUTPUT)
 
+  extract $rules $spef
+  report_corners $reports/eco_after.txt
+  puts [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  report_to_file $reports/eco_electrical.txt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+} elseif {$faster_swaps > 0} {
+  # the swaps alone: same outlines and pins, so no new routing
+  write_db $::env(PORT_OUTPUT)
   extract $rules $spef
   report_corners $reports/eco_after.txt
   puts [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
