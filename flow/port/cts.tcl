@@ -13,9 +13,40 @@ set reports $::env(PORT_REPORTS)
 # repair after the tree stops on them (ODB-0445).
 set_wire_rc -clock -layer M5
 repair_clock_inverters
+
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
+
+# The tree builder puts each root buffer at the centre of its sinks, 72 um
+# from the fclk pin, and the driver outside the port then drives that wire
+# through the pin: 30.9 fF at the pin in the port's view, and the top's
+# buffer 8 ps slower there than flat (run views-clean6). A buffer at each
+# clock pin drives it from inside; moving the root itself unbalanced the
+# tree (clean-7: 70 port registers over 50 ps after the mean). It goes in
+# after the tree, which the builder skips on a net that has a buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {fclk pclk} {
+  set net [[$block findBTerm $clock] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $clock -load_pins $loads \
+    -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin
+  set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inward [expr {$y > [[$block getDieArea] dy] / 2 ? -4 * $dbu : 4 * $dbu}]
+  set inputs [[[$block findBTerm $clock] getNet] getITerms]
+  if {[llength $inputs] != 1} {
+    error "$clock: [llength $inputs] loads on the pin's net after the pin buffer"
+  }
+  set buffer [[lindex $inputs 0] getInst]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y + $inward}]
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 detailed_placement
 
@@ -39,8 +70,6 @@ report_corners $reports/cts_pre_repair.txt
 # data delay at the fast corner. An input buffer whose loads stand within
 # 10 um becomes the kit's slowest hold buffer, to save a cell where the pins
 # crowd. On longer nets HB4xp67 missed the slew limit (run port-route-3).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set swapped 0
 set kept 0
