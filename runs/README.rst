@@ -673,3 +673,53 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not routed
      - not read
      - views_clean6.rst
+   * - clean-7
+     - d2d_port
+     - ``make signoff`` from a clean checkout of 948aec2, 6 threads; root buffers at the pins, ECO repair on every net; sign-off fails on clocks (port skew 70.8 ps), slew (5 pins, 560.2 ps) and record
+     - +27.4 (signoff, SS)
+     - 0
+     - +5.3 (signoff, FF)
+     - 0
+     - not read
+     - 6,853.5
+     - make_signoff_clean7.rst
+   * - clean-7
+     - d2d_bridge
+     - the same run, 12 threads: tree, route and ECO stage; the machine was shut down after the ECO stage's extraction, nothing later ran
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - make_signoff_clean7.rst
+   * - port-revert-eco
+     - d2d_port
+     - the port flow of 6e0abe4 (root move reverted, ECO repair limited to a port with a miss) from scratch, 6 threads; ECO repair on every net took 1 slew pin to 9 (442.6 ps)
+     - +20.9 (flow, SS, before the ECO stage)
+     - not read
+     - +4.9 (flow, FF)
+     - 0
+     - not read
+     - not read
+     - d2d_port_pin_buffer.rst
+   * - port-eco-pernet
+     - d2d_port
+     - port-revert-eco's routed port through the ECO stage of 230744e (swap, then repair on the nets left); sign-off lost with the machine
+     - +20.9 (flow, SS)
+     - not read
+     - +4.9 (flow, FF)
+     - 0
+     - not read
+     - not read
+     - d2d_port_pin_buffer.rst
+   * - port-pinbuf
+     - d2d_port
+     - clean-7's scan database through the port flow of 2910ed0 (BUFx16f at each clock pin after the tree), 6 threads, and the port's sign-off; every check passes but the record's setup slack
+     - +7.6 (signoff, SS)
+     - 0
+     - +2.1 (signoff, FF)
+     - 0
+     - not read
+     - 6,760.8
+     - d2d_port_pin_buffer.rst
