@@ -59,8 +59,15 @@ register to the far ports (`u_band`, the spare transmit cycle that the plan
 held), since the routed top missed setup by 386.5 ps on the transmit bus to
 `u_port3` (run top-route-2), and a four-cycle wait before the fclk side
 samples the aclk-ready flag, since the four-state reset simulation of the
-top's netlist showed `fdiN_lp_linkerror` unknown after reset. The port's RTL
-is unchanged since 712862d.
+top's netlist showed `fdiN_lp_linkerror` unknown after reset. A second
+change, at commit f0bdc2e, to the top's register file only: a COMMAND
+restart or clear written before the fclk side has seen the aclk-ready
+flag (the first aclk edge after an aclk reset, the first edges after an
+fclk reset) now waits for the flag and then acts, where it was answered
+OKAY and dropped. The reason is a failing test: bench test `reset_access`
+writes COMMAND in the first cycle after each reset, as the specification
+requires an access to be taken there, and failed 3 times on the old RTL.
+The port's RTL is unchanged since 712862d.
 
 ## Targets and results
 
