@@ -24,16 +24,16 @@ d2d_port,bench_cycles,5290
 d2d_port,bench_stalled_rate_pct,100
 d2d_port,bench_sustained_rate_pct,100
 d2d_port,bench_tx_latency_cycles,11
-d2d_port,cell_area_um2,6723.52
+d2d_port,cell_area_um2,6760.79
 d2d_port,core_area_um2,11545.3
 d2d_port,die_area_um2,12028.5
 d2d_port,excepted_endpoints,22760
 d2d_port,exceptions,9
-d2d_port,hold_slack_ns,0.004344
+d2d_port,hold_slack_ns,0.002056
 d2d_port,max_delays_ns,1
 d2d_port,period_ns,1
-d2d_port,power_mw,20.9843
-d2d_port,setup_slack_ns,0.037954
+d2d_port,power_mw,21.2056
+d2d_port,setup_slack_ns,0.007558
 d2d_port,synth_cells,27426
 d2d_port,timed_endpoints,53492
-d2d_port,wire_length_um,426538
+d2d_port,wire_length_um,429260
