@@ -209,4 +209,5 @@ top-images: $(TOP_BUILD)/3_place.odb
 top-image-route: $(TOP_BUILD)/6_final.odb
 	env QT_QPA_PLATFORM=offscreen TOP_IMAGE_INPUT=$< TOP_IMAGE_OUTPUT=$(TOP_BUILD)/route.png \
 	  openroad -exit -no_init flow/top/image_route.tcl > $(call top_log,image_route) 2>&1
+	@mkdir -p $(TOP_BUILD)/records
 	convert $(TOP_BUILD)/route.png +dither -colors 8 PNG8:$(TOP_BUILD)/records/d2d_bridge_route.png
