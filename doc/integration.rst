@@ -16,6 +16,33 @@ the few that none of them measured keep the name of an older one. A figure that 
 SRAM's typical-only view, or on the port's Liberty view in place of its
 netlist, is marked as an estimate.
 
+Release 1.0 is the design of commit 6674725, built by run clean-8
+(``runs/make_signoff_clean8.rst``) with the same outline, pins and grid.
+Its figures where they differ from those below:
+
+==================================  ==============================  =========
+figure                              value                           run
+==================================  ==============================  =========
+port's fclk pin capacitance         3.07 fF (a BUFx16f inside the    clean-8
+                                    pin drives the wire to the
+                                    root)
+port's fclk clock tree path, SS     236.0 to 330.3 ps (rise)         clean-8
+port's pclk clock tree path, SS     162.0 to 194.0 ps (rise)         clean-8
+port clock latency, own sign-off    296.8 ps fclk, 187.6 ps pclk     clean-8
+fclk at the ports' flops, SS        589.8 to 605.1 ps                clean-8
+aclk at the top's registers, SS     422.6 ps                         clean-8
+pclk at the ports' flops, SS        216.9 to 217.4 ps                clean-8
+skew across the levels              171.4 ps SS, 137.1 ps FF         clean-8
+divider's schedule offset           -176.6 ps SS, -94.2 ps FF        clean-8
+port power, TT                      21.21 mW                         clean-8
+top power, TT, with ports, macros   271.2 mW (estimate)              clean-8
+IR drop: port, top                  0.44%, 0.67%                     clean-8
+IR drop summed over the levels      1.10% VDD, 1.95% VSS             clean-8
+==================================  ==============================  =========
+
+The hand-off views of release 1.0 are built by ``make handoff`` from
+clean-8's checkout; they were not built at the time of writing.
+
 Outline
 -------
 

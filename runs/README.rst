@@ -723,3 +723,23 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - not read
      - 6,760.8
      - d2d_port_pin_buffer.rst
+   * - clean-8
+     - d2d_port
+     - ``make signoff`` from a clean checkout of 6674725 (release 1.0), 6 threads, on an empty machine; every figure equals port-pinbuf's; sign-off fails on the record alone (clean-4's setup slack), renewed by ``--record`` on the same databases (SIGNOFF PASS)
+     - +7.6 (signoff, SS)
+     - 0
+     - +2.1 (signoff, FF)
+     - 0
+     - 0 router violations, deck clean
+     - 6,760.8
+     - make_signoff_clean8.rst
+   * - clean-8
+     - d2d_bridge
+     - the same run, 12 threads: to GDS in 4 h 43 min, sign-off ended at 5 h 49 min; fails on levels (the port's record), open on slack, slew (1 pin) and die area
+     - -0.4 (signoff, SS)
+     - -0.4
+     - -12.2 (signoff, FF), 15 endpoints
+     - 114
+     - 0 router violations, deck clean (230 of 1,148 windows)
+     - 4,404.6 and the macros
+     - make_signoff_clean8.rst
