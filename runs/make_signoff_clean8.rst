@@ -151,6 +151,13 @@ checks)::
    CHECK flat_hold_wns_func_fast -30.1ps >=0ps FAIL
    CHECK flat_hold_wns_shift_fast -8.3ps >=0ps FAIL
 
+The views check (``make checks-views``, same second checkout, its top
+views built there from the run's sign-off parasitics) passes on all 40
+lines for the first time: the port's view lies +2.5 to +2.9 ps from flat
+timing on hold at FF and -2.1 to -9.0 ps on setup at SS, the top's +5.1
+ps on hold and -3.4 to -3.7 ps on setup. The IR sums of the run's own
+checks are 1.10% on VDD and 1.95% on VSS (at most 3%).
+
 ``make sims`` beside the sign-off runs: scan shift passes through both
 chains of the routed port and all ten chains of the routed top; the
 four-state reset simulation passes on the RTL and on the port's netlist,

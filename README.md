@@ -40,9 +40,12 @@ SIGNOFF PASS in that run, and the open items below stand in
   insertion (422.6 ps against 420), fclk at the flops of `u_port0` and
   `u_port1` (604.5 and 605.1 ps against 600), skew across the levels
   (171.4 ps at SS), the divider's schedule offset (-176.6 ps against
-  -205), flat timing and the views; they pass on the port's utilization,
-  channels, hold buffer shares (port 6.1%, top 10.0%), SLVT share, skew
-  within each level and the other three schedule offsets.
+  -205), flat timing and the four-state reset simulation of the top's
+  netlist; they pass on the port's utilization, channels, hold buffer
+  shares (port 6.1%, top 10.0%), SLVT share, IR drop summed over the
+  levels, skew within each level, the other three schedule offsets, scan
+  shift and, for the first time, the views: both levels' Liberty lies
+  within 10 ps of flat timing on all 40 lines.
 - Against clean-6: the port's slew misses (6 pins) are gone and its
   clock latency fell from 346.9 to 296.8 ps; the top's slew pins fell
   from 5 to 1, flat setup from -97.5 to -78.1 ps and flat hold from -49.1
@@ -109,7 +112,7 @@ views, so both are estimates.
 | schedule offsets after routing | within 15 ps | transmit capture 84.3 for +70, credit return 139.6 for +150, macros -57.2 for -45 ps at SS, and all three at FF; divider -176.6 for -205 ps at SS and -94.2 for -119 at FF (miss) | clean-8, `make checks-schedule` |
 | IR drop | 3% per rail: 2% top, 1% port | port 0.44%; top 0.67%; summed 1.10% on VDD and 1.95% on VSS | clean-8, signoff and `make checks-ir` |
 | power, typical corner | none set | port 21.21 mW; top 271.2 mW with the four ports and the macros (estimate, typical-only SRAM view) | clean-8, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | @@VIEWS@@ | clean-8, `make checks-views` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | all 40 lines within 10 ps: the port's hold at FF +2.5 to +2.9 ps and setup at SS -2.1 to -9.0 ps, the top's hold +5.1 ps and setup -3.4 to -3.7 ps against flat timing | clean-8, `make checks-views` |
 | scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port | clean-8, `make sims` |
 | four-state reset | no control output unknown | none unknown on the RTL and on the port's routed netlist; the top's synthesized netlist with the routed ports shows `fdiN_lp_linkerror` unknown for about 6 ns after reset, together (551 of 3,799 samples) and staggered (597 of 3,802) (miss), and the planted fault of the top's run could not be planted on the new netlist (miss) | clean-8, `make sims` |
 
@@ -122,7 +125,8 @@ both levels, both levels from synthesis to GDS with no router violation,
 the port's own run (every check but the stale record, which is renewed),
 the top's incremental ECO stage, the DRC deck and LVS at both levels, IR
 drop, the hold buffer shares, skew within each level, three of the four
-schedule offsets, scan shift through every chain, and the hand-off views
+schedule offsets, scan shift through every chain, both levels' timing
+views within 10 ps of flat timing, and the hand-off views
 (`make handoff`, last built from clean-6's checkout).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
@@ -149,7 +153,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Flat timing misses on the fabric ports (setup -78.1 ps) and hold at FF
   (-30.1 ps), since its port budgets count from the mean fclk arrival over
   both netlists, which the ports' late flops raise.
-- The views check: @@VIEWSOPEN@@
 - Four-state reset of the top's netlist: `fdiN_lp_linkerror` is unknown
   for about 6 ns after reset. Not read to its cause in a simulation. By
   reading the RTL: since f0bdc2e the register file's `restart_wait` and
