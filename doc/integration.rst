@@ -40,8 +40,10 @@ IR drop: port, top                  0.44%, 0.67%                     clean-8
 IR drop summed over the levels      1.10% VDD, 1.95% VSS             clean-8
 ==================================  ==============================  =========
 
-The hand-off views of release 1.0 are built by ``make handoff`` from
-clean-8's checkout; they were not built at the time of writing.
+The hand-off views of release 1.0 were built by ``make handoff`` on
+clean-8's databases, in a second checkout of the same commit: GDS, LEF,
+Liberty and SPEF at three corners, netlist and SDC of both modes for both
+levels, and the schedule files of the top.
 
 Outline
 -------

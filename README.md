@@ -127,7 +127,8 @@ the top's incremental ECO stage, the DRC deck and LVS at both levels, IR
 drop, the hold buffer shares, skew within each level, three of the four
 schedule offsets, scan shift through every chain, both levels' timing
 views within 10 ps of flat timing, and the hand-off views
-(`make handoff`, last built from clean-6's checkout).
+(`make handoff` built every view of both levels from clean-8's databases
+in a second checkout of the same commit, in 6 min at 3 threads).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
