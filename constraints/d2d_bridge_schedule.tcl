@@ -39,11 +39,11 @@ set clock_schedule {
   }
   {
     name divider_clock
-    offset -205
-    fast_offset -119
+    offset -270
+    fast_offset -150
     sinks {u_clock_div2.u_divider_reg/CLK}
     cell none
-    reason "aclk starts at the divider, so the divider takes fclk from a branch of its own at the north end of the fclk channel, ahead of the register tree, and aclk reaches its registers near its insertion target. Hung on the register tree, the divider was clocked about 200 ps later and aclk arrived at 681.5 ps (run top-route-5). The offset is the branch as the tree stage built it in run clean-4."
+    reason "aclk starts at the divider, so the divider takes fclk from a branch of its own at the north end of the fclk channel, ahead of the register tree, and aclk reaches its registers near its insertion target. Hung on the register tree, the divider was clocked about 200 ps later and aclk arrived at 681.5 ps (run top-route-5). The offset is the branch against the register tree as the tree stage builds them: in run clean-8 the divider was clocked at 296.4 ps at SS and 204.6 ps at FF (flat timing), and the top's registers at 472.7 and 298.6 ps on the mean. The branch has since lost the repeater beside its BUFx12f driver (about 25 ps at SS, 14.5 at FF), and the register tree takes about 70 ps more at SS (two delay buffers of 35 ps) and 41 ps at FF, to meet the ports' flops. The fast offset is that estimate, 0.56 of the slow one; this branch's wires gave 0.53 in run clean-8, the buffers 0.58."
     pays "Setup of the divider's reset release from u_divider_sync, whose flops take the register tree's clock."
   }
 }

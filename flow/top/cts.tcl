@@ -100,7 +100,7 @@ proc clock_buffer {name master input x y} {
 
 # a repeater every 50 um on a clock wire of over 60 um from its driver to
 # each load given
-proc repeat_clock_wire {net {only {}}} {
+proc repeat_clock_wire {net {only {}} {at_driver 1}} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -122,8 +122,9 @@ proc repeat_clock_wire {net {only {}}} {
     set stages [expr {int(ceil($length / double([dbu 50.0])))}]
     $iterm disconnect
     set input $net
-    # the first repeater stands by the driver, which may be a weak cell
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    # the first repeater stands by the driver, which may be a weak cell;
+    # a clock buffer as strong as the repeaters drives the first run itself
+    for {set stage [expr {$at_driver ? 0 : 1}]} {$stage < $stages} {incr stage} {
       set fraction [expr {$stage ? double($stage) / $stages : [dbu 2.0] / double($length)}]
       set name [$net getName]_repeater${added}_$stage
       set name [string map {. _ [ _ ] _ "\\" ""} $name]
@@ -268,12 +269,19 @@ create_ndr -name fclk_trunk_rule -spacing {*2}
 foreach name $trunk_nets { assign_ndr -ndr fclk_trunk_rule -net $name }
 detailed_placement
 
-# The port's view gives its flops 197 to 287 ps behind its fclk pin at the
-# slow corner (its clock tree paths, run port-route-4's tree). Each port's tap gets delay buffers
-# until the middle of that range meets the top's mean.
+# Flat timing of run clean-8 at SS (late, with the constraints' derates)
+# put the ports' flops 271 to 351 ps behind their fclk pins, 313 ps on the
+# mean, where the tree stage took 242 ps from an older view of the port; the
+# ports' flops then came out at 552 to 568 ps on the mean and the levels'
+# skew at 171.4 ps. The same run routed the top's registers 34 ps before
+# this stage's estimate (472.7 against 506.5 ps) and the ports' pins 14 ps
+# before it, on the mean. Each port's tap gets delay buffers until its
+# flops' mean meets the top's mean.
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
-set port_tree 242.0
+set port_tree 313.0
+set top_route_shift -34.0
+set port_route_shift -14.0
 foreach port {0 1 2 3} {
   set stage 0
   while {1} {
@@ -291,22 +299,30 @@ foreach port {0 1 2 3} {
 }
 detailed_placement
 
-# The trunk brings the ports' flops to about 490 ps, from the pin's far
-# side of the channel, and the register tree sometimes came out 60 ps
-# earlier, which left every transmit input of the ports short of hold
-# (1,761 endpoints at SS in a placement trial). Delay buffers at the roots
-# of the register and macro trees then bring the top's registers to within
-# 15 ps of the ports' flops.
+# The trunk brings the ports' flops to about 560 ps at SS, from the pin's
+# far side of the channel, and the register tree came out earlier (60 ps in
+# a placement trial, which left every transmit input of the ports short of
+# hold, 1,761 endpoints at SS; 87 ps routed in run clean-8, whose levels'
+# skew was 171.4 ps). Delay buffers at the roots of the register and macro
+# trees then bring the top's registers, as routed by the shifts above, to
+# 5 ps before the ports' flops, to the nearest buffer: with each level's own
+# spread of 75 to 80 ps, the levels' skew is least with the top's mean
+# 0 to 15 ps before the ports'. A buffer there took 35 ps in run clean-8.
 set root_net [[$root findITerm A] getNet]
 set stage 0
+set step 35.0
+set last_mean {}
 while {1} {
   estimate_parasitics -placement
   set top_mean [mean_arrival [fclk_register_pins] slow]
+  if {$last_mean ne ""} { set step [expr {$top_mean - $last_mean}] }
+  set last_mean $top_mean
   set port_mean 0.0
   foreach port {0 1 2 3} {
     set port_mean [expr {$port_mean + ([pin_arrival [get_pins u_port$port/fclk] slow] + $port_tree) / 4}]
   }
-  if {$top_mean >= $port_mean - 15 || $stage >= 6} break
+  set target [expr {$port_mean + $port_route_shift - $top_route_shift - 5}]
+  if {$top_mean + $step / 2 >= $target || $stage >= 10} break
   set loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/A] }
@@ -315,8 +331,8 @@ while {1} {
     -buffer_name fclk_regs_delay$stage -net_name fclk_regs_delay$stage
   incr stage
 }
-puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, %d delay buffers at the tree roots" \
-  $top_mean $port_mean $stage]
+puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, target %.1f ps, %d delay buffers at the tree roots" \
+  $top_mean $port_mean $target $stage]
 detailed_placement
 
 # The tree builder takes the divider's clock buffer to aclk's root, and the
@@ -342,7 +358,10 @@ $divider_iterm disconnect
 lassign [[$block findInst fclk_trunk] getLocation] x y
 set divider_net [clock_buffer fclk_divider BUFx12f_ASAP7_75t_L $fclk_net $x [expr {$y + [dbu 0.27]}]]
 $divider_iterm connect $divider_net
-repeat_clock_wire $divider_net [list $divider_iterm]
+# fclk_divider is a BUFx12f like the repeaters, so no repeater stands beside
+# it: in run clean-8 one did, and aclk reached its registers at 415.9 to
+# 422.6 ps at SS against the 420 ps limit.
+repeat_clock_wire $divider_net [list $divider_iterm] 0
 
 # The divider and its clock buffer, kit cells of the RTL in RVT, take SLVT
 # for their clock-to-output. aclk's gates and leaf buffers hang on the clock

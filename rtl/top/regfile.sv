@@ -208,9 +208,14 @@ module regfile (
   assign registers_valid = aclk_ready_seen;
 
   // aclk is fclk divided by two, so each command pulse spans two fclk
-  // cycles and its rising edge gives one
-  assign restart_edge = restart_pulse & ~restart_last;
-  assign clear_edge = clear_pulse & ~clear_last;
+  // cycles and its rising edge gives one. aclk stops during the fclk reset
+  // and restarts with the first fclk edge out of it, so until that edge the
+  // pulses hold their values from before the reset, or from power-up where
+  // aclk had no edge yet. The fclk side takes no edge from them until then,
+  // and the last values are taken as 0 there, so that a pulse set on that
+  // first aclk edge still gives its edge on the next fclk edge.
+  assign restart_edge = restart_pulse & ~restart_last & ready_wait[0];
+  assign clear_edge = clear_pulse & ~clear_last & ready_wait[0];
 
   // A command taken before the fclk side has seen aclk_ready (the first aclk
   // edge after an aclk reset, the first edges after an fclk reset) waits for
@@ -230,8 +235,8 @@ module regfile (
         port_enable <= enable_register;
         init_credit <= credit_register;
       end
-      restart_last <= restart_pulse;
-      clear_last <= clear_pulse;
+      restart_last <= restart_pulse & ready_wait[0];
+      clear_last <= clear_pulse & ready_wait[0];
       restart_wait <= (restart_wait | restart_edge) & ~aclk_ready_seen;
       clear_wait <= (clear_wait | clear_edge) & ~aclk_ready_seen;
       restart <= (restart_wait | restart_edge) & aclk_ready_seen;
