@@ -160,8 +160,12 @@ Liberty view are estimates.
        while the flag was not yet seen (``tests/run_reset_access.sh``, 3
        failures on the RTL of clean-6 and clean-7). The command now waits
        for the flag, and bench run ``test=reset_each`` ends with those
-       writes; it passes in the sign-off bench on the fixed RTL, which has
-       had no full run.
+       writes; it passes in the sign-off bench (run clean-8). That change
+       let a command pulse that was unknown before aclk's first edge after
+       the fclk reset set a waiting restart, and the four-state reset
+       simulation of the top's netlist failed in clean-8
+       (``fdiN_lp_linkerror`` unknown); the fclk side now takes no command
+       edge before its first edge out of the fclk reset.
    * - DR9
      - A 90 x 90 um port holds about 10,400 scan flops at 47% alone and
        lands at 60 to 68%.

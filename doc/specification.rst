@@ -605,6 +605,14 @@ in reset for four fclk cycles more, and samples the flag only after aclk
 has had an edge under its own reset or has kept running. Without that wait
 the four-state simulation of the top's netlist showed ``fdiN_lp_linkerror``
 unknown for up to 12 samples after reset (record of run top-route-3). The
+command pulses (restart and clear) keep their old values, or their power-up
+values, until the same first aclk edge, so the fclk side takes no command
+edge before its first edge out of the fclk reset, and takes the pulses'
+last values as 0 until then; a command written on the first aclk edge
+still gives its edge on the second fclk edge. Without that mask the
+four-state simulation of the top's netlist showed ``fdiN_lp_linkerror``
+unknown from about 6 ns after reset (run clean-8), where an unknown pulse
+set a waiting restart. The
 error counters are in the fclk domain and are cleared by the fclk reset.
 
 Clocks and modes

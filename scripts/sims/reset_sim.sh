@@ -94,41 +94,106 @@ case $mode in
     ;;
   top-fault)
     # the top's netlist with the reset input of the gate at one register's D
-    # tied inactive; the run passes when the bench fails on it
+    # tied to its inactive value; the run passes when the bench fails on it.
+    # The reset input is the one whose cone reaches a net named under reset
+    # (the reset port or its synchronizer's output) within four gates, and
+    # the value is the one under which the gate's output still follows its
+    # other inputs, from the cell's function in the kit's Liberty.
     top_netlists
+    cell_models
     register=$(awk '$1 == "register" {print $2}' tests/cases/sims/top_netlist_unreset.txt)
-    reset=$(awk '$1 == "reset" {print $2}' tests/cases/sims/top_netlist_unreset.txt)
+    reset=$(awk '$1 == "reset" {$1 = ""; print}' tests/cases/sims/top_netlist_unreset.txt)
     [ -n "$register" ] && [ -n "$reset" ] || fail "no register or reset in tests/cases/sims/top_netlist_unreset.txt"
     mv "$out/d2d_bridge.v" "$out/d2d_bridge_clean.v"
-    python3 - "$out/d2d_bridge_clean.v" "$register" "$reset" "$out/d2d_bridge.v" > "$out/cut.log" 2>&1 <<'EOF'
+    python3 - "$out/d2d_bridge_clean.v" "$register" "$out/d2d_bridge.v" "$out/cell_models.v" $reset > "$out/cut.log" 2>&1 <<'EOF'
+import itertools
 import re
 import sys
 
-source, register, reset, target = sys.argv[1:]
+source, register, target, models = sys.argv[1:5]
+resets = sys.argv[5:]
 text = open(source).read()
 cells = list(re.finditer(r'^  (\w+) (\\\S+|\w+)\s*\((.*?)\);$', text, re.M | re.S))
 
 def pins(cell):
-    return dict(re.findall(r'\.(\w+)\(([^()]*)\)', cell.group(3)))
+    return {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', cell.group(3))}
+
+drivers = {}
+for cell in cells:
+    for pin, net in pins(cell).items():
+        if pin in ('Y', 'Q', 'QN'):
+            drivers.setdefault(net, []).append(cell)
 
 flops = [cell for cell in cells if cell.group(2).startswith('\\' + register + '$')]
 if len(flops) != 1:
     sys.exit(f'{len(flops)} flops named {register}')
-data = pins(flops[0]).get('D', '').strip()
-drivers = [cell for cell in cells if pins(cell).get('Y', '').strip() == data]
-if len(drivers) != 1:
-    sys.exit(f'{len(drivers)} cells drive {data}')
-driver = drivers[0]
-body, count = re.subn(r'\(' + re.escape(reset) + r'\)', "(1'b1)", driver.group(3))
-if count == 0:
-    sys.exit(f'{driver.group(2)} at the D of {flops[0].group(2)} does not take {reset}')
-open(target, 'w').write(text[:driver.start(3)] + body + text[driver.end(3):])
-print(f'{driver.group(1)} {driver.group(2)}: {reset} tied to 1 at the D of {flops[0].group(2)}')
+data = pins(flops[0]).get('D', '')
+if len(drivers.get(data, [])) != 1:
+    sys.exit(f'{len(drivers.get(data, []))} cells drive {data}')
+gate = drivers[data][0]
+
+def reaches(net, depth):
+    """the cone of net reaches a reset net or a cell named under reset"""
+    if net in resets:
+        return True
+    if depth == 0:
+        return False
+    for cell in drivers.get(net, []):
+        name = cell.group(2).lstrip('\\')
+        if any(name.startswith(reset + '$') or name.startswith(reset + '.') for reset in resets):
+            return True
+        if 'CLK' in pins(cell):
+            continue
+        if any(reaches(inner, depth - 1) for pin, inner in pins(cell).items() if pin not in ('Y', 'Q', 'QN')):
+            return True
+    return False
+
+inputs = [pin for pin in pins(gate) if pin != 'Y']
+found = [pin for pin in inputs if reaches(pins(gate)[pin], 4)]
+if len(found) != 1:
+    sys.exit(f'{gate.group(2)} at the D of {flops[0].group(2)}: inputs {found} reach {resets}, not one')
+pin = found[0]
+
+# the gate's function from the cell models written from the kit's Liberty
+model = re.search(r'^module ' + re.escape(gate.group(1)) + r'\((.*?)\);(.*?)^endmodule', open(models).read(), re.M | re.S)
+if not model:
+    sys.exit(f'no model of {gate.group(1)}')
+assigns = re.findall(r'assign (\w+) = (.*?);', model.group(2))
+if not assigns:
+    sys.exit(f'the model of {gate.group(1)} has no assignments')
+
+def output(values):
+    env = dict(values)
+    for _ in assigns:
+        for name, expr in assigns:
+            # Python's ~, &, ^ and | on 0 and 1 act bitwise, with Verilog's
+            # precedence; the lowest bit is the value
+            try:
+                env[name] = eval(expr, {}, dict(env)) & 1
+            except NameError:
+                pass
+    if 'Y' not in env:
+        sys.exit(f'the model of {gate.group(1)} was not evaluated')
+    return env['Y']
+
+others = [other for other in inputs if other != pin]
+free = []
+for value in (1, 0):
+    outputs = {output({pin: value, **dict(zip(others, bits))}) for bits in itertools.product((0, 1), repeat=len(others))}
+    if len(outputs) == 2:
+        free.append(value)
+if len(free) != 1:
+    sys.exit(f'{gate.group(1)} pin {pin}: the output follows the other inputs at {free}, not at one value')
+value = free[0]
+body, count = re.subn(r'\.' + pin + r'\(' + re.escape(pins(gate)[pin]) + r'\)', f".{pin}(1'b{value})", gate.group(3))
+if count != 1:
+    sys.exit(f'pin {pin} of {gate.group(2)} not replaced')
+open(target, 'w').write(text[:gate.start(3)] + body + text[gate.end(3):])
+print(f"{gate.group(1)} {gate.group(2)}: pin {pin} ({pins(gate)[pin]}, reaching {' '.join(resets)}) tied to {value} at the D of {flops[0].group(2)}")
 EOF
     planted=$?
     cat "$out/cut.log"
     [ $planted -eq 0 ] || fail "fault not planted"
-    cell_models
     bench=sim_reset_tb
     compile "$out/cell_models.v" tb/models/fakeregfile_128x64.sv "$out/d2d_port.v" "$out/d2d_bridge.v"
     if simulate together +scenario=together +seed=1; then
