@@ -619,11 +619,21 @@ puts "eco: routed nets [routed_nets $block] at the end"
 
 # the nets routed here, for the check of the route
 set listed [open build/top/reports/${stage}_nets.txt w]
+set kept 0
 foreach name $open {
   if {$name in $restored_nets || [$block findNet $name] eq "NULL"} continue
   puts $listed $name
+  incr kept
 }
 close $listed
+# With every new cell taken out again no routed net stays changed, and the
+# round gives way to its threshold swaps on its input (eco_apply.tcl), as a
+# route in violation does. In run top-9 the third round took its one new
+# cell out again, and the route check stopped the stage on an empty list.
+if {!$kept} {
+  puts "eco: no changed net kept, the round gives way to its threshold swaps on $input"
+  exit
+}
 
 global_connect
 check_stage

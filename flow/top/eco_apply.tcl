@@ -1,5 +1,5 @@
-# A round whose route stays in violation gives way to its threshold swaps
-# alone, made on the round's input. A swap keeps the cell's outline and
+# A round whose route stays in violation, or that took every new cell out
+# again, gives way to its threshold swaps alone, made on the round's input. A swap keeps the cell's outline and
 # pins, so every routed wire stays. No timing repair and no global router
 # run here: either would take the wires off the swapped cells' nets.
 set stage $::env(TOP_ECO_STAGE)
@@ -39,6 +39,6 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 
 set after [routed_nets $block]
-puts "eco: route not clean, $swapped threshold swaps made on $input, routed nets $routed before and $after after"
+puts "eco: the round's new cells not kept, $swapped threshold swaps made on $input, routed nets $routed before and $after after"
 if {$after != $routed} { error "eco: [expr {$routed - $after}] nets lost their wires" }
 write_db $output

@@ -106,7 +106,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 # only the nets that it changed, then checks that route with every net in
 # place and routes the nets of any violation again, up to
 # TOP_ECO_PASSES checks. A route that stays in violation gives way to the
-# round's threshold swaps alone on the round's input. Swaps come first in
+# round's threshold swaps alone on the round's input, as does a round that
+# takes every new cell out again and so routes nothing. Swaps come first in
 # a round (slower cells on hold paths at FF, faster drivers of slew misses
 # at SS), so that fewer endpoints need a new cell. A round with nothing
 # to repair passes its input on unchanged. The fast round of run clean-4
@@ -118,7 +119,7 @@ top_eco_step = TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO
   TOP_ECO_PASS=$$pass $(top_openroad) flow/top/$(1).tcl > $(call top_log,$(2)_$(subst eco_,,$(1))$$pass) 2>&1
 top_eco_round = rm -f $(4) $(basename $(4))_routed.odb; \
   $(call top_eco,$(1),$(2),$(3),$(4),$(5),1); \
-  pass=1; while [ ! -f $(4) ]; do \
+  pass=1; while [ ! -f $(4) ] && [ -f $(basename $(4))_routed.odb ]; do \
     $(call top_eco_step,eco_check,$(2),$(3),$(4)) || { tail -40 $(call top_log,$(2)_check$$pass); exit 1; }; \
     if [ -f $(4) ] || [ $$pass -ge $(TOP_ECO_PASSES) ]; then break; fi; \
     $(call top_eco_step,eco_fix,$(2),$(3),$(4)) || { tail -20 $(call top_log,$(2)_fix$$pass); break; }; \
