@@ -15,9 +15,11 @@ fail() {
   exit 1
 }
 
-# the newest stage database of a level, stitched from placement on
+# the latest stage database of a level, stitched from placement on, by the
+# stage numbers in the names: by date, a build copied with every file at
+# one date gave the placement's database in run top-9
 latest_stage() {
-  ls -t "$1"/[3456]_*.odb 2>/dev/null | head -n 1
+  ls "$1"/[3456]_*.odb 2>/dev/null | sort -V | tail -n 1
 }
 
 # the first of the files that exists
