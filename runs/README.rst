@@ -743,3 +743,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations, deck clean (230 of 1,148 windows)
      - 4,404.6 and the macros
      - make_signoff_clean8.rst
+   * - top-9
+     - d2d_bridge
+     - ``make signoff`` in a clean checkout of fd3c9c0 with clean-8's port build copied in, 12 threads; the ECO stage stopped in its third round on an empty net list (fixed in 3b29868), run again from that round; open on setup (1 endpoint), slew (1 pin), the clocks check and die area
+     - -24.1 (signoff, SS)
+     - -24.1
+     - met (signoff, every corner)
+     - 117
+     - 0 router violations, deck clean (230 of 1,148 windows)
+     - 4,404.6 and the macros
+     - make_signoff_top9.rst
