@@ -35,7 +35,10 @@ swaps on its input, as a round whose route stays in violation does). The
 third round and the rest of the stage were then run again with the
 fixed rule's own commands at 12 threads on the run's databases, and
 ``make top-gds``, ``make -k -j2 signoff-top signoff-sims`` and ``make
--k -j3 checks`` followed, as ``make signoff`` runs them. The first two
+-k -j3 checks`` followed, as ``make signoff`` runs them. For this the
+run's checkout was brought to 3b29868 by ``git pull``, and to fa6bf0c
+before the scan simulations were run again (below); neither changes an
+input of a stage that had already run. The first two
 rounds are the run's own: the fix changes only the branch that they did
 not take.
 
@@ -157,14 +160,24 @@ offset macros, SS, FF              -48.6, -33.1                -57.2, -40.8
 offset divider, SS, FF             -319.1, -185.4 (miss)       -176.6, -94.2
 =================================  ==========================  =========
 
+The run's own ``make -k -j3 checks`` (its checkout at fa6bf0c by then,
+with the check scripts unchanged since fd3c9c0) gave the same figures line for line, the IR sums included, and
+the views check: the port's 20 lines and the top's ten slow lines within
+10 ps (port setup -1.9 to -4.2 ps, port hold +2.5 to +2.9 ps, top setup
+-3.8 to -8.2 ps, the worst on ``scan_in[8]``), and at FF nine of the
+top's ten lines missing (``none``): the ten worst boundary hold paths of
+flat timing now end at AXI inputs (``axi_wdata``, ``axi_wstrb[0]``,
+``axi_awaddr[2]``), for which the top's fast view has no hold arc. In
+clean-8 all 40 lines passed; there the ten worst were other inputs. Not
+read further.
+
 The second checkout's ``make checks`` then went on to rebuild the top's
 views from their sources, which were newer there than the run's
 databases, and through the links started the top's detailed route again;
 it was stopped at once. It overwrote the run's detailed-route log (the
 figures above were read from it before) and rewrote the port's LEF and
 Liberty views, which compare equal to clean-8's byte for byte; no
-database was written. The views check was therefore not taken from that
-checkout.
+database was written.
 
 The run's own simulations (``make -k -j2 signoff-top signoff-sims``):
 four-state reset passes on the RTL, the port's netlist and the top's

@@ -51,8 +51,9 @@ current design is **signed off**; the open items stand in
   registers (91.9 ps at SS against 80), skew across the levels (129.0 ps
   at SS, 110.0 ps at FF, against 100), three schedule offsets at SS
   (transmit capture +100.3 for +70, credit return +134.5 for +150, divider
-  -319.1 for -270 ps), and flat setup at SS (-24.7 ps, the same input
-  path).
+  -319.1 for -270 ps), flat setup at SS (-24.7 ps, the same input
+  path), and the views check (9 of the top's 10 fast hold lines have no
+  arc in its view).
 - Against clean-8: flat setup went from -78.1 to -24.7 ps and flat hold
   at FF from -30.1 to +0.6 ps, the top's hold at FF from -12.2 ps on 15
   endpoints to met, aclk from 422.6 to 375.1 ps, the levels' skew from
@@ -92,9 +93,10 @@ RTL is unchanged since 712862d.
 The figures come from run top-9 (commit fd3c9c0, with clean-8's port),
 and the runs are listed in [runs/](runs/README.rst); the port's figures
 are clean-8's, which top-9's port sign-off repeated on the same databases.
-The sign-off figures are the run's own; the own scripts' figures are `make
-checks` of commit fa6bf0c's scripts on the run's databases, in a second
-checkout. Timing is at the slow corner in mode `func` for setup and at
+The sign-off figures are the run's own, and so are the own scripts'
+(`make -k -j3 checks` in the run's checkout, brought to fa6bf0c for the
+resumed stages, with the check scripts of fd3c9c0; a second checkout gave
+the same figures). Timing is at the slow corner in mode `func` for setup and at
 the fast corner for hold. Slack that involves the SRAM rests on its
 typical-only view, and the top's sign-off times the ports by their Liberty
 views, so both are estimates.
@@ -131,7 +133,7 @@ views, so both are estimates.
 | schedule offsets after routing | within 15 ps | macros -48.6 for -45 ps at SS; at SS transmit capture +100.3 for +70, credit return +134.5 for +150, divider -319.1 for -270 (miss); at FF all but the divider (-185.4 for -150) | top-9, `make checks-schedule` |
 | IR drop | 3% per rail: 2% top, 1% port | port 0.44%; top 1.40% (VSS, at a hold buffer by the south edge; 0.67% in clean-8); summed 1.02% on VDD and 1.84% on VSS | top-9, signoff and `make checks-ir` |
 | power, typical corner | none set | port 21.21 mW; top 271.2 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-9, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | not measured on top-9 at this commit; all 40 lines within 10 ps in clean-8 | clean-8, `make checks-views` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 31 of 40 lines within 10 ps (port setup -1.9 to -4.2 ps, port hold +2.5 to +2.9 ps, top setup -3.8 to -8.2 ps); at FF 9 of the top's ten worst hold paths, all on AXI inputs, have no arc in the top's fast view (miss; 40 of 40 in clean-8) | top-9, `make checks-views` |
 | scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-9, `make sim-scan-port sim-scan-top sim-scan-fault` again with fa6bf0c's script, after the run's own choice of database failed |
 | four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-9, `make sims` |
 
@@ -158,6 +160,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   tree moved about 85 ps later. Flat setup misses on the same path.
 - The clocks check of the top's sign-off: one register on a port path is
   clocked 68.4 ps before the mean at SS.
+- The views check: at FF the ten worst boundary hold paths of flat timing
+  now include nine AXI inputs, for which the top's fast Liberty view has
+  no hold arc; not read to its cause. The top's record is not renewed.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
   um2) after three attempts, and utilization over the L is 23.6% against
   52%: the band and channels are wiring, and no logic is added to reach a
