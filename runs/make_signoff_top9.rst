@@ -38,7 +38,8 @@ fixed rule's own commands at 12 threads on the run's databases, and
 -k -j3 checks`` followed, as ``make signoff`` runs them. For this the
 run's checkout was brought to 3b29868 by ``git pull``, and to fa6bf0c
 before the scan simulations were run again (below); neither changes an
-input of a stage that had already run. The first two
+input of a stage before the ECO stage, and 3b29868 changes only the
+branch of that stage that its first two rounds did not take. The first two
 rounds are the run's own: the fix changes only the branch that they did
 not take.
 
