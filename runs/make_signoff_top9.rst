@@ -169,8 +169,11 @@ the views check: the port's 20 lines and the top's ten slow lines within
 top's ten lines missing (``none``): the ten worst boundary hold paths of
 flat timing now end at AXI inputs (``axi_wdata``, ``axi_wstrb[0]``,
 ``axi_awaddr[2]``), for which the top's fast view has no hold arc. In
-clean-8 all 40 lines passed; there the ten worst were other inputs. Not
-read further.
+clean-8 all 40 lines passed; there the ten worst were other inputs. In
+the fast view (``build/handoff/d2d_bridge/d2d_bridge_fast.lib``) the
+``axi_wdata`` pins carry no timing arc at all; the AXI ports are timed
+against ``aclk_out``, a clock defined on an output port, which may be why
+the model leaves them out (not tested).
 
 The second checkout's ``make checks`` then went on to rebuild the top's
 views from their sources, which were newer there than the run's

@@ -162,7 +162,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   clocked 68.4 ps before the mean at SS.
 - The views check: at FF the ten worst boundary hold paths of flat timing
   now include nine AXI inputs, for which the top's fast Liberty view has
-  no hold arc; not read to its cause. The top's record is not renewed.
+  no hold arc: its `axi_wdata` pins carry no timing arc at all (read in
+  the view). The AXI ports are timed against `aclk_out`, a clock on an
+  output port, which may be why; not tested. The top's record is not
+  renewed.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
   um2) after three attempts, and utilization over the L is 23.6% against
   52%: the band and channels are wiring, and no logic is added to reach a
