@@ -9,6 +9,11 @@
 # the kit's Liberty gives BUFx2_ASAP7_75t_L 27.6 ps rising and 29.2 ps
 # falling at SS, 15.9 and 17.0 ps at FF (0.58 of SS), so each fast offset is
 # 0.58 times the slow one.
+# A chain's route_shift is what routing added to its offset after the tree
+# stage's estimate, read in run top-9 (the tree stage's log against the
+# schedule check): +14.9 ps for the transmit capture chain (85.4 built,
+# 100.3 routed) and -14.8 ps for the credit return chain (149.3, 134.5).
+# The tree stage builds each chain to its offset less that shift.
 set clock_schedule {
   {
     name fabric_transmit_capture
@@ -16,6 +21,7 @@ set clock_schedule {
     fast_offset 41
     sinks {u_fabric_capture.tx_*/CLK}
     cell BUFx2_ASAP7_75t_L
+    route_shift 15
     reason "The transmit channels' valid and data are taken on the falling edge, 400 ps after the rising edge that the fabric launches them on, so the input buffer and the wire from the leg's north edge had 30 ps. At the tree they missed by 58 ps at the slow corner."
     pays "The half cycle from these registers to the transmit buffers' input registers and write data, inside the leg."
   }
@@ -25,6 +31,7 @@ set clock_schedule {
     fast_offset 87
     sinks {u_credit_pool_*.return_sum*/CLK}
     cell BUFx2_ASAP7_75t_L
+    route_shift -15
     reason "The credit returns of the far ports cross the band and the pools' four-way sum in the half cycle after the ports' output budget. At the global route of run top-groute-6 they missed setup by up to 126.9 ps from u_port3 (22 of the 24 sum registers), with the capture registers clocked 60 ps before the ports' flops."
     pays "The sum registers into the pool and its flags, which had 426.5 ps of setup slack in the same run, and hold into the sum registers, which had 276.7 ps at the slow corner."
   }
@@ -39,11 +46,11 @@ set clock_schedule {
   }
   {
     name divider_clock
-    offset -270
-    fast_offset -150
+    offset -320
+    fast_offset -185
     sinks {u_clock_div2.u_divider_reg/CLK}
     cell none
-    reason "aclk starts at the divider, so the divider takes fclk from a branch of its own at the north end of the fclk channel, ahead of the register tree, and aclk reaches its registers near its insertion target. Hung on the register tree, the divider was clocked about 200 ps later and aclk arrived at 681.5 ps (run top-route-5). The offset is the branch against the register tree as the tree stage builds them: in run clean-8 the divider was clocked at 296.4 ps at SS and 204.6 ps at FF (flat timing), and the top's registers at 472.7 and 298.6 ps on the mean. The branch has since lost the repeater beside its BUFx12f driver (about 25 ps at SS, 14.5 at FF), and the register tree takes about 70 ps more at SS (two delay buffers of 35 ps) and 41 ps at FF, to meet the ports' flops. The fast offset is that estimate, 0.56 of the slow one; this branch's wires gave 0.53 in run clean-8, the buffers 0.58."
+    reason "aclk starts at the divider, so the divider takes fclk from a branch of its own at the north end of the fclk channel, ahead of the register tree, and aclk reaches its registers near its insertion target. Hung on the register tree, the divider was clocked about 200 ps later and aclk arrived at 681.5 ps (run top-route-5). The offset is the branch against the register tree as the tree stage builds them: in run clean-8 the divider was clocked at 296.4 ps at SS and 204.6 ps at FF (flat timing), and the top's registers at 472.7 and 298.6 ps on the mean. The branch has since lost the repeater beside its BUFx12f driver (about 25 ps at SS, 14.5 at FF), and the register tree takes about 70 ps more at SS (two delay buffers of 35 ps) and 41 ps at FF, to meet the ports' flops. Planned from that at -270 and -150 ps, the branch routed at -319.1 and -185.4 ps in run top-9 (the schedule check), where the register tree took five delay buffers: the branch cannot be made later without taking aclk over its 420 ps insertion limit (375.1 ps in top-9), so the plan is the branch as built, and the fast offset is 0.58 of the slow one."
     pays "Setup of the divider's reset release from u_divider_sync, whose flops take the register tree's clock."
   }
 }

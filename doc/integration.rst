@@ -625,3 +625,18 @@ constraints set.
 
 Views built before commit 4a17fac carry no derates and read hold at the
 port's inputs optimistic.
+
+The top's Liberty views carry no arc on the AXI4-Lite pins, nor on
+``aclk_rst_n`` and the aclk chain's ``scan_in[1]`` and ``scan_out[1]``
+(``scan_en`` and ``test_mode``, which the ``func`` constraints hold by case
+analysis, have none either). ``write_timing_model`` keeps only clocks
+defined on ports, and the AXI4-Lite registers take aclk, which
+the top divides from fclk and forwards on ``aclk_out``; with aclk and
+``aclk_out`` as generated clocks the model wrote ``aclk_out`` as an arc
+from itself with negative delays, so ``scripts/handoff/top_view.tcl``
+deletes both divided clocks ahead of the model, and the AXI4-Lite registers
+are then unclocked in it. The AXI4-Lite interface is timed at chip
+integration from the top's netlist, SPEF and ``func`` SDC, against the
+budgets above (1,100 ps each way in the 2 ns aclk cycle). The views check
+(``make checks-views``) reads these pins as having no view value where
+flat timing ranks them among the ten worst boundary paths.

@@ -299,6 +299,98 @@ foreach port {0 1 2 3} {
 }
 detailed_placement
 
+# The tree builder hangs each fclk clock gate two levels below the root and
+# builds a small tree under it, where the ungated registers sit seven levels
+# down, and it leaves a few registers on their own higher up. In run top-9
+# the 512 receive line registers behind one gate were clocked 35 ps before
+# the top's mean at SS once routed and the 128 behind another 27 ps before
+# (16 ps each on this stage's estimate), and one of the former, alone on a
+# net of the gate's third level (59 ps early on the estimate), 68.4 ps
+# before it: sign-off's clocks check allows 50 ps at the ports' registers.
+# The gates with trees of their own routed 10 to 20 ps earlier against the
+# mean than this stage estimates them, and the four gates that drive 4
+# registers each 15 to 34 ps later (10 ps early here, 6 to 25 ps late
+# routed). So each gate of over 16 registers whose mean stands before the
+# top's mean plus 10 ps gets delay buffers ahead of its clock pin, and
+# then each leaf net whose registers' mean stands over 20 ps before the
+# top's mean gets them ahead of its registers, until it stands within 10 ps
+# of it, to the nearest buffer. The schedule's sinks are left to it.
+proc gate_of_clock_pin {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 24} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+# delay buffers ahead of the given loads of a net, one at a time, until the
+# mean arrival at the registers reaches the target, to the nearest buffer
+proc delay_to {loads registers target prefix} {
+  set stage 0
+  set step 25.0
+  set last {}
+  while {1} {
+    estimate_parasitics -placement
+    set mean [mean_arrival $registers slow]
+    if {$last ne ""} { set step [expr {$mean - $last}] }
+    set last $mean
+    if {$mean + $step / 2 >= [uplevel #0 $target] || $stage >= 4} break
+    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads \
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage
+    incr stage
+  }
+  return [list $stage $mean]
+}
+set scheduled {}
+foreach entry $clock_schedule {
+  foreach pin [schedule_pins [dict get $entry sinks]] { lappend scheduled [get_full_name $pin] }
+}
+set balanced {}
+foreach pin [fclk_register_pins] {
+  if {[get_full_name $pin] ni $scheduled} { lappend balanced $pin }
+}
+estimate_parasitics -placement
+set gated {}
+foreach pin $balanced {
+  set gate [gate_of_clock_pin $pin]
+  if {$gate ne ""} { dict lappend gated [$gate getName] $pin }
+}
+dict for {name pins} $gated {
+  if {[llength $pins] <= 16} {
+    puts [format "cts: clock gate %s, %d registers at %.1f ps, left" $name [llength $pins] [mean_arrival $pins slow]]
+    continue
+  }
+  lassign [delay_to [get_pins $name/CLK] $pins \
+    {expr {[mean_arrival [fclk_register_pins] slow] + 10}} fclk_gate_delay_[string map {_ ""} $name]] stage mean
+  puts [format "cts: clock gate %s, %d registers at %.1f ps, top registers %.1f ps, %d delay buffers" \
+    $name [llength $pins] $mean [mean_arrival [fclk_register_pins] slow] $stage]
+}
+estimate_parasitics -placement
+set top_mean [mean_arrival [fclk_register_pins] slow]
+set leaves {}
+foreach pin $balanced {
+  dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set moved 0
+set buffers 0
+dict for {net pins} $leaves {
+  if {[mean_arrival $pins slow] >= $top_mean - 20} continue
+  set before [mean_arrival $pins slow]
+  lassign [delay_to $pins $pins {expr {[mean_arrival [fclk_register_pins] slow] - 10}} \
+    fclk_leaf_delay[incr moved]] stage mean
+  incr buffers $stage
+  puts [format "cts: leaf %s, %d registers from %.1f to %.1f ps, top registers %.1f ps, %d delay buffers" \
+    $net [llength $pins] $before $mean [mean_arrival [fclk_register_pins] slow] $stage]
+}
+puts "cts: $moved early leaf nets, $buffers delay buffers"
+detailed_placement
+
 # The trunk brings the ports' flops to about 560 ps at SS, from the pin's
 # far side of the channel, and the register tree came out earlier (60 ps in
 # a placement trial, which left every transmit input of the ports short of

@@ -138,6 +138,79 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 puts "scan: scan_en drives [llength [$scan_en_net getITerms]] pins after repair"
+
+# The ports' chains enter by scan_in pins on the west edge and run across
+# the die to each port's scan_in pin, 480 um to u_port3. The placement's
+# repair buffered that wire with a BUFx3, a BUFx4f and a BUFx3 at 42.5,
+# 27.0 and 21.9 fF, whose stages read 68, 181 and 117 ps; with the input
+# budget counted from the top's mean arrival, scan_in[8] missed setup into
+# u_port3 by 24.1 ps at SS and broke the slew limit at 368 ps (run top-9).
+# Each such wire now has a BUFx12f by its pin and one every 60 um along the
+# band, first east and then down to the port's pin, in place of the
+# repair's buffers.
+proc repeat_scan_wire {bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set net [$bterm getNet]
+  set buffers {}
+  set nets {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} { error "place: [$net getName] on [$bterm getName]'s wire has [llength $loads] loads" }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+    lappend nets $net
+  }
+  if {[[$inst getMaster] getName] ne "d2d_port"} { error "place: [$bterm getName] ends on [$inst getName], not a port" }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set box [$load getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= [dbu 60.0]} { return 0 }
+  # the wire from the last buffer keeps the port's pin; the rest go
+  $load disconnect
+  foreach inst $buffers { odb::dbInst_destroy $inst }
+  foreach other $nets { odb::dbNet_destroy $other }
+  set stages [expr {int(ceil($length / double([dbu 60.0])))}]
+  set input [$bterm getNet]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stage ? $length * double($stage) / $stages : [dbu 3.0]}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set inst [odb::dbInst_create $block $master ${name}_repeater$stage]
+    set output [odb::dbNet_create $block ${name}_repeater$stage]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set input $output
+  }
+  $load connect $input
+  return [list [llength $buffers] $stages [um $length]]
+}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain] || $chain < 2} continue
+  set result [repeat_scan_wire $bterm]
+  if {$result eq "0"} {
+    puts "scan: [$bterm getName] wire under 60 um, left as placed"
+  } else {
+    puts [format "scan: %s wire %.1f um, %d buffers of the repair replaced by %d repeaters" \
+      [$bterm getName] [lindex $result 2] [lindex $result 0] [lindex $result 1]]
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -72,11 +72,17 @@ proc apply_schedule {corner} {
       continue
     }
     set cell [dict get $entry cell]
+    # the chain is built to the offset less the shift that routing gave it
+    # after this stage's estimate
+    set target $offset
+    if {[dict exists $entry route_shift]} {
+      set target [expr {$offset - [dict get $entry route_shift]}]
+    }
     set stage 0
     while {1} {
       estimate_parasitics -placement
       set measured [expr {[mean_arrival $pins $corner] - $reference}]
-      if {$measured >= $offset - 5 || $stage >= 12} break
+      if {$measured >= $target - 5 || $stage >= 12} break
       set nets {}
       foreach pin $pins {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
@@ -90,7 +96,7 @@ proc apply_schedule {corner} {
       }
       incr stage
     }
-    puts [format "schedule: %s %d ps planned, %.1f ps built in %d stages" $name $offset $measured $stage]
+    puts [format "schedule: %s %d ps planned, built to %.1f ps: %.1f ps in %d stages" $name $offset $target $measured $stage]
     lappend report [list $name $offset $measured]
   }
   return $report
