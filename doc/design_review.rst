@@ -6,10 +6,11 @@ it and who were given only the requirements and the plan. Each finding
 below was shown with a failing case. The fixes are part of the
 specification. The last column names the model, test or run that covers
 the finding, and whether it has been run. Runs named there are listed in
-``runs/README.rst``. Bench runs are those of the sign-off of run clean-6
-(commit d1a8347), in which all twelve runs of the bench passed on the RTL
-and on the top's synthesized and final netlists. The RTL and the bench
-are unchanged since. Model runs (``make model``) are those recorded in
+``runs/README.rst``. Bench runs are those of the top's sign-off in run
+top-9 (commit fd3c9c0), in which every run of the bench passed on the RTL
+and on the top's synthesized and final netlists (19 of 19 items). The
+register file and the bench changed before that run for DR8, whose row
+names the runs that cover the change. Model runs (``make model``) are those recorded in
 ``formal/link_message.rst`` and ``formal/dispatch_pipeline.rst``, made
 with the model files of commit 45daf32, which are unchanged since, and
 were run again by ``make model`` on commit ddd5885 (Rumur 2025.02.02, two
@@ -164,8 +165,10 @@ Liberty view are estimates.
        let a command pulse that was unknown before aclk's first edge after
        the fclk reset set a waiting restart, and the four-state reset
        simulation of the top's netlist failed in clean-8
-       (``fdiN_lp_linkerror`` unknown); the fclk side now takes no command
-       edge before its first edge out of the fclk reset.
+       (``fdiN_lp_linkerror`` unknown). The fclk side now takes no command
+       edge before its first edge out of the fclk reset (commit fd3c9c0),
+       and in run top-9 the four-state reset simulation passes on the
+       RTL and on both levels' netlists, and the sign-off bench passes.
    * - DR9
      - A 90 x 90 um port holds about 10,400 scan flops at 47% alone and
        lands at 60 to 68%.
@@ -333,7 +336,8 @@ already, or whether the case does not hold.
      - Setup and hold of the routed top in clean-6's sign-off: setup met
        at every corner (+3.8 ps at SS), and hold missed by 3.6 ps at FF
        on 2 endpoints on other paths (``u_dispatch.tx_rsp_data[48]`` into
-       ``u_port0``), listed in ``signoff/pending``. Both are estimates.
+       ``u_port0``). Hold is met at every corner in run top-9. Both are
+       estimates.
        Flat timing of both netlists (``make checks-flat``, clean-6) misses
        setup by 97.5 ps at SS on the capture registers, since it counts
        the fabric budget from the mean fclk arrival over both levels,

@@ -28,7 +28,8 @@ port             dir  width  domain  reset  description
 ``aclk_out``     out  1      fclk    0      aclk (fclk divided by 2) for the
                                             AXI4-Lite master, stopped low
                                             while fclk is in reset
-``scan_en``      in   1      fclk    \-     scan shift enable, 0 in ``func``
+``scan_en``      in   1      chain   \-     scan shift enable of every chain,
+                                            0 in ``func``
 ``test_mode``    in   1      static  \-     bypasses the reset synchronizers
                                             and masks the divider's reset, 0
                                             in ``func``
@@ -272,14 +273,20 @@ Where accesses meet
      - Each of their counts rises by one.
    * - ``COMMAND`` written before the fclk side has seen the aclk-ready
        flag
-     - The write answers OKAY, and the command waits in the fclk logic
-       and acts on the fclk edge after the flag is seen. This applies to
+     - The write answers OKAY, and the command waits in the fclk logic.
+       It acts on the second fclk edge after the edge on which the flag
+       is seen. This applies to
        a write taken on the first aclk edge after an aclk reset, and to
        one taken on one of the first three aclk edges after an fclk
        reset.
    * - ``PORT_ENABLE`` or ``INIT_CREDIT`` written in the same cases
      - The register is written, and the fclk copy takes the value once
        the flag is set.
+   * - ``INIT_CREDIT`` written near the dispatch of the lowest port's
+       init flit
+     - The init flit carries the new value when it is dispatched in the
+       cycle that starts on the second fclk edge after the aclk edge that
+       takes the write, or later.
    * - A port enable that changes in the cycle in which the port set is
        latched
      - The set latched is the candidate set of that cycle, with the new

@@ -171,7 +171,8 @@ completes its init flags. The port queues such flits while their sequence
 and mask are right, so the third of them at one port is an overflow error,
 and the init timeout restarts the link when fewer arrive.
 
-A flit is sent only when it holds a message or a credit return. Credit
+Apart from init flits, a flit is sent only when it holds a message or a
+credit return. Credit
 returns normally ride on message flits. A flit that carries only credits is
 sent when a channel's pending count reaches 8 or when credits have been
 pending for 32 cycles, and at most one such flit is queued or sending at a
@@ -478,7 +479,7 @@ init timer                       13     8,191 cycles, saturating
 drain wait count                 6      64 cycles
 free flit buffers, per port      2      0 to 2
 queued flits, per port           2      0 to 2
-outstanding credit-only flits    3      0 and 1 in use
+outstanding credit-only flits    3      0 to 4, init flits counted
 error counts                     8      saturate at 255
 FIFO writer's stop count         3      8 cycles
 ===============================  =====  ===================================
@@ -529,9 +530,11 @@ reset             min length   effect
                                seen again and then takes the reset
                                values, so every port is enabled and the
                                credit caps are 128. The link is not
-                               disturbed, but in ``WAIT`` no port set is
-                               latched until the registers are valid
-                               again.
+                               disturbed. In ``WAIT`` a port set can
+                               still be latched from the last valid copy
+                               in the first cycle after the flag falls,
+                               and none after it until the registers are
+                               valid again.
 ================  ===========  =========================================
 
 The logic behind a reset synchronizer has synchronous resets, and the
@@ -730,8 +733,8 @@ a 10% derate and every figure that rests on it is an estimate. The macros'
 clock pins are scheduled 45 ps early (``sram_clock`` in
 ``constraints/d2d_bridge_schedule.tcl``), so that their inputs meet the
 macro's 50 ps hold with few repair buffers. The paths into the macros pay
-for it. The divider of aclk is scheduled 205 ps early as well
-(``divider_clock``), on a branch of its own, so that aclk is not delayed
+for it. The divider of aclk is scheduled 320 ps early as well (185 ps at
+the fast corner, ``divider_clock``), on a branch of its own, so that aclk is not delayed
 by the register tree.
 
 ==========  ===============  =============

@@ -140,7 +140,7 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 puts "scan: scan_en drives [llength [$scan_en_net getITerms]] pins after repair"
 
 # The ports' chains enter by scan_in pins on the west edge and run across
-# the die to each port's scan_in pin, 480 um to u_port3. The placement's
+# the die to each port's scan_in pin, 352 um to u_port3. The placement's
 # repair buffered that wire with a BUFx3, a BUFx4f and a BUFx3 at 42.5,
 # 27.0 and 21.9 fF, whose stages read 68, 181 and 117 ps; with the input
 # budget counted from the top's mean arrival, scan_in[8] missed setup into
