@@ -753,3 +753,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations, deck clean (230 of 1,148 windows)
      - 4,404.6 and the macros
      - make_signoff_top9.rst
+   * - top-10
+     - d2d_bridge
+     - ``make signoff`` of 430be31 with clean-8's port build and top-9's top up to its scan stage, continued from its own global route, 12 threads; open on setup (49 endpoints, the transmit capture inputs), slew (1 pin at 321 ps) and die area
+     - -8.3 (signoff, SS)
+     - -33.8
+     - +2.1 (signoff, FF)
+     - 119
+     - 0 router violations, deck clean (230 of 1,148 windows)
+     - 4,394.1 and the macros
+     - make_signoff_top10.rst

@@ -10,11 +10,11 @@ d2d_bridge,core_area_um2,111249
 d2d_bridge,die_area_um2,111465
 d2d_bridge,excepted_endpoints,56
 d2d_bridge,exceptions,6
-d2d_bridge,hold_slack_ns,-0.019532
+d2d_bridge,hold_slack_ns,0.002138
 d2d_bridge,max_delays_ns,1
 d2d_bridge,period_ns,1
 d2d_bridge,power_mw,270.676
-d2d_bridge,setup_slack_ns,0.000476
+d2d_bridge,setup_slack_ns,-0.00833
 d2d_bridge,synth_cells,13574
 d2d_bridge,timed_endpoints,35567
 d2d_bridge,wire_length_um,1.00726e+06

@@ -12,57 +12,53 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top d2d_bridge, run top-9](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run top-10](runs/d2d_bridge_route.png)
 
 **Release 1.0** is the design of commit 6674725, built by run clean-8,
 `make signoff` from a clean checkout of that commit on an empty machine
 ([runs/make_signoff_clean8.rst](runs/make_signoff_clean8.rst)). The design
 has changed since: commit fd3c9c0 changes the register file, for the
 four-state reset miss of release 1.0, and the top's clock tree, and
-commits 3b29868 and fa6bf0c fix two faults of the flow that the run of
-fd3c9c0 met. That run, **top-9**, is `make signoff` in a clean checkout of
-fd3c9c0 with clean-8's port build copied in, since no input of the port
-has changed ([runs/make_signoff_top9.rst](runs/make_signoff_top9.rst));
-its ECO stage stopped in its third round on the first of those faults, and
-that round and the rest were run again with the fixed rule. It is not a
-release run. The figures below are top-9's. Neither release 1.0 nor the
-current design is **signed off**; the open items stand in
-[signoff/pending](signoff/pending) with their figures.
+commit 430be31 changes the top's flow (the clock gates' branches and early
+leaf nets delayed to the mean, the scan_in wires repeated, the capture
+chains and the divider's offset planned from the routed result of run
+top-9). The figures below come from run **top-10**, `make signoff` of
+430be31 with clean-8's port build, since no input of the port has changed
+([runs/make_signoff_top10.rst](runs/make_signoff_top10.rst)). Its top was
+placed from top-9's scan stage and judged at global route before the run
+went on from there in the same checkout. It is not a release run. Neither
+release 1.0 nor the current design is **signed off**; the open items stand
+in [signoff/pending](signoff/pending) with their figures.
 
-- The port `d2d_port` is clean-8's: its sign-off in top-9 gives **SIGNOFF
-  PASS** (27 checks, on the record renewed from clean-8): setup +7.6 ps,
-  hold +2.1 ps, no slew miss, deck, LVS, IR drop and clocks clean.
+- The port `d2d_port` is clean-8's: its sign-off in top-10 gives **SIGNOFF
+  PASS** (27 checks): setup +7.6 ps, hold +2.1 ps, no slew miss, deck,
+  LVS, IR drop and clocks clean.
 - The top `d2d_bridge` routes with no violation and passes structure,
-  equivalence, LVS, power, IR drop, the bench (19 runs), coverage,
-  mutants, gate simulation and the rest listed below; hold is met at every
-  corner. It stays open on setup at SS, -24.1 ps on one endpoint
-  (`scan_in[8]` into `u_port3/scan_in[0]`), and on one slew pin on the
-  same wire (368.1 ps), and it fails the clocks check: one register on a
-  port path, `u_receive_line.fabric_data[54]`, is clocked 68.4 ps before
-  the mean fclk arrival at SS (50 ps allowed). The die area goal is
-  missed as before.
+  equivalence, LVS, power, IR drop, clocks (every register on a port path
+  within 31.2 ps of the mean), the bench (19 runs), coverage, mutants,
+  gate simulation and the rest listed below; hold is met at every corner.
+  It stays open on setup at SS, -8.3 ps on 49 endpoints (-33.8 ps in
+  all), the fabric's transmit inputs into their falling-edge capture
+  registers, on one slew pin at 321 ps (320 allowed) and on the die area
+  goal. Its sign-off reads FAIL only because the pending row of the
+  clocks check, which now passes, was still listed; the row is removed.
 - The own scripts pass on the port's utilization, channels, hold buffer
-  shares (port 6.1%, top 9.8%), SLVT share, aclk insertion (375.1 ps),
-  skew within each port, flat hold at both corners in both modes and flat
-  setup at FF, scan shift through every chain, and the four-state reset
-  of the RTL and of both levels' netlists; they miss on the top's
-  utilization over the L (23.6%), fclk at the flops of `u_port0` and
-  `u_port1` (601.6 and 617.4 ps against 600), fclk skew at the top's
-  registers (91.9 ps at SS against 80), skew across the levels (129.0 ps
-  at SS, 110.0 ps at FF, against 100), three schedule offsets at SS
-  (transmit capture +100.3 for +70, credit return +134.5 for +150, divider
-  -319.1 for -270 ps), flat setup at SS (-24.7 ps, the same input
-  path), and the views check (9 of the top's 10 fast hold lines have no
-  arc in its view).
-- Against clean-8: flat setup went from -78.1 to -24.7 ps and flat hold
-  at FF from -30.1 to +0.6 ps, the top's hold at FF from -12.2 ps on 15
-  endpoints to met, aclk from 422.6 to 375.1 ps, the levels' skew from
-  171.4 to 129.0 ps, and the four-state reset of the top's netlist from a
-  miss to a pass; the top's setup went from -0.4 to -24.1 ps, its fclk
-  skew from 75.3 to 91.9 ps, and the clocks check and two more schedule
-  offsets from passing to missing. The top's registers now come about 85
-  ps later at SS, to meet the ports' flops, and every input budget that
-  counts from their mean arrival moved with them.
+  shares (port 6.1%, top 9.8%), SLVT share, aclk insertion (372.0 ps),
+  skew within each level (top fclk 66.1 ps, each port 79.8 ps), skew
+  across the levels (94.2 ps at SS, 88.9 ps at FF), every schedule offset
+  at both corners, flat hold at both corners in both modes, scan shift
+  through every chain and the four-state reset of the RTL and of both
+  levels' netlists. They miss on the top's utilization over the L
+  (23.5%), fclk at the flops of `u_port0` and `u_port1` (600.7 and 600.1
+  ps against 600), flat setup in func (-21.7 ps at SS, -2.8 ps at FF, on
+  the same transmit inputs) and the views check (the top's ten fast lines
+  end at AXI4-Lite inputs, to which its view gives no arc).
+- Against top-9: the clocks check, the top's fclk skew (91.9 to 66.1 ps),
+  the skew across the levels (129.0 to 94.2 ps) and the schedule offsets
+  went from missing to passing; the top's setup went from -24.1 ps on
+  `scan_in[8]` to -8.3 ps on the transmit capture inputs, whose offset
+  now comes out at +76.8 ps against +70 planned, where +100.3 ps in
+  top-9 met them.
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -90,52 +86,50 @@ RTL is unchanged since 712862d.
 
 ## Targets and results
 
-The figures come from run top-9 (commit fd3c9c0, with clean-8's port),
+The figures come from run top-10 (commit 430be31, with clean-8's port),
 and the runs are listed in [runs/](runs/README.rst); the port's figures
-are clean-8's, which top-9's port sign-off repeated on the same databases.
-The sign-off figures are the run's own, and so are the own scripts'
-(`make -k -j3 checks` in the run's checkout, brought to fa6bf0c for the
-resumed stages, with the check scripts of fd3c9c0; a second checkout gave
-the same figures). Timing is at the slow corner in mode `func` for setup and at
-the fast corner for hold. Slack that involves the SRAM rests on its
-typical-only view, and the top's sign-off times the ports by their Liberty
-views, so both are estimates.
+are clean-8's, which top-10's port sign-off repeated on the same
+databases. The sign-off figures and the own scripts' are the run's own
+(`make signoff` and its `make -k -j3 checks`). Timing is at the slow
+corner in mode `func` for setup and at the fast corner for hold. Slack
+that involves the SRAM rests on its typical-only view, and the top's
+sign-off times the ports by their Liberty views, so both are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, four ports | 99.9% | 100% | top-9, bench `test=workload` |
-| tx latency, idle port | 13 cycles | 11 (with the band register) | top-9, bench `test=latency` |
-| credit latency | 11 cycles | 8 (upper bound) | top-9, bench `test=latency` |
-| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | top-9, signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | top-9, signoff `mutants` |
+| sustained rate, four ports | 99.9% | 100% | top-10, bench `test=workload` |
+| tx latency, idle port | 13 cycles | 11 (with the band register) | top-10, bench `test=latency` |
+| credit latency | 11 cycles | 8 (upper bound) | top-10, bench `test=latency` |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | top-10, signoff `coverage` |
+| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | top-10, signoff `mutants` |
 | port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized, 35,900 placed | clean-8 |
-| cells of both levels | about 113,000 placed | 115,106 logic cells (the top's 31,349 placed and four ports) | top-9, signoff |
+| cells of both levels | about 113,000 placed | 115,106 logic cells (the top's 31,237 placed and four ports) | top-10, signoff |
 | port outline | at most 12,100 um2 | 90 x 133.65 um, 12,028.5 um2 | clean-8 |
-| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-9 |
-| port setup and hold WNS, routed | 0 | +7.6 ps, +2.1 ps | clean-8, and top-9's port sign-off |
-| top setup WNS, routed | 0 | -24.1 ps on 1 endpoint, `scan_in[8]` into `u_port3` (miss) | top-9, signoff |
-| top hold WNS, routed | 0 | met at every corner in both modes | top-9, signoff |
-| flat setup and hold | 0 | setup -24.7 ps at SS on the same input path (miss); hold +0.6 ps at FF, +17.8 ps at SS; shift met | top-9, `make checks-flat` |
-| slew | 320 ps | port: none over; top: 1 pin at SS, 368.1 ps on the same wire (miss) | top-9, signoff |
+| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-10 |
+| port setup and hold WNS, routed | 0 | +7.6 ps, +2.1 ps | clean-8, and top-10's port sign-off |
+| top setup WNS, routed | 0 | -8.3 ps on 49 endpoints, the transmit capture inputs (miss) | top-10, signoff |
+| top hold WNS, routed | 0 | met at every corner in both modes (+2.1 ps at FF) | top-10, signoff |
+| flat setup and hold | 0 | setup -21.7 ps at SS and -2.8 ps at FF on the same inputs (miss); hold +2.1 ps at FF, +10.9 ps at SS; shift met | top-10, `make checks-flat` |
+| slew | 320 ps | port: none over; top: 1 pin at SS, 321 ps, on a band wire into `u_port3` (miss) | top-10, signoff |
 | port utilization | 58% | 59.0% routed | clean-8, `make checks-port` |
-| top utilization over the L less the ports | 52% | 23.6% routed (miss) | top-9, `make checks-top` |
-| channels between ports | at most 12 um | 10.224 um | top-9, `make checks-top` |
-| routing and DRC | clean | 0 router violations at both levels; deck clean at the port and the top (230 of 1,148 windows) | top-9, signoff |
-| LVS | clean | clean at both levels | top-9, signoff |
-| SLVT share | at most 32% of cells | 0% port, 3.2% top | top-9, `make checks` |
-| hold buffers | under 8% port, 10% top | 6.1% port, 9.8% top | top-9, `make checks` |
-| registers on port paths | within 50 ps of the mean clock arrival | top: 1 of 792 at 68.4 ps at SS (miss) | top-9, signoff `clocks` |
-| pclk insertion | 350 ps | 217.0 ps at SS | top-9, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 595.0 to 617.4 ps at SS (miss at u_port0 and u_port1), 395.4 to 414.0 ps at FF | top-9, `make checks-flat` |
-| aclk insertion | 420 ps | 375.1 ps at SS, 251.5 ps at FF | top-9, `make checks-flat` |
-| skew per domain | 80 ps | port fclk 79.8 ps at SS, pclk 23.8 ps; top fclk 91.9 ps (miss), aclk 6.9 ps | top-9, `make checks-flat` |
-| skew across the levels | 100 ps | 129.0 ps at SS, 110.0 ps at FF (miss) | top-9, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | macros -48.6 for -45 ps at SS; at SS transmit capture +100.3 for +70, credit return +134.5 for +150, divider -319.1 for -270 (miss); at FF all but the divider (-185.4 for -150) | top-9, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.44%; top 1.40% (VSS, at a hold buffer by the south edge; 0.67% in clean-8); summed 1.02% on VDD and 1.84% on VSS | top-9, signoff and `make checks-ir` |
-| power, typical corner | none set | port 21.21 mW; top 271.2 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-9, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 31 of 40 lines within 10 ps (port setup -1.9 to -4.2 ps, port hold +2.5 to +2.9 ps, top setup -3.8 to -8.2 ps); at FF 9 of the top's ten worst hold paths, all on AXI inputs, have no arc in the top's fast view (miss; 40 of 40 in clean-8) | top-9, `make checks-views` |
-| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-9, `make sim-scan-port sim-scan-top sim-scan-fault` again with fa6bf0c's script, after the run's own choice of database failed |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-9, `make sims` |
+| top utilization over the L less the ports | 52% | 23.5% routed (miss) | top-10, `make checks-top` |
+| channels between ports | at most 12 um | 10.224 um | top-10, `make checks-top` |
+| routing and DRC | clean | 0 router violations at both levels; deck clean at the port and the top (230 of 1,148 windows) | top-10, signoff |
+| LVS | clean | clean at both levels | top-10, signoff |
+| SLVT share | at most 32% of cells | 0% port, 4.6% top | top-10, `make checks` |
+| hold buffers | under 8% port, 10% top | 6.1% port, 9.8% top | top-10, `make checks` |
+| registers on port paths | within 50 ps of the mean clock arrival | top: within 31.2 ps at every corner | top-10, signoff `clocks` |
+| pclk insertion | 350 ps | 217.0 ps at SS | top-10, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 591.0 to 600.7 ps at SS (miss at u_port0 and u_port1), 392.6 to 402.7 ps at FF | top-10, `make checks-flat` |
+| aclk insertion | 420 ps | 372.0 ps at SS, 250.8 ps at FF | top-10, `make checks-flat` |
+| skew per domain | 80 ps | port fclk 79.8 ps at SS, pclk 23.8 ps; top fclk 66.1 ps, aclk 6.8 ps | top-10, `make checks-flat` |
+| skew across the levels | 100 ps | 94.2 ps at SS, 88.9 ps at FF | top-10, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | at SS transmit capture +76.8 for +70, credit return +152.6 for +150, macros -48.9 for -45, divider -309.2 for -320 ps; at FF +38.4, +86.3, -33.0 and -173.1 ps for +41, +87, -26 and -185 | top-10, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.44%; top 1.40%; summed 1.02% on VDD and 1.84% on VSS | top-10, signoff and `make checks-ir` |
+| power, typical corner | none set | port 21.21 mW; top 271.1 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-10, signoff `power` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 30 of 40 lines within 10 ps (port setup -4.2 to +0.4 ps, port hold +2.7 to +3.1 ps, top setup -3.6 to -3.8 ps); the top's ten worst hold paths at FF all end at AXI4-Lite inputs, to which its view gives no arc (miss) | top-10, `make checks-views` |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-10, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-10, `make sims` |
 
 ## What is closed and what is open
 
@@ -145,40 +139,37 @@ reference model (`make model`), the RTL of both levels, the testbench
 both levels, both levels from synthesis to GDS with no router violation,
 the port's own run (SIGNOFF PASS), the top's incremental ECO stage, LVS at
 both levels, IR drop, the hold buffer shares, hold at every corner at the
-top and in flat timing, aclk's insertion, the macros' schedule offset,
+top and in flat timing, the clocks check at the top, aclk's insertion, the
+skew within each level and across the levels, every schedule offset,
 scan shift through every chain, the four-state reset of both levels'
 netlists, and the hand-off views (`make handoff` built every view of both
 levels from clean-8's databases in a second checkout of 6674725, in 6 min
-at 3 threads; not rebuilt for top-9).
+at 3 threads; not rebuilt for top-9 or top-10).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Top setup at SS, -24.1 ps on `scan_in[8]` into `u_port3/scan_in[0]`,
-  and the one slew pin (368.1 ps) on the same wire: weak placement
-  buffers on the wire from the pin to the far port, with an input budget
-  that counts from the mean fclk arrival at the top's registers, which the
-  tree moved about 85 ps later. Flat setup misses on the same path.
-- The clocks check of the top's sign-off: one register on a port path is
-  clocked 68.4 ps before the mean at SS.
-- The views check: at FF the ten worst boundary hold paths of flat timing
-  now include nine AXI inputs, for which the top's fast Liberty view has
-  no hold arc: its `axi_wdata` pins carry no timing arc at all (read in
-  the view). The AXI ports are timed against `aclk_out`, a clock on an
-  output port, which may be why; not tested. The top's record is not
-  renewed.
+- Top setup at SS, -8.3 ps on 49 endpoints, the fabric's transmit inputs
+  into their falling-edge capture registers, with only the input buffer
+  on the data path: their capture offset came out at +76.8 ps, within the
+  schedule's +70 ps, where +100.3 ps met them in top-9. Flat timing misses
+  on the same inputs (-21.7 ps), since it counts the fabric's budget from
+  the mean over both levels. The next step is an offset planned at about
+  +85 ps.
+- One slew pin at 321 ps, at the end of a 117 um band wire from a BUFx5
+  of the placement into `u_port3`.
+- The views check: the top's Liberty views carry no AXI4-Lite arc, since
+  `write_timing_model` keeps only clocks defined on ports and the view
+  script deletes the divided clocks ahead of it (see
+  [doc/integration.rst](doc/integration.rst)); at FF the ten worst
+  boundary hold paths of flat timing end at AXI4-Lite inputs.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
-  um2) after three attempts, and utilization over the L is 23.6% against
+  um2) after three attempts, and utilization over the L is 23.5% against
   52%: the band and channels are wiring, and no logic is added to reach a
   size.
-- Clocks: the ports' flops come 595.0 to 617.4 ps after the source (two
-  ports over 600 ps), since the trunk to the ports is unchanged and the
-  ports' flops lie 271 to 351 ps behind their pins; the top's registers
-  now meet them (mean 5 ps before at the tree stage), and the levels
-  spread over 129.0 ps at SS against 100, with the top's own fclk spread
-  at 91.9 ps against 80. Three schedule offsets miss at SS, and the
-  divider's at FF: the divider's plan assumed clean-8's branch less one
-  repeater, and the two capture chains were built against the tree
-  stage's mean, which routing moved.
+- fclk reaches the flops of `u_port0` and `u_port1` at 600.7 and 600.1 ps
+  at SS (600 allowed, 450 to 550 planned): the trunk to the ports is
+  unchanged since clean-8, and the ports' flops lie 271 to 351 ps behind
+  their pins.
 - Four surviving top mutants are argued unobservable, and three port
   mutants (22, 96 and 103) are argued in
   [runs/bench_mutants.rst](runs/bench_mutants.rst).
