@@ -171,6 +171,10 @@ passes on the RTL, the port's netlist and the top's netlist with the
 routed ports, together and staggered (0 of 3,799 and 0 of 3,802 samples
 unknown), and both planted reset faults are caught.
 
+After the run, ``make handoff HANDOFF_THREADS=3`` in the run's checkout
+built every view of both levels in 4 min 51 s; its schedule file gives the
+offsets above with their verdicts.
+
 Next: plan the transmit capture offset at about 85 ps (+100.3 ps met the
 paths in top-9), and buffer the band wires that the placement leaves on
 BUFx3 and BUFx5 drivers over 80 um.

@@ -143,8 +143,9 @@ top and in flat timing, the clocks check at the top, aclk's insertion, the
 skew within each level and across the levels, every schedule offset,
 scan shift through every chain, the four-state reset of both levels'
 netlists, and the hand-off views (`make handoff` built every view of both
-levels from clean-8's databases in a second checkout of 6674725, in 6 min
-at 3 threads; not rebuilt for top-9 or top-10).
+levels from top-10's databases in the run's checkout, in 4 min 51 s at 3
+threads, after the run; for release 1.0 from clean-8's databases in a
+second checkout of 6674725).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
