@@ -143,6 +143,7 @@ module d2d_port #(
     .tx_credit_rsp(tx_credit_rsp),
     .tx_credit_dat(tx_credit_dat),
     .flush(flush),
+    .fifo_running(tx_write_running),
     .beat_valid(tx_beat_valid),
     .beat_data(tx_beat_data),
     .tx_done(tx_done),

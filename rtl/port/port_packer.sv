@@ -17,6 +17,7 @@ module port_packer (
   input  logic [7:0]   tx_credit_rsp,
   input  logic [7:0]   tx_credit_dat,
   input  logic         flush,
+  input  logic         fifo_running,
 
   output logic         beat_valid,
   output logic [255:0] beat_data,
@@ -132,6 +133,7 @@ module port_packer (
   logic [2:0] send_beat;
   logic       start;
   logic       discard;
+  logic       cut;
   logic       finish;
   logic       any_message;
   logic [1:0] request_taken [2];
@@ -140,9 +142,12 @@ module port_packer (
   logic [1:0] has_message;
 
   assign any_message = request_valid | response_valid | line_valid;
-  assign start = !sending && closed[send_index] && !flush;
+  // a flit starts only while the transmit FIFO's reader runs, and a flit cut
+  // by a pclk reset is dropped, so that no beat of it follows the reset
+  assign start = !sending && closed[send_index] && !flush && fifo_running;
   assign discard = !sending && closed[send_index] && flush;
-  assign finish = (sending && send_beat == 3'd7) || discard;
+  assign cut = sending && !fifo_running;
+  assign finish = (sending && send_beat == 3'd7) || discard || cut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,6 +173,9 @@ module port_packer (
       if (start) begin
         sending <= 1'b1;
         send_beat <= 3'd1;
+      end else if (cut) begin
+        sending <= 1'b0;
+        send_beat <= 3'd0;
       end else if (sending) begin
         send_beat <= send_beat + 3'd1;
         if (send_beat == 3'd7) begin
@@ -373,7 +381,7 @@ module port_packer (
   end
 
   // slots that hold no message match no select, so they go out as zero
-  assign beat_valid = start || sending;
+  assign beat_valid = start || (sending && fifo_running);
 
   always_comb begin
     beat_data = '0;
