@@ -1,9 +1,15 @@
 set fclk_period 1000
 
-# functional mode: scan shift and the reset bypass are off
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# functional mode: the reset bypass is off, and scan_en stays free so that
+# its budget times the net to every scan flop and to the ports
+set_case_analysis 0 [get_ports test_mode]
 
 source constraints/d2d_bridge_common.sdc
+
+# scan_en is timed against fclk. Its sinks in the ports' pclk domains are
+# asynchronous to fclk, and each port times its own part of the net against
+# pclk at its scan_en pin, so the top drops only that clock pair.
+set_false_path -from [get_ports scan_en] -to [get_clocks {pclk0 pclk1 pclk2 pclk3}]
 
 # scan_out is undefined in the functional mode (doc/interface.rst, top
 # ports): the tester samples it only in scan shift, whose constraints time it

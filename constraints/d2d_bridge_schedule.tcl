@@ -11,20 +11,9 @@
 # 0.58 times the slow one.
 # A chain's route_shift is what routing added to its offset after the tree
 # stage's estimate, read in run top-9 (the tree stage's log against the
-# schedule check): +14.9 ps for the transmit capture chain (85.4 built,
-# 100.3 routed) and -14.8 ps for the credit return chain (149.3, 134.5).
-# The tree stage builds each chain to its offset less that shift.
+# schedule check): -14.8 ps for the credit return chain (149.3 built, 134.5
+# routed). The tree stage builds each chain to its offset less that shift.
 set clock_schedule {
-  {
-    name fabric_transmit_capture
-    offset 70
-    fast_offset 41
-    sinks {u_fabric_capture.tx_*/CLK}
-    cell BUFx2_ASAP7_75t_L
-    route_shift 15
-    reason "The transmit channels' valid and data are taken on the falling edge, 400 ps after the rising edge that the fabric launches them on, so the input buffer and the wire from the leg's north edge had 30 ps. At the tree they missed by 58 ps at the slow corner."
-    pays "The half cycle from these registers to the transmit buffers' input registers and write data, inside the leg."
-  }
   {
     name credit_return_capture
     offset 150
@@ -42,7 +31,7 @@ set clock_schedule {
     sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}
     cell none
     reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root. At -35 ps, with a delay buffer at the tree's root, the macros were clocked 8 ps before their registers on the active edge (run clean-4). Planned at -45 ps, the tree takes no delay buffer, and the hold repair at SS took 1,788 buffers in place of 2,642 (run top-tree-macro)."
-    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the falling-edge capture registers, which keep 500 - 70 - 45 ps."
+    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the fabric input registers."
   }
   {
     name divider_clock

@@ -67,12 +67,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# the transmit capture registers are clocked late by the skew schedule
-# (constraints/d2d_bridge_schedule.tcl)
-[[timing.offset]]
-name = ["u_fabric_capture.tx_*"]
-reason = "scheduled 70 ps late so that the transmit channels, taken on the falling edge, keep their 400 ps input budget; the half cycle into the transmit buffers pays for it"
-
 # resets and link status from outside, into the top's synchronizers and the
 # ports' own
 [[crossing]]

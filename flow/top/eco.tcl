@@ -90,10 +90,9 @@ foreach net [$block getNets] {
 }
 
 if {$corner eq "slow"} {
-  # The schedule's capture offsets at the fabric inputs were sized on the
-  # estimate, and the registers behind them miss setup by a few ps once
-  # extracted, with only the input's buffer on the data path. Their offset
-  # buffers take the next slower threshold, which delays the capture
+  # The schedule's late capture chains were sized on the estimate, and the
+  # registers behind them can miss setup by a few ps once extracted. Their
+  # offset buffers take the next slower threshold, which delays the capture
   # without moving a pin. The change is kept only if it lowers the TNS, and
   # made before the global router listens, which would take the wires off
   # their nets.
@@ -185,8 +184,8 @@ if {$corner eq "fast"} {
   puts "eco: [expr {[llength $ends] / 2}] hold endpoints within 2 ps, $hold_swaps cells on their paths on a slower threshold"
 }
 
-# Slew at SS on the extracted wires, with the case on scan_en and test_mode
-# lifted as at the global route. A driver on a faster threshold keeps its
+# Slew at SS on the extracted wires, with the case on test_mode lifted as at
+# the global route. A driver on a faster threshold keeps its
 # outline and pins, so where that clears the pin no wire changes. In run
 # clean-6 four of the five pins over the limit (322 to 327 ps) came under
 # it so. The rest go to repair_design after the timing repairs.
@@ -208,7 +207,7 @@ proc pin_slew {pin} {
 set slew_left {}
 if {$corner eq "slow"} {
   set db [ord::get_db]
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports test_mode]
   set faster_swaps 0
   set violators [slew_violators build/top/reports/${stage}_slew.rpt]
   dict for {name limit} $violators {
@@ -234,7 +233,7 @@ if {$corner eq "slow"} {
       incr faster_swaps
     }
   }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
   puts "eco: [dict size $violators] pins over the slew limit, $faster_swaps drivers on a faster threshold, [llength $slew_left] pins left"
 }
 
@@ -293,9 +292,9 @@ if {[llength $slew_left]} {
     $net setDoNotTouch 1
     lappend held $net
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 50 -cap_margin 50
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
   foreach net $held { $net setDoNotTouch 0 }
 }
 puts "eco: after the repairs, on the parasitics as extracted before them"

@@ -129,13 +129,7 @@ foreach inst [$block getInsts] {
 puts "return bus: $lifted ors lifted to the middle of the band"
 estimate_parasitics -placement
 
-# The functional constraints hold scan_en at 0, and repair_design leaves a
-# constant net alone, so scan_en reached its 4,339 sinks without a buffer
-# (slews up to 96 ns at sign-off, run top-route-2). It is freed for the
-# repair, which then buffers it with the rest, and held again after.
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 puts "scan: scan_en drives [llength [$scan_en_net getITerms]] pins after repair"
 

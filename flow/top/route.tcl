@@ -19,8 +19,8 @@ report_worst_slack -max > build/top/reports/5_1_groute_timing.rpt
 # estimate here read 96 pins over the limit (worst 666 ps), and sign-off 94
 # (worst 486 ps): inputs of the placement's repair buffers in the band's
 # bottom rows, each driven over 100 to 140 um east-west, which the
-# placement's estimate had passed. Case analysis holds scan_en and test_mode
-# at 0, and repair_design passes over constant nets, while sign-off checks
+# placement's estimate had passed. Case analysis holds test_mode at 0,
+# and repair_design passes over constant nets, while sign-off checks
 # their slew, so the case is lifted for the repair. The margins cover nets
 # that extraction reads above the estimate. Only the nets that the repair
 # changed are routed again. The incremental route must allow congestion from
@@ -33,9 +33,9 @@ proc slew_misses {} {
 puts "slew repair 0: [slew_misses] slew and capacitance violations"
 for {set pass 1} {$pass <= 3 && [slew_misses]} {incr pass} {
   global_route -start_incremental -allow_congestion
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file build/top/reports/5_1_congestion_slew$pass.rpt

@@ -181,13 +181,6 @@ module d2d_bridge (
   logic [3:0]        rx_dat_valid;
   logic [3:0][511:0] rx_dat_data;
 
-  logic              fabric_req_valid;
-  logic [127:0]      fabric_req_data;
-  logic              fabric_rsp_valid;
-  logic [63:0]       fabric_rsp_data;
-  logic              fabric_dat_valid;
-  logic [511:0]      fabric_dat_data;
-
   // clocks and resets
   reset_sync u_fclk_reset_sync (
     .clk(fclk),
@@ -231,6 +224,7 @@ module d2d_bridge (
     .aclk_reset_n(aclk_reset_n),
     .fclk(fclk),
     .fclk_reset_n(fclk_reset_n),
+    .divider_reset_n(divider_reset_n),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr[11:2]),
@@ -297,32 +291,15 @@ module d2d_bridge (
     .error_count(error_count)
   );
 
-  // fabric inputs
-  fabric_capture u_fabric_capture (
-    .clk(fclk),
-    .tx_req_valid_in(fab_tx_req_valid),
-    .tx_req_data_in(fab_tx_req_data),
-    .tx_rsp_valid_in(fab_tx_rsp_valid),
-    .tx_rsp_data_in(fab_tx_rsp_data),
-    .tx_dat_valid_in(fab_tx_dat_valid),
-    .tx_dat_data_in(fab_tx_dat_data),
-    .tx_req_valid(fabric_req_valid),
-    .tx_req_data(fabric_req_data),
-    .tx_rsp_valid(fabric_rsp_valid),
-    .tx_rsp_data(fabric_rsp_data),
-    .tx_dat_valid(fabric_dat_valid),
-    .tx_dat_data(fabric_dat_data)
-  );
-
   // transmit buffers
   transmit_buffer #(
     .WIDTH(128)
   ) u_transmit_request (
     .clk(fclk),
     .reset_n(fclk_reset_n),
-    .fabric_valid(fabric_req_valid),
+    .fabric_valid(fab_tx_req_valid),
     .fabric_ready(fab_tx_req_ready),
-    .fabric_data(fabric_req_data),
+    .fabric_data(fab_tx_req_data),
     .grant(grant[0]),
     .available_one(available_one[0]),
     .available_two(available_two[0]),
@@ -334,9 +311,9 @@ module d2d_bridge (
   ) u_transmit_response (
     .clk(fclk),
     .reset_n(fclk_reset_n),
-    .fabric_valid(fabric_rsp_valid),
+    .fabric_valid(fab_tx_rsp_valid),
     .fabric_ready(fab_tx_rsp_ready),
-    .fabric_data(fabric_rsp_data),
+    .fabric_data(fab_tx_rsp_data),
     .grant(grant[1]),
     .available_one(available_one[1]),
     .available_two(available_two[1]),
@@ -348,9 +325,9 @@ module d2d_bridge (
   ) u_transmit_line (
     .clk(fclk),
     .reset_n(fclk_reset_n),
-    .fabric_valid(fabric_dat_valid),
+    .fabric_valid(fab_tx_dat_valid),
     .fabric_ready(fab_tx_dat_ready),
-    .fabric_data(fabric_dat_data),
+    .fabric_data(fab_tx_dat_data),
     .grant(grant[2]),
     .available_one(available_one[2]),
     .available_two(available_two[2]),

@@ -52,6 +52,7 @@ module dispatch (
   logic            init_flit;
   logic            active;
   logic            close;
+  logic            closed_last;
   logic            open;
   logic            empty_close;
   logic [3:0]      init_pending;
@@ -109,19 +110,30 @@ module dispatch (
   // grant and close
   // a channel is done when it holds two messages or has no further message
   // that is both written and covered by a credit
+  // closes are at least two cycles apart, the spacing of the far die's drain:
+  // a flit that opens in the cycle after a close stays open for one more, and
+  // flits without messages wait for that cycle to pass
   assign start = flit_open | turn_free;
   assign grant = {3{running & start}} & ~has_two & available_one & credit_one;
   assign further = ~has_one & available_two & credit_two;
   assign message = |grant;
-  assign credit_flit = running & ~flit_open & turn_free & credit_due & (bare_count == 3'd0);
-  assign init_flit = init_enable & turn_free & init_pending[turn];
+  assign credit_flit = running & ~flit_open & turn_free & credit_due & (bare_count == 3'd0) & ~closed_last;
+  assign init_flit = init_enable & turn_free & init_pending[turn] & ~closed_last;
   assign active = flit_open | message | credit_flit | init_flit;
-  assign close = active & ~|(grant & further);
+  assign close = active & ~|(grant & further) & ~closed_last;
   assign open = active & ~flit_open;
   assign empty_close = close & ~flit_open & ~message;
 
   assign take_init_credit = init_flit & (turn == lowest);
   assign send_credit = close & ~init_flit;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      closed_last <= 1'b0;
+    end else begin
+      closed_last <= close;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -118,7 +118,9 @@ module link_control (
   // that finish training at different times are latched together
   assign stable_short = (|stable_count[12:6]) & (candidate == port_enable);
   assign stable_long = stable_count[12];
-  assign go_init = (state == WAIT) & (stable_short | stable_long) & ((candidate & ~tx_idle) == 4'd0);
+  // the count still holds the old set's length in the cycle of a change
+  assign go_init = (state == WAIT) & (stable_short | stable_long) & (candidate == candidate_last)
+                   & ((candidate & ~tx_idle) == 4'd0);
 
   // a port of the candidate set that drops in WAIT means that the far die
   // is restarting, so credits and init flags taken from it are stale

@@ -3,6 +3,7 @@ module regfile (
   input  logic            aclk_reset_n,
   input  logic            fclk,
   input  logic            fclk_reset_n,
+  input  logic            divider_reset_n,
   input  logic            axi_awvalid,
   output logic            axi_awready,
   input  logic [11:2]     axi_awaddr,
@@ -184,15 +185,17 @@ module regfile (
 
   // fclk side
   // aclk stops during the fclk reset, so aclk_ready holds whatever it held
-  // until the first aclk edge after it, and that edge comes with the first
-  // fclk edge out of reset. The synchronizer therefore stays in reset for
-  // four fclk cycles more, by which time aclk has had at least one edge under
-  // its own reset, or has kept running with aclk_ready set.
+  // until the first aclk edge after it. The divider has a reset synchronizer
+  // of its own, so that edge is the first fclk edge that samples the
+  // divider's reset released, and ready_wait[0] rises on it. The ready
+  // synchronizer stays in reset for three fclk cycles more, by which time
+  // aclk has had an edge under its own reset, or has kept running with
+  // aclk_ready set.
   always_ff @(posedge fclk) begin
     if (!fclk_reset_n) begin
       ready_wait <= 4'd0;
     end else begin
-      ready_wait <= {ready_wait[2:0], 1'b1};
+      ready_wait <= {ready_wait[2:0], divider_reset_n};
     end
   end
 
@@ -208,12 +211,12 @@ module regfile (
   assign registers_valid = aclk_ready_seen;
 
   // aclk is fclk divided by two, so each command pulse spans two fclk
-  // cycles and its rising edge gives one. aclk stops during the fclk reset
-  // and restarts with the first fclk edge out of it, so until that edge the
-  // pulses hold their values from before the reset, or from power-up where
-  // aclk had no edge yet. The fclk side takes no edge from them until then,
-  // and the last values are taken as 0 there, so that a pulse set on that
-  // first aclk edge still gives its edge on the next fclk edge.
+  // cycles and its rising edge gives one. Until aclk's first edge after the
+  // fclk reset the pulses hold their values from before the reset, or from
+  // power-up where aclk had no edge yet. The fclk side takes no edge from
+  // them until then, and the last values are taken as 0 there, so that a
+  // pulse set on that first aclk edge still gives its edge on the next fclk
+  // edge.
   assign restart_edge = restart_pulse & ~restart_last & ready_wait[0];
   assign clear_edge = clear_pulse & ~clear_last & ready_wait[0];
 
