@@ -329,18 +329,13 @@ already, or whether the case does not hold.
        about 235 ps of hold delay at the fast corner, far beyond the
        top's 10% hold-buffer budget.
      - high
-     - Fixed. The 707 transmit valid and data inputs are captured on the
-       falling edge of fclk ahead of the existing logic, with no added
-       cycle. The three receive readies decide a read in their own cycle,
-       so they stay on the rising edge and get hold repair.
-     - Setup and hold of the routed top in clean-6's sign-off: setup met
-       at every corner (+3.8 ps at SS), and hold missed by 3.6 ps at FF
-       on 2 endpoints on other paths (``u_dispatch.tx_rsp_data[48]`` into
-       ``u_port0``). Hold is met at every corner in run top-9. Both are
-       estimates.
-       Flat timing of both netlists (``make checks-flat``, clean-6) misses
-       setup by 97.5 ps at SS on the capture registers, since it counts
-       the fabric budget from the mean fclk arrival over both levels,
-       which the ports' late flops raise (DR13). Bench run
-       ``test=latency``, 11 cycles since the band register (commit
-       3071d77), passes in clean-6.
+     - Resolved by the timing reference. The fabric port's budgets count
+       from the mean fclk arrival at the top's registers, and the fabric
+       is clocked there, so the premise of a fabric clocked from the
+       source does not hold. A falling-edge capture stage with a 70 ps
+       late offset was built first and met setup only by a few ps in
+       routed runs. It is removed, and the 707 transmit valid and data
+       inputs go straight into the rising-edge input registers at E0,
+       with ordinary hold repair, as the three receive readies had.
+     - To be measured on the first routed run of the change (the README
+       names it).

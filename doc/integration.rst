@@ -329,7 +329,7 @@ clean-5 (run port-root-route); the figures above are from before it.
 Schedule
 ~~~~~~~~
 
-``constraints/d2d_bridge_schedule.tcl`` holds four clock offsets, each
+``constraints/d2d_bridge_schedule.tcl`` holds three clock offsets, each
 against the mean fclk arrival at the top's own registers and planned at the
 slow corner. Each is the delay of a buffer chain or of one tree branch
 against another, and scales with the corner. BUFx2_ASAP7_75t_L is 0.58
@@ -349,11 +349,6 @@ of 490.9 ps at the slow corner and 312.7 ps at the fast one.
      - planned, slow and fast
      - routed, slow and fast
      - paid by
-   * - ``fabric_transmit_capture``
-     - ``u_fabric_capture.tx_*/CLK``
-     - +70 ps, +41 ps
-     - +78.8 ps and +43.7 ps, met
-     - the half cycle into the transmit buffers
    * - ``credit_return_capture``
      - ``u_credit_pool_*.return_sum*/CLK``
      - +150 ps, +87 ps
@@ -440,9 +435,11 @@ set in ``constraints/d2d_bridge_*.sdc``.
      - 0
      - 4 fF
 
-The transmit valids and data are taken on the falling edge of fclk, so the
-fabric must drive them within 400 ps of the rising edge and hold them to
-the next rising edge. ``scan_out`` has no setup check in ``func``, where it
+The fabric's budgets count from the mean fclk arrival at the top's
+registers, and the fabric's registers must be clocked at that arrival. It
+must drive its outputs within 400 ps of that rising edge and hold them to
+the next one. ``scan_en`` is timed in ``func`` against fclk, to the top's
+scan flops and the ports' fclk side. ``scan_out`` has no setup check in ``func``, where it
 is undefined. ``fclk_rst_n``, ``aclk_rst_n``, ``pclkN_rst_n`` and
 ``fdiN_pl_link_up`` are asynchronous. Each has an input delay of 0 in its
 own domain, is bounded to 1.0 ns into its synchronizer and has no hold
@@ -548,8 +545,7 @@ chain   clock               flops  run
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every flop on a chain
 inverts and no buffer does, so chains 0, 2, 4, 6 and 8, of odd length,
-return their input inverted. Chain 0 begins with the fabric capture flops,
-which take ``scan_in[0]`` on the falling edge of fclk. Chain 1 shifts on
+return their input inverted. Chain 1 shifts on
 ``aclk_out``. ``make sim-scan-top`` shifts all ten chains of the routed top
 with the routed port in each port and passes (clean-4).
 

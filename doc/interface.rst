@@ -84,10 +84,10 @@ The three channels of a direction are independent, and each keeps its own
 order. Readies and valids are 0 while fclk is in reset, without a clock
 edge. The receive data hold their last value.
 
-The inputs ``fab_tx_*_valid`` and ``fab_tx_*_data`` are sampled on the
-falling edge of fclk (``fclk fall``), and ``fab_rx_*_ready`` on the rising
-edge. Each input must change only within 400 ps after a rising edge and
-then hold until the next rising edge. A transfer takes place on the rising
+Every input is sampled on the rising edge of fclk. The fabric's budgets
+count from the mean fclk arrival at the top's registers, and the fabric's
+registers must be clocked at that arrival. Each input must change only
+within 400 ps after that rising edge and then hold until the next one. A transfer takes place on the rising
 edge that ends the cycle, as on every valid/ready pair, so a testbench must
 change these inputs just after a rising edge. An input that changes later
 than 400 ps can be taken in the wrong cycle.

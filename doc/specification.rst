@@ -280,7 +280,6 @@ credit available and the next port idle:
 ==========  ==================================================
 edge        stage
 ==========  ==================================================
-E-1 fall    fabric valid and data captured on the falling edge
 E0          fabric input register
 E1          SRAM write
 E2          grant and credit decrement, decided in the cycle
@@ -301,8 +300,10 @@ At ``u_port2`` and ``u_port3`` every stage from the port input register on
 comes one cycle later: port input register at E5, beat 0 at E8 to E9 and
 beat 2 at E10 to E11 (E9 to E10 and E11 to E12 at depths 4 to 6).
 
-The falling-edge capture takes the inputs that the fabric drives for the
-cycle that ends at E0, so it adds no cycle. The limit is 13 cycles. The
+The fabric input register takes the inputs that the fabric drives for the
+cycle that ends at E0. A flit that opens in the cycle after another flit's
+close closes one cycle later (see Dispatch), which delays its messages by
+one cycle. The limit is 13 cycles. The
 band register to the far ports (``u_band``) takes one cycle of the margin,
 since the routed top missed setup by 386.5 ps on the broadcast from
 dispatch to ``u_port3``, which spans the band in one cycle (run
@@ -358,8 +359,11 @@ grants at most one message per channel, for a channel with fewer than two
 messages in the flit, a message written into its buffer and a credit. The
 flit closes in the cycle when every channel either has two messages in it
 or has no further message that is both written into its buffer and covered
-by a credit. A stalled channel therefore never holds a flit open. The close
-travels with the last messages of the flit and carries the sequence, the
+by a credit. A stalled channel therefore never holds a flit open. Two
+closes are at least two cycles apart: a flit that opens in the cycle after
+a close cannot close in that cycle, and a credit-only or init flit does not
+open in it. At the full rate each flit takes two cycles, so the rule costs
+no rate. The close travels with the last messages of the flit and carries the sequence, the
 mask and the pending credit returns. A flit buffer that a port reports
 free on ``ctl_tx_done`` can be taken in the cycle that follows the edge on
 which the top registers the report.
@@ -447,14 +451,28 @@ the top registers its report, and its entry counts as free in the second
 cycle of the port's push, three cycles after the drain issues it. The
 port's flit after next needs that entry at its first beat, seven cycles
 after the report is registered, so the drain may push each flit at most
-four cycles after its earliest cycle. The flits of the four modules must
-therefore reach their ports within four fclk cycles of the rotation's
-timing, or a queue overflows. The band register takes one of these cycles,
-since the far ports' flits leave the sending die one cycle later, and each
-FIFO crossing adds up to one cycle that depends on its module's pclk
-phase. This is counted from the RTL. The bench's modules have equal PHY
-latency and pclk phases within one cycle, so a wider spread is not
-simulated.
+four cycles after its earliest cycle.
+
+The sending die keeps the spacing that the drain needs. Dispatch closes
+flits at least two cycles apart, and a port starts a closed flit a fixed
+number of cycles after its close, or when its previous flit ends, which
+started at least eight cycles earlier. Consecutive flits of the rotation
+therefore start on their FDIs in rotation order and at least two cycles
+apart. A receiving die accepts that stream when the paths of its four
+modules, from the sender's dispatch to the receiver's drain, differ by at
+most four cycles. A flit is then pushed at most as many cycles after its
+earliest cycle as the longest path exceeds its own, because the drain's
+two-cycle step is never shorter than the spacing of the flits, and the
+delay does not add up from flit to flit. With equal PHY latency the paths
+differ by at most three cycles: one for the band register, since the far
+ports' flits leave the sending die one cycle later, and one for the FIFO
+crossing at each end, which depends on the module's pclk phase. One cycle
+is left for a difference in PHY latency between the modules. After a
+restart a die enters ``RUN`` three cycles after it registers the report of
+the far die's last init flit. An init flit is reported from slot 0 and a
+data flit only after its eighth beat, so the drain runs before the first
+data flit behind the init flits is reported. This is counted from the RTL
+and simulated with two bridges back to back (TESTNAME).
 
 A credit-only flit takes eight cycles of one FDI, and only one is queued
 or sending at a time, so with inbound traffic alone at most one of the
@@ -505,8 +523,11 @@ release, so that its input changes only on fclk edges and every aclk
 phase lasts a whole fclk cycle. An asynchronous assertion there could
 break setup at the divider register and leave aclk metastable. aclk
 therefore stops on the third fclk edge after ``fclk_rst_n`` falls and
-restarts on the third edge after it rises, which is the first edge at
-which the rest of the fclk logic is out of reset. In ``test_mode`` the
+restarts on the third edge after it rises. That is the first edge at
+which the rest of the fclk logic is out of reset when both synchronizers
+sample the release on the same edge, and it can come one edge earlier or
+later, since each path from the pin is bounded only to a cycle. In
+``test_mode`` the
 divider's reset is masked, so aclk keeps dividing in ``shift``.
 
 ================  ===========  =========================================
@@ -558,7 +579,9 @@ side has seen the aclk-ready flag waits for it and then acts (see
 A flit that is on the FDI when ``fclk_rst_n`` or ``pclkN_rst_n`` is
 asserted is cut short. The far die drops it when its PHY takes the link
 down on ``fdi_lp_linkerror``, and counts a link down error in ``INIT`` or
-``RUN``.
+``RUN``. A port starts a flit only while its transmit FIFO's reader runs,
+as its writer sees it, and drops the rest of a flit that it is sending
+when the reader stops, so every flit on the FDI after the reset is whole.
 
 After ``pclkN_rst_n`` rises, ``fdi_lp_linkerror`` stays asserted until
 both FIFOs have restarted. With pclk edges numbered from the first one
@@ -602,17 +625,21 @@ The aclk reset synchronizer holds its output low until the second aclk edge
 after ``aclk_rst_n`` rises, so an aclk reset that falls inside an fclk
 reset still takes effect on the first aclk edges after the fclk reset.
 Since aclk stops during the fclk reset, the aclk-ready flag keeps its old
-value until the first aclk edge after the fclk reset, which comes with the
-first fclk edge out of it. The flag's fclk synchronizer is therefore held
-in reset for four fclk cycles more, and samples the flag only after aclk
-has had an edge under its own reset or has kept running. Without that wait
+value until the first aclk edge after the fclk reset. That edge comes on
+the first fclk edge that samples the divider's synchronized reset
+released, which is the first fclk edge out of the reset when both
+synchronizers release together, and one edge earlier or later when one of
+them samples ``fclk_rst_n`` in a different cycle. The fclk side marks that
+edge from the divider's synchronizer, and the flag's fclk synchronizer is
+held in reset until three fclk edges after it, so that it samples the flag
+only after aclk has had an edge under its own reset or has kept running. Without that wait
 the four-state simulation of the top's netlist showed ``fdiN_lp_linkerror``
 unknown for up to 12 samples after reset (record of run top-route-3). The
 command pulses (restart and clear) keep their old values, or their power-up
 values, until the same first aclk edge, so the fclk side takes no command
-edge before its first edge out of the fclk reset, and takes the pulses'
-last values as 0 until then; a command written on the first aclk edge
-still gives its edge on the second fclk edge. Without that mask the
+edge before that edge, and takes the pulses' last values as 0 until then.
+A command written on the first aclk edge still gives its edge on the next
+fclk edge. Without that mask the
 four-state simulation of the top's netlist showed ``fdiN_lp_linkerror``
 unknown from about 6 ns after reset (run clean-8), where an unknown pulse
 set a waiting restart. The
@@ -639,22 +666,15 @@ runs at 200 MHz, aclk at 100 MHz, ``test_mode`` and ``scan_en`` are 1 and
 the resets are inactive. The divider register is not a scan flop, so aclk
 keeps dividing in ``shift``.
 
-The fabric's transmit valids and data (707 bits) are captured on the
-falling edge of fclk, ahead of the rising-edge logic that takes them. The
-fabric drives these inputs from 0 to 400 ps after a rising edge, and the
-top's fclk is planned to reach the capture registers about 470 ps late at
-the slow corner, the most that the fabric output budget allows. Taken on
-the rising edge, each input would need about 235 ps of hold delay at the
-fast corner (an estimate), far beyond the top's hold-buffer
-budget. On the falling edge the inputs need no hold delay, and the logic
-behind a capture register has half a cycle. For their setup the capture
-registers are clocked 70 ps late (``fabric_transmit_capture`` in
-``constraints/d2d_bridge_schedule.tcl``), which the half cycle into the
-transmit buffers pays for. The three receive readies decide the receive
-buffer's read and its output register in their own cycle, which half a
-cycle cannot hold, so they are taken on the rising edge and their hold is
-repaired with delay cells. The routed results of the scheduled offsets
-are given in the design review (DR2 and R5).
+The fabric's transmit valids and data (707 bits) go straight into the
+transmit buffers' input registers (E0), and the receive readies into the
+receive buffers' read logic, all on the rising edge of fclk. The fabric
+port's budgets count from the mean fclk arrival at the top's registers,
+and the fabric's own registers are clocked at that arrival, within the
+chip's skew. The fabric drives its outputs from 0 to 400 ps after that
+edge, so the input registers need only the hold repair of an ordinary
+register path. The routed results of the scheduled offsets are given in
+the design review (DR2).
 
 The budgets at the ports give the part of the cycle that lies outside the
 level. The constraints count each one from the mean clock arrival at the
@@ -681,8 +701,8 @@ meets the band register within the top's half, and their credit returns
 reach the pools' late sum registers. Resets and link up are asynchronous
 and are bounded to one cycle into their synchronizers.
 
-The insertion targets follow from the same budgets, for a neighbor that
-is clocked from the clock's source.
+The insertion targets follow from the same budgets. The PHY is clocked
+from the clock's source and the fabric at the top's mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -694,10 +714,10 @@ is clocked from the clock's source.
      - run clean-6, slow corner
    * - fclk at the top's fabric registers
      - about 470 ps
-     - The fabric gives the outputs 1,000 - 400 - 30 = 570 ps from the
-       fclk edge at the source to the pin. About 100 ps of that goes to
-       the output register and the wire from the leg's north edge (an
-       estimate), which leaves about 470 ps.
+     - The fabric's registers are clocked at the top's mean arrival, so
+       the fabric budget does not bound it, and the chip's fclk tree
+       must reach the fabric as late. About 470 ps is the top's tree over
+       its outline, and the ports' flops are planned from it.
      - 504.3 ps, the mean of the top's registers at the tree stage
    * - fclk at the ports' flops
      - 600 ps, planned 450 to 550 ps
