@@ -82,7 +82,8 @@ Each ready is registered and is 1 while the channel's transmit buffer has
 room for two more messages. Each receive valid and data are registered.
 The three channels of a direction are independent, and each keeps its own
 order. Readies and valids are 0 while fclk is in reset, without a clock
-edge. The receive data hold their last value.
+edge. The receive data are not reset and can change on the first fclk
+edge of the reset.
 
 Every input is sampled on the rising edge of fclk. The fabric's budgets
 count from the mean fclk arrival at the top's registers, and the fabric's
@@ -199,7 +200,11 @@ register          bits   width  access  reset  reset by        meaning
 ``STATUS``        1:0    2      R       0      ``fclk_rst_n``  link state: 0 ``WAIT``, 1
                                                                ``INIT``, 2 ``RUN``, 3
                                                                ``ERROR``
-``STATUS``        7:4    4      R       0      ``fclk_rst_n``  port set, bit N for port N
+``STATUS``        7:4    4      R       0      ``fclk_rst_n``  port set, bit N for port N:
+                                                               the set latched on the last
+                                                               move to ``INIT``, also in
+                                                               ``WAIT`` and ``ERROR``, 0
+                                                               after the fclk reset
 ``STATUS``        11:8   4      R       0      ``fclk_rst_n``  bit N: port N's link is up and
                                                                both its FIFOs run
 ``ERROR_COUNT0``  7:0    8      R       0      ``fclk_rst_n``  sequence errors
@@ -232,12 +237,13 @@ the next port set is latched in ``WAIT``. An ``INIT_CREDIT`` field caps
 the credits that the init flit of the lowest port advertises for its
 channel. It is sampled when that init flit is dispatched, so a new value
 takes effect at the next ``INIT``. Free entries above the cap are not
-advertised, and later returns cover only entries that the far die's
-messages took, so the far die holds at most the cap until the next
-restart. Values above 128
+advertised, and later returns cover the entries that held messages at
+that dispatch and those that the far die's messages take, so the far die
+holds at most the cap plus the entries that held messages at the dispatch
+until the next restart. Values above 128
 act as 128, the depth of each receive buffer, and a value of 0 stops the
-channel until a restart with a larger value. The error counts saturate at
-255.
+channel only if the buffer is empty at the dispatch. The error counts
+saturate at 255.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -401,8 +407,15 @@ the cycle after its close when no other flit is sending. ``ctl_tx_done``
 pulses once for each flit that is sent or discarded.
 
 ``ctl_flush`` acts on both directions, so the top releases it before it
-dispatches init flits. A flit still filling when ``ctl_flush`` rises is
-discarded at its close. A flit has started once its beat 0 is in the
+dispatches init flits. A closed flit is discarded, not sent, if
+``ctl_flush`` is set in the cycle after its ``tx_close`` or, when later,
+in the cycle before the ``ctl_tx_done`` of the flit before it. The top
+closes an open flit in its first cycle out of ``RUN`` and keeps
+``ctl_flush`` set through ``ERROR``, but raises it only once the drain
+has issued no push for four cycles, so that flit is discarded unless a
+push was issued in the last cycle of ``RUN``, or for ``u_port0`` and
+``u_port1`` in one of the last two, in which case it can be sent. A
+flit has started once its beat 0 is in the
 transmit FIFO, and a flush does not stop a started flit. ``ctl_flush`` also
 empties the receive queue, so the top clears its count of queued flits,
 while a push under way completes. A push that the port registers in the
@@ -416,9 +429,11 @@ two cycles after it registers ``ctl_push``: the first message of each
 channel, then the second. The ``rx_`` outputs are 0 in every other
 cycle, so the top can combine the four ports with an OR.
 Credit returns of a data flit are reported from its slot 0 unless
-``ctl_flush`` is set, also for a flit that is later found in error. Those
-of an init flit are reported when the init flit is free of errors, also
-while ``ctl_flush`` is set. ``ctl_credit_*`` and ``ctl_rx_init_mask`` are
+``ctl_flush`` is set, also for a flit that is later found in error. An
+init flit free of errors is reported on ``ctl_rx_init``, with its
+credits, from its slot 0 alone, in the cycle in which a data flit's
+credits would be reported, also while ``ctl_flush`` is set.
+``ctl_credit_*`` and ``ctl_rx_init_mask`` are
 0 outside their valid cycle. An init flit is checked for sequence 0 and
 format at the port and for its mask at the top. Errors other than lap are
 not reported while ``ctl_flush`` is set, and a flit with an error is not
