@@ -77,6 +77,7 @@ code  format       slot contents
 5-7   reserved     a format error
 ====  ===========  ==================================================
 
+A slot is null when its format code is 0. A receiver ignores its content.
 A line is a header slot followed directly by its four data slots. The
 parity bit of a byte is the exclusive OR of its eight bits.
 
@@ -155,7 +156,9 @@ between be both advertised and returned, which the message model shows as
 a receive buffer written when full. An init flit is captured whenever it
 arrives in ``WAIT`` or ``INIT``, because the far die can start its
 handshake a few cycles before this die does. One that arrives in the cycle
-in which a port drops out of the candidate set is not captured.
+in which a port drops out of the candidate set is not captured. An init
+flit captured in ``WAIT`` is checked against the port set on entering
+``INIT``, and a wrong mask is then a port mask error.
 
 Data flits are numbered from 1 after the init, modulo 256, and are dealt
 to the ports of the set in rotation from the lowest-numbered one. A port
@@ -432,8 +435,12 @@ and depths 4 to 6 add one cycle at each of the four FIFO crossings, so the
 loop is at most 49 + 2L cycles. At one message per cycle a channel holds
 one credit for each cycle of the loop, so the 128 entries sustain the full
 rate up to L = 39. When no messages flow back, the returns ride on
-credit-only flits, which adds the wait for a count of 8 and for the
-previous credit-only flit to leave its port. The bench's PHY model has
+credit-only flits. At the full rate a count reaches 8 before the previous
+credit-only flit has left its port, so one closes every 14 cycles, or 15
+after one at a far port. An entry freed in the cycle of a close waits for
+the next, so the segment from the freed entry to the close takes up to 16
+cycles instead of 2, the loop is at most 63 + 2L cycles, and the full rate
+holds up to L = 32 with traffic one way. The bench's PHY model has
 L = 3 and its far die is a behavioral model, so the sustained rate of
 100% (``test=workload``, run clean-6) does not measure this margin, and no
 bench run measures the rate with traffic one way only.
