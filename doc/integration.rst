@@ -506,9 +506,11 @@ the specification's.
 ===============  ==========  ====================================================
 reset            min length  while asserted
 ===============  ==========  ====================================================
-``fclk_rst_n``   10 fclk     fabric readies and valids 0 and every
-                 cycles      ``fdiN_lp_linkerror`` 1 at once, ``aclk_out``
-                             stopped from the third fclk edge
+``fclk_rst_n``   10 fclk     fabric readies and valids 0 at once, every
+                 cycles      ``fdiN_lp_linkerror`` 1 from the third pclk edge
+                             after the first fclk edge of the reset, or the
+                             fourth when a synchronizer misses the change,
+                             ``aclk_out`` stopped from the third fclk edge
 ``pclkN_rst_n``  8 pclkN     ``fdiN_lp_valid`` 0 and ``fdiN_lp_linkerror`` 1 at
                  cycles      once
 ``aclk_rst_n``   4 aclk      AXI4-Lite valids and readies 0 at once, registers at
