@@ -402,8 +402,8 @@ fclk edge of the reset, since they are 0 outside their valid cycle.
 
 The top sends at most one message of each channel per cycle and at most two
 of each channel per flit, and never opens a flit at a port without a free
-flit buffer. A port has two flit buffers. A closed flit starts sending in
-the cycle after its close when no other flit is sending. ``ctl_tx_done``
+flit buffer. A port has two flit buffers. A closed flit starts sending two
+cycles after its ``tx_close`` when no other flit is sending. ``ctl_tx_done``
 pulses once for each flit that is sent or discarded.
 
 ``ctl_flush`` acts on both directions, so the top releases it before it

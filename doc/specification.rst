@@ -228,8 +228,9 @@ brings the far die into ``ERROR`` within a few cycles.
 Messages in the transmit and receive buffers are kept through an error.
 Messages that dispatch has read out of a transmit buffer are lost unless
 the far die drained their flit before the error. A flit whose beat 0 is in
-the transmit FIFO is completed, and flits that have not started are
-discarded. A received flit is written into the receive buffers whole or
+the transmit FIFO is completed. Flits that have not started by the time
+the port's flush is set are discarded, and a flit closed in the last
+cycles of ``RUN`` can start before that (see :doc:`interface`). A received flit is written into the receive buffers whole or
 not at all. A data flit that a port is still receiving when its flush
 rises is dropped, and the credit returns that it reported from its first
 beat reach a pool that is held at 0. Since both dies deal and drain in
