@@ -222,6 +222,7 @@ set watched {
   port3_transmit -to u_port3/tx_*
   credit_pool -to u_credit_pool_*.pool*/D
   return_bus -from u_port*/rx_*
+  scan_enable -to u_port*/scan_en
 }
 foreach {label option pattern} $watched {
   puts "== $label"
