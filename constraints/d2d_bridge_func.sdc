@@ -7,9 +7,9 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/d2d_bridge_common.sdc
 
 # scan_en is timed against fclk. Its sinks in the ports' pclk domains are
-# asynchronous to fclk, and each port times its own part of the net against
-# pclk at its scan_en pin, so the top drops only that clock pair.
-set_false_path -from [get_ports scan_en] -to [get_clocks {pclk0 pclk1 pclk2 pclk3}]
+# asynchronous to fclk, so that part is bounded to one period, as the ports
+# bound their own crossings.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {pclk0 pclk1 pclk2 pclk3}]
 
 # scan_out is undefined in the functional mode (doc/interface.rst, top
 # ports): the tester samples it only in scan shift, whose constraints time it
