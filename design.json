@@ -85,7 +85,9 @@
       "+test=ports",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=late_link",
+      "+test=reset_flit"
     ]
   },
   "spec": "doc/specification.rst",

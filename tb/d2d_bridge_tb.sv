@@ -351,9 +351,37 @@ module d2d_bridge_tb;
       report_failure("axi handshake output set while aclk is in reset");
   end
 
+  // With whole_flits set, lp_valid must carry whole flits: a burst starts with
+  // a flit header, every eighth beat of it is one, and only a pclk reset may
+  // end it early. A beat of data or null slots has no valid header.
+  logic       whole_flits = 1'b0;
+  int         burst_beats[4] = '{0, 0, 0, 0};
+  logic [3:0] burst_reported = 4'b0;
+
+  function automatic logic flit_header(logic [255:0] beat);
+    if (beat[15:13] != 0 || beat[63:61] != 0 || beat[127:88] != 0 || beat[12:9] == 0) return 1'b0;
+    for (int slot = 1; slot < 16; slot++) if (beat[16 + 3*(slot-1) +: 3] > FORMAT_DATA) return 1'b0;
+    return beat[16 + 3*14 +: 3] == FORMAT_NULL;
+  endfunction
+
   for (genvar port = 0; port < 4; port++) begin : g_port_check
     always @(posedge pclk[port]) begin
       #0.02;
+      if (dut_lp_valid[port]) begin
+        if (whole_flits && burst_beats[port] % 8 == 0 && !flit_header(dut_lp_data[port])
+            && !burst_reported[port]) begin
+          report_failure($sformatf("module %0d: beat %0d of a burst of lp_valid is no flit header, lp_linkerror %b",
+                                   port, burst_beats[port], dut_lp_linkerror[port]));
+          burst_reported[port] = 1'b1;
+        end
+        burst_beats[port]++;
+      end else begin
+        if (whole_flits && pclk_rst_n[port] && burst_beats[port] % 8 != 0 && !burst_reported[port])
+          report_failure($sformatf("module %0d: lp_valid for %0d cycles, not whole flits, with lp_linkerror %b",
+                                   port, burst_beats[port], dut_lp_linkerror[port]));
+        burst_beats[port] = 0;
+        burst_reported[port] = 1'b0;
+      end
       if (checks_enable && !pclk_rst_n[port] && (dut_lp_valid[port] || !dut_lp_linkerror[port]))
         report_failure($sformatf("module %0d: lp_valid %b and lp_linkerror %b in pclk reset", port,
                                  dut_lp_valid[port], dut_lp_linkerror[port]));
@@ -605,6 +633,10 @@ module d2d_bridge_tb;
   // set for one pclk cycle after the last beat of a flit from the dut
   logic [3:0] lp_flit_end = 4'b0;
 
+  // cycle in which beat 0 of an init flit left the dut, the first one since
+  // the value was last set to -1
+  longint init_departure = -1;
+
   for (genvar port = 0; port < 4; port++) begin : g_monitor
     int    lp_beat = 0;
     int    pl_beat = 0;
@@ -616,6 +648,7 @@ module d2d_bridge_tb;
       if (dut_lp_valid[port]) begin
         lp_flit[256*lp_beat +: 256] = dut_lp_data[port];
         beat_time[lp_beat] = $realtime - period_ns;
+        if (lp_beat == 0 && dut_lp_data[port][0] && init_departure < 0) init_departure = cycle_count;
         if (lp_beat == 0 && !dut_lp_data[port][0] && dut_lp_data[port][60:16] == 0) begin
           if (checks_enable && credit_only_overlap(port))
             report_failure($sformatf("credit-only flit on module %0d while another is sending", port));
@@ -2061,6 +2094,110 @@ module d2d_bridge_tb;
     end
   endtask
 
+  // Every port enabled and links 0, 1 and 3 up, then link 2 up gap cycles
+  // later. The set changes when link 2 comes up, so the state must stay out
+  // of INIT for 64 cycles after that, by STATUS and by the first init flit,
+  // and then reach RUN with all four ports.
+  localparam int SHORT_WAIT_CYCLES = 64;
+
+  task automatic test_late_link();
+    int gaps[12] = '{10, 30, 45, 60, 65, 70, 85, 100, 120, 150, 180, 200};
+    power_on();
+    set_sinks(100, 100);
+    set_sources(3'b111, 3'b111, 50);
+    wait_cycles(200);
+    foreach (gaps[index]) late_link(gaps[index]);
+  endtask
+
+  task automatic late_link(int gap);
+    int earlier[8];
+    longint start;
+    longint first_up;
+    longint last_up;
+    longint init_seen;
+    logic [31:0] status;
+
+    read_counts(earlier);
+    link_drop = 4'hf;
+    wait_cycles(100);
+    init_departure = -1;
+
+    // both drops end gap cycles apart, and each link then trains for the same time
+    link_drop = 4'b0100;
+    start = cycle_count;
+    fork
+      begin
+        wait_cycles(gap);
+        link_drop = 4'b0000;
+      end
+      begin
+        while (dut_pl_link_up != 4'b1011 && cycle_count - start < 200) @(posedge fclk);
+        first_up = cycle_count;
+      end
+    join
+    while (dut_pl_link_up != 4'hf && cycle_count - start < 400) @(posedge fclk);
+    last_up = cycle_count;
+
+    // the state may reach RUN before this die's own init flits have left
+    init_seen = -1;
+    while (cycle_count - last_up < 400) begin
+      read_register(REG_STATUS, status);
+      if (status[1:0] == STATE_INIT && init_seen < 0) init_seen = cycle_count;
+      if (status[1:0] == STATE_RUN) break;
+    end
+    while (init_departure < 0 && cycle_count - last_up < 400) @(posedge fclk);
+    $display("link 2 up %0d cycles after the others: STATUS INIT %0d cycles and init flit %0d cycles after it",
+             last_up - first_up, init_seen - last_up, init_departure - last_up);
+    if (init_departure < 0)
+      report_failure($sformatf("link 2 up %0d cycles after the others: no init flit sent", last_up - first_up));
+    else if ((init_seen >= 0 && init_seen - last_up < SHORT_WAIT_CYCLES)
+             || init_departure - last_up < SHORT_WAIT_CYCLES)
+      report_failure($sformatf("link 2 up %0d cycles after the others: INIT %0d and init flit %0d cycles after it",
+                               last_up - first_up, init_seen - last_up, init_departure - last_up));
+    wait_run(4'hf, 2000);
+    wait_cycles(200);
+    expect_counts($sformatf("link 2 up %0d cycles late", last_up - first_up), earlier, ERROR_LINKDOWN);
+  endtask
+
+  // Each module reset for 8 pclk cycles at each beat of a flit, under full
+  // load. A flit cut by the reset may end early, but after the release every
+  // burst of lp_valid must be whole flits.
+  localparam int PCLK_RESET_CYCLES = 8;
+
+  task automatic test_reset_flit();
+    for (int port = 0; port < 4; port++) phase_ps[port] = port * int'(period_ns * 250.0);
+    power_on();
+    set_sinks(100, 100);
+    set_sources(3'b111, 3'b111, 0);
+    wait_cycles(200);
+    whole_flits = 1'b1;
+    for (int index = 0; index < 32; index++) begin
+      int earlier[8];
+      int port;
+      int beat;
+      longint start;
+      port = index % 4;
+      beat = (index / 4 + port) % 8;
+      read_counts(earlier);
+      start = cycle_count;
+      do begin
+        @(posedge pclk[port]);
+        #0.02;
+      end while ((burst_beats[port] == 0 || (burst_beats[port] - 1) % 8 != beat) && cycle_count - start < 200);
+      if (burst_beats[port] == 0 || (burst_beats[port] - 1) % 8 != beat)
+        report_failure($sformatf("module %0d: no flit at beat %0d under full load", port, beat));
+      #(period_ns * 0.21);
+      assert_pclk_reset(port);
+      repeat (PCLK_RESET_CYCLES) @(posedge pclk[port]);
+      #(period_ns * 0.23);
+      pclk_rst_n[port] = 1'b1;
+      wait_run(4'hf, 2000);
+      expect_counts($sformatf("pclk%0d reset at beat %0d", port, beat), earlier, ERROR_LINKDOWN);
+      wait_cycles(20 + random_int(40));
+    end
+    whole_flits = 1'b0;
+  endtask
+
   // watchdog
   initial begin
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
@@ -2096,6 +2233,8 @@ module d2d_bridge_tb;
       "ports": test_ports();
       "errors": test_errors();
       "random": test_random();
+      "late_link": test_late_link();
+      "reset_flit": test_reset_flit();
       default: report_failure($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
