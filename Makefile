@@ -1,12 +1,21 @@
 SHELL := /bin/bash
 THREADS ?= 6
 
-.PHONY: all test lint model bench signoff-ci early ci clean-build signoff signoff-runs signoff-sims signoff-top FORCE
+.PHONY: all test tests-rtl lint model bench signoff-ci early ci clean-build signoff signoff-runs signoff-sims signoff-top FORCE
 
 all: port-place top-place
 
 # project tests: the command that CI and the README name
-test: bench-ci flow-ci
+test: bench-ci tests-rtl flow-ci
+
+# testbenches outside the sign-off bench: the port at two FIFO depths, a pclk
+# reset in mid-flit, two bridges back to back, and two reset races
+tests-rtl:
+	tests/run_fifo_depth.sh
+	tests/run_port_reset_flit.sh
+	tests/run_bridge_pair.sh
+	tests/run_command_release.sh
+	tests/run_reset_access.sh
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-LATCH --top-module d2d_bridge \
