@@ -480,7 +480,8 @@ restart a die enters ``RUN`` three cycles after it registers the report of
 the far die's last init flit. An init flit is reported from slot 0 and a
 data flit only after its eighth beat, so the drain runs before the first
 data flit behind the init flits is reported. This is counted from the RTL
-and simulated with two bridges back to back (TESTNAME).
+and simulated with two bridges back to back
+(``tests/run_bridge_pair.sh``).
 
 A credit-only flit takes eight cycles of one FDI, and only one is queued
 or sending at a time, so with inbound traffic alone at most one of the
