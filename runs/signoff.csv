@@ -1,7 +1,7 @@
 name,figure,value
-d2d_bridge,bench_busy_tx_latency_cycles,11
+d2d_bridge,bench_busy_tx_latency_cycles,12
 d2d_bridge,bench_credit_latency_cycles,8
-d2d_bridge,bench_cycles,5290
+d2d_bridge,bench_cycles,5292
 d2d_bridge,bench_stalled_rate_pct,100
 d2d_bridge,bench_sustained_rate_pct,100
 d2d_bridge,bench_tx_latency_cycles,11
@@ -18,9 +18,9 @@ d2d_bridge,setup_slack_ns,-0.00833
 d2d_bridge,synth_cells,13574
 d2d_bridge,timed_endpoints,35567
 d2d_bridge,wire_length_um,1.00726e+06
-d2d_port,bench_busy_tx_latency_cycles,11
+d2d_port,bench_busy_tx_latency_cycles,12
 d2d_port,bench_credit_latency_cycles,8
-d2d_port,bench_cycles,5290
+d2d_port,bench_cycles,5292
 d2d_port,bench_stalled_rate_pct,100
 d2d_port,bench_sustained_rate_pct,100
 d2d_port,bench_tx_latency_cycles,11
