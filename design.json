@@ -85,9 +85,7 @@
       "+test=ports",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=late_link",
-      "+test=reset_flit"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1352,6 +1352,9 @@ module d2d_bridge_tb;
     wait_cycles(200);
 
     reset_access();
+
+    // pclk resets in mid-flit, from a fresh power-on
+    test_reset_flit();
   endtask
 
   // Long pclk resets, each released one cycle later than the one before. The
@@ -1723,6 +1726,9 @@ module d2d_bridge_tb;
     staggered_link_up();
     enable_order();
     unequal_enables();
+
+    // links that come up one after another, from a fresh power-on
+    test_late_link();
   endtask
 
   // Restarts of a lone port under full load, each issued one cycle later after
