@@ -1953,6 +1953,43 @@ module d2d_bridge_tb;
     wait_cycles(200);
   endtask
 
+  // Port 0's init flit is lost again, and the far die deals nine data flits of
+  // one request each. Port 0 queues its first two and takes the third as an
+  // overflow error, while ports 1 to 3 hold two each and stay within their queues.
+  task automatic init_lost_overflow();
+    int earlier[8];
+    int early;
+    int dealt;
+    int sent;
+    longint start;
+    quiesce(2000);
+    read_counts(earlier);
+    early = u_far.early_data_flits;
+    u_far.fault_port = 0;
+    u_far.fault_kind = FAULT_INIT_LOST;
+    write_register(REG_COMMAND, 32'h1);
+    start = cycle_count;
+    while (u_far.state == STATE_RUN && cycle_count - start < 200) @(posedge fclk);
+    while (u_far.state != STATE_RUN && cycle_count - start < 1500) @(posedge fclk);
+    dealt = u_far.flits_sent;
+
+    // one flit per request
+    while (u_far.early_data_flits < early + 3 && u_far.state == STATE_RUN && cycle_count - start < 3000) begin
+      sent = u_far.flits_sent;
+      send_messages(1, CHANNEL_REQ, 1);
+      while (u_far.flits_sent == sent && cycle_count - start < 3000) @(posedge fclk);
+    end
+    if (u_far.early_data_flits != early + 3 || u_far.flits_sent - dealt != 9)
+      report_failure($sformatf("%0d data flits dealt with %0d on the port whose init flit was lost, expected 9 and 3",
+                               u_far.flits_sent - dealt, u_far.early_data_flits - early));
+
+    wait_run(4'hf, 3000);
+    expect_counts("third data flit ahead of its port's init flit", earlier, ERROR_OVERFLOW);
+    set_sinks(90, 90);
+    set_sources(3'b111, 3'b111, 20);
+    wait_cycles(200);
+  endtask
+
   // a restart answered OKAY must act: STATUS shows ERROR, then the link comes
   // back
   task automatic expect_restart(input string what, input logic [1:0] response, input bit far_drops);
@@ -2050,6 +2087,7 @@ module d2d_bridge_tb;
     inject(FAULT_MISSING_FLIT, 0, ERROR_TIMEOUT, 1'b0, 2000);
     inject(FAULT_INIT_MISSING, 1, ERROR_TIMEOUT, 1'b1, INIT_TIMEOUT_CYCLES + 1000);
     init_lost_restart();
+    init_lost_overflow();
 
     // overflow: responses sent past their credits into a stalled buffer
     for (int channel = 0; channel < 3; channel++) u_sink_in.ready_percent[channel] = channel == CHANNEL_RSP ? 0 : 90;
