@@ -4,13 +4,14 @@ Bench: mutants and their survivors
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic, and the bench must catch 85% and 70% of them. The top's figures are
 from ``signoff run --only bench,mutants -j 4`` on commit 55d8c2d, the port's
-from the same run on the bench that first catches port mutant 20 (below).
+from the same run with ``-j 3`` on commit df820a7, whose bench first catches
+port mutant 109 (below).
 
 =========  ==============  ===========  ========
 level      all modules     control      time
 =========  ==============  ===========  ========
 top        27 of 30        19 of 20     449 s
-port       29 of 30        17 of 20     not kept
+port       29 of 30        18 of 20     209 s
 =========  ==============  ===========  ========
 
 Before the run ``test=ports`` restarted a lone port at every cycle offset
@@ -96,3 +97,25 @@ when the model's delay was set one cycle above what the check allows.
 The test rests on a PHY that holds the link after ``lp_linkerror``, which
 the specification allows but does not require. There is no test at FIFO
 depths 4 to 6, since the bench cannot override the port's parameters.
+
+Port mutant 109
+---------------
+
+The mutant clears ``taken`` of the push entry in every cycle instead of in
+the second cycle of its push. ``taken`` is read only at a first beat, and
+there it differs only when both queue entries of the port are held, which
+is the overflow case. In ``RUN`` the spacing that the sending die keeps
+leaves the drain time to free an entry before the next flit, and the
+overflow step of ``test=errors`` fills a receive buffer, not a port's queue,
+so no bench run reached that case.
+
+In ``INIT`` the drain pushes nothing, so a port whose init flit was lost
+queues the data flits that reach it, and the third is an overflow error.
+``test=errors`` now loses the init flit of port 0 once more and has the far
+die deal nine data flits of one request each, three to port 0 and two to
+each other port. It expects the overflow count alone to rise. With the
+mutant the third flit at port 0 is taken into the entry that still holds
+the first, no error is raised, and the link stays in ``INIT`` until the init
+timeout. The run then fails with "link not in RUN after 3000 cycles" and
+"overflow count 0, expected 1". The count of dealt flits was seen to fail
+when the far die stopped at two flits on port 0.
