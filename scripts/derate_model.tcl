@@ -254,8 +254,12 @@ proc derate_model {model {delays late}} {
   set ::bounded [lmap name [bounded_inputs] {expr {[dict exists $::model_checks $name] ? $name : [continue]}}]
   unset_input_delay [all_inputs]
   unset_output_delay [all_outputs]
+  # scan_en has checks on fclk and on each pclk, and its delay stays on
+  # fclk, which its reference pin is on: another clock is refused there
   dict for {pin types} $::model_checks {
-    set_input_delay 0 -clock [get_clocks [lindex [dict keys [lindex [dict values $types] 0]] end]] [get_ports $pin]
+    set clocks [dict keys [lindex [dict values $types] 0]]
+    set clock [expr {"fclk" in $clocks ? "fclk" : [lindex $clocks end]}]
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $pin]
   }
   set ::derated_slacks {}
   foreach slew $::check_slews {
