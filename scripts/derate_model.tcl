@@ -254,12 +254,15 @@ proc derate_model {model {delays late}} {
   set ::bounded [lmap name [bounded_inputs] {expr {[dict exists $::model_checks $name] ? $name : [continue]}}]
   unset_input_delay [all_inputs]
   unset_output_delay [all_outputs]
-  # scan_en has checks on fclk and on each pclk, and its delay stays on
-  # fclk, which its reference pin is on: another clock is refused there
+  # The top's scan_en has checks on fclk and on each pclk, and its
+  # constraints give it a reference pin on fclk alone, so a delay on a pclk
+  # is refused there and the delay goes on fclk.
   dict for {pin types} $::model_checks {
-    set clocks [dict keys [lindex [dict values $types] 0]]
-    set clock [expr {"fclk" in $clocks ? "fclk" : [lindex $clocks end]}]
-    set_input_delay 0 -clock [get_clocks $clock] [get_ports $pin]
+    set clock [lindex [dict keys [lindex [dict values $types] 0]] end]
+    if {[catch {set_input_delay 0 -clock [get_clocks $clock] [get_ports $pin]} message]} {
+      if {![string match "*reference pin*" $message]} { error $message }
+      set_input_delay 0 -clock [get_clocks fclk] [get_ports $pin]
+    }
   }
   set ::derated_slacks {}
   foreach slew $::check_slews {
