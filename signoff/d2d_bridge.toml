@@ -67,6 +67,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# the credit return sum registers are clocked late by the skew schedule
+# (constraints/d2d_bridge_schedule.tcl); scan_en makes them registers on a
+# port path
+[[timing.offset]]
+name = ["u_credit_pool_*.return_sum*"]
+reason = "scheduled 150 ps late so that the far ports' credit returns cross the band and the four-way sum in the half cycle after the ports' output budget; their path into the pool pays for it"
+
 # resets and link status from outside, into the top's synchronizers and the
 # ports' own
 [[crossing]]
