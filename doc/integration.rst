@@ -539,17 +539,17 @@ dividing while shifting.
 ======  ==================  =====  =================================
 chain   clock               flops  run
 ======  ==================  =====  =================================
-0       fclk, the top       4,971  clean-4, ``scan_chains.txt``
-1       aclk, the top       106    clean-4, ``scan_chains.txt``
-2 + 2N  fclk, ``u_portN``   8,935  clean-4, ``scan_chains.txt``
-3 + 2N  pclkN, ``u_portN``  1,312  clean-4, ``scan_chains.txt``
+0       fclk, the top       4,266  top-11, ``scan_chains.txt``
+1       aclk, the top       106    top-11, ``scan_chains.txt``
+2 + 2N  fclk, ``u_portN``   8,935  top-11, ``scan_chains.txt``
+3 + 2N  pclkN, ``u_portN``  1,312  top-11, ``scan_chains.txt``
 ======  ==================  =====  =================================
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every flop on a chain
-inverts and no buffer does, so chains 0, 2, 4, 6 and 8, of odd length,
+inverts and no buffer does, so chains 2, 4, 6 and 8, of odd length,
 return their input inverted. Chain 1 shifts on
 ``aclk_out``. ``make sim-scan-top`` shifts all ten chains of the routed top
-with the routed port in each port and passes (clean-4).
+with the routed port in each port and passes (top-11).
 
 Estimates
 ---------

@@ -763,3 +763,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 0 router violations, deck clean (230 of 1,148 windows)
      - 4,394.1 and the macros
      - make_signoff_top10.rst
+   * - top-11
+     - both
+     - the RTL change of f8f8893 and b8183f3, both levels rebuilt from an empty build in a fresh clone through the steps of ``make signoff``, port 6 threads, top 12; port SIGNOFF PASS; top open on setup (scan_en into the ports, 5 endpoints), slew (2 pins), 5 router shorts, the clocks check (passes once the schedule's registers are named), hold share, schedule offsets and die area
+     - -471.2 (signoff, SS); port +0.2
+     - -1,476
+     - +2.0 (signoff, FF); port +3.2
+     - 114
+     - top: 5 router shorts on M5, deck clean; port: 0, deck clean
+     - 4,173.3 and the macros; port 6,704.9
+     - make_signoff_top11.rst

@@ -5,19 +5,19 @@ d2d_bridge,bench_cycles,5292
 d2d_bridge,bench_stalled_rate_pct,100
 d2d_bridge,bench_sustained_rate_pct,100
 d2d_bridge,bench_tx_latency_cycles,11
-d2d_bridge,cell_area_um2,4444.23
+d2d_bridge,cell_area_um2,4173.31
 d2d_bridge,core_area_um2,111249
 d2d_bridge,die_area_um2,111465
-d2d_bridge,excepted_endpoints,56
-d2d_bridge,exceptions,6
-d2d_bridge,hold_slack_ns,0.002138
+d2d_bridge,excepted_endpoints,60
+d2d_bridge,exceptions,7
+d2d_bridge,hold_slack_ns,0.002015
 d2d_bridge,max_delays_ns,1
 d2d_bridge,period_ns,1
 d2d_bridge,power_mw,270.676
-d2d_bridge,setup_slack_ns,-0.00833
-d2d_bridge,synth_cells,13574
-d2d_bridge,timed_endpoints,35567
-d2d_bridge,wire_length_um,1.00726e+06
+d2d_bridge,setup_slack_ns,-0.471216
+d2d_bridge,synth_cells,12264
+d2d_bridge,timed_endpoints,37134
+d2d_bridge,wire_length_um,980536
 d2d_port,bench_busy_tx_latency_cycles,12
 d2d_port,bench_credit_latency_cycles,8
 d2d_port,bench_cycles,5292

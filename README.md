@@ -12,53 +12,75 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top d2d_bridge, run top-10](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run top-11](runs/d2d_bridge_route.png)
 
 **Release 1.0** is the design of commit 6674725, built by run clean-8,
 `make signoff` from a clean checkout of that commit on an empty machine
 ([runs/make_signoff_clean8.rst](runs/make_signoff_clean8.rst)). The design
-has changed since: commit fd3c9c0 changes the register file, for the
-four-state reset miss of release 1.0, and the top's clock tree, and
-commit 430be31 changes the top's flow (the clock gates' branches and early
-leaf nets delayed to the mean, the scan_in wires repeated, the capture
-chains and the divider's offset planned from the routed result of run
-top-9). The figures below come from run **top-10**, `make signoff` of
-430be31 with clean-8's port build, since no input of the port has changed
-([runs/make_signoff_top10.rst](runs/make_signoff_top10.rst)). Its top was
-placed from top-9's scan stage and judged at global route before the run
-went on from there in the same checkout. It is not a release run. Neither
-release 1.0 nor the current design is **signed off**; the open items stand
-in [signoff/pending](signoff/pending) with their figures.
+has changed since: commit fd3c9c0 changes the register file and the top's
+clock tree, commit 430be31 the top's flow, and commits f8f8893 and b8183f3
+the RTL of both levels, their constraints and the top's flow (see RTL
+freeze below). The figures below come from run **top-11**, which rebuilt
+both levels from an empty build in a fresh clone, through the steps of
+`make signoff` run one after another; its top is the design of commit
+4448093, and its sign-off runs read the bench and records of later commits,
+which change neither the RTL nor the flow
+([runs/make_signoff_top11.rst](runs/make_signoff_top11.rst)). It is not a
+release run. Neither release 1.0 nor the current design is **signed off**;
+the open items stand in [signoff/pending](signoff/pending) with their
+figures.
 
-- The port `d2d_port` is clean-8's: its sign-off in top-10 gives **SIGNOFF
-  PASS** (27 checks): setup +7.6 ps, hold +2.1 ps, no slew miss, deck,
-  LVS, IR drop and clocks clean.
-- The top `d2d_bridge` routes with no violation and passes structure,
-  equivalence, LVS, power, IR drop, clocks (every register on a port path
-  within 31.2 ps of the mean), the bench (19 runs), coverage, mutants,
-  gate simulation and the rest listed below; hold is met at every corner.
-  It stays open on setup at SS, -8.3 ps on 49 endpoints (-33.8 ps in
-  all), the fabric's transmit inputs into their falling-edge capture
-  registers, on one slew pin at 321 ps (320 allowed) and on the die area
-  goal. Its sign-off reads FAIL only because the pending row of the
-  clocks check, which now passes, was still listed; the row is removed.
-- The own scripts pass on the port's utilization, channels, hold buffer
-  shares (port 6.1%, top 9.8%), SLVT share, aclk insertion (372.0 ps),
-  skew within each level (top fclk 66.1 ps, each port 79.8 ps), skew
-  across the levels (94.2 ps at SS, 88.9 ps at FF), every schedule offset
-  at both corners, flat hold at both corners in both modes, scan shift
-  through every chain and the four-state reset of the RTL and of both
-  levels' netlists. They miss on the top's utilization over the L
-  (23.5%), fclk at the flops of `u_port0` and `u_port1` (600.7 and 600.1
-  ps against 600), flat setup in func (-21.7 ps at SS, -2.8 ps at FF, on
-  the same transmit inputs) and the views check (the top's ten fast lines
-  end at AXI4-Lite inputs, to which its view gives no arc).
-- Against top-9: the clocks check, the top's fclk skew (91.9 to 66.1 ps),
-  the skew across the levels (129.0 to 94.2 ps) and the schedule offsets
-  went from missing to passing; the top's setup went from -24.1 ps on
-  `scan_in[8]` to -8.3 ps on the transmit capture inputs, whose offset
-  now comes out at +76.8 ps against +70 planned, where +100.3 ps in
-  top-9 met them.
+- The port `d2d_port` gives **SIGNOFF PASS** (27 checks): setup +0.2 ps,
+  hold +3.2 ps, no slew miss, deck, LVS, IR drop and clocks clean.
+- The top `d2d_bridge` passes structure, equivalence, crossings, LVS,
+  power, IR drop, the bench (12 runs), coverage, mutants, gate simulation
+  and the rest listed below, and hold is met at every corner. It fails
+  on setup, slew, routing and clocks:
+  - Setup at SS misses by 471.2 ps on the paths from `scan_en` into the
+    four ports' `scan_en` pins (5 of 18,978 endpoints, the fifth a band
+    register's SE pin at -1.4 ps). These paths were not timed before
+    `scan_en` was freed in `func`. The port's own budget lets its
+    internal `scan_en` tree take most of the cycle, so its view requires
+    the signal at its pin 591 to 615 ps after the source edge, while the
+    top's budget launches it at 689 ps (the mean of 489 ps plus 200 ps).
+  - Two pins of one net break the slew limit (386.6 ps), at a buffer of
+    the ECO stage's slew repair.
+  - The detailed router left 5 shorts on M5 between band nets and the
+    ports' obstructions, which the ECO stage does not route again.
+  - The clocks check counts the 24 credit return sum registers, scheduled
+    150 ps late, as registers on a port path, since `scan_en` now reaches
+    them: 165.8 ps from the mean. The schedule's entry is now named in
+    `signoff/d2d_bridge.toml`, and `signoff run --only clocks` with it
+    on top-11's databases passes (16 of 16 items).
+  - The record fails, since the top's figures moved (cell area 4,173.3
+    um2, was 4,444.2, with the capture stage gone); its rows were renewed
+    from top-11 by `signoff run --record` on the checks that give them.
+- The own scripts pass on the port's utilization (58.4%), channels, hold
+  buffer share of the port (5.3%), SLVT shares, IR sums (1.18% and
+  1.69%), skew within each level (top fclk 58.7 ps, each port 68.2 ps),
+  skew across the levels (99.7 ps at SS, 77.0 ps at FF), fclk at the
+  ports' flops (589.0 to 593.1 ps, within 600 ps for the first time),
+  aclk (368.7 ps), pclk (218.8 ps), flat hold at both corners in both
+  modes, flat shift, scan shift through every chain and the four-state
+  reset of the RTL and of both levels' netlists. They miss on the top's
+  hold buffer share (14.2% against 10%; 901 of its 5,789 hold cells sit
+  on the fabric's transmit inputs, which the rising-edge registers at E0
+  now take), flat setup in `func` (-585.1 ps at SS, -154.8 ps at FF, the
+  same `scan_en` paths traced into the ports' flops), three schedule
+  offsets at SS (credit return +169.8 ps for +150, macros -23.8 ps for
+  -45, divider -281.8 ps for -320) and the divider's at FF (-162.3 ps for
+  -185), since the top's registers routed about 96 ps earlier than the
+  tree stage's estimate, and on the top's utilization over the L (23.1%).
+  The views check was not run on top-11: the top's view script stopped
+  on `scan_en`, whose constraints put its reference pin on fclk, so the
+  derate step's delay on a pclk was refused. Commit 3e24e1a mends the
+  script after the run. Neither `make handoff` nor the views check has
+  been run with the mended script.
+- Against top-10: fclk at the ports' flops now passes, the fabric's
+  transmit inputs meet setup, and the clocks check's own items pass once
+  the schedule's registers are named; the top's setup, hold share, flat
+  setup and schedule offsets now miss, all but the offsets on paths that
+  the RTL change made (the `scan_en` budget and the E0 registers' hold).
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -81,99 +103,116 @@ when aclk restarts, since until then the command pulses hold their values
 from before the reset or from power-up. The reason is a failing test: the
 four-state reset simulation of the top's netlist showed
 `fdiN_lp_linkerror` unknown after reset in run clean-8, where an unknown
-pulse set a waiting restart that f0bdc2e had made possible. The port's
-RTL is unchanged since 712862d.
+pulse set a waiting restart that f0bdc2e had made possible. A fourth
+change, at commits f8f8893 (the port) and b8183f3 (the top), mends four
+faults, each with a test that failed on the old RTL and passes now:
+
+- Dispatch closes flits at least two cycles apart, the spacing of the far
+  die's drain. Two bridges back to back overflowed a receive queue under
+  legal traffic (`tests/run_bridge_pair.sh`, 9 of 28 runs failed).
+- `WAIT` takes a set only when it equals the last cycle's, since the
+  stable count still held the old set's length in the cycle of a change
+  (bench `test=late_link`).
+- A port starts a flit only while its transmit FIFO's reader runs and
+  drops the rest of a flit cut by a pclk reset, so that no tail beat
+  reaches the FDI after the reset (bench `test=reset_flit`,
+  `tests/run_port_reset_flit.sh`).
+- The fclk side takes no command edge before aclk's first edge after an
+  fclk reset, which it now reads from the divider's own synchronizer
+  (`tests/run_command_release.sh`).
+
+The same commit takes the fabric's transmit inputs straight into the
+rising-edge input registers at E0 and removes the falling-edge capture
+stage and its offset, since the fabric port's budgets count from the mean
+fclk arrival, at which the fabric is clocked, and scan_en is now free in
+`func`, so that its 20% budget times a path (see the specification,
+Clocks and modes).
 
 ## Targets and results
 
-The figures come from run top-10 (commit 430be31, with clean-8's port),
-and the runs are listed in [runs/](runs/README.rst); the port's figures
-are clean-8's, which top-10's port sign-off repeated on the same
-databases. The sign-off figures and the own scripts' are the run's own
-(`make signoff` and its `make -k -j3 checks`). Timing is at the slow
+The figures come from run top-11 (both levels rebuilt; the top at commit
+4448093), and the runs are listed in [runs/](runs/README.rst). The
+sign-off figures and the own scripts' are the run's own (the sign-off runs
+of `make signoff` and its `make -k -j3 checks`). Timing is at the slow
 corner in mode `func` for setup and at the fast corner for hold. Slack
 that involves the SRAM rests on its typical-only view, and the top's
 sign-off times the ports by their Liberty views, so both are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, four ports | 99.9% | 100% | top-10, bench `test=workload` |
-| tx latency, idle port | 13 cycles | 11 (with the band register) | top-10, bench `test=latency` |
-| credit latency | 11 cycles | 8 (upper bound) | top-10, bench `test=latency` |
-| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | top-10, signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | top-10, signoff `mutants` |
-| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,426 synthesized, 35,900 placed | clean-8 |
-| cells of both levels | about 113,000 placed | 115,106 logic cells (the top's 31,237 placed and four ports) | top-10, signoff |
-| port outline | at most 12,100 um2 | 90 x 133.65 um, 12,028.5 um2 | clean-8 |
-| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-10 |
-| port setup and hold WNS, routed | 0 | +7.6 ps, +2.1 ps | clean-8, and top-10's port sign-off |
-| top setup WNS, routed | 0 | -8.3 ps on 49 endpoints, the transmit capture inputs (miss) | top-10, signoff |
-| top hold WNS, routed | 0 | met at every corner in both modes (+2.1 ps at FF) | top-10, signoff |
-| flat setup and hold | 0 | setup -21.7 ps at SS and -2.8 ps at FF on the same inputs (miss); hold +2.1 ps at FF, +10.9 ps at SS; shift met | top-10, `make checks-flat` |
-| slew | 320 ps | port: none over; top: 1 pin at SS, 321 ps, on a band wire into `u_port3` (miss) | top-10, signoff |
-| port utilization | 58% | 59.0% routed | clean-8, `make checks-port` |
-| top utilization over the L less the ports | 52% | 23.5% routed (miss) | top-10, `make checks-top` |
-| channels between ports | at most 12 um | 10.224 um | top-10, `make checks-top` |
-| routing and DRC | clean | 0 router violations at both levels; deck clean at the port and the top (230 of 1,148 windows) | top-10, signoff |
-| LVS | clean | clean at both levels | top-10, signoff |
-| SLVT share | at most 32% of cells | 0% port, 4.6% top | top-10, `make checks` |
-| hold buffers | under 8% port, 10% top | 6.1% port, 9.8% top | top-10, `make checks` |
-| registers on port paths | within 50 ps of the mean clock arrival | top: within 31.2 ps at every corner | top-10, signoff `clocks` |
-| pclk insertion | 350 ps | 217.0 ps at SS | top-10, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 591.0 to 600.7 ps at SS (miss at u_port0 and u_port1), 392.6 to 402.7 ps at FF | top-10, `make checks-flat` |
-| aclk insertion | 420 ps | 372.0 ps at SS, 250.8 ps at FF | top-10, `make checks-flat` |
-| skew per domain | 80 ps | port fclk 79.8 ps at SS, pclk 23.8 ps; top fclk 66.1 ps, aclk 6.8 ps | top-10, `make checks-flat` |
-| skew across the levels | 100 ps | 94.2 ps at SS, 88.9 ps at FF | top-10, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | at SS transmit capture +76.8 for +70, credit return +152.6 for +150, macros -48.9 for -45, divider -309.2 for -320 ps; at FF +38.4, +86.3, -33.0 and -173.1 ps for +41, +87, -26 and -185 | top-10, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.44%; top 1.40%; summed 1.02% on VDD and 1.84% on VSS | top-10, signoff and `make checks-ir` |
-| power, typical corner | none set | port 21.21 mW; top 271.1 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-10, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 30 of 40 lines within 10 ps (port setup -4.2 to +0.4 ps, port hold +2.7 to +3.1 ps, top setup -3.6 to -3.8 ps); the top's ten worst hold paths at FF all end at AXI4-Lite inputs, to which its view gives no arc (miss) | top-10, `make checks-views` |
-| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-10, `make sims` |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-10, `make sims` |
+| sustained rate, four ports | 99.9% | 100% | top-11, bench `test=workload` |
+| tx latency, idle port | 13 cycles | 11 (with the band register); 12 with a busy port | top-11, bench `test=latency` and `test=inbound` |
+| credit latency | 11 cycles | 8 (upper bound) | top-11, bench `test=latency` |
+| two bridges back to back | no link error | none in 28 runs of steady traffic and events | `tests/run_bridge_pair.sh` at 1a137e1 |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | top-11, signoff `coverage` |
+| mutants caught | 85% and 70% in control | port 29/30 and 17/20 in the run (18/20 with the bench of df820a7), top 27/30 and 19/20 | top-11, signoff `mutants` |
+| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,498 synthesized, 35,322 placed | top-11, signoff |
+| cells of both levels | about 113,000 placed | 113,983 logic cells (the top's 30,923 placed and four ports) | top-11, signoff |
+| port outline | at most 12,100 um2 | 90 x 133.92 um, 12,052.8 um2 | top-11, signoff |
+| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-11 |
+| port setup and hold WNS, routed | 0 | +0.2 ps, +3.2 ps | top-11, signoff |
+| top setup WNS, routed | 0 | -471.2 ps on 5 endpoints, `scan_en` into the ports' pins (miss) | top-11, signoff |
+| top hold WNS, routed | 0 | met at every corner in both modes (+2.0 ps at FF) | top-11, signoff |
+| flat setup and hold | 0 | setup -585.1 ps at SS and -154.8 ps at FF on the `scan_en` paths (miss); hold +2.1 ps at FF, +15.6 ps at SS; shift met | top-11, `make checks-flat` |
+| slew | 320 ps | port: none over; top: 2 pins at SS, 386.6 ps, on one net of the ECO's slew repair (miss) | top-11, signoff |
+| port utilization | 58% | 58.4% routed | top-11, `make checks-port` |
+| top utilization over the L less the ports | 52% | 23.1% routed (miss) | top-11, `make checks-top` |
+| channels between ports | at most 12 um | 10.224 um | top-11, `make checks-top` |
+| routing and DRC | clean | port: 0 router violations; top: 5 shorts on M5 left by the router (miss); deck clean at both levels | top-11, signoff |
+| LVS | clean | clean at both levels | top-11, signoff |
+| SLVT share | at most 32% of cells | 0% port, 3.7% top | top-11, `make checks` |
+| hold buffers | under 8% port, 10% top | 5.3% port, 14.2% top (miss) | top-11, `make checks` |
+| registers on port paths | within 50 ps of the mean clock arrival | top: 165.8 ps at SS on the 24 scheduled sum registers (miss in the run); passes once the schedule names them | top-11, signoff `clocks` |
+| pclk insertion | 350 ps | 218.8 ps at SS | top-11, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 589.0 to 593.1 ps at SS, 381.1 to 385.0 ps at FF | top-11, `make checks-flat` |
+| aclk insertion | 420 ps | 368.7 ps at SS, 241.9 ps at FF | top-11, `make checks-flat` |
+| skew per domain | 80 ps | port fclk 68.2 ps at SS, pclk 27.1 ps; top fclk 58.7 ps, aclk 5.8 ps | top-11, `make checks-flat` |
+| skew across the levels | 100 ps | 99.7 ps at SS, 77.0 ps at FF | top-11, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | at SS credit return +169.8 for +150, macros -23.8 for -45, divider -281.8 for -320 ps (misses); at FF +96.2, -17.2 and -162.3 ps for +87, -26 and -185 (the divider's a miss) | top-11, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.46%; top 1.23%; summed 1.18% on VDD and 1.69% on VSS | top-11, signoff and `make checks-ir` |
+| power, typical corner | none set | port 20.92 mW; top 266.7 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-11, signoff `power` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | not run on top-11 (the top's view script stopped on `scan_en`); 30 of 40 lines in top-10 | top-10, `make checks-views` |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-11, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-11, `make sims` |
 
 ## What is closed and what is open
 
 Closed: the specification and review tables, the Murphi models and the
 reference model (`make model`), the RTL of both levels, the testbench
-(twelve runs with mutants and coverage in CI), constraints of both modes at
-both levels, both levels from synthesis to GDS with no router violation,
-the port's own run (SIGNOFF PASS), the top's incremental ECO stage, LVS at
-both levels, IR drop, the hold buffer shares, hold at every corner at the
-top and in flat timing, the clocks check at the top, aclk's insertion, the
-skew within each level and across the levels, every schedule offset,
-scan shift through every chain, the four-state reset of both levels'
-netlists, and the hand-off views (`make handoff` built every view of both
-levels from top-10's databases in the run's checkout, in 4 min 51 s at 3
-threads, after the run; for release 1.0 from clean-8's databases in a
-second checkout of 6674725).
+(twelve runs with mutants and coverage in CI, and five testbenches of
+its own outside the sign-off bench, among them two bridges back to back),
+constraints of both modes at both levels, both levels from synthesis to
+GDS, the port's own run (SIGNOFF PASS), the top's incremental ECO stage,
+LVS and the deck at both levels, IR drop, hold at every corner at the top
+and in flat timing, aclk's insertion, fclk at the ports' flops, the skew
+within each level and across the levels, scan shift through every chain,
+and the four-state reset of both levels' netlists. The hand-off views
+were last built by `make handoff` for top-10 and release 1.0.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Top setup at SS, -8.3 ps on 49 endpoints, the fabric's transmit inputs
-  into their falling-edge capture registers, with only the input buffer
-  on the data path: their capture offset came out at +76.8 ps, within the
-  schedule's +70 ps, where +100.3 ps met them in top-9. Flat timing misses
-  on the same inputs (-21.7 ps), since it counts the fabric's budget from
-  the mean over both levels. The next step is an offset planned at about
-  +85 ps.
-- One slew pin at 321 ps, at the end of a 117 um band wire from a BUFx5
-  of the placement into `u_port3`.
-- The views check: the top's Liberty views carry no AXI4-Lite arc, since
-  `write_timing_model` keeps only clocks defined on ports and the view
-  script deletes the divided clocks ahead of it (see
-  [doc/integration.rst](doc/integration.rst)); at FF the ten worst
-  boundary hold paths of flat timing end at AXI4-Lite inputs.
+- Setup into the ports' `scan_en` pins, -471.2 ps at SS, and flat setup
+  on the same paths: the port's own `scan_en` budget (20% outside, from
+  its flops' mean) and the top's (20% at the die's pin) cannot both hold.
+  The next step is a port budget that leaves the top its wire (as for the
+  port's top-facing pins, half the cycle on each side), with the port
+  built again.
+- The top's hold buffer share, 14.2% against 10%, with the fabric's
+  transmit inputs now taken on the rising edge (901 hold cells).
+- Five shorts on M5 that the detailed router left and the ECO stage does
+  not route again, and two slew pins on one net of the ECO's slew repair.
+- Three schedule offsets at SS and the divider's at FF, after the top's
+  registers routed about 96 ps earlier than the tree stage's estimate.
+- The clocks check failed in the run on the scheduled sum registers. It
+  passes with the schedule's entry named (`signoff run --only clocks` on
+  the run's databases), so it has no pending row.
+- The views check and `make handoff`, not run on top-11.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
-  um2) after three attempts, and utilization over the L is 23.5% against
+  um2) after three attempts, and utilization over the L is 23.1% against
   52%: the band and channels are wiring, and no logic is added to reach a
   size.
-- fclk reaches the flops of `u_port0` and `u_port1` at 600.7 and 600.1 ps
-  at SS (600 allowed, 450 to 550 planned): the trunk to the ports is
-  unchanged since clean-8, and the ports' flops lie 271 to 351 ps behind
-  their pins.
-- Four surviving top mutants are argued unobservable, and three port
-  mutants (22, 96 and 103) are argued in
-  [runs/bench_mutants.rst](runs/bench_mutants.rst).
+- Four surviving top mutants are argued unobservable, and port mutants 22,
+  96 and 103 are argued in [runs/bench_mutants.rst](runs/bench_mutants.rst).
 
 ## Building and testing
 
@@ -183,7 +222,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
+| `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, `make tests-rtl`, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
 | `make signoff` | every level to GDS, then `signoff run` on the port and then the top with the simulations beside them, then the own scripts (`make checks`), all run before it fails on a miss; run clean-8 reached both GDS in 4 h 43 min and its sign-off runs in 5 h 49 min (port 6 threads, top 12), outside CI |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
 | `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run with the DRC deck |
@@ -192,8 +231,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make sims`, `make sim-faults` | scan shift through every chain and the four-state reset simulation, and their planted faults |
 | `make model` | the reference model's self-test and both Murphi models |
 | `make lint` | Verilator lint of the whole RTL |
-| `tests/run_fifo_depth.sh` | the partition at FIFO depths 3 and 6 with the pclk phase swept |
+| `make tests-rtl` | the testbenches outside the sign-off bench, in `make test`: `tests/run_fifo_depth.sh` (the partition at FIFO depths 3 and 6 with the pclk phase swept), `tests/run_port_reset_flit.sh`, `tests/run_bridge_pair.sh` (two bridges back to back), `tests/run_command_release.sh` and `tests/run_reset_access.sh` |
 
 `make test` took about 14 minutes at 6 threads from an empty build on this
 machine. `build/` holds every result and is rebuilt by `make` from the
 committed files; a stage is redone when the content of its inputs changes.
+`flow/top/eco_aclk_out.tcl` is kept outside the build: it mends a routed
+top built before commit 5586faa, such as run clean-4's, and a top built
+since does not need it.
