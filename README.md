@@ -23,9 +23,8 @@ the RTL of both levels, their constraints and the top's flow (see RTL
 freeze below). The figures below come from run **top-11**, which rebuilt
 both levels from an empty build in a fresh clone, through the steps of
 `make signoff` run one after another; its top is the design of commit
-4448093, and its sign-off runs read the bench and records of later commits,
-which change neither the RTL nor the flow
-([runs/make_signoff_top11.rst](runs/make_signoff_top11.rst)). It is not a
+4448093, and its sign-off runs read the bench and the records of later
+commits ([runs/make_signoff_top11.rst](runs/make_signoff_top11.rst)). It is not a
 release run. Neither release 1.0 nor the current design is **signed off**;
 the open items stand in [signoff/pending](signoff/pending) with their
 figures.
@@ -69,7 +68,7 @@ figures.
   same `scan_en` paths traced into the ports' flops), three schedule
   offsets at SS (credit return +169.8 ps for +150, macros -23.8 ps for
   -45, divider -281.8 ps for -320) and the divider's at FF (-162.3 ps for
-  -185), since the top's registers routed about 96 ps earlier than the
+  -185), with the top's registers routed about 96 ps earlier than the
   tree stage's estimate, and on the top's utilization over the L (23.1%).
   The views check was not run on top-11: the top's view script stopped
   on `scan_en`, whose constraints put its reference pin on fclk, so the
