@@ -58,15 +58,15 @@ Fabric streaming port (fclk)
 ====================  ===  =====  =========  =====  ==================================
 port                  dir  width  domain     reset  description
 ====================  ===  =====  =========  =====  ==================================
-``fab_tx_req_valid``  in   1      fclk fall  \-     request to the far die
+``fab_tx_req_valid``  in   1      fclk       \-     request to the far die
 ``fab_tx_req_ready``  out  1      fclk       0      transmit buffer can take a message
-``fab_tx_req_data``   in   128    fclk fall  \-
-``fab_tx_rsp_valid``  in   1      fclk fall  \-     response to the far die
+``fab_tx_req_data``   in   128    fclk       \-
+``fab_tx_rsp_valid``  in   1      fclk       \-     response to the far die
 ``fab_tx_rsp_ready``  out  1      fclk       0      transmit buffer can take a message
-``fab_tx_rsp_data``   in   64     fclk fall  \-
-``fab_tx_dat_valid``  in   1      fclk fall  \-     64-byte line to the far die
+``fab_tx_rsp_data``   in   64     fclk       \-
+``fab_tx_dat_valid``  in   1      fclk       \-     64-byte line to the far die
 ``fab_tx_dat_ready``  out  1      fclk       0      transmit buffer can take a message
-``fab_tx_dat_data``   in   512    fclk fall  \-
+``fab_tx_dat_data``   in   512    fclk       \-
 ``fab_rx_req_valid``  out  1      fclk       0      request from the far die
 ``fab_rx_req_ready``  in   1      fclk       \-
 ``fab_rx_req_data``   out  128    fclk       none

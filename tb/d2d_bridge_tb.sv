@@ -414,7 +414,7 @@ module d2d_bridge_tb;
     end
   end
 
-  // fabric inputs change within 400 ps of a rising fclk edge, since the bridge takes them on the falling edge
+  // fabric inputs change within 400 ps of a rising fclk edge, their budget
   localparam real FABRIC_CHANGE_NS = 0.4;
   realtime fclk_rise_time = 0.0;
 
