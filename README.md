@@ -232,8 +232,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | `make lint` | Verilator lint of the whole RTL |
 | `make tests-rtl` | the testbenches outside the sign-off bench, in `make test`: `tests/run_fifo_depth.sh` (the partition at FIFO depths 3 and 6 with the pclk phase swept), `tests/run_port_reset_flit.sh`, `tests/run_bridge_pair.sh` (two bridges back to back), `tests/run_command_release.sh` and `tests/run_reset_access.sh` |
 
-`make test` took about 14 minutes at 6 threads from an empty build on this
-machine. `build/` holds every result and is rebuilt by `make` from the
+`make test` took about 18 minutes at 6 threads from an empty build on this
+machine (commit ac04b55). `build/` holds every result and is rebuilt by `make` from the
 committed files; a stage is redone when the content of its inputs changes.
 `flow/top/eco_aclk_out.tcl` is kept outside the build: it mends a routed
 top built before commit 5586faa, such as run clean-4's, and a top built
