@@ -9,10 +9,12 @@
 # the kit's Liberty gives BUFx2_ASAP7_75t_L 27.6 ps rising and 29.2 ps
 # falling at SS, 15.9 and 17.0 ps at FF (0.58 of SS), so each fast offset is
 # 0.58 times the slow one.
-# A chain's route_shift is what routing added to its offset after the tree
-# stage's estimate, read in run top-9 (the tree stage's log against the
-# schedule check): -14.8 ps for the credit return chain (149.3 built, 134.5
-# routed). The tree stage builds each chain to its offset less that shift.
+# An entry's route_shift is what routing added to its offset after the tree
+# stage's estimate, read on the rising edge in run top-11 (the tree stage's
+# database against the schedule check): +17.3 ps for the credit return
+# chain (152.4 built, 169.7 routed) and -11.0 ps for the macro tree (-13.0
+# built, -24.0 routed). The tree stage builds each one to its offset less
+# that shift.
 set clock_schedule {
   {
     name credit_return_capture
@@ -20,18 +22,19 @@ set clock_schedule {
     fast_offset 87
     sinks {u_credit_pool_*.return_sum*/CLK}
     cell BUFx2_ASAP7_75t_L
-    route_shift -15
+    route_shift 17
     reason "The credit returns of the far ports cross the band and the pools' four-way sum in the half cycle after the ports' output budget. At the global route of run top-groute-6 they missed setup by up to 126.9 ps from u_port3 (22 of the 24 sum registers), with the capture registers clocked 60 ps before the ports' flops."
     pays "The sum registers into the pool and its flags, which had 426.5 ps of setup slack in the same run, and hold into the sum registers, which had 276.7 ps at the slow corner."
   }
   {
     name sram_clock
-    offset -45
-    fast_offset -26
+    offset -75
+    fast_offset -44
     sinks {u_*.g_slice*.u_sram.u_macro/rclk u_*.g_slice*.u_sram.u_macro/wclk}
     cell none
-    reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted beside the register tree's root. At -35 ps, with a delay buffer at the tree's root, the macros were clocked 8 ps before their registers on the active edge (run clean-4). Planned at -45 ps, the tree takes no delay buffer, and the hold repair at SS took 1,788 buffers in place of 2,642 (run top-tree-macro)."
-    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the fabric input registers."
+    route_shift -11
+    reason "The macros want 50 ps of hold on every input at every corner. Hung on the register tree's leaves, they were clocked about 100 ps after the registers that feed them at the slow corner and 55 ps at the fast one, so hold missed by up to 75 ps there and hold repair took about five buffers an input. Built by the tree stage as a tree of the macros' own, a buffer a row and a buffer a macro, rooted ahead of the register tree's delay buffers and brought to the offset by delay buffers of its own. At -35 ps the macros were clocked 8 ps before their registers on the active edge (run clean-4), and at -45 ps the hold repair at SS took 1,788 buffers in place of 2,642 (run top-tree-macro). Taken along by the register tree's delay buffers, the tree routed at -24.0 ps in run top-11, and the macros' write data took about 2,000 hold buffers. On that run's tree stage, before hold repair, 1,348 of the 3,168 macro inputs missed hold at FF, by up to 40 ps, with the macros 9 ps ahead of their registers, so the offset is planned at -75 ps (about 45 ps at FF)."
+    pays "The paths into the macros: the receive buffers' write data from the return-bus registers and their pointers, the transmit buffers' read address from dispatch, and the transmit write data from the fabric input registers. Their least setup slack at SS was 79.1 ps in run top-11, with the macros 24 ps ahead."
   }
   {
     name divider_clock

@@ -188,30 +188,9 @@ foreach y [lsort -integer [dict keys $rows]] {
   incr row_index
 }
 detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-# Delay buffers go at the macro tree's root while its placed offset stands
-# more than 10 ps earlier than the schedule's. Until run clean-4 the target
-# was 26 ps later than the schedule, since top-route-5 had routed the tree
-# that much earlier than placed, but clean-4 routed it 7 ps earlier only,
-# and the macros were clocked 8 ps before the registers that feed them on
-# the active edge. Without the allowance the tree stage's hold repair at SS
-# took 1,788 buffers in place of 2,642 (stopped at its cap), from clean-4's
-# placement (run top-tree-macro).
 set sram_entry [lsearch -inline -index 1 $clock_schedule sram_clock]
 set sram_pins [schedule_pins [dict get $sram_entry sinks]]
-set sram_offset [dict get $sram_entry offset]
-set stage 0
-while {1} {
-  estimate_parasitics -placement
-  set offset [expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}]
-  if {$offset >= $sram_offset - 10 || $stage >= 8} break
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[$block findInst fclk_macros] findITerm A] getNet] getName] \
-    -load_pins [get_pins fclk_macros/A] -buffer_name fclk_macros_delay$stage -net_name fclk_macros_delay$stage
-  incr stage
-}
-puts [format "cts: macro tree of %d rows under %s, mean offset %.1f ps against %d ps planned, %d delay buffers" \
-  $row_index [$root getName] $offset $sram_offset $stage]
+puts [format "cts: macro tree of %d rows under %s" $row_index [$root getName]]
 
 # fclk trunk to the ports, built as a balanced tree in the band: a root
 # buffer at the north end of the channel that fclk enters by, a branch buffer
@@ -273,15 +252,17 @@ detailed_placement
 # put the ports' flops 271 to 351 ps behind their fclk pins, 313 ps on the
 # mean, where the tree stage took 242 ps from an older view of the port; the
 # ports' flops then came out at 552 to 568 ps on the mean and the levels'
-# skew at 171.4 ps. The same run routed the top's registers 34 ps before
-# this stage's estimate (472.7 against 506.5 ps) and the ports' pins 14 ps
-# before it, on the mean. Each port's tap gets delay buffers until its
-# flops' mean meets the top's mean.
+# skew at 171.4 ps. Run top-11 routed the top's registers 25 ps before this
+# stage's estimate on the rising edge (523.7 against 548.3 ps) and the
+# ports' pins 6 ps before the figure here, on the mean (244.8 against
+# about 250 ps), where the divider's buffer, which joins the channel's net
+# later, adds 7 ps. Each port's tap gets delay buffers until its flops' mean
+# meets the top's mean.
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
 set port_tree 313.0
-set top_route_shift -34.0
-set port_route_shift -14.0
+set top_route_shift -25.0
+set port_route_shift -6.0
 foreach port {0 1 2 3} {
   set stage 0
   while {1} {
@@ -347,6 +328,24 @@ proc delay_to {loads registers target prefix} {
   }
   return [list $stage $mean]
 }
+# The last buffer of a delay chain takes the drive strength that brings its
+# measure nearest the target, which splits the step of a whole buffer.
+proc trim_delay {inst measure target} {
+  set db [ord::get_db]
+  set best ""
+  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+    $inst swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {abs([uplevel #0 $measure] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  puts [format "cts: %s takes %s, %.1f ps from its target" [$inst getName] $best $best_error]
+}
+
 set scheduled {}
 foreach entry $clock_schedule {
   foreach pin [schedule_pins [dict get $entry sinks]] { lappend scheduled [get_full_name $pin] }
@@ -395,8 +394,8 @@ detailed_placement
 # far side of the channel, and the register tree came out earlier (60 ps in
 # a placement trial, which left every transmit input of the ports short of
 # hold, 1,761 endpoints at SS; 87 ps routed in run clean-8, whose levels'
-# skew was 171.4 ps). Delay buffers at the roots of the register and macro
-# trees then bring the top's registers, as routed by the shifts above, to
+# skew was 171.4 ps). Delay buffers at the register tree's root then bring
+# the top's registers, as routed by the shifts above, to
 # 5 ps before the ports' flops, to the nearest buffer: with each level's own
 # spread of 75 to 80 ps, the levels' skew is least with the top's mean
 # 0 to 15 ps before the ports'. A buffer there took 35 ps in run clean-8.
@@ -417,14 +416,51 @@ while {1} {
   if {$top_mean + $step / 2 >= $target || $stage >= 10} break
   set loads {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/A] }
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "fclk_macros"} {
+      lappend loads [get_pins [[$iterm getInst] getName]/A]
+    }
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] -load_pins $loads \
     -buffer_name fclk_regs_delay$stage -net_name fclk_regs_delay$stage
   incr stage
 }
-puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, target %.1f ps, %d delay buffers at the tree roots" \
+if {$stage} {
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "fclk_macros"} { set last_delay [$iterm getInst] }
+  }
+  trim_delay $last_delay {mean_arrival [fclk_register_pins] slow} $target
+}
+set top_mean [mean_arrival [fclk_register_pins] slow]
+puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, target %.1f ps, %d delay buffers at the register tree's root" \
   $top_mean $port_mean $target $stage]
+
+# The macro tree stands ahead of those delay buffers, and buffers of its own
+# bring it to its offset less the shift that routing gives it, to the
+# nearest buffer. Taken along by the register tree's buffers, it stood at
+# -13.0 ps in run top-11, where -45 ps was planned, and the macros' write data
+# took about 2,000 hold buffers.
+set sram_target [expr {[dict get $sram_entry offset] - [dict get $sram_entry route_shift]}]
+set stage 0
+set step 35.0
+set last_offset {}
+while {1} {
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}]
+  if {$last_offset ne ""} { set step [expr {$offset - $last_offset}] }
+  set last_offset $offset
+  if {$offset + $step / 2 >= $sram_target || $stage >= 10} break
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[$block findInst fclk_macros] findITerm A] getNet] getName] \
+    -load_pins [get_pins fclk_macros/A] -buffer_name fclk_macros_delay$stage -net_name fclk_macros_delay$stage
+  incr stage
+}
+if {$stage} {
+  set last_delay [[[[[$block findInst fclk_macros] findITerm A] getNet] getFirstOutput] getInst]
+  trim_delay $last_delay \
+    {expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}} $sram_target
+}
+estimate_parasitics -placement
+puts [format "cts: macro tree at %.1f ps against the top's registers, target %.1f ps, %d delay buffers" \
+  [expr {[mean_arrival $sram_pins slow] - [mean_arrival [fclk_register_pins] slow]}] $sram_target $stage]
 detailed_placement
 
 # The tree builder takes the divider's clock buffer to aclk's root, and the

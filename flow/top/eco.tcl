@@ -280,6 +280,11 @@ if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_perce
 }
 unset_dont_touch $fdi_nets
 
+# The delay cells serve hold alone. Left open to the slew repair below, it
+# took an HB1xp67 as the repeater of a 200 um band net, which read 377.7 ps
+# once routed (run top-11).
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Slew that the swaps left, repaired on those nets alone. The new nets are
 # judged on the placement estimate, which read 1.3 to 1.6 times under
 # extraction on clean-6's five pins and up to 2 times on the band's other

@@ -97,7 +97,8 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/stamps/route
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 	$(top_openroad) flow/top/droute.tcl > $(call top_log,5_route) 2>&1 || { tail -40 $(call top_log,5_route); exit 1; }
 
-# Repairs on the routed top against extracted parasitics: a slow round for
+# Repairs on the routed top against extracted parasitics, after a round
+# that routes again the nets of the router's own leftovers: a slow round for
 # setup and hold, two fast rounds for hold, each after a session that
 # extracts and reports, then both corners reported on the result. The
 # second fast round takes the endpoints of cells that the first one had to
@@ -117,18 +118,25 @@ top_eco = TOP_ECO_CORNER=$(1) TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTP
   TOP_ECO_REPAIR=$(6) $(top_openroad) flow/top/eco.tcl > $(call top_log,$(2)) 2>&1 || { tail -40 $(call top_log,$(2)); exit 1; }
 top_eco_step = TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_ROUTED=$(basename $(4))_routed.odb \
   TOP_ECO_PASS=$$pass $(top_openroad) flow/top/$(1).tcl > $(call top_log,$(2)_$(subst eco_,,$(1))$$pass) 2>&1
+top_eco_checks = pass=1; while [ ! -f $(3) ] && [ -f $(basename $(3))_routed.odb ]; do \
+    $(call top_eco_step,eco_check,$(1),$(2),$(3)) || { tail -40 $(call top_log,$(1)_check$$pass); exit 1; }; \
+    if [ -f $(3) ] || [ $$pass -ge $(TOP_ECO_PASSES) ]; then break; fi; \
+    $(call top_eco_step,eco_fix,$(1),$(2),$(3)) || { tail -20 $(call top_log,$(1)_fix$$pass); break; }; \
+    pass=$$((pass + 1)); done; \
+  if [ ! -f $(3) ]; then $(call top_eco_step,eco_apply,$(1),$(2),$(3)) || { tail -40 $(call top_log,$(1)_apply$$pass); exit 1; }; fi
 top_eco_round = rm -f $(4) $(basename $(4))_routed.odb; \
   $(call top_eco,$(1),$(2),$(3),$(4),$(5),1); \
-  pass=1; while [ ! -f $(4) ] && [ -f $(basename $(4))_routed.odb ]; do \
-    $(call top_eco_step,eco_check,$(2),$(3),$(4)) || { tail -40 $(call top_log,$(2)_check$$pass); exit 1; }; \
-    if [ -f $(4) ] || [ $$pass -ge $(TOP_ECO_PASSES) ]; then break; fi; \
-    $(call top_eco_step,eco_fix,$(2),$(3),$(4)) || { tail -20 $(call top_log,$(2)_fix$$pass); break; }; \
-    pass=$$((pass + 1)); done; \
-  if [ ! -f $(4) ]; then $(call top_eco_step,eco_apply,$(2),$(3),$(4)) || { tail -40 $(call top_log,$(2)_apply$$pass); exit 1; }; fi
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl \
+  $(call top_eco_checks,$(2),$(3),$(4))
+# the router's own leftovers first, as a round without repairs
+top_eco_drc = rm -f $(3) $(basename $(3))_routed.odb; \
+  TOP_ECO_STAGE=$(1) TOP_ECO_INPUT=$(2) TOP_ECO_OUTPUT=$(3) TOP_ECO_ROUTED=$(basename $(3))_routed.odb TOP_ECO_DRC=$(4) \
+  $(top_openroad) flow/top/eco_drc.tcl > $(call top_log,$(1)) 2>&1 || { tail -40 $(call top_log,$(1)); exit 1; }; \
+  $(call top_eco_checks,$(1),$(2),$(3))
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco_drc.tcl flow/top/eco_route.tcl flow/top/eco_check.tcl \
   flow/top/eco_fix.tcl flow/top/eco_apply.tcl flow/top/names.tcl flow/top/route_layers.tcl flow/top/load.tcl $(top_sdc)
-	$(call top_eco,slow,5_3_0_eco_slow,$<,,$(TOP_BUILD)/5_route.spef,0)
-	$(call top_eco_round,slow,5_3_1_eco,$<,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_route.spef)
+	$(call top_eco_drc,5_3_0_eco_drc,$<,$(TOP_BUILD)/5_3_0_eco.odb,$(TOP_BUILD)/reports/5_2_route_drc.rpt)
+	$(call top_eco,slow,5_3_0_eco_slow,$(TOP_BUILD)/5_3_0_eco.odb,,$(TOP_BUILD)/5_3_0_eco.spef,0)
+	$(call top_eco_round,slow,5_3_1_eco,$(TOP_BUILD)/5_3_0_eco.odb,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_0_eco.spef)
 	$(call top_eco,fast,5_3_1_eco_fast,$(TOP_BUILD)/5_3_1_eco.odb,,$(TOP_BUILD)/5_3_1_eco.spef,0)
 	$(call top_eco_round,fast,5_3_2_eco,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_1_eco.spef)
 	$(call top_eco,fast,5_3_2_eco_fast,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)

@@ -1,22 +1,23 @@
 source constraints/d2d_bridge_schedule.tcl
 
-# late clock arrival of a register's clock pin at one corner (the only one
-# in a session that loads one), in ps
+# Late arrival of the rising edge at a clock pin at one corner (the only one
+# in a session that loads one), in ps. Every sink measured here takes the
+# rising edge, as the checks after routing read it. The later of both edges
+# read the falling one, 37 ps later at the top's registers and 11 ps at the
+# ports' pins (run top-11), so the tree took the registers that much early.
 proc pin_arrival {pin corner} {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
-  foreach edge {rise fall} {
-    set paths [$vertex path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark]} continue
-      if {$path_corner ne $corner && $path_corner ne "default"} continue
-      set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-      set time [expr {[$path arrival] - [[sta::find_clock $clock] time $clock_edge]}]
-      if {$latest eq "" || $time > $latest} { set latest $time }
-    }
-    $paths finish
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark]} continue
+    if {$path_corner ne $corner && $path_corner ne "default"} continue
+    set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $clock_edge]}]
+    if {$latest eq "" || $time > $latest} { set latest $time }
   }
+  $paths finish
   return [expr {$latest eq "" ? "" : 1e12 * $latest}]
 }
 
@@ -53,7 +54,7 @@ proc schedule_pins {pattern} {
 }
 
 # Each late offset is built as a buffer chain on the sinks' own leaf nets, a
-# buffer at a time, until the sinks' mean arrival reaches the offset.
+# buffer at a time, until the sinks' mean arrival is nearest the offset.
 proc apply_schedule {corner} {
   set reference [mean_arrival [fclk_register_pins] $corner]
   if {$reference eq ""} { error "schedule: no clock arrival at the top's registers" }
@@ -79,10 +80,14 @@ proc apply_schedule {corner} {
       set target [expr {$offset - [dict get $entry route_shift]}]
     }
     set stage 0
+    set step 0.0
+    set last {}
     while {1} {
       estimate_parasitics -placement
       set measured [expr {[mean_arrival $pins $corner] - $reference}]
-      if {$measured >= $target - 5 || $stage >= 12} break
+      if {$last ne ""} { set step [expr {$measured - $last}] }
+      set last $measured
+      if {$measured + $step / 2 >= $target || $stage >= 12} break
       set nets {}
       foreach pin $pins {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
