@@ -154,7 +154,9 @@ proc check_slacks {checks} {
   return $slacks
 }
 
-# inputs that the constraints bound with set_max_delay -ignore_clock_latency
+# inputs that the constraints bound with set_max_delay -ignore_clock_latency,
+# each with the clocks that its bound names after -to, or none for every
+# clock
 proc bounded_inputs {} {
   close [file tempfile path .sdc]
   write_sdc -no_timestamp $path
@@ -165,16 +167,42 @@ proc bounded_inputs {} {
   set names {}
   foreach line [split $text \n] {
     if {![regexp {^set_max_delay .*-ignore_clock_latency .*-from (.*)$} $line -> from]} continue
+    set clocks {}
+    if {[regexp { -to (.*)$} $from -> to]} {
+      foreach {-> list} [regexp -all -inline {get_clocks \{?([^\]\}]*)} $to] { lappend clocks {*}$list }
+    }
     regsub { -(to|through) .*$} $from {} from
-    foreach {-> list} [regexp -all -inline {get_ports \{?([^\]\}]*)} $from] { lappend names {*}$list }
+    foreach {-> list} [regexp -all -inline {get_ports \{?([^\]\}]*)} $from] {
+      foreach name $list { dict lappend names $name {*}$clocks }
+    }
   }
   return $names
+}
+
+# Setup and hold slack of an input to one clock, for an input whose bound
+# covers some clocks only (the top's scan_en, bounded into the pclks and
+# timed against fclk): the port's own slack would mix in the bound's paths.
+# The bound holds setup alone, so hold is timed on every clock.
+proc clock_slacks {pin types} {
+  set slacks {}
+  dict for {type clocks} $types {
+    set delay [expr {[string match hold_* $type] ? "min" : "max"}]
+    foreach clock [dict keys $clocks] {
+      if {$type eq "setup_rising" && $clock in [dict get $::partly_bounded $pin]} continue
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -path_delay $delay -${edge}_from [get_ports $pin] -to [get_clocks $clock]] 0]
+        set slack [expr {$end eq "" ? "none" : [get_property $end slack]}]
+        dict set slacks $pin,$type,$clock,$edge $slack
+      }
+    }
+  }
+  return $slacks
 }
 
 # delay to the check and its margin, in ps, on the worst live path of a
 # bounded input to each clock; a path delay that ends on a gate input held
 # dead by case analysis is no check
-proc bounded_values {pin types} {
+proc bounded_values {pin types {only {}}} {
   set values {}
   foreach edge {rise fall} {
     # a view's pin can hold checks of two clocks, the top's link up pins
@@ -183,6 +211,7 @@ proc bounded_values {pin types} {
       if {![$end is_check] && [dead_input [get_property $end endpoint]]} continue
       set clock [$end target_clk]
       if {$clock eq "NULL"} continue
+      if {[llength $only] && [sta::get_name $clock] ni $only} continue
       set key $pin,setup_rising,[sta::get_name $clock],$edge
       set value [expr {1e12 * ([$end data_arrival_time] + [$end margin])}]
       if {![dict exists $values $key] || $value > [dict get $values $key]} { dict set values $key $value }
@@ -195,6 +224,11 @@ proc measure_checks {slew} {
   set_input_transition $slew [get_ports [dict keys $::model_checks]]
   set slacks [check_slacks $::model_checks]
   dict for {pin types} $::model_checks {
+    if {[dict exists $::partly_bounded $pin]} {
+      set only [dict get $::partly_bounded $pin]
+      set slacks [dict merge $slacks [bounded_values $pin $types $only] [clock_slacks $pin $types]]
+      continue
+    }
     if {$pin ni $::bounded} continue
     if {[llength [lsearch -all -inline -not [dict keys $types] setup_rising]]} {
       error "bounded input $pin has a check other than setup_rising: [dict keys $types]"
@@ -206,7 +240,18 @@ proc measure_checks {slew} {
 
 proc table_check {index pin clock type edge value} {
   set row {}
-  if {$pin in $::bounded} {
+  if {[dict exists $::partly_bounded $pin] && !($type eq "setup_rising" && $clock in [dict get $::partly_bounded $pin])} {
+    set key $pin,$type,$clock,$edge
+    set plain [dict get $::plain_slacks $key]
+    foreach slew $::check_slews {
+      set derated [dict get $::derated_slacks $slew $key]
+      if {$plain eq "none" && $derated eq "none"} { break }
+      if {$plain eq "none" || $derated eq "none"} {
+        error "$pin ($edge) reaches its $type check on $clock with the derates or without them only"
+      }
+      lappend row [expr {$value + $plain - $derated}]
+    }
+  } elseif {$pin in $::bounded || [dict exists $::partly_bounded $pin]} {
     foreach slew $::check_slews {
       set key $pin,$type,$clock,$edge
       if {![dict exists $::derated_slacks $slew $key]} { break }
@@ -230,7 +275,7 @@ proc table_check {index pin clock type edge value} {
   if {[llength $row] != [llength $::check_slews]} {
     error "$pin ($edge) reaches its $type check at some input transitions only"
   }
-  if {$pin ni $::bounded} {
+  if {$pin ni $::bounded && ![dict exists $::partly_bounded $pin]} {
     set ::largest_shift [expr {max($::largest_shift, [lindex $row 0] - $value)}]
   }
   lset ::model_lines [expr {$index - 1}] [regsub {\(scalar\)} [lindex $::model_lines [expr {$index - 1}]] (check_slew)]
@@ -251,7 +296,16 @@ proc derate_model {model {delays late}} {
   # The constraints' port delays go first: a reference pin's delay on a
   # clock that the view has deleted stopped OpenSTA (ORD-2018), and output
   # delays would bound paths that no check of the model holds.
-  set ::bounded [lmap name [bounded_inputs] {expr {[dict exists $::model_checks $name] ? $name : [continue]}}]
+  set ::bounded {}
+  set ::partly_bounded {}
+  dict for {name clocks} [bounded_inputs] {
+    if {![dict exists $::model_checks $name]} continue
+    if {[llength $clocks]} {
+      dict set ::partly_bounded $name $clocks
+    } else {
+      lappend ::bounded $name
+    }
+  }
   unset_input_delay [all_inputs]
   unset_output_delay [all_outputs]
   # The top's scan_en has checks on fclk and on each pclk, and its
@@ -271,6 +325,9 @@ proc derate_model {model {delays late}} {
   unset_timing_derate
   set_input_transition 0 [get_ports [dict keys $::model_checks]]
   set ::plain_slacks [check_slacks $::model_checks]
+  dict for {pin clocks} $::partly_bounded {
+    set ::plain_slacks [dict merge $::plain_slacks [clock_slacks $pin [dict get $::model_checks $pin]]]
+  }
   set ::largest_shift 0.0
   set ::shifted 0
   set ::unshifted 0
@@ -306,5 +363,5 @@ proc derate_model {model {delays late}} {
   close $file
   puts [format "derates: %d setup and hold values of %d inputs written over %d input transitions, moved by up to %.1f ps at %s ps; %d without a timed path kept; bounded inputs %s" \
     $::shifted [dict size $::model_checks] [llength $::check_slews] $::largest_shift [lindex $::check_slews 0] $::unshifted \
-    [expr {[llength $::bounded] ? $::bounded : "none"}]]
+    [expr {[llength $::bounded] || [dict size $::partly_bounded] ? [concat $::bounded [dict keys $::partly_bounded]] : "none"}]]
 }
