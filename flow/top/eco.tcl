@@ -59,6 +59,17 @@ if {$corner eq "slow"} {
   set stream [open build/top/reports/eco_setup_room.txt w]
   dict for {name slack} $room { puts $stream "$name $slack" }
   close $stream
+
+  # setup slack of each net's driver, for the fast rounds' hold repair
+  set stream [open build/top/reports/eco_setup_nets.txt w]
+  foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [get_ports -filter "direction == input"]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    puts $stream "$slack [[sta::sta_to_db_net $net] getName]"
+  }
+  close $stream
 }
 
 if {!$repair} {
@@ -274,15 +285,35 @@ if {$corner eq "slow"} {
 # endpoints missed.
 set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
 set_dont_touch $fdi_nets
+
+# A fast round sees setup at FF alone. An HB4xp67 that it put on a shared
+# input net took 199 ps at SS there and cost 116.8 ps of setup at SS on the
+# net's far loads, so nets whose driver has under 200 ps of setup slack at
+# SS, as the slow round read it, take no hold cell, and their loads get
+# theirs on their own nets.
+set guarded {}
+if {$corner eq "fast"} {
+  set stream [open build/top/reports/eco_setup_nets.txt]
+  while {[gets $stream line] >= 0} {
+    set split [string first " " $line]
+    if {[string range $line 0 [expr {$split - 1}]] >= 200} continue
+    set net [$block findNet [string range $line [expr {$split + 1}] end]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend guarded $net
+  }
+  close $stream
+  puts "eco: [llength $guarded] nets under 200 ps of setup slack at SS kept from hold cells"
+}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_percent 2} message]} {
   puts "eco: $message"
 }
+foreach net $guarded { $net setDoNotTouch 0 }
 unset_dont_touch $fdi_nets
 
-# The delay cells serve hold alone. Left open to the slew repair below, it
-# took an HB1xp67 as the repeater of a 200 um band net, which read 377.7 ps
-# once routed (run top-11).
+# The delay cells serve hold alone. As a repeater on a band net, the
+# slew repair's choice of HB1xp67 broke the slew limit once routed.
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Slew that the swaps left, repaired on those nets alone. The new nets are
