@@ -63,11 +63,12 @@ if {$corner eq "slow"} {
   # setup slack of each net's driver, for the fast rounds' hold repair
   set stream [open build/top/reports/eco_setup_nets.txt w]
   foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [get_ports -filter "direction == input"]] {
-    set net [get_nets -quiet -of_objects $pin]
+    set net [lindex [get_nets -quiet -of_objects $pin] 0]
     if {$net eq ""} continue
+    set net [sta::sta_to_db_net $net]
     set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack]} continue
-    puts $stream "$slack [[sta::sta_to_db_net $net] getName]"
+    if {$net eq "NULL" || ![string is double -strict $slack]} continue
+    puts $stream "$slack [$net getName]"
   }
   close $stream
 }
