@@ -62,13 +62,19 @@ if {$corner eq "slow"} {
 
   # setup slack of each net's driver, for the fast rounds' hold repair
   set stream [open build/top/reports/eco_setup_nets.txt w]
-  foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [get_ports -filter "direction == input"]] {
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     set net [lindex [get_nets -quiet -of_objects $pin] 0]
     if {$net eq ""} continue
     set net [sta::sta_to_db_net $net]
     set slack [get_property $pin slack_max]
     if {$net eq "NULL" || ![string is double -strict $slack]} continue
     puts $stream "$slack [$net getName]"
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$path eq "" || $bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    puts $stream "[get_property $path slack] [[$bterm getNet] getName]"
   }
   close $stream
 }
