@@ -356,17 +356,18 @@ of 490.9 ps at the slow corner and 312.7 ps at the fast one.
      - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
-     - -45 ps, -26 ps
+     - -75 ps, -44 ps
      - -21.6 ps and -21.0 ps, built for the earlier plan of -35 ps
      - the paths into the macros
    * - ``divider_clock``
      - ``u_clock_div2.u_divider_reg/CLK``
-     - -205 ps, -119 ps
-     - -206.0 ps and -118.3 ps, met
+     - -320 ps, -185 ps
+     - -206.0 ps and -118.3 ps, met at the earlier plan of -205 ps
      - the divider's reset release from ``u_divider_sync``
 
 The late offsets are chains of BUFx2 on the sinks' leaf nets. The macros
-have a separate clock tree, rooted beside the register tree's root. The
+have a separate clock tree, which branches off ahead of the register
+tree's delay buffers and takes delay buffers of its own. The
 divider takes fclk from a branch of its own at the north end of the fclk
 channel, so that aclk, which starts at the divider, is not delayed by the
 register tree.

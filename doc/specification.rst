@@ -759,8 +759,8 @@ edge after its write at the earliest, so a read and a write of one word on
 the same edge never occur and the macro's outcome for them is not used. The
 platform gives the macro a typical timing view only, so its timing carries
 a 10% derate and every figure that rests on it is an estimate. The macros'
-clock pins are scheduled 45 ps early (``sram_clock`` in
-``constraints/d2d_bridge_schedule.tcl``), so that their inputs meet the
+clock pins are scheduled 75 ps early (44 ps at the fast corner, ``sram_clock``
+in ``constraints/d2d_bridge_schedule.tcl``), so that their inputs meet the
 macro's 50 ps hold with few repair buffers. The paths into the macros pay
 for it. The divider of aclk is scheduled 320 ps early as well (185 ps at
 the fast corner, ``divider_clock``), on a branch of its own, so that aclk is not delayed

@@ -436,9 +436,7 @@ puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, target %.1
 
 # The macro tree stands ahead of those delay buffers, and buffers of its own
 # bring it to its offset less the shift that routing gives it, to the
-# nearest buffer. Taken along by the register tree's buffers, it stood at
-# -13.0 ps in run top-11, where -45 ps was planned, and the macros' write data
-# took about 2,000 hold buffers.
+# nearest buffer.
 set sram_target [expr {[dict get $sram_entry offset] - [dict get $sram_entry route_shift]}]
 set stage 0
 set step 35.0

@@ -1,8 +1,7 @@
 # The nets of the violations that the detailed router left after its last
 # pass are routed again on their own guides, with every other wire held, and
-# the route is checked as a repair round's is. In run top-11 five shorts on
-# M5 against the ports' obstructions stayed after sixteen passes, and no
-# repair round took their nets up. With no violation left, or none that a
+# the route is checked as a repair round's is, since the repair rounds take
+# up only the nets that they change. With no violation left, or none that a
 # route can take up, the input passes on unchanged.
 set stage $::env(TOP_ECO_STAGE)
 set input $::env(TOP_ECO_INPUT)

@@ -2,9 +2,7 @@ source constraints/d2d_bridge_schedule.tcl
 
 # Late arrival of the rising edge at a clock pin at one corner (the only one
 # in a session that loads one), in ps. Every sink measured here takes the
-# rising edge, as the checks after routing read it. The later of both edges
-# read the falling one, 37 ps later at the top's registers and 11 ps at the
-# ports' pins (run top-11), so the tree took the registers that much early.
+# rising edge, and the checks after routing read that edge alone.
 proc pin_arrival {pin corner} {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
