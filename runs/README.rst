@@ -773,3 +773,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - top: 5 router shorts on M5, deck clean; port: 0, deck clean
      - 4,173.3 and the macros; port 6,704.9
      - make_signoff_top11.rst
+   * - top-12
+     - d2d_bridge
+     - top-11's build with the top redone from its tree stage at 4970bce (the tree's edge and macro tree mended, the ECO stage's leftover route and slew cells), 12 threads, and the ECO stage's fast rounds run again at 20796c9; open on setup (scan_en into the ports, 4 endpoints), slew (1 pin), 2 router violations, hold share and die area
+     - -486.2 (signoff, SS)
+     - -1,577
+     - +2.0 (signoff, FF)
+     - 113
+     - 2 router violations (M5 short, M3 spacing) at u_port2, deck clean
+     - 4,106.0 and the macros
+     - make_signoff_top12.rst
