@@ -208,6 +208,11 @@ register tree's delay chain one buffer ahead of the registers (-65.8 ps on
 the estimate), so that the two trees share the chain, left 481.0 um2 of hold
 cells after the tree stage's repairs, against 527.4 um2 in this run.
 
+A second trial, on top-11's database and not kept: the fix pass of the
+leftover round blocked each violation's box, grown by 0.1 um, on its layer
+while it routed the net again. The short of net15673 on M5 moved 2.8 um
+along the port's edge (to x = 315.98 um from 313.15 um) and stayed.
+
 What was not done or not checked
 --------------------------------
 
