@@ -196,11 +196,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The top's hold buffer share, 12.9% against 10%. The fdi inputs take 2,586
   of its 5,174 hold cells (263.8 um2, two HB4xp67 an input by plan), the
   fabric's transmit inputs 924 (94.3 um2) and the macros' write data 1,429
-  (145.9 um2). An
-  input's budget counts from a reference register's clock pin, and its
-  hold check gets no credit for the clock path shared with its capture
-  register, so a transmit input at E0 pays the early and late derates of
-  the whole tree at FF.
+  (145.9 um2). An input's budget counts from a reference register's clock
+  pin, and its hold check gets no credit for the clock path shared with
+  its capture register, so a transmit input at E0 pays the early and late
+  derates of the whole tree at FF. The next step is to weigh taking part
+  of the fdi inputs' hold delay into the port (its share is 5.3% of its
+  8%), with both levels built again.
 - Two router violations against u_port2's obstructions at its north edge,
   and one slew pin at the end of a band net whose repair buffer the ECO
   stage took out again for the router's violations.
