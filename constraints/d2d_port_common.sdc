@@ -20,10 +20,24 @@ set fclk_reference [at_mean_arrival fclk]
 set pclk_reference [at_mean_arrival pclk]
 
 # fdi
+# The top counts these budgets from pclkN at the die's pin, and the port's
+# pclk tree lies between that edge and the flops here, so hold on the data
+# inputs needs the tree's delay on the way in. The port's tree stage repairs
+# hold with the data inputs counted from its pclk pin (::fdi_at_pin), so
+# that the port's own cells carry that delay and the top needs none.
+# Sign-off, the later stages and the views count from the mean arrival.
 set fdi_inputs [get_ports {fdi_pl_valid fdi_pl_data fdi_pl_link_up}]
+set fdi_data [get_ports {fdi_pl_valid fdi_pl_data}]
 set fdi_outputs [get_ports fdi_lp_*]
-set_input_delay {*}$pclk_reference -max 350 $fdi_inputs
-set_input_delay {*}$pclk_reference -min 0 $fdi_inputs
+if {[info exists ::fdi_at_pin] && $::fdi_at_pin} {
+  set_input_delay -clock pclk -max 350 $fdi_data
+  set_input_delay -clock pclk -min 0 $fdi_data
+  set_input_delay {*}$pclk_reference -max 350 [get_ports fdi_pl_link_up]
+  set_input_delay {*}$pclk_reference -min 0 [get_ports fdi_pl_link_up]
+} else {
+  set_input_delay {*}$pclk_reference -max 350 $fdi_inputs
+  set_input_delay {*}$pclk_reference -min 0 $fdi_inputs
+}
 set_output_delay {*}$pclk_reference -max 350 $fdi_outputs
 set_output_delay {*}$pclk_reference -min 0 $fdi_outputs
 

@@ -59,8 +59,10 @@ source flow/port/chains.tcl
 set reorder [scan_reorder $scan_chains $scan_first_stages]
 write_scan_chains $reorder $::env(PORT_SCAN_CHAINS)
 
-# port budgets follow the tree
+# port budgets follow the tree; the fdi data inputs count from the pclk pin
+# for this stage's repairs, as the top counts them (see the constraints)
 set ::clock_tree_built 1
+set ::fdi_at_pin 1
 read_constraints constraints/d2d_port_func.sdc
 estimate_parasitics -placement
 report_corners $reports/cts_pre_repair.txt
