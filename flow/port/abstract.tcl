@@ -27,6 +27,36 @@ if {$view eq "slow"} {
   write_abstract_lef $::env(PORT_OUTPUT).lef
 }
 
+# The port has pins on M3 and M5 (and its supplies on M6) only. The abstract
+# keeps the gaps between the port's own shapes on the other layers, and the
+# top's router jogged on M4 in the free band under the north edge to reach
+# the pins there: its vias then met the M3 and M5 obstructions below the
+# pins. Each layer without a pin is obstructed over the whole outline, so
+# the top reaches a pin on its own layer from outside, or from the layer
+# above.
+if {$view eq "slow"} {
+  set file [open $::env(PORT_OUTPUT).lef]
+  set text [read $file]
+  close $file
+  if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $text -> width height]} { error "abstract: no size" }
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs]} { error "abstract: no obstructions" }
+  set pins [string range $text 0 [lindex $obs 0]]
+  set section [string range $text {*}$obs]
+  foreach layer {M1 M2 M4} {
+    if {[regexp "\n      LAYER $layer ;" $pins]} { error "abstract: a pin on $layer" }
+    set whole "\n    LAYER $layer ;\n     RECT 0 0 $width $height ;\n"
+    if {[regexp "\n    LAYER $layer ;\n(?: +RECT\[^\n\]*\n)+" $section shapes]} {
+      set section [string map [list $shapes $whole] $section]
+    } else {
+      set section [string map [list "\n  OBS\n" "\n  OBS$whole"] $section]
+    }
+  }
+  set text [string replace $text {*}$obs $section]
+  set file [open $::env(PORT_OUTPUT).lef w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # With the top-facing pins on M6 the abstract leaves out its M6 obstructions,
 # which only repeat the supply straps, and keeps the straps as the VDD and
 # VSS pins. The global router takes a macro's M6 obstruction as blocking M7
