@@ -449,10 +449,12 @@ check.
 pclkN reaches no register of the top, so the top counts the FDI budgets
 from the pclkN edge at the die's pin, and the port counts its own from the
 mean arrival at its flops. The port's pclk tree lies between the two
-references. The port's Liberty view carries it in the hold values at the
-fdi pins, so the top's hold repair puts two HB4xp67 on each
-``fdiN_pl_data`` input, 4.8% of the top's cell area in run
-top-tree-clean5 (an estimate on the port's view).
+references, and hold on the fdi data inputs needs its delay on the way in.
+The port's tree stage repairs hold on ``fdi_pl_data`` and ``fdi_pl_valid``
+counted from its pclk pin, as the top counts them, so the port's own hold
+cells carry that delay, and the hold values at the fdi pins of its Liberty
+view leave the top's inputs without hold cells. The port's sign-off and
+views count from the mean arrival, as the table below lists.
 
 The port's budgets are set in ``constraints/d2d_port_*.sdc``.
 

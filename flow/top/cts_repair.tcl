@@ -29,8 +29,8 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 # fast corner's repair alone, 58 endpoints missed hold at the slow corner
 # after routing, by up to 76.2 ps, where aclk's registers take data from
 # fclk registers clocked earlier (run top-route-3, sign-off). The fdi nets
-# at the ports' pins are kept, as at the fast corner, so the fdi inputs get
-# their cells ahead of the input buffers (see flow/top/hold.tcl). At a cap
+# at the ports' pins are kept, as at the fast corner, so a cell on an fdi
+# input goes ahead of its input buffer (see flow/top/hold.tcl). At a cap
 # of 5% of the instances the repair stopped (RSZ-0060) with misses left (run
 # top-route-5), so the cap is 8%, under the 10% of area that hold buffers
 # may take.

@@ -13,14 +13,12 @@ read_top_constraints
 report_worst_slack -min > build/top/reports/4_hold_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> build/top/reports/4_hold_timing.rpt
 
-# The fdi inputs need about the ports' own pclk trees of hold delay, up to
-# 73 ps at this corner. The top has no pclk register, so their budget counts
-# from the pclk edge at the pin, and the port's view holds its tree in the
-# hold values at its fdi pins. The top pays it with two HB4xp67 on each data
-# input, since the same delay taken in the port would leave the port's share
-# over its 8% (runs/d2d_bridge_hold_buffers.rst). The nets at the ports' pins
-# are kept, so the cells go ahead of the input buffers, which keep driving
-# the pins.
+# The top has no pclk register, so the fdi inputs' budget counts from the
+# pclk edge at the pin. The ports' own cells carry their pclk trees' delay
+# on these inputs (see constraints/d2d_port_common.sdc), so that their views
+# ask for none here. The nets at the ports' pins are kept, so that a cell
+# that the repair still puts on an fdi input goes ahead of the input buffer,
+# which keeps driving the pin.
 set fdi_nets [get_nets -of_objects [get_pins {u_port*/fdi_pl_data* u_port*/fdi_pl_valid}]]
 set_dont_touch $fdi_nets
 puts "hold: [llength $fdi_nets] fdi nets at the ports' pins kept"
