@@ -94,6 +94,59 @@ if {$electrical > 0} {
   puts "eco: $faster_swaps drivers on a faster threshold, [llength $slew_left] slew pins left, $electrical slew and capacitance violations left"
 }
 
+# Hold misses take a slower threshold on a cell of their path first, which
+# keeps its outline and pins, so that no wire changes. Run top-13's routed
+# port missed hold at FF on 58 endpoints by up to 3.4 ps; the repair put
+# 37 delay cells among them, in rows that the kept wires filled, and the
+# detailed router stopped on a pin of an untouched net that it had ripped
+# up (DRT-1231). A swap stays where the endpoint gains, the total hold miss
+# does not grow, and every setup path through the cell keeps 10 ps at SS.
+proc hold_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack
+}
+proc setup_slack_through {pin} {
+  set paths [find_timing_paths -path_delay max -through $pin]
+  if {![llength $paths]} { return 1e9 }
+  get_property [lindex $paths 0] slack
+}
+set hold_swaps 0
+if {$hold < 0} {
+  set db [ord::get_db]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set outputs {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      lappend outputs $pin
+    }
+    lappend ends [get_property $path_end endpoint] $outputs
+  }
+  foreach {end outputs} $ends {
+    set slack [hold_slack $end]
+    foreach pin $outputs {
+      if {$slack >= 0} break
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {![string match *_L $master]} continue
+      set slower [$db findMaster [regsub {_L$} $master _R]]
+      if {$slower eq "NULL"} continue
+      set tns [sta::total_negative_slack_cmd min]
+      $inst swapMaster $slower
+      set after [hold_slack $end]
+      if {$after > $slack && [sta::total_negative_slack_cmd min] >= $tns && [setup_slack_through $pin] >= 10} {
+        set slack $after
+        incr hold_swaps
+      } else {
+        $inst swapMaster [$db findMaster $master]
+      }
+    }
+  }
+  set hold [sta::worst_slack_cmd min]
+  puts [format "eco: %d hold endpoints, %d cells on their paths on a slower threshold, hold %.1f ps after" \
+    [expr {[llength $ends] / 2}] $hold_swaps [expr {1e12 * $hold}]]
+}
+
 # The router takes only the nets of new, moved or resized cells.
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
   # cells as they stand, to find the nets that the repair touches
@@ -178,7 +231,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   report_to_file $reports/eco_electrical.txt {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
-} elseif {$faster_swaps > 0} {
+} elseif {$faster_swaps > 0 || $hold_swaps > 0} {
   # the swaps alone: same outlines and pins, so no new routing
   write_db $::env(PORT_OUTPUT)
   extract $rules $spef
