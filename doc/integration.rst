@@ -107,7 +107,10 @@ The top routes signals on M2 to M7 (clocks on M4 to M7) and its supply on
 M1 to M9. Over each port it blocks M1 to M5 and the cuts up to V5, except
 0.5 um pin rows along the port's north and south edges, and it places no
 straps of its own on M5 or M6 there. The port routes its signals on M2 to M5 and holds
-only its supply straps on M6 (clean-4). The channels and the strip's
+only its supply straps on M6 (clean-4). Its pins stand on M3 and M5, and
+its abstract obstructs M1, M2 and M4 over the whole outline, so that in
+the pin rows the top reaches each pin on the pin's own layer or from
+above. The channels and the strip's
 margins hold no rows and carry wires only.
 
 Pins

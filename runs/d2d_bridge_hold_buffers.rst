@@ -170,3 +170,32 @@ top-tree-clean5, so its routed share is not known (clean-5 added 17 hold
 cells after its tree stage). port-fdi-pin was not routed and no view was
 written from it. The views' missing derate was not measured beyond the
 pin above, and ``make checks-views`` was not run.
+
+The fdi delay taken into the port (run top-13)
+----------------------------------------------
+
+Run top-12 routed the top at a hold share of 12.9%, of which the fdi
+inputs' two HB4xp67 each were 263.8 um2 (2,586 cells), or 6.4% of the
+top's cell area, while the port stood at 5.3% of its 8%. Since commit
+7c7fc66 the port's tree stage repairs hold with ``fdi_pl_data`` and
+``fdi_pl_valid`` counted from its pclk pin, as the top counts them
+(``::fdi_at_pin`` in ``constraints/d2d_port_common.sdc``); sign-off, the
+later stages and the views still count from the mean. Run top-13 built the
+port so from its floorplan, with ``PORT_THREADS=12``. The delay cells are
+counted on the routed ports (``6_final.odb``) by a short OpenROAD script,
+not committed, that follows each fdi input from its pin through buffers
+and delay cells to its first other load. The hold values are the largest
+of each ``hold_rising`` table at ``fdi_pl_data`` in ``d2d_port_fast.lib``.
+
+======================================  ==============  ================
+port                                    top-12's port   top-13
+======================================  ==============  ================
+delay cells on the 257 fdi inputs       317 (1 or 2)    1,002 (4 on 232)
+their area                              32.4 um2        102.3 um2
+hold share after the tree stage         4.25%           5.28%
+hold share routed (``hold_share.tcl``)  5.3%            6.3%
+fdi hold values in the fast view, ps    +35.0 to +78.8  -66.3 to -8.4
+======================================  ==============  ================
+
+The four ports spend 279.6 um2 more on the fdi inputs, about what the top
+spent on them.

@@ -577,6 +577,15 @@ foreach inst [$block getInsts] {
   if {![llength [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
   lappend new_cells $inst
 }
+# The slow round's new cells are its slew repair's, for which no other
+# repair remains, so they stay, and the route checks after the round route
+# the nets of their violations again, from the second pass with the nets
+# beside them; a route still in violation then gives way as any round's
+# does. Taken out at once, the one slew buffer of run top-12's slow round
+# left its pin over the limit for a short against a held wire.
+if {$corner eq "slow"} {
+  set new_cells {}
+}
 set taken_back 0
 set restored_nets {}
 while {[llength $new_cells]} {
