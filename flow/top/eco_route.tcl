@@ -102,8 +102,10 @@ foreach net [$block getNets] {
   if {$marked} {
     dict for {layer_name rects} $layer_rects {
       set layer [[ord::get_db_tech] findLayer $layer_name]
-      foreach corner [convex_corners $rects] {
-        lassign $corner x y sx sy
+      # eco.tcl sources this file at its top level, where corner names the
+      # round's corner
+      foreach convex [convex_corners $rects] {
+        lassign $convex x y sx sy
         if {![dict exists $near [expr {$x / $bin}],[expr {$y / $bin}]]} continue
         set x0 [expr {$sx > 0 ? $x - 1 : $x}]
         set y0 [expr {$sy > 0 ? $y - 1 : $y}]
