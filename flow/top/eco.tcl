@@ -234,6 +234,8 @@ if {$corner eq "slow"} {
     if {[llength $drivers] != 1} { lappend slew_left $pin; continue }
     set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
     set master [[$inst getMaster] getName]
+    # a faster delay cell would give back the hold that it was put in for
+    if {[string match HB* $master]} { lappend slew_left $pin; continue }
     set current $master
     while {[pin_slew $pin] > $limit} {
       if {[string match *_R $current]} {

@@ -99,8 +99,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 
 # Repairs on the routed top against extracted parasitics, after a round
 # that routes again the nets of the router's own leftovers: a slow round for
-# setup and hold, two fast rounds for hold, each after a session that
-# extracts and reports, then both corners reported on the result. The
+# setup, hold and slew, two fast rounds for hold, and a last slow round for
+# the slew that the fast rounds' cells leave at SS, which they do not see
+# (run top-13: an HB4xp67 put on a fabric input 55 um from its load read
+# 334 ps there), each after a session that extracts and reports, then both
+# corners reported on the result. The
 # second fast round takes the endpoints of cells that the first one had to
 # take out again (run clean-4-eco4: 6 endpoints left after the first, 2
 # after the second). A round routes
@@ -141,9 +144,11 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco
 	$(call top_eco_round,fast,5_3_2_eco,$(TOP_BUILD)/5_3_1_eco.odb,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_1_eco.spef)
 	$(call top_eco,fast,5_3_2_eco_fast,$(TOP_BUILD)/5_3_2_eco.odb,,$(TOP_BUILD)/5_3_2_eco.spef,0)
 	$(call top_eco_round,fast,5_3_3_eco,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_3_eco.odb,$(TOP_BUILD)/5_3_2_eco.spef)
-	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_3_eco.odb,,$(TOP_BUILD)/5_3_3_eco.spef,0)
-	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_3_eco.odb,,$(TOP_BUILD)/5_3_3_eco.spef,0)
-	cp $(TOP_BUILD)/5_3_3_eco.odb $@
+	$(call top_eco,slow,5_3_3_eco_slow,$(TOP_BUILD)/5_3_3_eco.odb,,$(TOP_BUILD)/5_3_3_eco.spef,0)
+	$(call top_eco_round,slow,5_3_4_eco,$(TOP_BUILD)/5_3_3_eco.odb,$(TOP_BUILD)/5_3_4_eco.odb,$(TOP_BUILD)/5_3_3_eco.spef)
+	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_4_eco.odb,,$(TOP_BUILD)/5_3_4_eco.spef,0)
+	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_4_eco.odb,,$(TOP_BUILD)/5_3_4_eco.spef,0)
+	cp $(TOP_BUILD)/5_3_4_eco.odb $@
 
 # the eco stage's route check seen to fail once, on a net drawn over a
 # neighbour's wire
