@@ -783,3 +783,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - 2 router violations (M5 short, M3 spacing) at u_port2, deck clean
      - 4,106.0 and the macros
      - make_signoff_top12.rst
+   * - top-13
+     - both
+     - the port's fdi hold repair counted from its pclk pin and its abstract's M1, M2 and M4 obstructed, the port from its floorplan (12 threads) and the top from synthesis (12 threads) in a fresh clone, with later commits pulled in between stages and the ECO stage's last slow round run by hand; port SIGNOFF PASS; top open on setup (scan_en into the ports, 5 endpoints) and die area
+     - -466.1 (signoff, SS); port +24.9
+     - -1,546
+     - +2.1 (signoff, FF); port +0.3
+     - 123
+     - top: 0 router violations, deck clean; port: 0, deck clean
+     - 3,890.4 and the macros; port 6,776.5
+     - make_signoff_top13.rst

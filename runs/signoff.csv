@@ -5,7 +5,7 @@ d2d_bridge,bench_cycles,5292
 d2d_bridge,bench_stalled_rate_pct,100
 d2d_bridge,bench_sustained_rate_pct,100
 d2d_bridge,bench_tx_latency_cycles,11
-d2d_bridge,cell_area_um2,4173.31
+d2d_bridge,cell_area_um2,3890.35
 d2d_bridge,core_area_um2,111249
 d2d_bridge,die_area_um2,111465
 d2d_bridge,excepted_endpoints,60
