@@ -337,7 +337,8 @@ already, or whether the case does not hold.
        routed runs. It is removed, and the 707 transmit valid and data
        inputs go straight into the rising-edge input registers at E0,
        with ordinary hold repair, as the three receive readies had.
-     - Run top-12: the transmit inputs meet setup and hold at every
-       corner. Their hold repair took 924 of the top's 5,174 hold cells,
-       and the top's hold share is 12.9%, over its 10% (listed).
-       Both figures are estimates.
+     - Run top-13: the transmit inputs meet setup and hold at every
+       corner. Their hold repair took 1,143 of the top's 2,854 hold
+       cells, and the top's hold share is 7.5%, under its 10%, since the
+       ports now carry the fdi inputs' hold delay. Both figures are
+       estimates.

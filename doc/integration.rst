@@ -340,8 +340,8 @@ times as slow at the fast corner as at the slow one in the kit's Liberty,
 so each fast plan is 0.58 times the slow one. The hand-off SDC carries the
 offsets as comments. ``make checks-schedule`` measures them after routing
 at the slow and the fast corner, each within 15 ps of its plan at that
-corner. The routed offsets below are those of run top-12, against a
-reference of 552.0 ps at the slow corner and 343.0 ps at the fast one.
+corner. The routed offsets below are those of run top-13, against a
+reference of 574.3 ps at the slow corner and 361.7 ps at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +355,17 @@ reference of 552.0 ps at the slow corner and 343.0 ps at the fast one.
    * - ``credit_return_capture``
      - ``u_credit_pool_*.return_sum*/CLK``
      - +150 ps, +87 ps
-     - +146.6 ps and +84.5 ps, met
+     - +152.1 ps and +87.4 ps, met
      - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
      - -75 ps, -44 ps
-     - -73.2 ps and -42.5 ps, met
+     - -82.5 ps and -50.6 ps, met
      - the paths into the macros
    * - ``divider_clock``
      - ``u_clock_div2.u_divider_reg/CLK``
      - -320 ps, -185 ps
-     - -305.1 ps and -175.2 ps, met
+     - -313.2 ps and -183.2 ps, met
      - the divider's reset release from ``u_divider_sync``
 
 The late offsets are chains of BUFx2 on the sinks' leaf nets. The macros

@@ -1,5 +1,5 @@
 The fdi hold delay in the port, the port's abstract and the ECO's slew: run top-13
-================================================================================
+==================================================================================
 
 Aim: meet the top's hold buffer share, its router violations and its slew
 limit, which run top-12 missed, and keep the schedule offsets and the
@@ -30,7 +30,7 @@ before the stage that reads it:
 beside the top's flow from synthesis. After the hand-run round, ``make
 top-gds``, ``make -k -j2 signoff-top signoff-sims``, ``make -k -j3
 checks`` and ``make handoff`` followed in the same clone. A clean ``make``
-at 15f6e4e runs the same commands.
+at 15f6e4e runs the same stages with the same scripts, once each.
 
 The port
 --------
@@ -126,3 +126,87 @@ shape, the first fix pass routed two nets again, and the second check was
 clean. A slow session on the result read no slew or capacitance miss,
 where top-12 had place15374/A at 343.8 ps. The trial was not carried to
 sign-off.
+
+Sign-off and own checks
+-----------------------
+
+::
+
+   SIGNOFF PASS d2d_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL d2d_bridge (not signed off): 24 passed; failed: routing, electrical, record; open: slack, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's routing and electrical checks failed only on their pending rows,
+under which nothing failed any more (``fail pending/*: nothing fails under
+the pending row``); both rows are removed. The record check failed on the
+top's cell area, 3,890.4 um2 against 4,173.3 recorded, which ``signoff run
+--only placement --record`` renewed. The sign-off was not run again after
+these two changes, so the top's verdict with them is not on record; what
+stays open is setup (scan_en, -466.1 ps at SS on 5 endpoints, -192.0 ps at
+TT, -35.9 ps at FF) and the die area goal. Hold is met at every corner
+(+2.1 ps at FF). Power 267.2 mW, IR drop 0.92% (top) and 0.47% (port),
+mutants 27 of 30 and 19 of 20 (top), coverage 99.8% and 98.8%, deck and
+LVS clean. ``make sims`` passed every chain and reset case and caught its
+planted faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-12
+     - top-13
+   * - top hold buffer share (10% allowed)
+     - 12.9% (5,174 cells)
+     - 7.5% (2,854 cells, 291.1 of 3,890.4 um2)
+   * - port hold buffer share (8% allowed)
+     - 5.3%
+     - 6.3%
+   * - router violations, top
+     - 2
+     - 0
+   * - slew pins over 320 ps, top
+     - 1 (343.8 ps)
+     - 0
+   * - credit return, macro and divider offsets at SS (+150, -75, -320)
+     - +146.6, -73.2, -305.1 ps
+     - +152.1, -82.5, -313.2 ps
+   * - the same at FF (+87, -44, -185)
+     - +84.5, -42.5, -175.2 ps
+     - +87.4, -50.6, -183.2 ps
+   * - skew across the levels, SS and FF
+     - 87.8 and 63.8 ps
+     - 95.2 and 69.3 ps
+   * - fclk at the ports' flops, SS
+     - 569.6 to 589.2 ps
+     - 593.9 to 618.3 ps (miss at u_port0 and u_port1)
+   * - views check, lines within 10 ps
+     - 26 of 40
+     - 26 of 40
+   * - flat setup at SS and FF (scan_en)
+     - -561.1 and -140.2 ps
+     - -540.0 and -101.3 ps
+   * - flat hold at FF and SS
+     - +2.4 and +6.4 ps
+     - +0.2 and 0.0 ps
+
+By source, on the final database (the same short script as for the port,
+not committed): 1,143 hold cells (116.6 um2) sit behind the fabric's input
+pins, none behind the fdi pins, and 1,711 (174.5 um2) elsewhere, which
+were not split further. ``make checks-ir`` was run again after the
+sign-off had written its report (1.40% on VDD, 1.11% on VSS summed); the
+first run of ``make checks`` started while the sign-off's DRC deck ran and
+failed that item for the missing report. ``make handoff`` wrote the views
+of both levels from the run's databases.
+
+What was not done or not checked
+--------------------------------
+
+- fclk at the flops of u_port0 and u_port1 misses its 600 ps at SS (606.3
+  and 618.3 ps); both levels' trees were built again, and the cause was
+  not read.
+- Flat hold stands at +0.2 ps at FF and 0.0 ps at SS, and the port's hold
+  at +0.3 ps: met, with no margin.
+- The top's sign-off was not run again after the pending rows and the
+  record were changed.
+- The ECO stage's last slow round was run by hand, not by make, with the
+  commands that ``make -n`` printed for the rule of 15f6e4e.
+- The ``scan_en`` lines of the views check were not read.

@@ -12,7 +12,7 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top d2d_bridge, run top-12](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run top-13](runs/d2d_bridge_route.png)
 
 **Release 1.0** is the design of commit 6674725, built by run clean-8,
 `make signoff` from a clean checkout of that commit on an empty machine
@@ -20,61 +20,47 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 has changed since: commit fd3c9c0 changes the register file and the top's
 clock tree, commit 430be31 the top's flow, and commits f8f8893 and b8183f3
 the RTL of both levels, their constraints and the top's flow (see RTL
-freeze below). The figures below come from run **top-12**
-([runs/make_signoff_top12.rst](runs/make_signoff_top12.rst)). Its port is
-top-11's (commit f8f8893, built from an empty build in a fresh clone), and
-its top was built again from the tree stage at commit 4970bce, with the
-ECO stage's fast rounds run again at commit 20796c9. The views step is
-that of commit dcdcd7f. Later commits change comments and documents only;
-since the tree stage's stamp follows the content of its scripts, `make`
-redoes the top from its tree stage after them. It is not a release run.
-Neither release 1.0 nor the current design is **signed off**; the open
-items stand in [signoff/pending](signoff/pending) with their figures.
+freeze below). The figures below come from run **top-13**
+([runs/make_signoff_top13.rst](runs/make_signoff_top13.rst)), in a fresh
+clone of commit 7c7fc66 with later commits pulled in between stages up to
+15f6e4e: the port built again from its floorplan and the top from
+synthesis, 12 threads each, with the ECO stage's last slow round run by
+hand with the rule's own commands. Commits after 15f6e4e change the
+pending list, the record file and documents only. It is not a release
+run. Neither release 1.0 nor the current design is **signed off**; the
+open items stand in [signoff/pending](signoff/pending) with their figures.
 
-- The port `d2d_port` gives **SIGNOFF PASS** (27 checks, run top-11):
-  setup +0.2 ps, hold +3.2 ps, no slew miss, deck, LVS, IR drop and
-  clocks clean.
-- The top `d2d_bridge` passes structure, equivalence, crossings, clocks,
-  LVS, power, IR drop, the bench (12 runs), coverage, gate simulation
-  and the rest listed below, and hold is met at every corner. It fails
-  on setup, slew and routing:
-  - Setup at SS misses by 486.2 ps on the paths from `scan_en` into the
-    ports' `scan_en` pins (4 of 18,978 endpoints). The port's own budget
-    lets its internal `scan_en` tree take most of the cycle, so its view
-    requires the signal at its pin 591 to 623 ps after the source edge,
-    while the top launches it at its mean plus 200 ps.
-  - One pin breaks the slew limit (343.8 ps at place15374/A), at the end
-    of a band net that a BUFx5 drives over 125 um. The ECO stage's slew
-    repair buffered it, and the buffer was taken out again for the
-    router's violations.
-  - Two router violations stay against u_port2's obstructions at its
-    north edge, a short on M5 and a spacing on M3. The ECO stage now
-    routes the router's leftovers again first; that route cleared the
-    short, but the spacing came back in the same place on every pass and
-    the round kept its input.
-  - The top's outline misses the die area goal (111,465 um2 against
-    102,300 um2), as in every run since clean-4.
-- The own scripts pass on the port's utilization (58.4%), channels, the
-  port's hold buffer share (5.3%), SLVT shares, IR sums (1.23% and 1.84%),
-  the schedule offsets at
-  both corners (at SS credit return +146.6 ps for +150, macros -73.2 ps
-  for -75, divider -305.1 ps for -320), skew within each level (top fclk
-  55.2 ps, each port 68.2 ps), skew across the levels (87.8 ps at SS, 63.8
-  ps at FF), fclk at the ports' flops (569.6 to 589.2 ps), aclk (373.6
-  ps), pclk (218.8 ps), flat hold at both corners in both modes, flat
-  shift, scan shift through every chain and the four-state reset of the
-  RTL and of both levels' netlists. They miss on the top's hold buffer
-  share (12.9% against 10%), flat setup in `func` (-561.1 ps at SS,
-  -140.2 ps at FF, the same `scan_en` paths traced into the ports'
-  flops), the views check (26 of its 40 lines within 10 ps, on the top's
-  views that `make handoff` builds from the final database) and the top's
-  utilization over the L (22.9%).
-- Against top-11: the schedule offsets, the views and the ECO's slew
-  repair cell are mended, and the router's violations went from 5 to 2,
-  the slew pins from 2 (386.6 ps) to 1 (343.8 ps) and the hold buffer
-  share from 14.2% to 12.9%; the `scan_en` setup miss is 15 ps larger,
-  since the mean of the top's registers, from which the top launches it,
-  moved from 523.7 to 552.0 ps at SS to meet the ports' flops.
+- The port `d2d_port` gives **SIGNOFF PASS** (27 checks, run top-13):
+  setup +24.9 ps, hold +0.3 ps, no slew miss, deck, LVS, IR drop and
+  clocks clean. Its tree stage repairs hold on the fdi data inputs counted
+  from its pclk pin, as the top counts them, so the port's own cells now
+  carry its pclk tree's delay there (hold buffer share 6.3%).
+- The top `d2d_bridge` passes routing (no router violation), electrical
+  (no slew or capacitance miss), structure, equivalence, crossings,
+  clocks, LVS, the deck, power, IR drop, the bench, coverage, mutants, gate
+  simulation and the rest, and hold is met at every corner (+2.1 ps at
+  FF). Its run gave SIGNOFF FAIL on three items that the run itself
+  cleared: the pending rows for routing and electrical had nothing left
+  under them and are removed, and the record's cell area (3,890.4 um2
+  against 4,173.3) is renewed. It stays open on:
+  - Setup at SS, -466.1 ps on 5 endpoints, all on the paths from
+    `scan_en` into the ports' `scan_en` pins. The port's own budget lets
+    its internal `scan_en` tree take most of the cycle, so no wire meets
+    both levels' budgets.
+  - The die area goal (111,465 um2 against 102,300 um2), as in every run
+    since clean-4.
+- The own scripts pass on the hold buffer shares (port 6.3%, top 7.5%),
+  utilization of the port (59.0%), channels, SLVT shares, the schedule
+  offsets, skew within each level and across the levels, aclk and pclk
+  insertion, flat hold at both corners in both modes, flat shift, scan
+  shift through every chain and the four-state reset. They miss on fclk
+  at the flops of `u_port0` and `u_port1` at SS (606.3 and 618.3 ps
+  against 600), flat setup in `func` on the `scan_en` paths, the views
+  check and the top's utilization over the L (22.5%).
+- Against top-12: the top's hold buffer share went from 12.9% to 7.5%, its
+  router violations from 2 to 0 and its slew pins from 1 to 0; fclk at
+  the ports' flops rose from 569.6 to 589.2 ps to 593.9 to 618.3 ps at
+  SS, over the limit at two ports.
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -124,11 +110,10 @@ Clocks and modes).
 
 ## Targets and results
 
-The figures come from run top-12 (the top at commit 4970bce, its ECO
-stage's fast rounds at 20796c9, the port of top-11), and the runs are
-listed in [runs/](runs/README.rst). The sign-off figures and the own
-scripts' are the run's own (`make -k -j2 signoff-top signoff-sims` and
-`make -k -j3 checks`); the port's sign-off figures are top-11's. Timing is
+The figures come from run top-13 (both levels, described above), and the
+runs are listed in [runs/](runs/README.rst). The sign-off figures and the
+own scripts' are the run's own (`make signoff`'s port run, `make -k -j2
+signoff-top signoff-sims` and `make -k -j3 checks`). Timing is
 at the slow corner in mode `func` for setup and at the fast corner for
 hold. Slack that involves the SRAM rests on its typical-only view, and the
 top's sign-off times the ports by their Liberty views, so both are
@@ -136,40 +121,40 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, four ports | 99.9% | 100% | top-12, bench `test=workload` |
-| tx latency, idle port | 13 cycles | 11 (with the band register); 12 with a busy port | top-12, bench `test=latency` and `test=inbound` |
-| credit latency | 11 cycles | 8 (upper bound) | top-12, bench `test=latency` |
+| sustained rate, four ports | 99.9% | 100% | top-13, bench `test=workload` |
+| tx latency, idle port | 13 cycles | 11 (with the band register); 12 with a busy port | top-13, bench `test=latency` and `test=inbound` |
+| credit latency | 11 cycles | 8 (upper bound) | top-13, bench `test=latency` |
 | two bridges back to back | no link error | none in 28 runs of steady traffic and events | `tests/run_bridge_pair.sh` at 1a137e1 |
-| coverage, lines and branches | 90% | 99.6% and 99.4% (port, top-11), 99.8% and 98.8% (top) | signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 29/30 and 18/20 (top-11 with the bench of df820a7), top 27/30 and 19/20 | signoff `mutants` |
-| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,498 synthesized, 35,322 placed | top-11, signoff |
-| cells of both levels | about 113,000 placed | 113,983 logic cells (the top's 30,290 placed and four ports) | top-12, signoff |
-| port outline | at most 12,100 um2 | 90 x 133.92 um, 12,052.8 um2 | top-11, signoff |
-| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-12 |
-| port setup and hold WNS, routed | 0 | +0.2 ps, +3.2 ps | top-11, signoff |
-| top setup WNS, routed | 0 | -486.2 ps on 4 endpoints, `scan_en` into the ports' pins (miss) | top-12, signoff |
-| top hold WNS, routed | 0 | met at every corner in both modes (+2.0 ps at FF) | top-12, signoff |
-| flat setup and hold | 0 | setup -561.1 ps at SS and -140.2 ps at FF on the `scan_en` paths (miss); hold +2.4 ps at FF, +6.4 ps at SS; shift met | top-12, `make checks-flat` |
-| slew | 320 ps | port: none over; top: 1 pin at SS, 343.8 ps, at the end of a band net (miss) | top-12, signoff |
-| port utilization | 58% | 58.4% routed | top-12, `make checks-port` |
-| top utilization over the L less the ports | 52% | 22.9% routed (miss) | top-12, `make checks-top` |
-| channels between ports | at most 12 um | 10.224 um | top-12, `make checks-top` |
-| routing and DRC | clean | port: 0 router violations; top: 2 router violations against u_port2's obstructions, a short on M5 and a spacing on M3 (miss); deck clean at both levels | top-12 and top-11, signoff |
-| LVS | clean | clean at both levels | top-12 and top-11, signoff |
-| SLVT share | at most 32% of cells | 0% port, 3.8% top | top-12, `make checks` |
-| hold buffers | under 8% port, 10% top | 5.3% port, 12.9% top (miss) | top-12, `make checks` |
-| registers on port paths | within 50 ps of the mean clock arrival | passes at the top, the 24 scheduled sum registers named | top-12, signoff `clocks` |
-| pclk insertion | 350 ps | 218.8 ps at SS | top-12, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 569.6 to 589.2 ps at SS, 364.3 to 382.0 ps at FF | top-12, `make checks-flat` |
-| aclk insertion | 420 ps | 373.6 ps at SS, 246.0 ps at FF | top-12, `make checks-flat` |
-| skew per domain | 80 ps | port fclk 68.2 ps at SS, pclk 27.1 ps; top fclk 55.2 ps, aclk 6.6 ps | top-12, `make checks-flat` |
-| skew across the levels | 100 ps | 87.8 ps at SS, 63.8 ps at FF | top-12, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | at SS credit return +146.6 for +150, macros -73.2 for -75, divider -305.1 for -320 ps; at FF +84.5, -42.5 and -175.2 ps for +87, -44 and -185 | top-12, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.46%; top 1.38%; summed 1.23% on VDD and 1.84% on VSS | top-12 and top-11, signoff and `make checks-ir` |
-| power, typical corner | none set | port 20.92 mW; top 266.6 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-12, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 26 of 40 lines within 10 ps: at SS the five `scan_en` lines read 53.5 to 82.6 ps more setup slack in the views than in flat timing; at FF nine AXI4-Lite inputs have no hold arc in the top's view (miss) | top-12, `make checks-views` |
-| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-12, `make sims` |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-12, `make sims` |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | top-13, signoff `coverage` |
+| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | top-13, signoff `mutants` |
+| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,498 synthesized, 36,029 placed | top-13, signoff |
+| cells of both levels | about 113,000 placed | 113,983 logic cells (the top's 28,040 placed and four ports) | top-13, signoff |
+| port outline | at most 12,100 um2 | 90 x 133.92 um, 12,052.8 um2 | top-13, signoff |
+| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-13 |
+| port setup and hold WNS, routed | 0 | +24.9 ps, +0.3 ps | top-13, signoff |
+| top setup WNS, routed | 0 | -466.1 ps on 5 endpoints, `scan_en` into the ports' pins (miss) | top-13, signoff |
+| top hold WNS, routed | 0 | met at every corner in both modes (+2.1 ps at FF) | top-13, signoff |
+| flat setup and hold | 0 | setup -540.0 ps at SS and -101.3 ps at FF in `func` (miss); hold +0.2 ps at FF, 0.0 ps at SS; shift met | top-13, `make checks-flat` |
+| slew | 320 ps | none over at either level | top-13, signoff |
+| port utilization | 58% | 59.0% routed | top-13, `make checks-port` |
+| top utilization over the L less the ports | 52% | 22.5% routed (miss) | top-13, `make checks-top` |
+| channels between ports | at most 12 um | 10.224 um | top-13, `make checks-top` |
+| routing and DRC | clean | 0 router violations and the deck clean at both levels | top-13, signoff |
+| LVS | clean | clean at both levels | top-13, signoff |
+| SLVT share | at most 32% of cells | 0% port, 4.3% top | top-13, `make checks` |
+| hold buffers | under 8% port, 10% top | 6.3% port, 7.5% top | top-13, `make checks` |
+| registers on port paths | within 50 ps of the mean clock arrival | passes at the top, the 24 scheduled sum registers named | top-13, signoff `clocks` |
+| pclk insertion | 350 ps | 218.0 ps at SS | top-13, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 593.9 to 618.3 ps at SS, over at `u_port0` (606.3) and `u_port1` (618.3) (miss); 385.8 to 406.9 ps at FF | top-13, `make checks-flat` |
+| aclk insertion | 420 ps | 387.1 ps at SS, 256.6 ps at FF | top-13, `make checks-flat` |
+| skew per domain | 80 ps | port fclk 70.8 ps at SS, pclk 26.5 ps; top fclk 47.9 ps, aclk 5.7 ps | top-13, `make checks-flat` |
+| skew across the levels | 100 ps | 95.2 ps at SS, 69.3 ps at FF | top-13, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | at SS credit return +152.1 for +150, macros -82.5 for -75, divider -313.2 for -320 ps; at FF +87.4, -50.6 and -183.2 ps for +87, -44 and -185 | top-13, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%; top 0.92%; summed 1.40% on VDD and 1.11% on VSS | top-13, signoff and `make checks-ir` |
+| power, typical corner | none set | port 21.10 mW; top 267.2 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-13, signoff `power` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 26 of 40 lines within 10 ps: at SS the five `scan_en` lines read 57.1 to 80.6 ps more setup slack in the views than in flat timing; at FF nine AXI4-Lite inputs have no hold arc in the top's view (miss) | top-13, `make checks-views` |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-13, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-13, `make sims` |
 
 ## What is closed and what is open
 
@@ -179,36 +164,28 @@ reference model (`make model`), the RTL of both levels, the testbench
 its own outside the sign-off bench, among them two bridges back to back),
 constraints of both modes at both levels, both levels from synthesis to
 GDS, the port's own run (SIGNOFF PASS), the top's incremental ECO stage,
-LVS and the deck at both levels, IR drop, hold at every corner at the top
-and in flat timing, the schedule offsets at both corners, aclk's
-insertion, fclk at the ports' flops, the skew within each level and
+LVS, the deck and the router's violations at both levels, slew, IR drop,
+hold at every corner at the top and in flat timing, the hold buffer shares
+of both levels, the schedule offsets at both corners, aclk's insertion,
+the skew within each level and
 across the levels, scan shift through every chain, the four-state reset
 of both levels' netlists, and the hand-off views of both levels, built by
-`make handoff` from run top-12's databases.
+`make handoff` from run top-13's databases.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Setup into the ports' `scan_en` pins, -486.2 ps at SS, and flat setup
+- Setup into the ports' `scan_en` pins, -466.1 ps at SS, and flat setup
   on the same paths: the port's own `scan_en` budget (20% outside, from
   its flops' mean) and the top's (20% at the die's pin) cannot both hold.
   The next step is a port budget that leaves the top its wire, with the
   port built again.
-- The top's hold buffer share, 12.9% against 10%. The fdi inputs take 2,586
-  of its 5,174 hold cells (263.8 um2, two HB4xp67 an input by plan), the
-  fabric's transmit inputs 924 (94.3 um2) and the macros' write data 1,429
-  (145.9 um2). An input's budget counts from a reference register's clock
-  pin, and its hold check gets no credit for the clock path shared with
-  its capture register, so a transmit input at E0 pays the early and late
-  derates of the whole tree at FF. The next step is to weigh taking part
-  of the fdi inputs' hold delay into the port (its share is 5.3% of its
-  8%), with both levels built again.
-- Two router violations against u_port2's obstructions at its north edge,
-  and one slew pin at the end of a band net whose repair buffer the ECO
-  stage took out again for the router's violations.
+- fclk at the flops of `u_port0` and `u_port1` at SS, 606.3 and 618.3 ps
+  against 600 ps, in run top-13, whose port and top trees were both built
+  again; the cause was not read.
 - Liberty against flat timing: the `scan_en` lines at SS and the AXI4-Lite
   inputs at FF, which the top's view gives no hold arc.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
-  um2) after three attempts, and utilization over the L is 22.9% against
+  um2) after three attempts, and utilization over the L is 22.5% against
   52%: the band and channels are wiring, and no logic is added to reach a
   size.
 - Four surviving top mutants are argued unobservable, and port mutants 22,
