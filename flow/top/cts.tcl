@@ -100,7 +100,7 @@ proc clock_buffer {name master input x y} {
 
 # a repeater every 50 um on a clock wire of over 60 um from its driver to
 # each load given
-proc repeat_clock_wire {net {only {}} {at_driver 1}} {
+proc repeat_clock_wire {net {only {}} {at_driver 1} {master BUFx12f_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -128,7 +128,7 @@ proc repeat_clock_wire {net {only {}} {at_driver 1}} {
       set fraction [expr {$stage ? double($stage) / $stages : [dbu 2.0] / double($length)}]
       set name [$net getName]_repeater${added}_$stage
       set name [string map {. _ [ _ ] _ "\\" ""} $name]
-      set input [clock_buffer $name BUFx12f_ASAP7_75t_L $input \
+      set input [clock_buffer $name $master $input \
         [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
     }
     $iterm connect $input
@@ -204,15 +204,24 @@ puts [format "cts: macro tree of %d rows under %s" $row_index [$root getName]]
 # 19 ohm/um that the placement estimate takes. A repeater now stands every
 # 50 um at most, so that each wire's delay is a quarter of what it was. The
 # trunk's nets take double spacing.
+# The trunk's cells, from the buffer at the pin to the taps, are SLVT. In
+# LVT they brought the ports' pins to about 250 ps at SS on this stage's
+# estimate, and the port's latest flop lies about 350 ps behind its pin
+# (below), so the ports' latest flops stood at the 600-ps limit before
+# routing. Routed, u_port0 and u_port1 went over it (606.3 and 618.3 ps in
+# run top-13): the global route takes the taps' nets through the band, whose
+# rows above the ports' pins are full, and ran fclk_west 237 um for 100 um
+# between its pins. SLVT takes about 36 ps off the ports' pins at SS on this
+# stage's estimate.
 set fclk_net [$block findNet fclk]
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master BUFx12f_ASAP7_75t_SL
 set fclk_pin [lindex [[lindex [$fclk_net getBTerms] 0] getBPins] 0]
 set fclk_pin_box [$fclk_pin getBBox]
 set port_top [[[$block findInst u_port1] getBBox] yMax]
 set trunk_nets {}
 proc trunk_buffer {name input x y} {
   lappend ::trunk_nets $name
-  return [clock_buffer $name BUFx12f_ASAP7_75t_L $input $x $y]
+  return [clock_buffer $name $::trunk_master $input $x $y]
 }
 
 proc pin_x {iterm} {
@@ -222,7 +231,7 @@ proc pin_x {iterm} {
 set trunk_x [[$fclk_pin getBBox] xMin]
 # The pin's own driver took 93 ps over the 134 um of the channel to the
 # trunk's root, so a buffer at the pin drives the channel.
-set channel_net [clock_buffer fclk_channel BUFx16f_ASAP7_75t_L $fclk_net [$fclk_pin_box xMin] [dbu 0.27]]
+set channel_net [clock_buffer fclk_channel BUFx16f_ASAP7_75t_SL $fclk_net [$fclk_pin_box xMin] [dbu 0.27]]
 set trunk_net [trunk_buffer fclk_trunk $channel_net $trunk_x [expr {$port_top + [dbu 2.0]}]]
 set repeat [dbu 50.0]
 foreach {side ports} {west {0 1} east {2 3}} {
@@ -257,10 +266,13 @@ detailed_placement
 # ports' pins 6 ps before the figure here, on the mean (244.8 against
 # about 250 ps), where the divider's buffer, which joins the channel's net
 # later, adds 7 ps. Each port's tap gets delay buffers until its flops' mean
-# meets the top's mean.
+# meets the top's mean. The routed port of run top-13 put its flops 279 to
+# 350 ps behind its fclk pin at SS (312 ps on the mean), and the latest of
+# them bears the 600-ps limit, so each port's line gives it too.
 source flow/top/schedule.tcl
 set_propagated_clock [all_clocks]
 set port_tree 313.0
+set port_tree_latest 350.0
 set top_route_shift -25.0
 set port_route_shift -6.0
 foreach port {0 1 2 3} {
@@ -275,8 +287,9 @@ foreach port {0 1 2 3} {
       -buffer_name fclk_port${port}_delay$stage -net_name fclk_port${port}_delay$stage
     incr stage
   }
-  puts [format "cts: u_port%d fclk pin %.1f ps, flops about %.1f ps, top registers %.1f ps, %d delay buffers" \
-    $port $pin_arrival [expr {$pin_arrival + $port_tree}] $top_mean $stage]
+  puts [format "cts: u_port%d fclk pin %.1f ps, flops about %.1f ps, latest flop about %.1f ps, top registers %.1f ps, %d delay buffers" \
+    $port $pin_arrival [expr {$pin_arrival + $port_tree}] [expr {$pin_arrival + $port_tree_latest}] \
+    $top_mean $stage]
 }
 detailed_placement
 
@@ -328,22 +341,40 @@ proc delay_to {loads registers target prefix} {
   }
   return [list $stage $mean]
 }
-# The last buffer of a delay chain takes the drive strength that brings its
-# measure nearest the target, which splits the step of a whole buffer.
-proc trim_delay {inst measure target} {
+# The last buffers of a delay chain take the drive strengths and thresholds
+# (LVT or RVT) that bring its measure nearest the target, which splits the
+# step of a whole buffer. With
+# the trunk in SLVT, in a trial of this stage on the port's tree-stage
+# views, no strength of one buffer came within 12.4 ps of the register
+# tree's target, which put the divider's branch 15 ps from its planned
+# offset, and no LVT pair of them either, so the register tree's chain
+# sizes its last two buffers together, in either threshold.
+proc trim_delay {insts measure target} {
   set db [ord::get_db]
+  set masters {}
+  foreach vt {L R} {
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8} { lappend masters ${size}_ASAP7_75t_$vt }
+  }
+  set choices {{}}
+  foreach inst $insts {
+    set longer {}
+    foreach choice $choices {
+      foreach master $masters { lappend longer [concat $choice $master] }
+    }
+    set choices $longer
+  }
   set best ""
-  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
-    $inst swapMaster [$db findMaster $master]
+  foreach choice $choices {
+    foreach inst $insts master $choice { $inst swapMaster [$db findMaster $master] }
     estimate_parasitics -placement
     set error [expr {abs([uplevel #0 $measure] - $target)}]
     if {$best eq "" || $error < $best_error} {
-      set best $master
+      set best $choice
       set best_error $error
     }
   }
-  $inst swapMaster [$db findMaster $best]
-  puts [format "cts: %s takes %s, %.1f ps from its target" [$inst getName] $best $best_error]
+  foreach inst $insts master $best { $inst swapMaster [$db findMaster $master] }
+  puts [format "cts: %s take %s, %.1f ps from the target" [join [lmap inst $insts {$inst getName}] ", "] [join $best ", "] $best_error]
 }
 
 set scheduled {}
@@ -428,8 +459,15 @@ if {$stage} {
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "fclk_macros"} { set last_delay [$iterm getInst] }
   }
-  trim_delay $last_delay {mean_arrival [fclk_register_pins] slow} $target
+  set trimmed [list $last_delay]
+  foreach iterm [[[$last_delay findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match fclk_regs_delay* [[$iterm getInst] getName]]} {
+      lappend trimmed [$iterm getInst]
+    }
+  }
+  trim_delay [lrange $trimmed 0 1] {mean_arrival [fclk_register_pins] slow} $target
 }
+estimate_parasitics -placement
 set top_mean [mean_arrival [fclk_register_pins] slow]
 puts [format "cts: top registers %.1f ps, ports' flops about %.1f ps, target %.1f ps, %d delay buffers at the register tree's root" \
   $top_mean $port_mean $target $stage]
@@ -482,12 +520,14 @@ foreach iterm [concat [$divided getITerms] [[[$divider findITerm D] getNet] getI
 set divider_iterm [$divider findITerm CLK]
 $divider_iterm disconnect
 lassign [[$block findInst fclk_trunk] getLocation] x y
-set divider_net [clock_buffer fclk_divider BUFx12f_ASAP7_75t_L $fclk_net $x [expr {$y + [dbu 0.27]}]]
+set divider_net [clock_buffer fclk_divider $trunk_master $fclk_net $x [expr {$y + [dbu 0.27]}]]
 $divider_iterm connect $divider_net
 # fclk_divider is a BUFx12f like the repeaters, so no repeater stands beside
 # it: in run clean-8 one did, and aclk reached its registers at 415.9 to
-# 422.6 ps at SS against the 420 ps limit.
-repeat_clock_wire $divider_net [list $divider_iterm] 0
+# 422.6 ps at SS against the 420 ps limit. The branch is SLVT like the
+# trunk that it stands beside, so that it keeps its offset against the
+# register tree, which follows the ports' flops.
+repeat_clock_wire $divider_net [list $divider_iterm] 0 $trunk_master
 
 # The divider and its clock buffer, kit cells of the RTL in RVT, take SLVT
 # for their clock-to-output. aclk's gates and leaf buffers hang on the clock
