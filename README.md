@@ -25,9 +25,10 @@ freeze below). The figures below come from run **top-13**
 clone of commit 7c7fc66 with later commits pulled in between stages up to
 15f6e4e: the port built again from its floorplan and the top from
 synthesis, 12 threads each, with the ECO stage's last slow round run by
-hand with the rule's own commands. Commits after 15f6e4e change the
-pending list, the record file and documents only. It is not a release
-run. Neither release 1.0 nor the current design is **signed off**; the
+hand with the rule's own commands. Commits after 15f6e4e up to 57ae5d9
+change the pending list, the record file and documents only; commit
+f3f7bf0 changes the top's tree stage (the fclk trunk in SLVT, below), and
+no layout of it is on record yet. It is not a release run. Neither release 1.0 nor the current design is **signed off**; the
 open items stand in [signoff/pending](signoff/pending) with their figures.
 
 - The port `d2d_port` gives **SIGNOFF PASS** (27 checks, run top-13):
@@ -180,8 +181,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   The next step is a port budget that leaves the top its wire, with the
   port built again.
 - fclk at the flops of `u_port0` and `u_port1` at SS, 606.3 and 618.3 ps
-  against 600 ps, in run top-13, whose port and top trees were both built
-  again; the cause was not read.
+  against 600 ps, in run top-13. The port's own tree is as planned; the
+  top's trunk brought the ports' pins to about 257 ps on the tree stage's
+  estimate, which put the ports' latest flops at about 607 ps before
+  routing, and the routed tap nets run through the band's full rows.
+  Commit f3f7bf0 builds the trunk in SLVT (the pins at 216 ps on the
+  estimate); its layout is not on record yet.
 - Liberty against flat timing: the `scan_en` lines at SS and the AXI4-Lite
   inputs at FF, which the top's view gives no hold arc.
 - The top's outline misses the die area goal (111,465 um2 against 102,300
