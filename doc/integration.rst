@@ -284,28 +284,28 @@ from the port's pin. The limits are the specification's.
      - run
    * - fclk
      - the top's registers
-     - 438.6 ps mean
-     - 277.4 ps mean
+     - 512.1 ps mean
+     - 320.1 ps mean
      - none
-     - clean-6, sign-off
+     - top-14, ``make checks-schedule``
    * - fclk
      - the ports' flops
-     - 628.0 to 636.2 ps, miss
-     - 410.2 to 417.5 ps
+     - 549.5 to 554.7 ps
+     - 364.9 to 369.5 ps
      - 600 ps
-     - clean-6, ``make checks-flat``
+     - top-14, ``make checks-flat``
    * - pclkN
      - ``u_portN``'s flops
-     - 210.7 to 210.8 ps
-     - 125.3 ps
+     - 217.9 to 218.0 ps
+     - 139.0 to 139.1 ps
      - 350 ps
-     - clean-6, ``make checks-flat``
+     - top-14, ``make checks-flat``
    * - aclk
      - the register file
-     - 479.8 ps, miss
-     - 300.7 ps
+     - 339.2 ps
+     - 233.6 ps
      - 420 ps
-     - clean-6, ``make checks-flat``
+     - top-14, ``make checks-flat``
    * - fclk at the port's pin
      - the port's flops
      - 346.9 ps mean
@@ -319,15 +319,19 @@ from the port's pin. The limits are the specification's.
      - none
      - clean-6, sign-off
 
-At the slow corner fclk spreads over 63.0 ps at the top's registers
-against 80 ps, with the scheduled sinks left out, and over 206.2 ps across
-the levels against 100 ps (53.7 and 154.0 ps at the fast corner). Within a
-port fclk spreads over 102.7 ps (71.9 ps at the fast corner) and pclk over
-23.3 ps, and aclk spreads over 11.7 ps at the top. These figures are from
-clean-6 by ``make checks-flat``, with the divider's early clock listed in
-the schedule. The ports' root buffers stand at their clock pins since
-commit 186938f, which cut a port's routed fclk insertion by 64 ps on
-clean-5 (run port-root-route); the figures above are from before it.
+At the slow corner fclk spreads over 48.1 ps at the top's registers
+against 80 ps, with the scheduled sinks left out, and over 75.9 ps across
+the levels against 100 ps (39.3 and 63.1 ps at the fast corner). Within a
+port fclk spreads over 70.8 ps (48.1 ps at the fast corner) and pclk over
+26.5 ps, and aclk spreads over 5.8 ps at the top. These figures are from
+top-14 by ``make checks-flat``, with the divider's early clock listed in
+the schedule. The two rows from a port's pin to its flops are still those
+of clean-6, before commit 186938f put the ports' root buffers at their
+clock pins (run port-root-route); on the routed port of top-14, with its
+own constraints, fclk reaches its flops 278.6 to 349.4 ps after its pin
+buffer's input at SS, 311.6 ps on the mean. The top's fclk trunk to the
+ports' pins, and the divider's branch beside it, are SLVT since commit
+f3f7bf0.
 
 Schedule
 ~~~~~~~~
@@ -340,8 +344,8 @@ times as slow at the fast corner as at the slow one in the kit's Liberty,
 so each fast plan is 0.58 times the slow one. The hand-off SDC carries the
 offsets as comments. ``make checks-schedule`` measures them after routing
 at the slow and the fast corner, each within 15 ps of its plan at that
-corner. The routed offsets below are those of run top-13, against a
-reference of 574.3 ps at the slow corner and 361.7 ps at the fast one.
+corner. The routed offsets below are those of run top-14, against a
+reference of 512.1 ps at the slow corner and 320.1 ps at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +359,17 @@ reference of 574.3 ps at the slow corner and 361.7 ps at the fast one.
    * - ``credit_return_capture``
      - ``u_credit_pool_*.return_sum*/CLK``
      - +150 ps, +87 ps
-     - +152.1 ps and +87.4 ps, met
+     - +156.8 ps and +92.2 ps, met
      - the sum registers' path into the pool
    * - ``sram_clock``
      - ``rclk`` and ``wclk`` of the 22 macros
      - -75 ps, -44 ps
-     - -82.5 ps and -50.6 ps, met
+     - -78.8 ps and -50.2 ps, met
      - the paths into the macros
    * - ``divider_clock``
      - ``u_clock_div2.u_divider_reg/CLK``
-     - -320 ps, -185 ps
-     - -313.2 ps and -183.2 ps, met
+     - -300 ps, -174 ps
+     - -299.4 ps and -164.7 ps, met
      - the divider's reset release from ``u_divider_sync``
 
 The late offsets are chains of BUFx2 on the sinks' leaf nets. The macros

@@ -793,3 +793,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - top: 0 router violations, deck clean; port: 0, deck clean
      - 3,890.4 and the macros; port 6,776.5
      - make_signoff_top13.rst
+   * - top-14
+     - both
+     - top-13 built again at 57ae5d9 from an empty build (the port, and the top through detailed route), then the top from its tree stage at f3f7bf0 (the fclk trunk and the divider's branch in SLVT) by ``make signoff``, 12 threads each; port SIGNOFF PASS; top open on setup (scan_en into the ports, 4 endpoints) and die area; fclk at the ports' flops 549.5 to 554.7 ps at SS
+     - -434.4 (signoff, SS); port +24.9
+     - -1,357
+     - +2.3 (signoff, FF); port +0.3
+     - 125
+     - top: 0 router violations, deck clean; port: 0, deck clean
+     - 3,843.8 and the macros; port 6,776.5
+     - make_signoff_top14.rst

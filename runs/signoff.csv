@@ -5,16 +5,16 @@ d2d_bridge,bench_cycles,5292
 d2d_bridge,bench_stalled_rate_pct,100
 d2d_bridge,bench_sustained_rate_pct,100
 d2d_bridge,bench_tx_latency_cycles,11
-d2d_bridge,cell_area_um2,3890.35
+d2d_bridge,cell_area_um2,3843.83
 d2d_bridge,core_area_um2,111249
 d2d_bridge,die_area_um2,111465
 d2d_bridge,excepted_endpoints,60
 d2d_bridge,exceptions,7
-d2d_bridge,hold_slack_ns,0.002015
+d2d_bridge,hold_slack_ns,0.002325
 d2d_bridge,max_delays_ns,1
 d2d_bridge,period_ns,1
 d2d_bridge,power_mw,270.676
-d2d_bridge,setup_slack_ns,-0.471216
+d2d_bridge,setup_slack_ns,-0.434375
 d2d_bridge,synth_cells,12264
 d2d_bridge,timed_endpoints,37134
 d2d_bridge,wire_length_um,980536
