@@ -1,4 +1,5 @@
-PORT_THREADS ?= 6
+# fixed, as TOP_THREADS in flow/top/rules.mk: the record is of 12 threads
+PORT_THREADS = 12
 PORT_FIFO_DEPTH ?= 3
 
 # top-facing pins on the north edge (edge) or on M6 inside the outline (m6);

@@ -1,4 +1,9 @@
-TOP_THREADS ?= 3
+# The placer's and the router's results follow their thread count, and the
+# record in runs/signoff.csv is of a build at 12 threads a level, so the
+# count is set here and not taken from the environment. A build at another
+# count (make TOP_THREADS=N) gives another layout, which the sign-off's
+# record check then fails.
+TOP_THREADS = 12
 TOP_BUILD := build/top
 TOP_ORFS := $(TOP_BUILD)/orfs
 
