@@ -12,6 +12,10 @@ set output $::env(TOP_ECO_OUTPUT)
 set spef $::env(TOP_ECO_SPEF)
 set stage $::env(TOP_ECO_STAGE)
 set repair [expr {$::env(TOP_ECO_REPAIR) ne "0"}]
+# A slew round (TOP_ECO_SLEW=1, slow corner) repairs only the slew pins of
+# its extraction: no schedule swaps, setup or hold repair.
+set slew_only [expr {[info exists ::env(TOP_ECO_SLEW)] && $::env(TOP_ECO_SLEW) eq "1"}]
+if {$slew_only && $corner ne "slow"} { error "eco: a slew round runs at the slow corner" }
 set candidate [regsub {\.odb$} $output _routed.odb]
 set defer_constraints 1
 source flow/top/load.tcl
@@ -107,7 +111,7 @@ foreach net [$block getNets] {
   }]]
 }
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !$slew_only} {
   # The schedule's late capture chains were sized on the estimate, and the
   # registers behind them can miss setup by a few ps once extracted. Their
   # offset buffers take the next slower threshold, which delays the capture
@@ -282,7 +286,7 @@ foreach inst [$block getInsts] {
 }
 
 # setup at the slow corner
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !$slew_only} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
 
@@ -315,7 +319,7 @@ if {$corner eq "fast"} {
   puts "eco: [llength $guarded] nets under 200 ps of setup slack at SS kept from hold cells"
 }
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_percent 2} message]} {
+if {!$slew_only && [catch {repair_timing -hold -hold_margin 2 -setup_margin 5 -max_buffer_percent 2} message]} {
   puts "eco: $message"
 }
 foreach net $guarded { $net setDoNotTouch 0 }

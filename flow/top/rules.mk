@@ -120,7 +120,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/droute.tcl
 # a round (slower cells on hold paths at FF, faster drivers of slew misses
 # at SS), so that fewer endpoints need a new cell. A round with nothing
 # to repair passes its input on unchanged. The fast round of run clean-4
-# needed a third check (run clean-4-eco4).
+# needed a third check (run clean-4-eco4). The last slow round judges the
+# nets of its slew repair on the placement estimate, so two slew rounds
+# follow it, each on a new extraction, which repair only the slew pins
+# that the extraction reads over the limit and pass their input on where
+# it reads none.
 TOP_ECO_PASSES ?= 3
 top_eco = TOP_ECO_CORNER=$(1) TOP_ECO_STAGE=$(2) TOP_ECO_INPUT=$(3) TOP_ECO_OUTPUT=$(4) TOP_ECO_SPEF=$(5) \
   TOP_ECO_REPAIR=$(6) $(top_openroad) flow/top/eco.tcl > $(call top_log,$(2)) 2>&1 || { tail -40 $(call top_log,$(2)); exit 1; }
@@ -135,6 +139,9 @@ top_eco_checks = pass=1; while [ ! -f $(3) ] && [ -f $(basename $(3))_routed.odb
 top_eco_round = rm -f $(4) $(basename $(4))_routed.odb; \
   $(call top_eco,$(1),$(2),$(3),$(4),$(5),1); \
   $(call top_eco_checks,$(2),$(3),$(4))
+top_eco_slew_round = rm -f $(3) $(basename $(3))_routed.odb; \
+  TOP_ECO_SLEW=1 $(call top_eco,slow,$(1),$(2),$(3),$(4),1); \
+  $(call top_eco_checks,$(1),$(2),$(3))
 # the router's own leftovers first, as a round without repairs
 top_eco_drc = rm -f $(3) $(basename $(3))_routed.odb; \
   TOP_ECO_STAGE=$(1) TOP_ECO_INPUT=$(2) TOP_ECO_OUTPUT=$(3) TOP_ECO_ROUTED=$(basename $(3))_routed.odb TOP_ECO_DRC=$(4) \
@@ -151,9 +158,13 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/eco
 	$(call top_eco_round,fast,5_3_3_eco,$(TOP_BUILD)/5_3_2_eco.odb,$(TOP_BUILD)/5_3_3_eco.odb,$(TOP_BUILD)/5_3_2_eco.spef)
 	$(call top_eco,slow,5_3_3_eco_slow,$(TOP_BUILD)/5_3_3_eco.odb,,$(TOP_BUILD)/5_3_3_eco.spef,0)
 	$(call top_eco_round,slow,5_3_4_eco,$(TOP_BUILD)/5_3_3_eco.odb,$(TOP_BUILD)/5_3_4_eco.odb,$(TOP_BUILD)/5_3_3_eco.spef)
-	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_4_eco.odb,,$(TOP_BUILD)/5_3_4_eco.spef,0)
-	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_4_eco.odb,,$(TOP_BUILD)/5_3_4_eco.spef,0)
-	cp $(TOP_BUILD)/5_3_4_eco.odb $@
+	$(call top_eco,slow,5_3_4_eco_slow,$(TOP_BUILD)/5_3_4_eco.odb,,$(TOP_BUILD)/5_3_4_eco.spef,0)
+	$(call top_eco_slew_round,5_3_5_eco,$(TOP_BUILD)/5_3_4_eco.odb,$(TOP_BUILD)/5_3_5_eco.odb,$(TOP_BUILD)/5_3_4_eco.spef)
+	$(call top_eco,slow,5_3_5_eco_slow,$(TOP_BUILD)/5_3_5_eco.odb,,$(TOP_BUILD)/5_3_5_eco.spef,0)
+	$(call top_eco_slew_round,5_3_6_eco,$(TOP_BUILD)/5_3_5_eco.odb,$(TOP_BUILD)/5_3_6_eco.odb,$(TOP_BUILD)/5_3_5_eco.spef)
+	$(call top_eco,slow,5_3_eco_slow,$(TOP_BUILD)/5_3_6_eco.odb,,$(TOP_BUILD)/5_3_6_eco.spef,0)
+	$(call top_eco,fast,5_3_eco_fast,$(TOP_BUILD)/5_3_6_eco.odb,,$(TOP_BUILD)/5_3_6_eco.spef,0)
+	cp $(TOP_BUILD)/5_3_6_eco.odb $@
 
 # the eco stage's route check seen to fail once, on a net drawn over a
 # neighbour's wire
