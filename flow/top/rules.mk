@@ -35,7 +35,7 @@ top_openroad = TOP_PORT_LEF=$(abspath $(TOP_PORT_LEF)) TOP_PORT_LIB=$(abspath $(
   openroad -exit -no_init -threads $(TOP_THREADS)
 top_log = $(TOP_BUILD)/logs/$(1).log
 
-.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-cts top-route top-eco top-eco-fault top-final top-gds top-views top-signoff top-image-route top-check top-early top-images
+.PHONY: FORCE top-synth top-floorplan top-scan top-place top-groute top-cts top-route top-eco top-eco-fault top-eco-slew-fault top-final top-gds top-views top-signoff top-image-route top-check top-early top-images
 FORCE:
 
 # stamps follow the content of each stage's inputs
@@ -178,6 +178,25 @@ top-eco-fault: $(TOP_BUILD)/5_route.odb
 	  || { tail -20 $(call top_log,eco_fault_check); exit 1; }
 	if [ -f $(TOP_BUILD)/faults/eco_short_clean.odb ]; then echo "missed: the eco check passed a planted short"; exit 1; fi
 	grep '^routed Short' $(TOP_BUILD)/reports/eco_fault_check1.rpt
+
+# the eco stage's slew round seen to repair a slew miss planted on the
+# final ECO database (tests/cases/eco/slew_planted.tcl): the round must read
+# a planted pin over the limit, and a second round, on a new extraction of
+# its result, must read no pin over it
+top-eco-slew-fault: $(TOP_BUILD)/5_3_eco.odb
+	mkdir -p $(TOP_BUILD)/faults
+	FAULT_INPUT=$< FAULT_OUTPUT=$(TOP_BUILD)/faults/slew_planted.odb FAULT_PINS=$(TOP_BUILD)/faults/slew_planted_pins.txt \
+	  $(top_openroad) tests/cases/eco/slew_planted.tcl > $(call top_log,eco_slew_plant) 2>&1 || { tail -20 $(call top_log,eco_slew_plant); exit 1; }
+	$(call top_eco,slow,eco_slew_fault_extract,$(TOP_BUILD)/faults/slew_planted.odb,,$(TOP_BUILD)/faults/slew_planted.spef,0)
+	$(call top_eco_slew_round,eco_slew_fault,$(TOP_BUILD)/faults/slew_planted.odb,$(TOP_BUILD)/faults/slew_repaired.odb,$(TOP_BUILD)/faults/slew_planted.spef)
+	awk 'NR == FNR { pin[$$1] = 1; next } /VIOLATED/ && ($$1 in pin) { found = 1; print } END { exit !found }' \
+	  $(TOP_BUILD)/faults/slew_planted_pins.txt $(TOP_BUILD)/reports/eco_slew_fault_slew.rpt \
+	  || { echo "missed: the slew round read no planted pin over the limit"; exit 1; }
+	test -f $(TOP_BUILD)/faults/slew_repaired.odb || { echo "missed: the slew round left no database"; exit 1; }
+	$(call top_eco,slow,eco_slew_fault_extract2,$(TOP_BUILD)/faults/slew_repaired.odb,,$(TOP_BUILD)/faults/slew_repaired.spef,0)
+	$(call top_eco_slew_round,eco_slew_fault_again,$(TOP_BUILD)/faults/slew_repaired.odb,$(TOP_BUILD)/faults/slew_again.odb,$(TOP_BUILD)/faults/slew_repaired.spef)
+	grep '^eco: 0 pins over the slew limit' $(call top_log,eco_slew_fault_again) \
+	  || { grep '^eco: ' $(call top_log,eco_slew_fault_again); echo "missed: a pin stays over the slew limit after the slew round"; exit 1; }
 
 # the final stage takes the eco stage's database, or the routed one (TOP_FINAL_INPUT=build/top/5_route.odb)
 TOP_FINAL_INPUT ?= $(TOP_BUILD)/5_3_eco.odb
