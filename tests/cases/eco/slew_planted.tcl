@@ -1,7 +1,7 @@
 # A slew miss planted on the routed top for the ECO stage's slew round
 # (make top-eco-slew-fault). Among the wire repeaters that repair_design
-# put in (BUFx2, BUFx3 or BUFx4), the one with the longest routed output
-# net takes the delay cell of the same outline (HB2xp67, HB3xp67 or
+# put in (BUFx2, BUFx3 or BUFx4), the one whose routed output net spans the
+# most (half perimeter of its pins' boxes) takes the delay cell of the same outline (HB2xp67, HB3xp67 or
 # HB4xp67), whose weak output takes the net's pins over the slew limit once
 # extracted. A delay cell is never swapped to a faster threshold by the
 # round, so the round must repair the net itself. The driver and its loads
@@ -17,7 +17,12 @@ foreach inst [$block getInsts] {
   if {![regexp {^BUFx([234])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> strength]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  set length [[$net getWire] getLength]
+  set x0 {}; set y0 {}; set x1 {}; set y1 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+  }
+  set length [expr {[tcl::mathfunc::max {*}$x1] - [tcl::mathfunc::min {*}$x0] + [tcl::mathfunc::max {*}$y1] - [tcl::mathfunc::min {*}$y0]}]
   if {$length > $longest} {
     set longest $length
     set chosen $inst
@@ -26,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 if {$chosen eq "NULL"} { error "fault: no wire repeater of BUFx2 to BUFx4 with a routed net" }
 set net [[$chosen findITerm Y] getNet]
-puts "fault: [$chosen getName] ([[$chosen getMaster] getName]) takes $delay_cell on [$net getName], [expr {$longest / 1000.0}] um routed"
+puts "fault: [$chosen getName] ([[$chosen getMaster] getName]) takes $delay_cell on [$net getName], [expr {$longest / double([$block getDbUnitsPerMicron])}] um half perimeter"
 $chosen swapMaster [$db findMaster $delay_cell]
 
 set listed [open $::env(FAULT_PINS) w]
