@@ -287,25 +287,25 @@ from the port's pin. The limits are the specification's.
      - 512.1 ps mean
      - 320.1 ps mean
      - none
-     - top-14, ``make checks-schedule``
+     - clean-9, ``make checks-schedule``
    * - fclk
      - the ports' flops
      - 549.5 to 554.7 ps
      - 364.9 to 369.5 ps
      - 600 ps
-     - top-14, ``make checks-flat``
+     - clean-9, ``make checks-flat``
    * - pclkN
      - ``u_portN``'s flops
      - 217.9 to 218.0 ps
      - 139.0 to 139.1 ps
      - 350 ps
-     - top-14, ``make checks-flat``
+     - clean-9, ``make checks-flat``
    * - aclk
      - the register file
      - 339.2 ps
      - 233.6 ps
      - 420 ps
-     - top-14, ``make checks-flat``
+     - clean-9, ``make checks-flat``
    * - fclk at the port's pin
      - the port's flops
      - 346.9 ps mean
@@ -324,7 +324,7 @@ against 80 ps, with the scheduled sinks left out, and over 75.9 ps across
 the levels against 100 ps (39.3 and 63.1 ps at the fast corner). Within a
 port fclk spreads over 70.8 ps (48.1 ps at the fast corner) and pclk over
 26.5 ps, and aclk spreads over 5.8 ps at the top. These figures are from
-top-14 by ``make checks-flat``, with the divider's early clock listed in
+clean-9 by ``make checks-flat``, with the divider's early clock listed in
 the schedule. The two rows from a port's pin to its flops are still those
 of clean-6, before commit 186938f put the ports' root buffers at their
 clock pins (run port-root-route); on the routed port of top-14, with its
@@ -344,7 +344,7 @@ times as slow at the fast corner as at the slow one in the kit's Liberty,
 so each fast plan is 0.58 times the slow one. The hand-off SDC carries the
 offsets as comments. ``make checks-schedule`` measures them after routing
 at the slow and the fast corner, each within 15 ps of its plan at that
-corner. The routed offsets below are those of run top-14, against a
+corner. The routed offsets below are those of run clean-9, against a
 reference of 512.1 ps at the slow corner and 320.1 ps at the fast one.
 
 .. list-table::

@@ -803,3 +803,13 @@ overall results of the sign-off command are in ``signoff.csv``, written by
      - top: 0 router violations, deck clean; port: 0, deck clean
      - 3,843.8 and the macros; port 6,776.5
      - make_signoff_top14.rst
+   * - clean-9
+     - both
+     - ``make signoff`` from a clean checkout of 54a1cd1 on an empty build, 12 threads a level fixed by the make files, its last two commands run again in the same build after the session ended during the top's sign-off; the layout of top-14 (record check passed); the ECO stage's two slew rounds read no pin over the limit; port SIGNOFF PASS; top open on setup (scan_en into the ports, 4 endpoints) and die area; worst slew 319.1 ps at SS
+     - -434.4 (signoff, SS); port +24.9
+     - -1,357
+     - +2.3 (signoff, FF); port +0.3
+     - 125
+     - top: 0 router violations, deck clean; port: 0, deck clean
+     - 3,843.8 and the macros; port 6,776.5
+     - make_signoff_clean9.rst

@@ -12,7 +12,7 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top d2d_bridge, run top-14](runs/d2d_bridge_route.png)
+![routed top d2d_bridge, run clean-9](runs/d2d_bridge_route.png)
 
 **Release 1.0** is the design of commit 6674725, built by run clean-8,
 `make signoff` from a clean checkout of that commit on an empty machine
@@ -20,21 +20,21 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 has changed since: commit fd3c9c0 changes the register file and the top's
 clock tree, commit 430be31 the top's flow, and commits f8f8893 and b8183f3
 the RTL of both levels, their constraints and the top's flow (see RTL
-freeze below). The figures below come from run **top-14**
-([runs/make_signoff_top14.rst](runs/make_signoff_top14.rst)): a fresh
-clone of commit 57ae5d9 built the port from an empty build and the top
-through detailed routing (top-13 built again, to read its fclk miss), and
-a clone of commit f3f7bf0, which builds the top's fclk trunk in SLVT, took
-that build and ran `make signoff` from the top's tree stage, 12 threads
-each. The commit that records the run moves the divider's planned clock
-offset to the branch as built (-300 ps for -320 ps), which changes no
-layout; the schedule check, `make handoff` and the views check were run
-again with it. It is not a
-release run. Neither release 1.0 nor the current design is **signed off**;
-the open items stand in [signoff/pending](signoff/pending) with their
-figures.
+freeze below). The figures below come from run **clean-9**
+([runs/make_signoff_clean9.rst](runs/make_signoff_clean9.rst)): `make
+signoff` from a clean checkout of commit 54a1cd1 on an empty build, with
+the thread count fixed at 12 a level by the make files. The session that
+ran it ended during the top's sign-off run, and the last two commands of
+`make signoff` were run again in the same build, which rebuilt no stage.
+Its layout is the one that run top-14 recorded
+([runs/make_signoff_top14.rst](runs/make_signoff_top14.rst)): the top's
+record check passed, and every figure of the own scripts equals top-14's.
+Commits since 54a1cd1 change a test script outside the flow and the
+documents only. It is not a release run. Neither release 1.0 nor the
+current design is **signed off**; the open items stand in
+[signoff/pending](signoff/pending) with their figures.
 
-- The port `d2d_port` gives **SIGNOFF PASS** (27 checks, run top-14):
+- The port `d2d_port` gives **SIGNOFF PASS** (27 checks, run clean-9):
   setup +24.9 ps, hold +0.3 ps, no slew miss, deck, LVS, IR drop and
   clocks clean. Its tree stage repairs hold on the fdi data inputs counted
   from its pclk pin, as the top counts them, so the port's own cells now
@@ -42,10 +42,9 @@ figures.
 - The top `d2d_bridge` passes routing (no router violation), electrical
   (no slew or capacitance miss), structure, equivalence, crossings,
   clocks, LVS, the deck, power, IR drop, the bench, coverage, mutants, gate
-  simulation and the rest, and hold is met at every corner (+2.3 ps at
-  FF). Its first run gave SIGNOFF FAIL on the record alone (setup slack moved
-  from -471.2 to -434.4 ps against the record); the record was renewed and
-  the repeated run gives SIGNOFF OPEN (27 passed; open: slack, goals). It
+  simulation, the record and the rest, and hold is met at every corner
+  (+2.3 ps at FF); the worst slew is 319.1 ps at SS against 320 ps. It
+  gives SIGNOFF OPEN (27 passed; open: slack, goals). It
   stays open on:
   - Setup at SS, -434.4 ps on 4 endpoints, all on the paths from
     `scan_en` into the ports' `scan_en` pins. The port's own budget lets
@@ -61,12 +60,6 @@ figures.
   shift through every chain and the four-state reset. They miss on flat
   setup in `func` on the `scan_en` paths, the views check (25 of 40 lines)
   and the top's utilization over the L (22.4%).
-- Against top-13: fclk at the ports' flops went from 593.9 to 618.3 ps to
-  549.5 to 554.7 ps at SS, the levels' skew from 95.2 to 75.9 ps, the
-  top's setup on `scan_en` from -466.1 to -434.4 ps and flat hold at SS
-  from 0.0 to +19.4 ps; flat setup at FF went from -101.3 to -112.6 ps, and
-  the views check from 26 to 25 lines of 40, the new miss being one more
-  AXI4-Lite input without a hold arc among the ten worst at FF.
 
 **RTL freeze** is declared at commit 712862d. A later RTL change needs a
 reason from a report, a review or a failing test. One change has been made
@@ -116,7 +109,7 @@ Clocks and modes).
 
 ## Targets and results
 
-The figures come from run top-14 (both levels, described above), and the
+The figures come from run clean-9 (both levels, described above), and the
 runs are listed in [runs/](runs/README.rst). The sign-off figures and the
 own scripts' are the run's own (`make signoff`'s port run, `make -k -j2
 signoff-top signoff-sims` and `make -k -j3 checks`). Timing is
@@ -127,40 +120,40 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, four ports | 99.9% | 100% | top-14, bench `test=workload` |
-| tx latency, idle port | 13 cycles | 11 (with the band register); 12 with a busy port | top-14, bench `test=latency` and `test=inbound` |
-| credit latency | 11 cycles | 8 (upper bound) | top-14, bench `test=latency` |
+| sustained rate, four ports | 99.9% | 100% | clean-9, bench `test=workload` |
+| tx latency, idle port | 13 cycles | 11 (with the band register); 12 with a busy port | clean-9, bench `test=latency` and `test=inbound` |
+| credit latency | 11 cycles | 8 (upper bound) | clean-9, bench `test=latency` |
 | two bridges back to back | no link error | none in 28 runs of steady traffic and events | `tests/run_bridge_pair.sh` at 1a137e1 |
-| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | top-14, signoff `coverage` |
-| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | top-14, signoff `mutants` |
-| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,498 synthesized, 36,029 placed | top-14, signoff |
-| cells of both levels | about 113,000 placed | 113,983 logic cells (the top's 27,623 placed and four ports) | top-14, signoff |
-| port outline | at most 12,100 um2 | 90 x 133.92 um, 12,052.8 um2 | top-14, signoff |
-| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | top-14 |
-| port setup and hold WNS, routed | 0 | +24.9 ps, +0.3 ps | top-14, signoff |
-| top setup WNS, routed | 0 | -434.4 ps on 4 endpoints, `scan_en` into the ports' pins (miss) | top-14, signoff |
-| top hold WNS, routed | 0 | met at every corner in both modes (+2.3 ps at FF) | top-14, signoff |
-| flat setup and hold | 0 | setup -521.7 ps at SS and -112.6 ps at FF in `func` (miss); hold +0.3 ps at FF, +19.4 ps at SS; shift met | top-14, `make checks-flat` |
-| slew | 320 ps | none over at either level | top-14, signoff |
-| port utilization | 58% | 59.0% routed | top-14, `make checks-port` |
-| top utilization over the L less the ports | 52% | 22.4% routed (miss) | top-14, `make checks-top` |
-| channels between ports | at most 12 um | 10.224 um | top-14, `make checks-top` |
-| routing and DRC | clean | 0 router violations and the deck clean at both levels | top-14, signoff |
-| LVS | clean | clean at both levels | top-14, signoff |
-| SLVT share | at most 32% of cells | 0% port, 4.3% top | top-14, `make checks` |
-| hold buffers | under 8% port, 10% top | 6.3% port, 6.5% top | top-14, `make checks` |
-| registers on port paths | within 50 ps of the mean clock arrival | passes at the top, the 24 scheduled sum registers named | top-14, signoff `clocks` |
-| pclk insertion | 350 ps | 218.0 ps at SS | top-14, `make checks-flat` |
-| fclk to partition flops | 600 ps, planned 450 to 550 | 549.5 to 554.7 ps at SS, 364.9 to 369.5 ps at FF | top-14, `make checks-flat` |
-| aclk insertion | 420 ps | 339.2 ps at SS, 233.6 ps at FF | top-14, `make checks-flat` |
-| skew per domain | 80 ps | port fclk 70.8 ps at SS, pclk 26.5 ps; top fclk 48.1 ps, aclk 5.8 ps | top-14, `make checks-flat` |
-| skew across the levels | 100 ps | 75.9 ps at SS, 63.1 ps at FF | top-14, `make checks-flat` |
-| schedule offsets after routing | within 15 ps | at SS credit return +156.8 for +150, macros -78.8 for -75, divider -299.4 for -300 ps; at FF +92.2, -50.2 and -164.7 ps for +87, -44 and -174 | top-14, `make checks-schedule` |
-| IR drop | 3% per rail: 2% top, 1% port | port 0.47%; top 0.93%; summed 1.41% on VDD and 1.11% on VSS | top-14, signoff and `make checks-ir` |
-| power, typical corner | none set | port 21.10 mW; top 267.1 mW with the four ports and the macros (estimate, typical-only SRAM view) | top-14, signoff `power` |
-| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 25 of 40 lines within 10 ps: at SS the five `scan_en` lines read 57.1 to 86.1 ps more setup slack in the views than in flat timing; at FF ten AXI4-Lite inputs have no hold arc in the top's view (miss) | top-14, `make checks-views` |
-| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | top-14, `make sims` |
-| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | top-14, `make sims` |
+| coverage, lines and branches | 90% | 99.6% and 99.4% (port), 99.8% and 98.8% (top) | clean-9, signoff `coverage` |
+| mutants caught | 85% and 70% in control | port 29/30 and 18/20, top 27/30 and 19/20 | clean-9, signoff `mutants` |
+| port cells | an estimate, 27,426 at FIFO depth 3 in the specification | 27,498 synthesized, 36,029 placed | clean-9, signoff |
+| cells of both levels | about 113,000 placed | 113,983 logic cells (the top's 27,623 placed and four ports) | clean-9, signoff |
+| port outline | at most 12,100 um2 | 90 x 133.92 um, 12,052.8 um2 | clean-9, signoff |
+| top outline | at most 102,300 um2 | 400.032 x 278.64 um, 111,465 um2 (miss; three attempts, [runs/d2d_bridge_outline.rst](runs/d2d_bridge_outline.rst)) | clean-9 |
+| port setup and hold WNS, routed | 0 | +24.9 ps, +0.3 ps | clean-9, signoff |
+| top setup WNS, routed | 0 | -434.4 ps on 4 endpoints, `scan_en` into the ports' pins (miss) | clean-9, signoff |
+| top hold WNS, routed | 0 | met at every corner in both modes (+2.3 ps at FF) | clean-9, signoff |
+| flat setup and hold | 0 | setup -521.7 ps at SS and -112.6 ps at FF in `func` (miss); hold +0.3 ps at FF, +19.4 ps at SS; shift met | clean-9, `make checks-flat` |
+| slew | 320 ps | none over at either level | clean-9, signoff |
+| port utilization | 58% | 59.0% routed | clean-9, `make checks-port` |
+| top utilization over the L less the ports | 52% | 22.4% routed (miss) | clean-9, `make checks-top` |
+| channels between ports | at most 12 um | 10.224 um | clean-9, `make checks-top` |
+| routing and DRC | clean | 0 router violations and the deck clean at both levels | clean-9, signoff |
+| LVS | clean | clean at both levels | clean-9, signoff |
+| SLVT share | at most 32% of cells | 0% port, 4.3% top | clean-9, `make checks` |
+| hold buffers | under 8% port, 10% top | 6.3% port, 6.5% top | clean-9, `make checks` |
+| registers on port paths | within 50 ps of the mean clock arrival | passes at the top, the 24 scheduled sum registers named | clean-9, signoff `clocks` |
+| pclk insertion | 350 ps | 218.0 ps at SS | clean-9, `make checks-flat` |
+| fclk to partition flops | 600 ps, planned 450 to 550 | 549.5 to 554.7 ps at SS, 364.9 to 369.5 ps at FF | clean-9, `make checks-flat` |
+| aclk insertion | 420 ps | 339.2 ps at SS, 233.6 ps at FF | clean-9, `make checks-flat` |
+| skew per domain | 80 ps | port fclk 70.8 ps at SS, pclk 26.5 ps; top fclk 48.1 ps, aclk 5.8 ps | clean-9, `make checks-flat` |
+| skew across the levels | 100 ps | 75.9 ps at SS, 63.1 ps at FF | clean-9, `make checks-flat` |
+| schedule offsets after routing | within 15 ps | at SS credit return +156.8 for +150, macros -78.8 for -75, divider -299.4 for -300 ps; at FF +92.2, -50.2 and -164.7 ps for +87, -44 and -174 | clean-9, `make checks-schedule` |
+| IR drop | 3% per rail: 2% top, 1% port | port 0.47%; top 0.93%; summed 1.41% on VDD and 1.11% on VSS | clean-9, signoff and `make checks-ir` |
+| power, typical corner | none set | port 21.10 mW; top 267.1 mW with the four ports and the macros (estimate, typical-only SRAM view) | clean-9, signoff `power` |
+| Liberty against flat timing | within 10 ps on the ten worst boundary paths | 25 of 40 lines within 10 ps: at SS the five `scan_en` lines read 57.1 to 86.1 ps more setup slack in the views than in flat timing; at FF ten AXI4-Lite inputs have no hold arc in the top's view (miss) | clean-9, `make checks-views` |
+| scan chains | every chain shifts | both chains of the routed port, and all ten chains of the routed top with the routed port in each port; a cut chain caught | clean-9, `make sims` |
+| four-state reset | no control output unknown | none unknown on the RTL, the port's routed netlist and the top's synthesized netlist with the routed ports, together and staggered; planted faults caught at the RTL and at the top's netlist | clean-9, `make sims` |
 
 ## What is closed and what is open
 
@@ -177,7 +170,7 @@ insertion, fclk's insertion to the ports' flops, the skew within each
 level and
 across the levels, scan shift through every chain, the four-state reset
 of both levels' netlists, and the hand-off views of both levels, built by
-`make handoff` from run top-14's databases.
+`make handoff` from run clean-9's databases.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -204,10 +197,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 | command | what it does |
 |---|---|
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, `make tests-rtl`, the port flow to global placement with its floorplan check, and `signoff run --early` at both levels |
-| `make signoff` | every level to GDS, then `signoff run` on the port and then the top with the simulations beside them, then the own scripts (`make checks`), all run before it fails on a miss; run clean-8 reached both GDS in 4 h 43 min and its sign-off runs in 5 h 49 min (port 6 threads, top 12), outside CI |
+| `make signoff` | every level to GDS, then `signoff run` on the port and then the top with the simulations beside them, then the own scripts (`make checks`), all run before it fails on a miss; outside CI (run clean-9 reached both GDS in 5 h 55 min). The make files fix the placer's and router's thread count at 12 a level, the count at which the record in `runs/signoff.csv` was made; a build at another count (`make TOP_THREADS=N`) gives another layout, which the record check fails |
 | `make port-views`, `make port-signoff` | the port to GDS with its hand-off views, and its sign-off run |
 | `make top-gds`, `make top-signoff` | the top to GDS on the port's routed views, and its sign-off run with the DRC deck |
 | `make handoff` | after `make signoff`, whose parasitics it takes: the hand-off views of both levels under build/handoff: GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, and the clock schedule with its measured offsets |
+| `make top-eco-fault`, `make top-eco-slew-fault` | after `make top-eco`: the ECO stage's route check on a planted short, and its slew round on a planted slew miss, each seen to catch it |
 | `make checks`, `make checks-faults` | the own layout and timing scripts, the views check among them, and each seen to fail on a planted fault |
 | `make sims`, `make sim-faults` | scan shift through every chain and the four-state reset simulation, and their planted faults |
 | `make model` | the reference model's self-test and both Murphi models |
